@@ -1,0 +1,360 @@
+Units and internal interfaces
+=============================
+
+This page fixes the connections between the units of ``vhub``. Each unit is one module in
+``rtl/`` with the name given here, and the top ``vhub.sv`` only wires them together. Types
+and field layouts are in ``rtl/vhub_pkg.sv``.
+
+Clocks, phases and crossings
+----------------------------
+
+``vhub_clocks`` gives three clocks: ``clk_core`` (1 ns), ``clk_bus`` (2 ns) and
+``clk_link`` (4 ns). The divided clocks rise on a ``clk_core`` edge, so every crossing
+between them is a timed single-cycle path, without synchronizers. The core side knows the
+phase of each divided clock from two core registers that copy the dividers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning (all in the ``clk_core`` domain)
+   * - ``bus_step``
+     - 1 in the first core cycle after a rising ``clk_bus`` edge (phase 0 of 2)
+   * - ``link_phase[1:0]``
+     - core cycle number since the last rising ``clk_link`` edge, 0 to 3
+
+The rule for every core unit that faces a divided domain is the same:
+
+* A signal that comes from a divided domain is launched by a register of that domain at its
+  rising edge and stays stable for its whole period. The core may use it in any core cycle
+  of that period. A core register that captures it must load only at the end of phase 0
+  (``bus_step`` or ``link_phase == 0``).
+* A core register that drives a divided domain loads only at the end of the core cycle two
+  before the domain's next edge: at the end of phase 0 for the bus (``bus_step``) and at the
+  end of phase 2 for the link (``link_phase == 2``). Its value is then stable through the last
+  core cycle of the period and is taken by the divided domain at its edge.
+* A valid/ready handshake between a divided-domain unit and a core unit therefore looks, to
+  the divided unit, like a handshake with another unit of its own clock whose outputs are
+  registered. The core side decides in its step cycle whether the transfer happens at the
+  coming edge (both signals are known then) and acts on that decision at once. Thus ``ready``
+  from the core may depend on ``valid`` in the same bus cycle, and one transfer per bus cycle
+  is possible.
+
+Static timing checks all of these paths at one core period and same-edge hold, with no
+exception.
+
+Resets and quiesce
+~~~~~~~~~~~~~~~~~~
+
+``vhub_clocks`` gives each domain two synchronous controls, registered in that domain:
+``*_quiesce`` (closes port handshakes, one edge ahead of reset and one edge after it on
+release) and ``*_reset`` (synchronous reset of the domain's registers). Core units also get
+``bus_down`` and ``link_down``: core-domain copies of the other domains' reset state, 1 from
+the first core cycle after that domain's ``reset`` rises until the core cycle after it falls.
+A core unit that has state shared with a divided domain clears or returns it while the flag is
+1 (the rules are with each unit below).
+
+Every functional register uses a synchronous reset. Registers that hold only data (payload,
+addresses) need no reset.
+
+Link port (``vhub_link_port``, link domain)
+-------------------------------------------
+
+Port registers at the pins in both directions, quiesce gating of ``link_rx_ready`` and
+``link_tx_valid``, and a two-entry skid buffer on transmit.
+
+To the RX path: ``rx_word_valid``, ``rx_word_data[63:0]``, ``rx_word_keep[7:0]``,
+``rx_word_sop``, ``rx_word_eop``, ``rx_word_error``. These are the input port registers; a word
+is valid for one link cycle and the RX path always takes it (there is no ready).
+``link_rx_ready`` is 1 whenever the link domain is not quiesced.
+
+From the TX path: ``tx_word_valid``, ``tx_word_data``, ``tx_word_keep``, ``tx_word_sop``,
+``tx_word_eop`` and back ``tx_word_ready``. This is a link-domain handshake whose other side
+is the core TX path, following the crossing rule. ``tx_word_ready`` is 1 when the skid buffer
+has room for one more word after the word that may move on the current edge. The output
+register drives ``link_tx_*`` and holds while ``link_tx_ready`` is 0.
+
+Receive path (``vhub_rx_path``, core)
+-------------------------------------
+
+Captures words from the link port at ``link_phase == 0``, splits headers from payload, and
+packs payload words in pairs into 128-bit pool words (requestor 0).
+
+To the packet engine, one header per packet: ``hdr_valid``, ``hdr_word0[63:0]``,
+``hdr_word1[63:0]``. ``hdr_valid`` is a one-cycle pulse, and the packet engine must take it
+(at most one header every 8 core cycles).
+
+Disposition from the packet engine, once for each data packet with payload, within 12 core
+cycles of ``hdr_valid``: ``disp_valid`` (pulse), ``disp_kind[1:0]`` (0 drop, 1 pool, 2 hub).
+Payload words wait in a FIFO of 8 words until then; with kind 1 the path allocates pages and
+writes them; with kind 2 the first payload word goes to ``hub_setup_valid`` /
+``hub_setup_data[63:0]`` (the 8 SETUP bytes); with kind 0 it drops them.
+
+End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),
+``eop_first_page[6:0]``, ``eop_length[10:0]`` (bytes received), ``eop_error`` (``error`` on the
+last word), ``eop_aborted`` (cut by a link reset). Sent after the last pool write of the packet
+has been accepted, for every packet whose disposition was pool, and also for drop and hub
+dispositions (first page 0). With ``link_down`` the path drops the packet in progress and sends
+``eop_aborted``; pages already taken stay linked and are freed by the packet engine.
+
+Pool writes (requestor 0): ``pool_wr_valid``, ``pool_wr_addr[10:0]`` (``{page, word[3:0]}``),
+``pool_wr_data[127:0]``, ``pool_wr_ready``. The data moves in the cycle where valid and ready are
+both 1. A last word with only its low half filled is written whole (the high half is
+don't-care).
+
+Page allocation (port A of the allocator): ``alloc_a_take`` (pulse, only when
+``alloc_a_valid``), ``alloc_a_page[6:0]``, ``alloc_a_valid``; then ``link_a_valid``,
+``link_a_from[6:0]``, ``link_a_to[6:0]`` to chain the new page after the previous one of the
+packet.
+
+Transmit path (``vhub_tx_path``, core)
+--------------------------------------
+
+Takes response entries from two queues, the packet engine's and the hub's, sends the header
+words and then the payload, from the pool (requestor 1) or from the hub's short data, with
+no gap between packets when the next entry is there in time.
+
+Response entry (from the packet engine: ``resp_valid``, ``resp_ready``; from the hub:
+``hub_resp_valid``, ``hub_resp_ready``), each with:
+
+* ``*_word0[63:0]``, ``*_word1[63:0]``: the header as sent;
+* ``*_source[1:0]``: 0 header only, 1 payload from the pool, 2 short payload from the hub;
+* ``*_first_page[6:0]``, ``*_length[10:0]``: the payload (``length`` also sits in word 1).
+
+Short payload from the hub: ``hub_short_data[127:0]`` (at most 16 bytes), stable from
+``hub_resp_valid`` until the entry is taken.
+
+Pool reads (requestor 1): ``pool_rd_valid``, ``pool_rd_addr[10:0]``, ``pool_rd_ready``; the data
+comes back as ``pool_rd_data[127:0]`` exactly 3 core cycles after the cycle in which valid and
+ready were both 1 (``pool_rd_data_valid`` marks it). Next page of a packet: ``next_page_tx`` =
+next pointer of ``next_query_tx`` (combinational).
+
+With ``link_down`` the TX path empties its queues and buffers, dropping the entries. IN
+packets stay queued in their contexts, so the host's retry finds them.
+
+Packet engine (``vhub_packet_engine``, core)
+--------------------------------------------
+
+Parses each header, looks up the context, applies the protocol rules of the interface
+specification, writes the context back and queues the response. It handles one header at a
+time in order, pipelined so that a header every 8 core cycles is sustained, and keeps the
+response latency target (at most 10 core cycles from ``hdr_valid`` to ``resp_valid`` when
+nothing else is queued).
+
+It uses:
+
+* the address demultiplexer (combinational lookup, see below);
+* context port P of the context pipeline;
+* the hub: packets for the hub go to ``hub_pkt_valid``, ``hub_pkt_word0``, ``hub_pkt_word1``
+  (and the SETUP payload word through the RX path), and the hub answers through its own TX
+  queue;
+* ERDY requests from the context pipeline: ``erdy_valid``, ``erdy_index[7:0]``,
+  ``erdy_nump[4:0]``, ``erdy_ready``; it builds the ERDY TP from the context index and the
+  device's route and address;
+* the response queue to the TX path (4 entries).
+
+Address demultiplexer (``vhub_addr_demux``, core)
+-------------------------------------------------
+
+Holds the 8 device entries (address, connected) and the hub's address.
+
+Lookup (combinational, registered by the packet engine): ``lookup_route[19:0]``,
+``lookup_address[6:0]``, ``lookup_endpoint[3:0]``, ``lookup_dir_in`` give ``lookup_device_hit``,
+``lookup_hub_hit``, ``lookup_index[7:0]``.
+
+Reverse lookup for ERDY: ``reverse_device[2:0]`` gives ``reverse_route[19:0]`` and
+``reverse_address[6:0]``.
+
+Writes: from the configuration bus (``SET_DEVICE_ADDRESS``, ``PORT_CONNECT``), and from the hub
+(``hub_set_address_valid``, ``hub_set_address[6:0]``; ``hub_port_reset_valid``,
+``hub_port_reset_device[2:0]`` which sets the device's address to 0).
+
+Hub emulation (``vhub_hub``, core)
+----------------------------------
+
+Port status and change bits for 8 ports, the hub's control endpoint, its status change
+endpoint and its own sequence numbers. Takes packets from the packet engine and the SETUP
+payload from the RX path, answers through its TX queue (a TP, or a DPH with
+``hub_short_data``). Port events go to the message port through ``hub_event_valid``,
+``hub_event_data[63:0]``, ``hub_event_ready`` (a core-to-bus handshake).
+
+Configuration bus (bus to core, one write per bus cycle at most, no backpressure):
+``cfg_valid``, ``cfg_type[7:0]`` (the message type), ``cfg_data0[63:0]``, ``cfg_data1[63:0]``,
+``cfg_data2[63:0]``. The demultiplexer takes types 0x01 and 0x02, the hub 0x02 and 0x06.
+
+Context pipeline (``vhub_context_pipe``, core)
+----------------------------------------------
+
+The only path to the context SRAM and the two descriptor slot SRAMs (three
+``vhub_sram_256x128``). It serves requests from port P (packet engine, core) and from the bus
+requesters: the message port, the descriptor fetcher and each DMA engine.
+
+A request is a read or a write of one context index. A read locks the index until the same
+requester writes it back. A read of a locked index is parked in that requester's request
+register and replayed after the write-back, while requests to other indices go on. A write
+is never refused by the lock table and has priority at the SRAM port. Each requester holds at
+most one index at a time. A requester must write back every index it read, and soon: no
+index stays locked across a packet or an AXI transfer.
+
+Request fields (port P and each bus requester ``k``): ``*_req_valid``, ``*_req_ready``,
+``*_req_write``, ``*_req_index[7:0]``, ``*_req_context[127:0]`` (write data), and for bus
+requesters also:
+
+* ``*_req_desc_read``: with a read, also return the head descriptor slot;
+* ``*_req_desc_write``, ``*_req_desc_slot``, ``*_req_descriptor[127:0]``: with a write, also
+  write one descriptor slot;
+* ``*_req_alloc``: with a read that returns a descriptor of an IN context, allocate
+  ``pages_for(length)`` pages and chain them;
+* ``*_req_walk``: with a read, walk the head packet's chain and return its pages;
+* ``*_req_free``: with a write, free the chain given by ``*_req_free_page[6:0]`` and
+  ``*_req_free_count[2:0]``;
+* ``*_req_final``: with a write from a DMA engine, clear the busy bit of the index;
+* ``*_req_loan_return``: with a write, return one loan to the arbiter.
+
+Port P has ``p_req_free``, ``p_req_free_page``, ``p_req_free_count`` and
+``p_req_loan_return`` too.
+
+Responses: ``p_resp_valid``, ``p_resp_context[127:0]`` (core, a pulse, 3 cycles after the
+request was taken when not parked); for the bus side one shared response bus at bus rate,
+``bus_resp_valid``, ``bus_resp_requester[3:0]``, ``bus_resp_context``, ``bus_resp_descriptor``,
+``bus_resp_pages[27:0]`` (up to four pages, page ``i`` in bits ``7i+6:7i``), ``bus_resp_alloc_ok``.
+Bus requester numbers: 0 to ``DMA_ENGINES - 1`` for the engines, 14 for the descriptor fetcher,
+15 for the message port.
+
+On every write of a context the pipeline computes, from the written value:
+
+* the ready bit and the loan flag of the index for the arbiter (``ready_we``, ``ready_index``,
+  ``ready_value``, ``ready_loan``). An OUT context is ready when configured, not halted, with a
+  descriptor and a complete packet at the head of its queue. An IN context is ready when
+  configured, not halted, with a descriptor, fewer than two packets queued, and either its
+  allotment free (``ready_loan = 0``) or no loan in use (``ready_loan = 1``).
+* whether an ERDY is owed and can be sent (OUT: a queue slot is free; IN: a complete packet is
+  queued). If so it clears ``erdy_pending`` in the value written and raises an ERDY request to
+  the packet engine (a 4-entry queue).
+
+With ``bus_down`` it drops the locks of the bus requesters, and frees the pages that it
+allocated for IN transfers that never wrote back (it keeps a record per engine).
+
+Allocator and pool ports used here: allocation port B (``alloc_b_*``, ``link_b_*``), the free
+port (``free_valid``, ``free_page[6:0]``, one page per cycle), and ``next_query_ctx`` /
+``next_page_ctx``.
+
+Arbiter (``vhub_arbiter``, core)
+--------------------------------
+
+256 ready bits, 256 loan flags and a 256-bit busy vector. A context is eligible when ready, not
+busy, and not needing a loan while none is free. Stage one finds the first eligible index at or
+after a pointer in each of 16 groups of 16, stage two picks a group after the last granted
+group, and the grant register holds the one-hot result. Busy is set from the grant register in
+the next cycle. In the cycle when the grant register is valid its index is masked from stage
+one, and its group is skipped by stage two. A grant that needs a loan takes one of the 4 loans
+in the grant cycle, or is dropped without setting busy when none is left.
+
+Grants go to the bus domain: ``grant_valid``, ``grant_engine[3:0]`` (the lowest idle engine),
+``grant_index[7:0]``, ``grant_loan``, from a core register following the crossing rule.
+``engine_idle[DMA_ENGINES-1:0]`` comes from the engines. At most one grant per bus cycle.
+
+From the context pipeline: ``busy_clear_valid``, ``busy_clear_index``, ``loan_return_valid``. With
+``bus_down``: busy vector cleared, loans held by engines in flight returned (the arbiter keeps
+one loan flag per engine), and the grant pipeline emptied.
+
+Pool (``vhub_pool``, core)
+--------------------------
+
+Eight banks, each two ``vhub_sram_256x64`` (low and high 64 bits), with bank = word address
+bits 2:0 and row = ``{page, word[3]}``. Four requestors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requestor
+     - who
+     - kind
+     - rule
+   * - 0
+     - RX path
+     - write
+     - takes a bank that the owner of the cycle leaves free; wins over requestor 1
+   * - 1
+     - TX path
+     - read
+     - takes a bank left free by the owner and requestor 0
+   * - 2
+     - AXI manager (W data)
+     - read
+     - bus domain; owns bus phase 0 at the bank it names, never refused
+   * - 3
+     - AXI manager (R data)
+     - write
+     - bus domain; owns bus phase 1 at the bank it names, never refused
+
+Requestors 2 and 3 are launched from bus registers and hold for the bus cycle: ``axi_rd_valid``,
+``axi_rd_addr[10:0]`` give ``axi_rd_data[127:0]`` in a core register written at the end of phase 0
+one bus cycle later, so the bus domain captures it at the second bus edge after the request
+(read latency 2 bus cycles). ``axi_wr_valid``, ``axi_wr_addr``, ``axi_wr_data``.
+
+Each request is registered at its bank (the bank request register) before the SRAM, the SRAM
+output goes through the 8:1 bank multiplexer into one of two read registers (core readers and
+requestor 2), so a read takes 3 core cycles from acceptance to the read register.
+
+The page allocator keeps a 128-bit free map, a registered next free page for each of its two
+allocation ports, and the 128 next pointers. Ports A (RX) and B (context pipeline) each take at
+most one page per cycle; A wins when both want the last free page. One free port. Two next
+pointer queries (TX and context pipeline). ``free_pages[7:0]`` is the count of free pages.
+
+DMA engine (``vhub_dma_engine``, bus, ``DMA_ENGINES`` copies)
+-------------------------------------------------------------
+
+One transfer at a time: one packet of at most 1024 bytes, in at most two bursts (split at a
+4 KB boundary).
+
+1. Idle: ``engine_idle`` is 1. Takes a grant addressed to it.
+2. Start: context read with ``desc_read`` and ``alloc`` (IN) or ``walk`` (OUT), then an
+   immediate write-back of the unchanged context (the lock is released at once).
+3. Checks the descriptor (interface rules). IN: AR bursts, R beats written into the pool at the
+   allocated pages by the AXI manager. OUT: AW bursts, W beats read from the pool by the AXI
+   manager, then B.
+4. Done: context read, then write with ``final`` and the changes: IN queues the packet
+   (``packet_count + 1``, sets ``allot_used`` or ``loan_used`` from the grant's loan flag); OUT
+   frees the head packet and its pages. Both consume the head descriptor (``desc_count - 1``,
+   ``desc_head`` toggles, ``done_index + 1``). A failed IN transfer frees its pages and returns
+   its loan.
+5. Sends a COMPLETION event to the message port and pushes the context index to the
+   descriptor fetcher's refill queue.
+
+AXI manager interface per engine ``e``: address request ``aw_req``/``ar_req`` (valid, ready, address,
+beats, pages[27:0], first pool word), completion ``wr_done`` (with response) and ``rd_done`` (with
+worst response).
+
+AXI manager (``vhub_axi_manager``, bus)
+---------------------------------------
+
+Arbitrates AW and AR requests from the engines (round robin) and the fetcher (AR only, ID 15),
+keeps a queue of accepted write bursts and reads the pool ahead through requestor 2 so that W
+beats follow each other without a gap across bursts and engines. R beats go straight into the
+pool through requestor 3, at the address that the burst's entry gives, except ID 15, which goes
+to the fetcher. ``rready`` and ``bready`` are 1 unless quiesced.
+
+Descriptor fetcher (``vhub_desc_fetch``, bus)
+---------------------------------------------
+
+A queue of context indices (16 entries) filled by doorbells from the message port and refills
+from the engines. For each: context read, fetch up to ``2 - desc_count`` descriptors from the ring
+when ``ring_cons != ring_prod`` (AR with ID 15, one 16-byte beat each, at most 2 outstanding
+fetches), then a write of each descriptor into its slot with ``desc_count + 1`` and ``ring_cons +
+1``. The write-back of the first read happens at once; the descriptor writes are separate
+read-write pairs.
+
+Message port (``vhub_msg_port``, bus)
+-------------------------------------
+
+Parses messages from ``msg_in``, applies them (configuration bus, context writes, doorbells to the
+fetcher queue), keeps the OUT share and IN allotment counts, and merges events from the engines,
+the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
+
+Clock unit (``vhub_clocks``, core)
+----------------------------------
+
+Root clock mux, the two dividers, the bus and link test muxes with their delay cells, the
+forwarded clock outputs, the three reset synchronizers and the divider hold sequence, and the
+phase registers ``bus_step`` and ``link_phase``.

@@ -1,0 +1,166 @@
+Specification of vhub
+=====================
+
+``vhub`` is the USB 3.2 virtual hub and multi-device DMA controller of the server BMC. The
+host sees one SuperSpeed Plus upstream port with a hub behind it and eight virtual devices
+on its ports. The link-layer neighbor trades protocol packets with us on a 64-bit
+valid/ready stream each way. We parse the headers, map each to one of 256 endpoint
+contexts, keep payloads in a 32 KB pool and move them to and from BMC DRAM with
+descriptor-driven DMA engines on a 128-bit AXI4 manager. The management CPU configures the
+block and receives events over a 64-bit message stream.
+
+What is seen at the pins is in the interface specification (``doc/interface.rst``). The
+units and the signals between them are in ``doc/units.rst``. This page gives the clocking,
+the resets, the pool's credit rules, the arbiter's bound and the performance figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - units
+   * - ``clk_core``
+     - pin, through the root test mux
+     - 1.0 ns
+     - pool, context pipeline, arbiter, packet engine, RX and TX paths, demultiplexer, hub,
+       clock unit
+   * - ``clk_bus``
+     - divider of ``clk_core``, then the bus test mux
+     - 2.0 ns
+     - DMA engines, descriptor fetcher, AXI manager, message port
+   * - ``clk_link``
+     - divider of ``clk_core``, then the link test mux
+     - 4.0 ns
+     - link port
+   * - ``clk_bus_out``, ``clk_link_out``
+     - forwarded copies on output pins
+     - 2.0, 4.0 ns
+     - the neighbors' port registers
+   * - ``scan_clk``
+     - pin
+     - 10 ns
+     - every register in shift
+
+The bus divider register toggles on every core edge. The link divider register toggles on
+the core edges where the bus divider rises. So every ``clk_link`` edge lands on a rising
+``clk_bus`` edge, and both rise on a ``clk_core`` edge. The crossing rule between the domains
+is in ``doc/units.rst``.
+
+Resets
+------
+
+Each reset pin is asynchronous and active low, and is synchronized in its own domain by two
+flops. Assertion and release inside the block are both synchronous. Each domain has a
+``quiesce`` control, which closes the port handshakes (``link_rx_ready``, ``link_tx_valid``,
+``axi_*valid``, ``axi_*ready``, ``msg_*valid``, ``msg_*ready``) one domain edge before
+``reset`` rises and opens them one edge after ``reset`` falls. So no port accepts a transfer
+while the logic behind it is in reset, and a handshake completed on the last open edge is
+finished by logic that is still running.
+
+``rst_core_n`` resets the whole block. The core's synchronized reset drives the bus and link
+synchronizers as a timed path, so those domains quiesce and reset while their clocks still
+run. After 32 core cycles of core reset the divider registers are cleared and held, so the
+divided clocks stop low. On release the dividers start on the first core edge after the core
+leaves reset, in phase, and the bus and link domains leave reset 3 of their own edges later.
+
+``rst_bus_n`` alone resets the bus domain (DMA engines, descriptor fetcher, AXI manager,
+message port). The fabric's subordinate port and the mailbox must be held in reset whenever
+the bus domain is (see the integration notes), so no AXI beat or message crosses the reset.
+The core keeps running and sees the reset as ``bus_down``: it drops the context locks held by
+bus requesters, clears every busy bit, returns the loans and frees the pages of IN transfers
+that had not completed. Packets queued in contexts and prefetched descriptors stay, so the
+interrupted transfers run again after the reset. Descriptors that were being fetched are lost,
+and firmware sends each ring's doorbell again after a bus reset (it sees the reset because the
+mailbox is reset with us).
+
+``rst_link_n`` alone resets the link port. The RX path drops the packet in progress (its pages
+are freed and its queue slot released, and the host sees no response to it), and the TX path
+drops the responses it holds. IN packets stay queued in their contexts until the host
+acknowledges them.
+
+Minimum lengths, chosen so that every pipeline, handshake and clean-up that a reset must clear
+has finished before release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_core_n``
+     - 64 ``clk_core`` cycles
+     - 2 synchronizer stages, the bus and link domains' quiesce and reset (6 link edges = 24
+       core cycles) and the 32-cycle divider hold
+   * - ``rst_bus_n``
+     - 32 ``clk_bus`` cycles
+     - 4 bus edges to reset, then the core's clean-up (at most 12 engines of 4 pages, one page
+       a core cycle)
+   * - ``rst_link_n``
+     - 8 ``clk_link`` cycles
+     - 4 link edges to reset and the core's drop of the RX and TX state
+
+Pool credits
+------------
+
+The pool holds 128 pages of 256 bytes, in three shares that never borrow from each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - pages
+     - rule
+   * - OUT
+     - 64
+     - each configured OUT endpoint reserves two packets of ``ceil(max / 256)`` pages; the
+       credits it advertises (NumP) never exceed its free reserved slots
+   * - IN allotment
+     - 48
+     - each configured IN endpoint reserves one packet of ``ceil(max / 256)`` pages
+   * - IN shared region
+     - 16
+     - 4 loans of 4 pages; an IN endpoint whose allotment holds a packet may take one loan
+
+The RX path never stalls the link for pages: an OUT packet is written only to a slot that was
+reserved, and a packet for an endpoint with no free slot is dropped with NRDY. An IN context is
+ready for DMA only when its allotment is free or a loan may be taken for it, and the loan is
+taken in the grant cycle. No engine ever waits for pages after its grant.
+
+Arbiter bound
+-------------
+
+The arbiter grants in round robin, so between the cycle when a context becomes eligible and its
+grant every other context is granted at most once. A grant needs an idle engine. A transfer
+moves at most 64 beats on its data channel, and the R and W channels each carry one beat per bus
+cycle, so with every engine busy one engine becomes idle at least every ``64 + T`` bus cycles,
+where ``T`` is the fixed overhead of a transfer (context accesses and the AXI response latency
+``L``). With ``L`` at most 32 bus cycles, ``T`` is at most 64 bus cycles, and the bound is:
+
+``S = 2 * (255 * (64 + 64) + 64) = 65,408`` ``clk_core`` cycles from eligible to grant.
+
+The bound does not depend on the number of engines. The testbench checks it at the ports: a
+descriptor posted to a context with free pool room completes within ``S`` plus its own fetch
+and transfer time.
+
+Performance figures
+-------------------
+
+The testbench prints three figures.
+
+``FIGURE duplex_words_per_kcycle N`` comes from the workload run: sustained full-duplex traffic
+on several devices. ``N`` is the lesser of the words accepted at ``link_rx`` and the words sent
+at ``link_tx`` per 1,000 ``clk_link`` cycles, over a steady window of at least 4,000 link
+cycles. The limit is at least 1000, so neither direction may idle in the window.
+
+``FIGURE dma_beats_per_kcycle N`` also comes from the workload run. It is the lesser of the
+R-beat rate in an IN prefetch burst and the W-beat rate in an OUT drain burst, each counted per
+1,000 ``clk_bus`` cycles from the first beat to the last beat of a burst of at least 512 beats,
+with enough engines active to cover the memory model's read latency. The limit is at least
+1000.
+
+``FIGURE response_link_cycles N`` comes from an uncontended run. It is the longest response
+latency seen, measured as in the interface specification. The limit is at most 5.

@@ -1,0 +1,153 @@
+// Clock unit: root test mux, the divide-by-2 and divide-by-4 registers and
+// their test muxes, the reset synchronizers of the three domains and the
+// divider hold that stops the divided clocks during a block reset. The core
+// also gets copies of the dividers' phase and of the other domains' reset
+// state, so it can time its crossings and clean up after a domain reset.
+module vhub_clocks (
+  input  logic       clk_core_pin,
+  input  logic       scan_clk,
+  input  logic       test_mode,
+  input  logic       rst_core_n,
+  input  logic       rst_bus_n,
+  input  logic       rst_link_n,
+  output logic       clk_core,
+  output logic       clk_bus,
+  output logic       clk_link,
+  output logic       clk_bus_out,
+  output logic       clk_link_out,
+  output logic       core_quiesce,
+  output logic       core_reset,
+  output logic       bus_quiesce,
+  output logic       bus_reset,
+  output logic       link_quiesce,
+  output logic       link_reset,
+  output logic       bus_step,
+  output logic [1:0] link_phase,
+  output logic       bus_down,
+  output logic       link_down
+);
+
+  logic       bus_divider;
+  logic       link_divider;
+  logic       root_delayed_bus;
+  logic       root_delayed_link;
+  logic [5:0] hold_count;
+  logic       divider_hold;
+  logic       bus_phase;
+  logic       link_phase_high;
+
+  // Root
+  vhub_clock_mux u_root_mux (
+    .clk0(clk_core_pin),
+    .clk1(scan_clk),
+    .select(test_mode),
+    .clk_out(clk_core)
+  );
+
+  // Dividers
+  always_ff @(posedge clk_core) begin
+    if (divider_hold) begin
+      bus_divider <= 1'b0;
+      link_divider <= 1'b0;
+    end else begin
+      bus_divider <= ~bus_divider;
+      if (!bus_divider)
+        link_divider <= ~link_divider;
+    end
+  end
+
+  // Divided trees, with the shift-mode input matched to the divider
+  vhub_clock_delay u_bus_delay (
+    .clk_in(clk_core),
+    .clk_out(root_delayed_bus)
+  );
+
+  vhub_clock_mux u_bus_mux (
+    .clk0(bus_divider),
+    .clk1(root_delayed_bus),
+    .select(test_mode),
+    .clk_out(clk_bus)
+  );
+
+  vhub_clock_delay u_link_delay (
+    .clk_in(clk_core),
+    .clk_out(root_delayed_link)
+  );
+
+  vhub_clock_mux u_link_mux (
+    .clk0(link_divider),
+    .clk1(root_delayed_link),
+    .select(test_mode),
+    .clk_out(clk_link)
+  );
+
+  assign clk_bus_out = clk_bus;
+  assign clk_link_out = clk_link;
+
+  // Phase copies for the core's crossing logic
+  always_ff @(posedge clk_core) begin
+    if (divider_hold) begin
+      bus_phase <= 1'b0;
+      link_phase_high <= 1'b0;
+    end else begin
+      bus_phase <= ~bus_phase;
+      if (!bus_phase)
+        link_phase_high <= ~link_phase_high;
+    end
+  end
+
+  assign bus_step = bus_phase;
+  assign link_phase = {~link_phase_high, ~bus_phase};
+
+  // Reset synchronizers
+  vhub_reset_sync u_core_sync (
+    .clk(clk_core),
+    .reset_in_n(rst_core_n),
+    .reset_request(1'b0),
+    .quiesce(core_quiesce),
+    .reset(core_reset)
+  );
+
+  vhub_reset_sync u_bus_sync (
+    .clk(clk_bus),
+    .reset_in_n(rst_bus_n),
+    .reset_request(core_reset),
+    .quiesce(bus_quiesce),
+    .reset(bus_reset)
+  );
+
+  vhub_reset_sync u_link_sync (
+    .clk(clk_link),
+    .reset_in_n(rst_link_n),
+    .reset_request(core_reset),
+    .quiesce(link_quiesce),
+    .reset(link_reset)
+  );
+
+  // Divider hold: the divided domains see the core reset on at least two of
+  // their own edges before their clocks stop
+  always_ff @(posedge clk_core) begin
+    if (!core_reset) begin
+      hold_count <= 6'd0;
+      divider_hold <= 1'b0;
+    end else if (hold_count != 6'd32) begin
+      hold_count <= hold_count + 6'd1;
+    end else begin
+      divider_hold <= 1'b1;
+    end
+  end
+
+  // Domain reset state, sampled in phase 0 of each divided clock
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      bus_down <= 1'b1;
+      link_down <= 1'b1;
+    end else begin
+      if (bus_step)
+        bus_down <= bus_reset;
+      if (link_phase == 2'd0)
+        link_down <= link_reset;
+    end
+  end
+
+endmodule

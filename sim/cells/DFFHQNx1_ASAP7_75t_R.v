@@ -1,0 +1,8 @@
+// Simulation model of the kit's flop with inverted output
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D;
+  input CLK;
+  always @(posedge CLK)
+    QN <= ~D;
+endmodule

@@ -1,0 +1,21 @@
+// Simulation model of the 256x128 SRAM macro: a write replaces the word, and a
+// read returns the old word one clock later; the output is unknown after a
+// cycle without enable
+module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output reg [127:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [127:0] wd_in;
+  input clk;
+  input ce_in;
+  reg [127:0] mem [0:255];
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+endmodule

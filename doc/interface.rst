@@ -232,14 +232,24 @@ OUT endpoint (host to device), data packet with sequence ``s``:
      - payload dropped, ERDY owed
      - NRDY
    * - ``s != S``
-     - payload dropped (a repeat of an acknowledged packet)
+     - payload dropped (a repeat of an acknowledged packet, or a packet sent after one that
+       was refused)
      - ACK with ``seq = S``, ``nump`` = free slots
    * - length above the endpoint's maximum packet size
      - payload dropped
      - ACK with ``seq = S``, ``retry = 1``
 
+An ACK acknowledges every packet before its ``seq``, so after a link reset one ACK can
+acknowledge two packets. An ACK with ``nump = 0`` owes an ERDY, as an NRDY does. The NRDY
+decision is taken at the packet header, but the ERDY is owed only from the end of the packet,
+so an ERDY never reaches the link ahead of the NRDY or ACK that it answers.
+
 When a DMA transfer empties a queue slot of an endpoint that owes an ERDY, the device sends
-an ERDY with ``nump`` = free slots and clears the flag.
+an ERDY with ``nump`` = free slots and clears the flag. ``nump`` counts the free slots when the
+ERDY was raised. A packet that the host sends beyond its credit may take a slot before the
+ERDY is sent, and a later packet within the ERDY's ``nump`` then gets NRDY, which owes a new
+ERDY. ERDYs that were queued when a link reset began are sent again after it, so a host may
+see an ERDY twice.
 
 IN endpoint (device to host), ACK TP with sequence ``s``, ``nump = n``, ``retry = r``:
 
@@ -248,7 +258,8 @@ IN endpoint (device to host), ACK TP with sequence ``s``, ``nump = n``, ``retry 
    An ACK whose ``s`` is neither ``S`` nor ``S + 1`` is dropped without a response.
 2. Then, if ``n > 0``: when the queue holds a packet, the device sends the oldest one as a
    data packet with ``seq = S``. Otherwise it sends NRDY and owes an ERDY.
-3. With ``r = 1`` and ``s == S``, the oldest packet is sent again.
+3. An ACK TP with ``r = 1`` and ``s == S`` asks for the oldest packet again, which rules 1 and
+   2 already give. A retry with ``n = 0`` is dropped without a response.
 
 When DMA queues a packet on an IN endpoint that owes an ERDY, the device sends an ERDY
 with ``nump`` = packets queued and clears the flag. One data packet is sent for each ACK TP

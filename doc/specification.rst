@@ -79,8 +79,11 @@ mailbox is reset with us).
 
 ``rst_link_n`` alone resets the link port. The RX path drops the packet in progress (its pages
 are freed and its queue slot released, and the host sees no response to it), and the TX path
-drops the responses it holds. IN packets stay queued in their contexts until the host
-acknowledges them.
+drops the responses it holds, and so does the packet engine's response queue. IN packets stay
+queued in their contexts until the host acknowledges them. The packet engine keeps the context
+indices of the last eight ERDYs that it queued and queues them again when ``link_down`` falls,
+because an ERDY lost in the reset would leave its endpoint waiting for ever (a deadlock found by
+the protocol model). Its ERDY request queue is not emptied by the reset.
 
 Minimum lengths, chosen so that every pipeline, handshake and clean-up that a reset must clear
 has finished before release:

@@ -91,7 +91,8 @@ writes them; with kind 2 the first payload word goes to ``hub_setup_valid`` /
 ``hub_setup_data[63:0]`` (the 8 SETUP bytes); with kind 0 it drops them.
 
 End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),
-``eop_first_page[6:0]``, ``eop_length[10:0]`` (bytes received), ``eop_error`` (``error`` on the
+``eop_first_page[6:0]``, ``eop_page_count[2:0]`` (pages taken), ``eop_length[10:0]`` (bytes
+received), ``eop_error`` (``error`` on the
 last word), ``eop_aborted`` (cut by a link reset). Sent after the last pool write of the packet
 has been accepted, for every packet whose disposition was pool, and also for drop and hub
 dispositions (first page 0). With ``link_down`` the path drops the packet in progress and sends
@@ -192,8 +193,12 @@ requesters: the message port, the descriptor fetcher and each DMA engine.
 A request is a read or a write of one context index. A read locks the index until the same
 requester writes it back. A read of a locked index is parked in that requester's request
 register and replayed after the write-back, while requests to other indices go on. A write
-is never refused by the lock table and has priority at the SRAM port. Each requester holds at
-most one index at a time. A requester must write back every index it read, and soon: no
+is never refused by the lock table and never waits behind a read at the SRAM port. Write-backs
+that meet at the port go in requester order, so one waits at most one cycle for each other
+write-back presented in that cycle. A lock may be released when its write-back is accepted or
+when it is issued, since write-backs go first. At most one bus-side read is issued per bus
+cycle, in bus phase 0, so that its response goes out on the shared bus response at the next
+bus edge. Each requester holds at most one index at a time. A requester must write back every index it read, and soon: no
 index stays locked across a packet or an AXI transfer.
 
 Request fields (port P and each bus requester ``k``): ``*_req_valid``, ``*_req_ready``,

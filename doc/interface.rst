@@ -396,7 +396,7 @@ Events on ``msg_out`` are one word each:
      - 10:8 device, 19:16 event (1 reset by the host)
    * - 0x83
      - CONFIG_DONE
-     - 7:0 type of the message, 15:8 context, 16 accepted
+     - 15:8 context, 16 accepted, 31:24 type of the message answered
    * - 0x84
      - ERROR
      - 15:8 first byte of the unknown message
@@ -408,7 +408,18 @@ packet from the 48-page IN allotment share. Enable 0 returns them. Reconfiguring
 that is enabled must first disable it.
 
 Completion status: 0 done, 1 AXI SLVERR, 2 AXI DECERR, 3 bad descriptor, 4 packet longer
-than the buffer (truncated to the buffer).
+than the buffer (truncated to the buffer, and the length reported is the buffer's). A failed
+transfer reports its full length, and DECERR wins over SLVERR when both occur. An OUT packet
+is freed even when its transfer failed. A bad descriptor reports length 0 and is consumed,
+and on an OUT endpoint the packet stays queued for the next descriptor. A zero-length OUT
+packet completes with length 0 and no AXI traffic. A transfer that finds at its start that
+the endpoint was disabled or halted since its grant ends without an event.
+
+EP_CONFIG with enable 1 on an endpoint that is already enabled, or with a maximum packet of 0
+or above 1024, is refused. HALT on a context that is not configured is refused. A DOORBELL on
+a context that is not configured is ignored. After a bus reset the OUT share and IN allotment
+counts restart at zero, so firmware configures every endpoint again (the contexts keep their
+state, and EP_CONFIG with enable 0 then 1 restores the counts).
 
 Descriptors and DMA
 -------------------

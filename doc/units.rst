@@ -327,9 +327,17 @@ One transfer at a time: one packet of at most 1024 bytes, in at most two bursts 
 5. Sends a COMPLETION event to the message port and pushes the context index to the
    descriptor fetcher's refill queue.
 
-AXI manager interface per engine ``e``: address request ``aw_req``/``ar_req`` (valid, ready, address,
-beats, pages[27:0], first pool word), completion ``wr_done`` (with response) and ``rd_done`` (with
-worst response).
+Each engine has one burst request toward the AXI manager for both directions
+(``burst_valid``, ``burst_ready``, ``burst_write``, ``burst_address[39:0]``, ``burst_beats[6:0]``
+from 1 to 64, ``burst_first_beat[5:0]``, ``burst_last_bytes[3:0]`` with 0 meaning 16, and
+``burst_pages[27:0]``). ``burst_pages`` stays stable from the first burst until the last
+response, because the manager reads it when it moves the W and R beats. Responses are broadcast
+to every engine: ``rd_done_valid``, ``rd_done_id``, ``rd_done_resp`` (the worst response of the
+burst) and ``wr_done_valid``, ``wr_done_id``, ``wr_done_resp``. Completion events go to the
+message port (``completion_valid``, ``completion_ready``, ``completion_data[63:0]``, the event
+word), and refills to the fetcher (``refill_valid``, ``refill_ready``, ``refill_index``).
+Context responses come only for reads, as one-cycle ``bus_resp_valid`` pulses with no ready; a
+write is complete when it is accepted.
 
 AXI manager (``vhub_axi_manager``, bus)
 ---------------------------------------
@@ -343,8 +351,11 @@ to the fetcher. ``rready`` and ``bready`` are 1 unless quiesced.
 Descriptor fetcher (``vhub_desc_fetch``, bus)
 ---------------------------------------------
 
-A queue of context indices (16 entries) filled by doorbells from the message port and refills
-from the engines. For each: context read, fetch up to ``2 - desc_count`` descriptors from the ring
+A queue of context indices (16 entries) filled by doorbells from the message port
+(``doorbell_valid``, ``doorbell_ready``, ``doorbell_index``) and refills from the engines. Its
+reads go to the AXI manager as single beats (``fetch_ar_valid``, ``fetch_ar_ready``,
+``fetch_ar_address``) and come back as ``fetch_r_valid``, ``fetch_r_data``, ``fetch_r_resp``
+with no ready. For each: context read, fetch up to ``2 - desc_count`` descriptors from the ring
 when ``ring_cons != ring_prod`` (AR with ID 15, one 16-byte beat each, at most 2 outstanding
 fetches), then a write of each descriptor into its slot with ``desc_count + 1`` and ``ring_cons +
 1``. The write-back of the first read happens at once; the descriptor writes are separate

@@ -1,0 +1,534 @@
+// Message port: configuration messages in, events out.
+// Words from msg_in pass a port register and a four-entry FIFO into the parser, which
+// gathers up to three words of a message. Device and hub settings leave on the
+// configuration bus, EP_CONFIG, HALT and DOORBELL are read-modify-writes of the context,
+// and the OUT share and IN allotment are counted here. Completions, hub events and our
+// own CONFIG_DONE and ERROR are merged in round robin into a two-entry FIFO ahead of the
+// msg_out port register.
+module vhub_msg_port
+  import vhub_pkg::*;
+#(
+  parameter int DMA_ENGINES = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         quiesce,
+
+  // Mailbox port
+  input  logic [63:0]                  msg_in_data,
+  input  logic                         msg_in_last,
+  input  logic                         msg_in_valid,
+  output logic                         msg_in_ready,
+  output logic [63:0]                  msg_out_data,
+  output logic                         msg_out_last,
+  output logic                         msg_out_valid,
+  input  logic                         msg_out_ready,
+
+  // Configuration bus to the core
+  output logic                         cfg_valid,
+  output logic [7:0]                   cfg_type,
+  output logic [63:0]                  cfg_data0,
+  output logic [63:0]                  cfg_data1,
+  output logic [63:0]                  cfg_data2,
+
+  // Context pipeline requester
+  output logic                         ctx_req_valid,
+  input  logic                         ctx_req_ready,
+  output logic                         ctx_req_write,
+  output logic [7:0]                   ctx_req_index,
+  output logic [127:0]                 ctx_req_context,
+  output logic                         ctx_req_desc_read,
+  output logic                         ctx_req_desc_write,
+  output logic                         ctx_req_desc_slot,
+  output logic [127:0]                 ctx_req_descriptor,
+  output logic                         ctx_req_alloc,
+  output logic                         ctx_req_walk,
+  output logic                         ctx_req_free,
+  output logic [6:0]                   ctx_req_free_page,
+  output logic [2:0]                   ctx_req_free_count,
+  output logic                         ctx_req_final,
+  output logic                         ctx_req_loan_return,
+  input  logic                         bus_resp_valid,
+  input  logic [3:0]                   bus_resp_requester,
+  input  logic [127:0]                 bus_resp_context,
+  input  logic [127:0]                 bus_resp_descriptor,
+  input  logic [27:0]                  bus_resp_pages,
+  input  logic                         bus_resp_alloc_ok,
+
+  // Doorbells to the descriptor fetcher
+  output logic                         doorbell_valid,
+  output logic [7:0]                   doorbell_index,
+  input  logic                         doorbell_ready,
+
+  // Event sources
+  input  logic [DMA_ENGINES-1:0]       completion_valid,
+  input  logic [DMA_ENGINES-1:0][63:0] completion_data,
+  output logic [DMA_ENGINES-1:0]       completion_ready,
+  input  logic                         hub_event_valid,
+  input  logic [63:0]                  hub_event_data,
+  output logic                         hub_event_ready
+);
+
+  localparam logic [3:0] REQUESTER = 4'd15;
+  localparam int SOURCES = DMA_ENGINES + 2;
+
+  typedef enum logic [2:0] {
+    COLLECT,
+    READ,
+    RESPONSE,
+    APPLY,
+    WRITE,
+    DOORBELL,
+    EVENT
+  } state_t;
+
+  // Input port register and FIFO
+  logic         in_ready_q;
+  logic         in_valid_q;
+  logic [63:0]  in_data_q;
+  logic         in_last_q;
+  logic [63:0]  in_fifo_data [4];
+  logic         in_fifo_last [4];
+  logic [1:0]   in_fifo_write_pointer;
+  logic [1:0]   in_fifo_read_pointer;
+  logic [2:0]   in_fifo_count;
+  logic [2:0]   in_fifo_count_next;
+  logic         in_valid_next;
+  logic         in_pop;
+  logic [63:0]  head_data;
+  logic         head_last;
+
+  assign msg_in_ready = in_ready_q && !quiesce;
+  assign in_valid_next = msg_in_valid && msg_in_ready;
+  assign in_fifo_count_next = in_fifo_count + 3'(in_valid_q) - 3'(in_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid_q <= 1'b0;
+      in_ready_q <= 1'b0;
+      in_fifo_write_pointer <= 2'd0;
+      in_fifo_read_pointer <= 2'd0;
+      in_fifo_count <= 3'd0;
+    end else begin
+      in_valid_q <= in_valid_next;
+      // Count a word as arriving whenever ready was high, so the pin does not
+      // reach this register through the adder
+      in_ready_q <= (in_fifo_count_next + 3'(in_ready_q)) < 3'd4;
+      if (in_valid_q)
+        in_fifo_write_pointer <= in_fifo_write_pointer + 2'd1;
+      if (in_pop)
+        in_fifo_read_pointer <= in_fifo_read_pointer + 2'd1;
+      in_fifo_count <= in_fifo_count_next;
+    end
+    in_data_q <= msg_in_data;
+    in_last_q <= msg_in_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      in_fifo_data[in_fifo_write_pointer] <= in_data_q;
+      in_fifo_last[in_fifo_write_pointer] <= in_last_q;
+    end
+  end
+
+  assign head_data = in_fifo_data[in_fifo_read_pointer];
+  assign head_last = in_fifo_last[in_fifo_read_pointer];
+
+  // Parser
+  state_t      state;
+  logic [1:0]  word_count;
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic [63:0] word2;
+  logic [7:0]  message_type;
+  logic [7:0]  last_type;
+  context_t    context_q;
+  logic        accepted;
+  logic        again;
+  logic [6:0]  out_used;
+  logic [5:0]  in_used;
+  logic        own_valid;
+  logic [63:0] own_data;
+  logic        own_ready;
+
+  assign in_pop = (state == COLLECT) && (in_fifo_count != 3'd0);
+  assign message_type = word0[7:0];
+  assign last_type = (word_count == 2'd0) ? head_data[7:0] : word0[7:0];
+
+  assign cfg_type = word0[7:0];
+  assign cfg_data0 = word0;
+  assign cfg_data1 = word1;
+  assign cfg_data2 = word2;
+
+  // Fields of EP_CONFIG, HALT and DOORBELL
+  logic [7:0]  field_index;
+  logic        field_dir_in;
+  logic        field_flag;
+  logic [1:0]  field_type;
+  logic [10:0] field_max;
+  logic [27:0] field_base;
+  logic [7:0]  field_producer;
+  logic [7:0]  new_pages;
+  logic [7:0]  old_pages;
+  logic        max_ok;
+  logic        share_room;
+  packet_t     head_packet;
+  context_t    initial_context;
+  context_t    drained;
+  context_t    updated;
+  logic        update_accepted;
+  logic        update_again;
+  logic        update_free;
+  logic        update_loan_return;
+  logic [6:0]  out_used_next;
+  logic [5:0]  in_used_next;
+
+  assign field_index = word0[15:8];
+  assign field_dir_in = word0[8];
+  assign field_flag = word0[16];
+  assign field_type = word0[18:17];
+  assign field_max = word0[29:19];
+  assign field_base = word1[27:0];
+  assign field_producer = word0[23:16];
+
+  // OUT endpoints reserve two packets, IN endpoints one
+  assign max_ok = (field_max != 11'd0) && (field_max <= 11'(MAX_PACKET));
+  assign new_pages = field_dir_in ? {5'd0, pages_for(field_max)} : {4'd0, pages_for(field_max), 1'b0};
+  assign old_pages = field_dir_in ? {5'd0, pages_for(context_q.max_packet)} : {4'd0, pages_for(context_q.max_packet), 1'b0};
+  assign share_room = field_dir_in ? ({2'd0, in_used} + new_pages <= 8'(IN_ALLOT_SHARE_PAGES))
+                                   : ({1'b0, out_used} + new_pages <= 8'(OUT_SHARE_PAGES));
+  assign head_packet = context_q.packet_head ? context_q.packet1 : context_q.packet0;
+
+  always_comb begin
+    initial_context = '0;
+    initial_context.configured = 1'b1;
+    initial_context.ep_type = field_type;
+    initial_context.dir_in = field_dir_in;
+    initial_context.max_packet = field_max;
+    initial_context.ring_base = field_base;
+  end
+
+  // Disabling frees one queued packet per pass and clears the context on the last pass
+  always_comb begin
+    drained = context_q;
+    if (context_q.packet_count != 2'd0) begin
+      if (context_q.packet_head)
+        drained.packet1 = '0;
+      else
+        drained.packet0 = '0;
+      drained.packet_head = ~context_q.packet_head;
+      drained.packet_count = context_q.packet_count - 2'd1;
+    end
+    if (context_q.packet_count <= 2'd1) begin
+      drained.configured = 1'b0;
+      drained.allot_used = 1'b0;
+      drained.loan_used = 1'b0;
+      drained.desc_count = 2'd0;
+    end
+  end
+
+  always_comb begin
+    updated = context_q;
+    update_accepted = 1'b1;
+    update_again = 1'b0;
+    update_free = 1'b0;
+    update_loan_return = 1'b0;
+    out_used_next = out_used;
+    in_used_next = in_used;
+    case (message_type)
+      MSG_EP_CONFIG: begin
+        if (field_flag) begin
+          update_accepted = !context_q.configured && max_ok && share_room;
+          if (update_accepted) begin
+            updated = initial_context;
+            if (field_dir_in)
+              in_used_next = in_used + new_pages[5:0];
+            else
+              out_used_next = out_used + new_pages[6:0];
+          end
+        end else if (context_q.configured) begin
+          updated = drained;
+          update_free = (context_q.packet_count != 2'd0);
+          update_loan_return = (context_q.packet_count != 2'd0) && context_q.dir_in && head_packet.flag;
+          update_again = (context_q.packet_count > 2'd1);
+          if (context_q.packet_count <= 2'd1) begin
+            // Counts restart from zero after a bus reset, so they are held at zero here
+            if (context_q.dir_in)
+              in_used_next = (in_used > old_pages[5:0]) ? (in_used - old_pages[5:0]) : 6'd0;
+            else
+              out_used_next = (out_used > old_pages[6:0]) ? (out_used - old_pages[6:0]) : 7'd0;
+          end
+        end
+      end
+      MSG_HALT: begin
+        update_accepted = context_q.configured;
+        if (context_q.configured) begin
+          updated.halted = field_flag;
+          if (!field_flag)
+            updated.seq = 5'd0;
+        end
+      end
+      default: begin
+        update_accepted = context_q.configured;
+        if (context_q.configured)
+          updated.ring_prod = field_producer;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= COLLECT;
+      word_count <= 2'd0;
+      cfg_valid <= 1'b0;
+      ctx_req_valid <= 1'b0;
+      doorbell_valid <= 1'b0;
+      own_valid <= 1'b0;
+      out_used <= 7'd0;
+      in_used <= 6'd0;
+      accepted <= 1'b0;
+      again <= 1'b0;
+    end else begin
+      cfg_valid <= 1'b0;
+      if (own_valid && own_ready)
+        own_valid <= 1'b0;
+
+      case (state)
+        COLLECT: begin
+          if (in_pop) begin
+            if (head_last)
+              word_count <= 2'd0;
+            else if (word_count != 2'd3)
+              word_count <= word_count + 2'd1;
+            if (head_last) begin
+              case (last_type)
+                MSG_SET_DEVICE_ADDRESS, MSG_PORT_CONNECT, MSG_HUB_DESCRIPTOR: begin
+                  cfg_valid <= 1'b1;
+                end
+                MSG_EP_CONFIG, MSG_DOORBELL, MSG_HALT: begin
+                  state <= READ;
+                end
+                default: begin
+                  state <= EVENT;
+                end
+              endcase
+            end
+          end
+        end
+
+        READ: begin
+          ctx_req_valid <= 1'b1;
+          if (ctx_req_valid && ctx_req_ready) begin
+            ctx_req_valid <= 1'b0;
+            state <= RESPONSE;
+          end
+        end
+
+        RESPONSE: begin
+          if (bus_resp_valid && (bus_resp_requester == REQUESTER))
+            state <= APPLY;
+        end
+
+        APPLY: begin
+          accepted <= update_accepted;
+          again <= update_again;
+          out_used <= out_used_next;
+          in_used <= in_used_next;
+          ctx_req_valid <= 1'b1;
+          state <= WRITE;
+        end
+
+        WRITE: begin
+          if (ctx_req_ready) begin
+            ctx_req_valid <= 1'b0;
+            if (again) begin
+              state <= READ;
+            end else if (message_type == MSG_DOORBELL) begin
+              doorbell_valid <= accepted;
+              if (accepted)
+                state <= DOORBELL;
+              else
+                state <= COLLECT;
+            end else begin
+              state <= EVENT;
+            end
+          end
+        end
+
+        DOORBELL: begin
+          if (doorbell_ready) begin
+            doorbell_valid <= 1'b0;
+            state <= COLLECT;
+          end
+        end
+
+        EVENT: begin
+          if (!own_valid || own_ready) begin
+            own_valid <= 1'b1;
+            state <= COLLECT;
+          end
+        end
+
+        default: begin
+          state <= COLLECT;
+        end
+      endcase
+    end
+  end
+
+  // Message words, requests and own events
+  always_ff @(posedge clk) begin
+    if (in_pop) begin
+      case (word_count)
+        2'd0: begin
+          word0 <= head_data;
+          word1 <= '0;
+          word2 <= '0;
+        end
+        2'd1: word1 <= head_data;
+        2'd2: word2 <= head_data;
+        default: ;
+      endcase
+    end
+
+    if (state == READ) begin
+      ctx_req_write <= 1'b0;
+      ctx_req_index <= field_index;
+      ctx_req_free <= 1'b0;
+      ctx_req_loan_return <= 1'b0;
+    end
+
+    if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER))
+      context_q <= context_t'(bus_resp_context);
+
+    if (state == APPLY) begin
+      ctx_req_write <= 1'b1;
+      context_q <= updated;
+      ctx_req_free <= update_free;
+      ctx_req_free_page <= head_packet.first_page;
+      ctx_req_free_count <= pages_for(head_packet.length);
+      ctx_req_loan_return <= update_loan_return;
+    end
+
+    if (state == WRITE)
+      doorbell_index <= field_index;
+
+    if ((state == EVENT) && (!own_valid || own_ready)) begin
+      own_data <= '0;
+      if ((message_type == MSG_EP_CONFIG) || (message_type == MSG_HALT)) begin
+        own_data[7:0] <= EVENT_CONFIG_DONE;
+        own_data[15:8] <= field_index;
+        own_data[16] <= accepted;
+        own_data[31:24] <= message_type;
+      end else begin
+        own_data[7:0] <= EVENT_ERROR;
+        own_data[15:8] <= message_type;
+      end
+    end
+  end
+
+  assign ctx_req_context = context_q;
+  assign ctx_req_desc_read = 1'b0;
+  assign ctx_req_desc_write = 1'b0;
+  assign ctx_req_desc_slot = 1'b0;
+  assign ctx_req_descriptor = '0;
+  assign ctx_req_alloc = 1'b0;
+  assign ctx_req_walk = 1'b0;
+  assign ctx_req_final = 1'b0;
+
+  // Hub event slot, taken across the crossing from a registered ready
+  logic        hub_slot_valid;
+  logic [63:0] hub_slot_data;
+  logic        hub_take;
+  logic        hub_slot_ready;
+
+  assign hub_take = hub_event_valid && hub_event_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hub_slot_valid <= 1'b0;
+      hub_event_ready <= 1'b0;
+    end else begin
+      if (hub_take)
+        hub_slot_valid <= 1'b1;
+      else if (hub_slot_ready)
+        hub_slot_valid <= 1'b0;
+      hub_event_ready <= !hub_take && (!hub_slot_valid || hub_slot_ready);
+    end
+    if (hub_take)
+      hub_slot_data <= hub_event_data;
+  end
+
+  // Event merge
+  logic [SOURCES-1:0] event_request;
+  logic [SOURCES-1:0] event_grant;
+  logic               event_take;
+  logic [63:0]        event_word;
+  logic [63:0]        out_fifo_data [2];
+  logic               out_fifo_write_pointer;
+  logic               out_fifo_read_pointer;
+  logic [1:0]         out_fifo_count;
+  logic               out_pop;
+  logic               out_valid_q;
+  logic               out_fire;
+
+  assign event_request = {own_valid, hub_slot_valid, completion_valid};
+  assign event_take = (out_fifo_count != 2'd2) && (|event_request);
+
+  vhub_axi_round_robin #(
+    .N(SOURCES)
+  ) u_event_pick (
+    .clk(clk),
+    .reset(reset),
+    .request(event_request),
+    .advance(event_take),
+    .grant(event_grant)
+  );
+
+  always_comb begin
+    event_word = own_data;
+    if (event_grant[DMA_ENGINES])
+      event_word = hub_slot_data;
+    for (int e = 0; e < DMA_ENGINES; e++) begin
+      if (event_grant[e])
+        event_word = completion_data[e];
+    end
+  end
+
+  assign completion_ready = event_take ? event_grant[DMA_ENGINES-1:0] : '0;
+  assign hub_slot_ready = event_take && event_grant[DMA_ENGINES];
+  assign own_ready = event_take && event_grant[DMA_ENGINES+1];
+
+  always_ff @(posedge clk) begin
+    if (event_take)
+      out_fifo_data[out_fifo_write_pointer] <= event_word;
+  end
+
+  assign out_pop = (out_fifo_count != 2'd0) && (!out_valid_q || out_fire);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_fifo_write_pointer <= 1'b0;
+      out_fifo_read_pointer <= 1'b0;
+      out_fifo_count <= 2'd0;
+      out_valid_q <= 1'b0;
+    end else begin
+      if (event_take)
+        out_fifo_write_pointer <= ~out_fifo_write_pointer;
+      if (out_pop)
+        out_fifo_read_pointer <= ~out_fifo_read_pointer;
+      out_fifo_count <= out_fifo_count + 2'(event_take) - 2'(out_pop);
+      if (out_pop)
+        out_valid_q <= 1'b1;
+      else if (out_fire)
+        out_valid_q <= 1'b0;
+    end
+    if (out_pop)
+      msg_out_data <= out_fifo_data[out_fifo_read_pointer];
+  end
+
+  assign msg_out_valid = out_valid_q && !quiesce;
+  assign msg_out_last = 1'b1;
+  assign out_fire = msg_out_valid && msg_out_ready;
+
+endmodule

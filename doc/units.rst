@@ -61,7 +61,9 @@ Link port (``vhub_link_port``, link domain)
 -------------------------------------------
 
 Port registers at the pins in both directions, quiesce gating of ``link_rx_ready`` and
-``link_tx_valid``, and a two-entry skid buffer on transmit.
+``link_tx_valid``, and a two-entry skid buffer on transmit. ``link_rx_ready`` is a register
+loaded from the link synchronizer's ``quiesce_next``, so it falls on the same edge as
+``quiesce`` and still sits at its pin.
 
 To the RX path: ``rx_word_valid``, ``rx_word_data[63:0]``, ``rx_word_keep[7:0]``,
 ``rx_word_sop``, ``rx_word_eop``, ``rx_word_error``. These are the input port registers; a word
@@ -84,8 +86,8 @@ To the packet engine, one header per packet: ``hdr_valid``, ``hdr_word0[63:0]``,
 ``hdr_word1[63:0]``. ``hdr_valid`` is a one-cycle pulse, and the packet engine must take it
 (at most one header every 8 core cycles).
 
-Disposition from the packet engine, once for each data packet with payload, within 12 core
-cycles of ``hdr_valid``: ``disp_valid`` (pulse), ``disp_kind[1:0]`` (0 drop, 1 pool, 2 hub).
+Disposition from the packet engine, once for each header whose word 0 has type 0x08 and a
+length other than 0, in header order, within 12 core cycles of ``hdr_valid``: ``disp_valid`` (pulse), ``disp_kind[1:0]`` (0 drop, 1 pool, 2 hub).
 Payload words wait in a FIFO of 8 words until then; with kind 1 the path allocates pages and
 writes them; with kind 2 the first payload word goes to ``hub_setup_valid`` /
 ``hub_setup_data[63:0]`` (the 8 SETUP bytes); with kind 0 it drops them.
@@ -97,6 +99,9 @@ last word), ``eop_aborted`` (cut by a link reset). Sent after the last pool writ
 has been accepted, for every packet whose disposition was pool, and also for drop and hub
 dispositions (first page 0). With ``link_down`` the path drops the packet in progress and sends
 ``eop_aborted``; pages already taken stay linked and are freed by the packet engine.
+
+The hub kind forwards the payload word only for an 8-byte payload without error.
+``eop_error`` is also set for framing errors (a packet shorter or longer than its length).
 
 Pool writes (requestor 0): ``pool_wr_valid``, ``pool_wr_addr[10:0]`` (``{page, word[3:0]}``),
 ``pool_wr_data[127:0]``, ``pool_wr_ready``. The data moves in the cycle where valid and ready are
@@ -130,7 +135,8 @@ comes back as ``pool_rd_data[127:0]`` exactly 3 core cycles after the cycle in w
 ready were both 1 (``pool_rd_data_valid`` marks it). Next page of a packet: ``next_page_tx`` =
 next pointer of ``next_query_tx`` (combinational).
 
-With ``link_down`` the TX path empties its queues and buffers, dropping the entries. IN
+Response entries stay stable until taken. With ``link_down`` the TX path holds ``resp_ready``
+and ``hub_resp_ready`` at 1 and drops what it takes, so both queues drain. IN
 packets stay queued in their contexts, so the host's retry finds them.
 
 Packet engine (``vhub_packet_engine``, core)
@@ -166,7 +172,8 @@ Lookup (combinational, registered by the packet engine): ``lookup_route[19:0]``,
 Reverse lookup for ERDY: ``reverse_device[2:0]`` gives ``reverse_route[19:0]`` and
 ``reverse_address[6:0]``.
 
-Writes: from the configuration bus (``SET_DEVICE_ADDRESS``, ``PORT_CONNECT``), and from the hub
+Writes: from the configuration bus (``cfg_valid``, ``cfg_type``, ``cfg_data0``; types
+``SET_DEVICE_ADDRESS`` and ``PORT_CONNECT``), and from the hub
 (``hub_set_address_valid``, ``hub_set_address[6:0]``; ``hub_port_reset_valid``,
 ``hub_port_reset_device[2:0]`` which sets the device's address to 0).
 

@@ -19,6 +19,7 @@ module vhub_clocks (
   output logic       core_reset,
   output logic       bus_quiesce,
   output logic       bus_reset,
+  output logic       link_quiesce_next,
   output logic       link_quiesce,
   output logic       link_reset,
   output logic       bus_step,
@@ -104,6 +105,7 @@ module vhub_clocks (
     .clk(clk_core),
     .reset_in_n(rst_core_n),
     .reset_request(1'b0),
+    .quiesce_next(),
     .quiesce(core_quiesce),
     .reset(core_reset)
   );
@@ -112,6 +114,7 @@ module vhub_clocks (
     .clk(clk_bus),
     .reset_in_n(rst_bus_n),
     .reset_request(core_reset),
+    .quiesce_next(),
     .quiesce(bus_quiesce),
     .reset(bus_reset)
   );
@@ -120,6 +123,7 @@ module vhub_clocks (
     .clk(clk_link),
     .reset_in_n(rst_link_n),
     .reset_request(core_reset),
+    .quiesce_next(link_quiesce_next),
     .quiesce(link_quiesce),
     .reset(link_reset)
   );

@@ -3,6 +3,7 @@ module vhub_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic reset_request,
+  output logic quiesce_next,
   output logic quiesce,
   output logic reset
 );
@@ -27,8 +28,10 @@ module vhub_reset_sync (
   assign request = ~stage2_n | reset_request;
 
   // Quiesce leads reset by one edge on assertion and trails it by one on release
+  assign quiesce_next = request | reset;
+
   always_ff @(posedge clk) begin
-    quiesce <= request | reset;
+    quiesce <= quiesce_next;
     reset <= quiesce & request;
   end
 

@@ -265,8 +265,15 @@ When DMA queues a packet on an IN endpoint that owes an ERDY, the device sends a
 with ``nump`` = packets queued and clears the flag. One data packet is sent for each ACK TP
 with ``nump > 0``. A halted or unconfigured IN endpoint answers any ACK TP with STALL.
 
-PING TP to any configured endpoint of a connected device is answered with PING_RESPONSE.
-STATUS TP on endpoint 0 is answered with ACK (``seq`` of the TP, ``nump = 0``).
+A SETUP packet that finds no free slot gets NRDY. A data packet whose received length differs
+from the header's length is treated as a payload error. If firmware halts or disables the
+endpoint between a data packet's header and its end, the payload is dropped and the answer is
+STALL.
+
+PING TP to any configured endpoint of a connected device is answered with PING_RESPONSE, and a
+PING to an unconfigured endpoint gets no response.
+STATUS TP on endpoint 0 is answered with ACK (``seq`` of the TP, ``nump = 0``), or with STALL
+when the context is unconfigured or halted.
 
 The response TP carries the route, address, endpoint and direction of the request. A DPH
 sent by the device carries its ``length``; its payload follows it without a gap.

@@ -160,6 +160,13 @@ It uses:
   device's route and address;
 * the response queue to the TX path (4 entries).
 
+A header waits while an end-of-packet update of an earlier packet of its own context is owed,
+and headers for other contexts may go ahead of it. The context response on port P must come
+straight from a register, because the rules are applied in the cycle it arrives. With port P
+answering at once, a header's response is queued 7 cycles after ``hdr_valid``, an end of
+packet's 5 cycles after ``eop_valid``, and the disposition comes 7 cycles after ``hdr_valid``
+(10 for back-to-back one-word OUT packets on one context).
+
 Address demultiplexer (``vhub_addr_demux``, core)
 -------------------------------------------------
 

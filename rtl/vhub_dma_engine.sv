@@ -409,7 +409,8 @@ module vhub_dma_engine
         ctx_req_free_count <= pages_of(buffer_length);
         ctx_req_loan_return <= final_write && loan && !((outcome == RUN) && (status == STATUS_DONE));
       end else begin
-        ctx_req_free <= final_write && (outcome == RUN);
+        // A zero-length packet holds no page
+        ctx_req_free <= final_write && (outcome == RUN) && (head_packet.length != 11'd0);
         ctx_req_free_page <= head_packet.first_page;
         ctx_req_free_count <= pages_of(head_packet.length);
         ctx_req_loan_return <= 1'b0;

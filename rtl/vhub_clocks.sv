@@ -10,6 +10,7 @@ module vhub_clocks (
   input  logic       rst_core_n,
   input  logic       rst_bus_n,
   input  logic       rst_link_n,
+  input  logic       hold_domains,
   output logic       clk_core,
   output logic       clk_bus,
   output logic       clk_link,
@@ -100,6 +101,12 @@ module vhub_clocks (
   assign bus_step = bus_phase;
   assign link_phase = {~link_phase_high, ~bus_phase};
 
+  // The bus and link domains follow the core reset, and stay in reset while the
+  // core clears its context memory after it
+  logic domain_hold;
+
+  assign domain_hold = core_reset | hold_domains;
+
   // Reset synchronizers
   vhub_reset_sync u_core_sync (
     .clk(clk_core),
@@ -113,7 +120,7 @@ module vhub_clocks (
   vhub_reset_sync u_bus_sync (
     .clk(clk_bus),
     .reset_in_n(rst_bus_n),
-    .reset_request(core_reset),
+    .reset_request(domain_hold),
     .quiesce_next(),
     .quiesce(bus_quiesce),
     .reset(bus_reset)
@@ -122,7 +129,7 @@ module vhub_clocks (
   vhub_reset_sync u_link_sync (
     .clk(clk_link),
     .reset_in_n(rst_link_n),
-    .reset_request(core_reset),
+    .reset_request(domain_hold),
     .quiesce_next(link_quiesce_next),
     .quiesce(link_quiesce),
     .reset(link_reset)

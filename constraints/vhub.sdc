@@ -24,9 +24,9 @@ if {$vhub_mode eq "func"} {
     # test_mode is a static strap outside scan test.
     set_case_analysis 0 [get_ports test_mode]
 
-    # Sign-off holds scan_en low in this mode, so only the real port registers are
-    # held to the port window. The flow sets VHUB_FLOW and leaves scan_en free, so
-    # that its repair also sees the shift paths through the functional trees.
+    # scan_en is held low in this mode, so only the real port registers are held to
+    # the port window. A flow run may set VHUB_FLOW to leave it free, so that repair
+    # also sees the shift paths through the functional trees.
     if {![info exists ::env(VHUB_FLOW)]} {
         set_case_analysis 0 [get_ports scan_en]
     }

@@ -1,0 +1,82 @@
+# Physical flow of vhub to placement: build/vhub/ holds N_stage.odb, logs/, reports/ and stamps/ (content hashes)
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+STAGE_DIR := $(FLOW_ROOT)/build/vhub
+FLOW_THREADS := 8
+
+# The flow's constraints: the constraints file once it exists, else a stand-in in the build folder
+VHUB_SDC ?= $(firstword $(wildcard $(FLOW_ROOT)/constraints/vhub.sdc $(FLOW_ROOT)/constraints/vhub_func.sdc) $(FLOW_WORK)/minimal.sdc)
+
+# Synthesis in ORFS. DONT_USE_CELLS goes on the command line because the
+# platform overwrites it: the platform's list plus DFFHQx4, which has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_RESULTS := $(FLOW_WORK)/results/asap7/vhub/base
+ORFS_ARGS := DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  VHUB_SDC=$(VHUB_SDC) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+SYNTH_INPUTS := $(FLOW_ROOT)/flow/config.mk $(FLOW_SCRIPTS)/synth.tcl $(VHUB_SDC) \
+  $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv) $(wildcard $(FLOW_WORK)/stubs/*.sv))
+
+ORFS_MAKE := make
+STAMP := python3 $(FLOW_SCRIPTS)/stamp.py
+OPENROAD_ENV := FLOW_HOME=$(FLOW_HOME) VHUB_BUILD=$(STAGE_DIR) VHUB_SDC=$(VHUB_SDC) VHUB_THREADS=$(FLOW_THREADS)
+
+.PHONY: synth floorplan pdn scan place stitch ci-flow check-floorplan FORCE
+FORCE:
+
+synth: $(STAGE_DIR)/1_synth.v
+floorplan: $(STAGE_DIR)/2_1_floorplan.odb
+pdn: $(STAGE_DIR)/2_2_pdn.odb
+scan: $(STAGE_DIR)/2_3_scan.odb
+place: $(STAGE_DIR)/3_place.odb
+stitch: $(STAGE_DIR)/3_2_stitch.odb
+
+# Stamps run every time and change only with their inputs' contents
+$(STAGE_DIR)/stamps/1_synth.sha: $(SYNTH_INPUTS) FORCE
+	@$(STAMP) $@ --var "dont_use=$(SYNTH_DONT_USE)" $(SYNTH_INPUTS)
+
+$(STAGE_DIR)/1_synth.v: $(STAGE_DIR)/stamps/1_synth.sha
+	@mkdir -p $(STAGE_DIR)/logs $(STAGE_DIR)/reports
+	rm -f $@
+	$(ORFS_MAKE) -C $(FLOW_HOME) $(ORFS_ARGS) clean_synth > $(STAGE_DIR)/logs/1_synth.log 2>&1
+	@start=$$(date +%s); \
+	$(ORFS_MAKE) -C $(FLOW_HOME) $(ORFS_ARGS) synth >> $(STAGE_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" > $(STAGE_DIR)/reports/1_synth.time
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_DIR)/1_synth.v.part
+	cp $(FLOW_WORK)/reports/asap7/vhub/base/synth_stat.txt $(STAGE_DIR)/reports/1_synth_stat.txt
+	python3 $(FLOW_SCRIPTS)/vt_share.py $(STAGE_DIR)/1_synth.v.part --max-slvt 28 | tee $(STAGE_DIR)/reports/1_synth_vt.rpt
+	mv $(STAGE_DIR)/1_synth.v.part $@
+
+# One OpenROAD stage: name, script, inputs
+define openroad_stage
+$(STAGE_DIR)/stamps/$(1).sha: $(3) FORCE
+	@$(STAMP) $$@ $(FLOW_SCRIPTS)/$(2) $(FLOW_SCRIPTS)/load.tcl $(VHUB_SDC) $(3)
+
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/stamps/$(1).sha
+	@mkdir -p $(STAGE_DIR)/logs $(STAGE_DIR)/reports
+	rm -f $$@
+	@start=$$$$(date +%s); \
+	$(OPENROAD_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/$(2) > $(STAGE_DIR)/logs/$(1).log 2>&1; \
+	if [ ! -f $$@ ]; then grep -E "Error|ERROR" $(STAGE_DIR)/logs/$(1).log | tail -5; \
+	  echo "$(1) failed, see $(STAGE_DIR)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(STAGE_DIR)/reports/$(1).time
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,floorplan.tcl,$(STAGE_DIR)/1_synth.v))
+$(eval $(call openroad_stage,2_2_pdn,pdn.tcl,$(STAGE_DIR)/2_1_floorplan.odb))
+$(eval $(call openroad_stage,2_3_scan,scan_swap.tcl,$(STAGE_DIR)/2_2_pdn.odb))
+$(eval $(call openroad_stage,3_1_place,place.tcl,$(STAGE_DIR)/2_3_scan.odb))
+$(eval $(call openroad_stage,3_2_stitch,scan_stitch.tcl,$(STAGE_DIR)/3_1_place.odb))
+$(eval $(call openroad_stage,3_place,repair_timing.tcl,$(STAGE_DIR)/3_2_stitch.odb))
+
+# Floorplan and scan targets on the placed database
+CHECK_ENV := $(OPENROAD_ENV) VHUB_CHECK_ODB=$(STAGE_DIR)/3_place.odb VHUB_CHECK_FLOORPLAN=$(STAGE_DIR)/2_3_scan.odb
+check-floorplan: $(STAGE_DIR)/3_place.odb
+	$(CHECK_ENV) openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# CI: the flow through placement, the tools' own checks, then the targets
+ci-flow: $(STAGE_DIR)/3_place.odb
+	$(CHECK_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/ci_checks.tcl
+	$(CHECK_ENV) openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	@cat $(STAGE_DIR)/reports/*.time

@@ -1,0 +1,200 @@
+# Scan chains of vhub: 8 chains shared out among the clock trees by flop
+# count, each ordered by location, stitched after placement
+source [file dirname [info script]]/load.tcl
+
+# Main settings
+set chain_count 8
+set band_height 10.0
+
+read_db $build_dir/3_1_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock trees by their roots in the clock unit
+set roots {core *u_root_mux.u_mux bus *u_bus_mux.u_mux link *u_link_mux.u_mux}
+
+proc tree_of { net } {
+  global roots tree_cache
+  if { [info exists tree_cache($net)] } {
+    return $tree_cache($net)
+  }
+  set tree ""
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    foreach {name pattern} $roots {
+      if { [string match $pattern [$driver getName]] } {
+        set tree $name
+      }
+    }
+    if { $tree eq "" } {
+      set master [[$driver getMaster] getName]
+      if { [string match ICG* $master] } {
+        set tree [tree_of [[$driver findITerm CLK] getNet]]
+      } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+        foreach input [$driver getITerms] {
+          if { [$input isInputSignal] } {
+            set tree [tree_of [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  if { $tree eq "" } {
+    error "clock net [$net getName] leads to no clock root"
+  }
+  set tree_cache($net) $tree
+  return $tree
+}
+
+# Scan flops by tree
+set flops [dict create core {} bus {} link {}]
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    dict lappend flops [tree_of [[$inst findITerm CLK] getNet]] $inst
+  }
+}
+set total 0
+dict for {tree list} $flops {
+  incr total [llength $list]
+}
+
+# Chains per tree in proportion to its flops, at least one for a tree with flops
+set shares [dict create]
+set given 0
+dict for {tree list} $flops {
+  set count [llength $list]
+  set share [expr {$count == 0 ? 0 : max(1, int(floor($chain_count * $count / double($total))))}]
+  dict set shares $tree $share
+  incr given $share
+}
+while { $given < $chain_count } {
+  set best ""
+  set best_load 0
+  dict for {tree list} $flops {
+    set share [dict get $shares $tree]
+    if { $share == 0 } {
+      continue
+    }
+    set load [expr {[llength $list] / double($share)}]
+    if { $load > $best_load } {
+      set best $tree
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr given
+}
+while { $given > $chain_count } {
+  set best ""
+  set best_load 1e30
+  dict for {tree list} $flops {
+    set share [dict get $shares $tree]
+    if { $share <= 1 } {
+      continue
+    }
+    set load [expr {[llength $list] / double($share - 1)}]
+    if { $load < $best_load } {
+      set best $tree
+      set best_load $load
+    }
+  }
+  dict incr shares $best -1
+  incr given -1
+}
+
+proc location { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each tree is cut into vertical slices of equal count, one chain a slice,
+# and each slice is walked in horizontal bands, alternating direction
+proc order_slice { insts band } {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc net_of { iterm name } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open [report_file 3_2_stitch.rpt] w]
+set chain 0
+set band [expr {round($band_height * $dbu)}]
+foreach tree {core bus link} {
+  set share [dict get $shares $tree]
+  if { $share == 0 } {
+    continue
+  }
+  set by_x {}
+  foreach inst [dict get $flops $tree] {
+    lappend by_x [list [lindex [location $inst] 0] $inst]
+  }
+  set by_x [lsort -index 0 -integer $by_x]
+  set count [llength $by_x]
+  for { set slice 0 } { $slice < $share } { incr slice } {
+    set first [expr {$slice * $count / $share}]
+    set last [expr {($slice + 1) * $count / $share - 1}]
+    set members {}
+    foreach item [lrange $by_x $first $last] {
+      lappend members [lindex $item 1]
+    }
+    set members [order_slice $members $band]
+
+    # scan_in, then QN to SI flop by flop
+    set previous [$block findNet "scan_in\[$chain\]"]
+    if { $previous eq "NULL" } {
+      error "scan_in\[$chain\] has no net"
+    }
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set previous [net_of [$inst findITerm QN] "[$inst getName]_qn"]
+    }
+
+    # scan_out through a buffer at the last flop, which replaces the RTL's tie
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    set out_net [odb::dbNet_create $block "scan_out_chain$chain"]
+    $port connect $out_net
+    if { $old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0 } {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set last_box [[lindex $members end] getBBox]
+    $buffer setLocation [$last_box xMin] [$last_box yMin]
+    $buffer setPlacementStatus PLACED
+
+    puts $report "chain $chain tree $tree flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+    incr chain
+  }
+}
+close $report
+global_connect
+detailed_placement
+check_placement -verbose
+puts [exec cat [report_file 3_2_stitch.rpt]]
+
+save_stage 3_2_stitch.odb

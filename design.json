@@ -24,7 +24,8 @@
     "rtl/vhub_desc_fetch.sv",
     "rtl/vhub_axi_manager.sv",
     "rtl/vhub_axi_round_robin.sv",
-    "rtl/vhub_msg_port.sv"
+    "rtl/vhub_msg_port.sv",
+    "rtl/vhub_context_pages.sv"
   ],
   "inc": [],
   "clocks": [

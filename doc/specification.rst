@@ -65,7 +65,12 @@ finished by logic that is still running.
 synchronizers as a timed path, so those domains quiesce and reset while their clocks still
 run. After 32 core cycles of core reset the divider registers are cleared and held, so the
 divided clocks stop low. On release the dividers start on the first core edge after the core
-leaves reset, in phase, and the bus and link domains leave reset 3 of their own edges later.
+leaves reset, in phase. The context pipeline then writes zeros into its three SRAMs, one row
+a cycle for 256 core cycles, because their power-up content could read as a configured
+endpoint. The bus and link domains stay in reset until the clear is done and leave it 2 of
+their own edges later, so ``link_rx_ready``, ``msg_in_ready`` and the AXI handshakes open at
+most 270 core cycles after ``rst_core_n`` rises. A bench or neighbor waits for ``ready``
+rather than counting cycles.
 
 ``rst_bus_n`` alone resets the bus domain (DMA engines, descriptor fetcher, AXI manager,
 message port). The fabric's subordinate port and the mailbox must be held in reset whenever

@@ -2,7 +2,7 @@
 module vhub
   import vhub_pkg::*;
 #(
-  parameter int DMA_ENGINES = 8
+  parameter int DMA_ENGINES = 4
 ) (
   // Clocks
   input  logic         clk_core,

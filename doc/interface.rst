@@ -244,7 +244,8 @@ acknowledge two packets. An ACK with ``nump = 0`` owes an ERDY, as an NRDY does.
 decision is taken at the packet header, but the ERDY is owed only from the end of the packet,
 so an ERDY never reaches the link ahead of the NRDY or ACK that it answers.
 
-When a DMA transfer empties a queue slot of an endpoint that owes an ERDY, the device sends
+A newly configured OUT endpoint has both slots free, so its first data packet is accepted
+without an earlier ERDY. When a DMA transfer empties a queue slot of an endpoint that owes an ERDY, the device sends
 an ERDY with ``nump`` = free slots and clears the flag. ``nump`` counts the free slots when the
 ERDY was raised. A packet that the host sends beyond its credit may take a slot before the
 ERDY is sent, and a later packet within the ERDY's ``nump`` then gets NRDY, which owes a new
@@ -260,6 +261,9 @@ IN endpoint (device to host), ACK TP with sequence ``s``, ``nump = n``, ``retry 
    data packet with ``seq = S``. Otherwise it sends NRDY and owes an ERDY.
 3. An ACK TP with ``r = 1`` and ``s == S`` asks for the oldest packet again, which rules 1 and
    2 already give. A retry with ``n = 0`` is dropped without a response.
+
+An ACK with ``s == S + 1`` on an empty queue acknowledges nothing and is answered by rule 2
+(NRDY when ``n > 0``).
 
 When DMA queues a packet on an IN endpoint that owes an ERDY, the device sends an ERDY
 with ``nump`` = packets queued and clears the flag. One data packet is sent for each ACK TP
@@ -333,7 +337,12 @@ answered with ACK. An unsupported request is answered at the SETUP with STALL.
      - none
 
 ``wPortStatus`` bits: 0 connection, 1 enable, 4 reset, 9 power. ``wPortChange`` bits: 0
-connection change, 4 reset change. Port numbers ``p`` are 1 to 8 in ``wIndex``.
+connection change, 4 reset change. Port numbers ``p`` are 1 to 8 in ``wIndex``. After a block
+reset every port reads 0 in every bit. PORT_CONNECT sets or clears the connection bit (a
+disconnect also clears enable) and sets the connection change bit when the state changes.
+SET_FEATURE(PORT_POWER)
+sets power, PORT_RESET sets enable, and CLEAR_FEATURE(PORT_POWER) clears power only. The reset
+bit always reads 0, because a port reset completes at once.
 
 PORT_RESET on port ``p`` completes at once: device ``p - 1`` goes back to address 0, its
 port becomes enabled, the reset change bit is set and a port event goes to firmware.

@@ -80,3 +80,16 @@ ci-flow: $(STAGE_DIR)/3_place.odb
 	$(CHECK_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/ci_checks.tcl
 	$(CHECK_ENV) openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 	@cat $(STAGE_DIR)/reports/*.time
+
+# Named paths (pool read, arbiter stages) and the placement picture
+.PHONY: report-paths picture
+report-paths: $(STAGE_DIR)/3_place.odb
+	$(OPENROAD_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/report_paths.tcl > $(STAGE_DIR)/logs/report_paths.log 2>&1
+	cat $(STAGE_DIR)/reports/3_place_named_paths.rpt
+
+picture: $(STAGE_DIR)/3_place.odb
+	echo "read_db $(STAGE_DIR)/3_place.odb" > $(FLOW_WORK)/picture_def.tcl
+	echo "write_def $(FLOW_WORK)/picture.def" >> $(FLOW_WORK)/picture_def.tcl
+	openroad -no_init -exit $(FLOW_WORK)/picture_def.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) VHUB_PICTURE_DEF=$(FLOW_WORK)/picture.def VHUB_PICTURE=$(FLOW_ROOT)/doc/images/placement.png \
+	  $(PYTHON_EXE) $(FLOW_SCRIPTS)/picture.py

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only
+the requirements and the plan. Each finding below came with a failing case worked through
+the plan. The table gives the fix that went into the plan and the test or run that covers
+it. Rows S1 and S2 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An OUT context is granted and its ready bit cleared. Before the engine's first
+       context read, the end-of-packet write-back of the next packet sets ready again and a
+       second engine takes the same context, so two packets complete out of order.
+     - serious
+     - Busy vector in the arbiter, set by the grant and cleared only by the engine's final
+       write-back. Eligible means ready and not busy. Ready bits are levels.
+     - bench run ``test=review``: back-to-back OUT packets on one endpoint with every engine
+       busy, completion order and one engine per context checked; arbiter unit bench and
+       formal proof
+   * - R2
+     - The packet engine holds a context from the header to the end of a 1024-byte payload.
+       The DMA write-back for the previous packet waits behind it and the whole pipeline,
+       with the fetcher and the link, stops.
+     - serious
+     - Write-backs have priority and never wait on the lock table. A read of a locked index
+       is parked and replayed without blocking other indices. The packet engine writes back
+       at the header and makes a short second update at the end of the packet.
+     - bench run ``test=review`` (sustained back-to-back OUT on one endpoint while its DMA
+       completes); context pipeline model
+   * - R3
+     - A network IN endpoint whose host interface is down fills the IN share with prefetched
+       packets that are never acknowledged, so every other IN endpoint gets NRDY and engines
+       parked on IN grants stop the OUT drain.
+     - serious
+     - Each IN endpoint has a reserved allotment of one packet and may take one loan from a
+       shared region. An IN context is ready only with room for a packet.
+     - bench run ``test=review``: an IN endpoint never read while another IN endpoint and an
+       OUT endpoint keep moving
+   * - R4
+     - A DMA window opened at the first AR includes the read latency, and in steady duplex the
+       DMA is a quarter busy, so the figure could never reach its limit.
+     - serious
+     - The figure counts R beats of an IN prefetch burst and W beats of an OUT drain burst,
+       first beat to last over at least 512 beats, and takes the lesser.
+     - bench run ``test=workload`` (``dma_beats_per_kcycle``)
+   * - R5
+     - GET_STATUS on a hub port needs a 4-byte data stage, but the hub is not a pool
+       requestor and the TX path read payload only from the pool.
+     - moderate
+     - A second payload source in the TX path for short payloads from the hub (port status,
+       the firmware-loaded hub descriptor, the status change bitmap).
+     - bench runs ``test=latency`` and ``test=hub``
+   * - R6
+     - With the synchronizer's asynchronous assertion gating ``link_rx_ready``, a reset within
+       the link cycle dropped ready after the neighbor had sampled it, so a counted word was
+       lost, and the neighbor's flop could go metastable.
+     - serious
+     - Reset assertion and release are synchronous. Each synchronizer gives a registered
+       ``quiesce`` one edge ahead of ``reset``, and only ``quiesce`` closes the handshakes.
+     - bench run ``test=resets``: each reset asserted at every core phase of a transfer,
+       delivered words checked
+   * - R7
+     - A bus reset in the middle of an AXI burst made the manager forget it while the fabric
+       still owed and expected beats, so stale beats reached a new transfer.
+     - serious
+     - The interface reset is shared by both ends. The fabric's subordinate port and the
+       mailbox are held in reset whenever the bus domain is.
+     - bench run ``test=resets``: the memory and mailbox models reset with the bus domain,
+       and no beat crosses a reset
+   * - R8
+     - Yosys ties an inferred clock gate's test enable low, so in shift a register bank behind
+       it holds and its chain loses bits.
+     - serious
+     - The scan script connects every clock gate's test enable to ``scan_en``, and the
+       floorplan and scan check fails on any that is not.
+     - floorplan and scan check; scan shift simulation through every chain
+   * - R9
+     - ``rst_core_n`` falling just before a core edge reached the divider inside its setup
+       window, so the dividers could emit a runt edge, and a crossing flag sampled an
+       unsynchronized edge.
+     - moderate
+     - All reset assertion is synchronous. The core's synchronized reset drives the bus and
+       link synchronizers as a timed path, and the dividers are cleared only after the divided
+       domains have seen their reset.
+     - bench run ``test=resets``; divider phase check in netlist simulation
+   * - R10
+     - In shift the bus and link muxes took ``scan_clk`` straight into their trees, skipping
+       the root mux and the divider, so crossing pairs saw about 100 ps of skew.
+     - serious
+     - The bus and link test inputs come from the core root through a delay cell matched to
+       the divider. The divided insertion is planned at 380 to 410 ps and the core at 330 to
+       350 ps.
+     - clock insertion and skew script in both modes and corners (after the clock tree)
+   * - R11
+     - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about
+       1,023 ps at the slow corner, before skew.
+     - serious
+     - 650 ps of logic per stage. The grant is registered and the busy bit is set from it in
+       the next cycle, when stage two skips the granted group.
+     - placed timing at the slow corner (runs table); arbiter standalone timing
+   * - R12
+     - The link port budget left out the setup uncertainty: 4.0 - 2.6 - 0.12 is 1.28 ns.
+     - moderate
+     - The plan states 1.28 ns.
+     - port timing at the slow corner
+   * - R13
+     - The unit table adds up to 51,800 cells at eight engines, so seven would come nearer
+       50,000.
+     - moderate
+     - 32,600 plus 2,400 per engine, and the first synthesis's count picks the engine count.
+     - first synthesis (runs table)
+   * - R14
+     - With one feed point per pad every 50 um, the pool region reads 3.3 to 3.5% of IR drop.
+     - moderate
+     - Each 16 um pad feeds along the strap under it, and the pool region is checked first,
+       with the pad pitch halved over the macros if it reads over 2.5%.
+     - sign-off's IR check (after routing)
+   * - S1
+     - Eight IN endpoints each hold an unread packet filling their allotment. The shared
+       region has room for one packet, so all eight are ready, and with nothing debited at the
+       grant all eight are granted. Seven engines then wait for pages that only a host ACK can
+       free.
+     - serious
+     - A grant that needs a loan takes it in the grant cycle, or is dropped without setting
+       busy. The context stays ready and is granted when a loan comes back.
+     - arbiter unit bench and formal proof; bench run ``test=review`` (eight unread IN
+       endpoints)
+   * - S2
+     - Only context 5 is ready and two engines are free. Stage one selects 5 again in the cycle
+       when the grant register holds it and busy is not yet set, and stage two grants the stale
+       selection a cycle later, so two engines work on one context.
+     - serious
+     - While the grant register is valid, its one-hot bit is masked out of stage one's
+       eligible vector, and stage two still skips the granted group.
+     - arbiter unit bench (directed case) and formal proof (no grant while busy or in flight)

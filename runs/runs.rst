@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is the worst setup slack per clock in ps
+(core, bus, link) at the slow corner with ideal clocks and placement-estimated wires, until
+the clock tree exists. Hold is not repaired before the clock tree. Overflow and DRC count
+need global and detailed routing and are blank until then. Area is standard cells plus
+macros from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core / bus / link
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - 01
+     - ed0dee2
+     - placement and setup repair
+     - +14.8 / +157.7 / +117.2
+     - 0
+     - not repaired
+     -
+     -
+     - 69,181 (8 engines)
+     - 24,559
+   * - 02
+     - 662716a
+     - placement and setup repair
+     - +32.7 / +207.8 / +158.8
+     - 0
+     - not repaired
+     -
+     -
+     - 58,069 (4 engines)
+     - 22,884

@@ -141,8 +141,9 @@ taken in the grant cycle. No engine ever waits for pages after its grant.
 Arbiter bound
 -------------
 
-The arbiter grants in round robin, so between the cycle when a context becomes eligible and its
-grant every other context is granted at most once. A grant needs an idle engine. A transfer
+The arbiter grants in two-level round robin, so between the cycle when a context becomes
+eligible and its grant at most 255 other grants are made (a context alone in its group may be
+granted several times among them, but the count of 255 holds). A grant needs an idle engine. A transfer
 moves at most 64 beats on its data channel, and the R and W channels each carry one beat per bus
 cycle, so with every engine busy one engine becomes idle at least every ``64 + T`` bus cycles,
 where ``T`` is the fixed overhead of a transfer (context accesses and the AXI response latency

@@ -262,20 +262,29 @@ Arbiter (``vhub_arbiter``, core)
 --------------------------------
 
 256 ready bits, 256 loan flags and a 256-bit busy vector. A context is eligible when ready, not
-busy, and not needing a loan while none is free. Stage one finds the first eligible index at or
-after a pointer in each of 16 groups of 16, stage two picks a group after the last granted
-group, and the grant register holds the one-hot result. Busy is set from the grant register in
-the next cycle. In the cycle when the grant register is valid its index is masked from stage
-one, and its group is skipped by stage two. A grant that needs a loan takes one of the 4 loans
-in the grant cycle, or is dropped without setting busy when none is left.
+busy, and not needing a loan while none is free. Ready writes are registered on entry, so a
+grant reflects the writes up to the cycle before it, and a write to a context between stage one
+and its grant drops that grant (no busy bit, pointers unchanged). Stage one finds the first
+eligible index at or after a pointer in each of 16 groups of 16, and stage two picks a group
+after the last granted one. The grant register loads at the end of bus phase 1 and is issued or
+dropped in phase 0, so a stage-two result is only used in a cycle whose stage one already ran
+with the issued grant masked out. The mask covers the grant being issued, so a grant dropped for
+lack of an engine costs its context nothing, and the issued group is searched again from its
+post-issue pointer. Busy is set when the grant issues. A grant that needs a loan takes one of
+the 4 loans in that cycle, or is dropped without setting busy when none is left.
 
-Grants go to the bus domain: ``grant_valid``, ``grant_engine[3:0]`` (the lowest idle engine),
-``grant_index[7:0]``, ``grant_loan``, from a core register following the crossing rule.
-``engine_idle[DMA_ENGINES-1:0]`` comes from the engines. At most one grant per bus cycle.
+Grants go to the bus domain: ``grant_valid``, ``grant_engine[3:0]``, ``grant_index[7:0]``,
+``grant_loan``, from core registers written at the end of phase 0, at most one per bus cycle.
+``engine_idle[DMA_ENGINES-1:0]`` is sampled at the end of phase 0, and the arbiter keeps its own
+table of engines in flight (context and loan flag), granting the lowest engine that was idle at
+the last sample and is not in flight. An engine's ``engine_idle`` falls at the bus edge that
+takes its grant and stays low until after its final write-back.
 
-From the context pipeline: ``busy_clear_valid``, ``busy_clear_index``, ``loan_return_valid``. With
-``bus_down``: busy vector cleared, loans held by engines in flight returned (the arbiter keeps
-one loan flag per engine), and the grant pipeline emptied.
+From the context pipeline: ``busy_clear_valid``, ``busy_clear_index``, ``loan_return_valid`` (only
+for loans held by queued packets or returned by a failed transfer's final write). With
+``bus_down`` the busy vector is cleared, the loans of engines in flight are returned one per
+cycle from the second ``bus_down`` cycle, and the grant pipeline is emptied. A final write-back
+may still arrive in the first ``bus_down`` cycle and none after it.
 
 Pool (``vhub_pool``, core)
 --------------------------
@@ -316,8 +325,14 @@ Each request is registered at its bank (the bank request register) before the SR
 output goes through the 8:1 bank multiplexer into one of two read registers (core readers and
 requestor 2), so a read takes 3 core cycles from acceptance to the read register.
 
+``pool_wr_ready`` and ``pool_rd_ready`` are combinational from ``bus_step``, the bus requests of
+the phase and the RX and TX addresses. The requestor 3 write is staged at the end of phase 0,
+enters its bank register at the end of phase 1 and reaches the SRAM at the end of the next phase
+0. ``pool_rd_data`` is 0 when no read returns.
+
 The page allocator keeps a 128-bit free map, a registered next free page for each of its two
-allocation ports, and the 128 next pointers. Ports A (RX) and B (context pipeline) each take at
+allocation ports (port A offers the lowest free page, port B the highest), and the 128 next
+pointers, which have no reset and are defined once a page is linked. Ports A (RX) and B (context pipeline) each take at
 most one page per cycle; A wins when both want the last free page. One free port. Two next
 pointer queries (TX and context pipeline). ``free_pages[7:0]`` is the count of free pages.
 

@@ -1,0 +1,35 @@
+# Arbiter proofs: case B (no grant of a busy context), case A (loans) and
+# the RTL's own assertions in task safety; the progress bound and the
+# fairness bound in their own tasks; everything to a fixed depth from reset
+# in task bounded
+[tasks]
+safety
+progress
+fairness
+bounded
+
+[options]
+safety: mode prove
+progress: mode prove
+fairness: mode prove
+fairness: timeout 1800
+bounded: mode bmc
+bounded: depth 40
+
+[engines]
+safety: abc pdr
+progress: abc pdr
+fairness: abc pdr
+bounded: abc bmc3
+
+[script]
+safety: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=0
+progress: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G PROGRESS=1
+fairness: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1
+bounded: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1 -G PROGRESS=1
+prep -top arbiter_props
+
+[files]
+../../rtl/vhub_pkg.sv
+../../rtl/vhub_arbiter.sv
+arbiter_props.sv

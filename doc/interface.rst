@@ -195,7 +195,9 @@ Response latency
 ~~~~~~~~~~~~~~~~
 
 Every TP or data packet that asks for a response gets exactly one, in the order in which
-the requests for one endpoint arrived. With no other traffic and ``link_tx_ready`` held at
+the requests for one endpoint arrived, as long as the host keeps at most 10 requests open that
+wait for a response (requests to the hub count among them, and the hub takes one control
+request at a time on each of its endpoints). With no other traffic and ``link_tx_ready`` held at
 1, the first word of the response is valid at ``link_tx`` at most 5 ``clk_link`` cycles after
 the edge on which the last word of the request moved at ``link_rx`` (the edge of the request
 counts as 0, and the first edge that samples the response with ``link_tx_valid`` at 1 counts

@@ -92,7 +92,10 @@ module vhub_packet_engine
   localparam logic [1:0] STATE_WRITE = 2'd3;
 
   localparam int FIFO_DEPTH = 4;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int OPEN_REQUESTS = 10;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = QUEUE_BITS + 1;
   localparam int HISTORY = 8;
 
   // Route, address, endpoint and direction of a request, as its response carries them
@@ -836,21 +839,23 @@ module vhub_packet_engine
   end
 
   // --------------------------------------------------------------------------
-  // Response queue. A protocol response that finds it full is dropped, and the
-  // host recovers by its time-out; ERDYs leave one entry free for responses.
+  // Response queue. Every request that the host holds open may still owe one
+  // response, so ERDYs enter only while OPEN_REQUESTS entries stay free behind
+  // them. A protocol response then finds the queue full only when the host
+  // keeps more requests open than that, and is dropped.
   // --------------------------------------------------------------------------
   entry_t     queue [QUEUE_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [2:0] queue_count;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [COUNT_BITS-1:0] queue_count;
   logic       queue_push;
   logic       queue_pop;
   entry_t     queue_in;
   entry_t     queue_head;
   logic       quiet_now;
 
-  assign queue_room = (queue_count != 3'(QUEUE_DEPTH));
-  assign erdy_room = (queue_count < 3'(QUEUE_DEPTH - 1));
+  assign queue_room = (queue_count != COUNT_BITS'(QUEUE_DEPTH));
+  assign erdy_room = (queue_count < COUNT_BITS'(QUEUE_DEPTH - OPEN_REQUESTS));
   assign quiet_now = op_eop ? owed_now.quiet : header.stale;
   assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now) | erdy_push);
   assign queue_in = (state == STATE_WAIT) ? push_entry : erdy_entry;
@@ -864,19 +869,19 @@ module vhub_packet_engine
 
   always_ff @(posedge clk) begin
     if (reset | link_down) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
     end else begin
       if (queue_push)
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 1'b1;
       if (queue_pop)
-        queue_read <= queue_read + 2'd1;
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+        queue_read <= queue_read + 1'b1;
+      queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
     end
   end
 
-  assign resp_valid = (queue_count != 3'd0);
+  assign resp_valid = (queue_count != '0);
   assign resp_word0 = {11'd0, queue_head.word0};
   assign resp_word1 = {53'd0, queue_head.length};
   assign resp_source = queue_head.source;

@@ -1787,7 +1787,7 @@ module packet_engine_tb;
     end_test();
   endtask
 
-  // Response queue full: responses beyond four are dropped, nothing hangs
+  // Response queue full: responses beyond sixteen are dropped, nothing hangs
   task automatic test_queue_full();
     int seen;
     start_test("queue_full");
@@ -1795,14 +1795,14 @@ module packet_engine_tb;
     memory[IN1] = in_context(1024);
     resp_ready <= 1'b0;
     force resp_ready = 1'b0;
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 18; k++)
       send(device_tp(0, 1, 1, TP_PING, 0, 0, 0), 0);
-    cycles(80);
+    cycles(240);
     release resp_ready;
     settle();
     seen = responses.size();
-    if (seen != 4)
-      fail($sformatf("%0d responses after a full queue, expected 4", seen));
+    if (seen != 16)
+      fail($sformatf("%0d responses after a full queue, expected 16", seen));
     responses.delete();
     header_items.delete();
     p_ops.delete();

@@ -1,0 +1,32 @@
+# Local build and run of the top-level testbench with Verilator.
+# RTL defaults to the design's sources; RTL=... builds against another set (for example a stub).
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/tb
+RTL ?= $(filter-out $(ROOT)/rtl/vhub_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+CELLS ?= $(wildcard $(ROOT)/sim/cells/*.v)
+BENCH := $(ROOT)/tb/vhub_ref_pkg.sv $(ROOT)/tb/vhub_tb_link.sv $(ROOT)/tb/vhub_tb_axi_mem.sv \
+         $(ROOT)/tb/vhub_tb_mailbox.sv $(ROOT)/tb/vhub_tb.sv
+TESTS := workload latency errors review hub arbiter reset_link reset_bus reset_core reset_all
+PERIOD ?= 1
+OPT ?= -O2
+
+.PHONY: build run $(TESTS)
+
+build: $(BUILD)/obj/Vvhub_tb
+
+$(BUILD)/obj/Vvhub_tb: $(BENCH) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=$(OPT) OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  --top-module vhub_tb -Mdir $(BUILD)/obj $(ROOT)/rtl/vhub_pkg.sv $(RTL) $(CELLS) $(BENCH) \
+	  > $(BUILD)/verilator.log 2>&1 || (tail -40 $(BUILD)/verilator.log; false)
+
+# The reset_all run starts from a random state
+ARGS_reset_all := +verilator+rand+reset+2 +verilator+seed+7
+
+$(TESTS): build
+	cd $(ROOT) && $(BUILD)/obj/Vvhub_tb +test=$@ $(ARGS_$@) +seed=1 +period_ns=$(PERIOD) > $(BUILD)/$@.log 2>&1; \
+	  grep -E "FIGURE|BENCH" $(BUILD)/$@.log | tail -8
+
+run: $(TESTS)

@@ -1,0 +1,1873 @@
+// Self-checking top-level testbench of vhub
+`timescale 1ns/1ps
+
+module vhub_tb;
+  import vhub_pkg::*;
+  import vhub_ref_pkg::*;
+
+  // Clocks, resets and test pins
+  real period_ns = 1.0;
+  logic clk_core = 0;
+  logic scan_clk = 0;
+  logic rst_core_n = 0;
+  logic rst_bus_n = 0;
+  logic rst_link_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  wire clk_bus_out;
+  wire clk_link_out;
+
+  // Link
+  wire [63:0] link_rx_data;
+  wire [7:0] link_rx_keep;
+  wire link_rx_sop;
+  wire link_rx_eop;
+  wire link_rx_error;
+  wire link_rx_valid;
+  wire link_rx_ready;
+  wire [63:0] link_tx_data;
+  wire [7:0] link_tx_keep;
+  wire link_tx_sop;
+  wire link_tx_eop;
+  wire link_tx_error;
+  wire link_tx_valid;
+  wire link_tx_ready;
+
+  // AXI4
+  wire [3:0] axi_awid;
+  wire [39:0] axi_awaddr;
+  wire [7:0] axi_awlen;
+  wire axi_awvalid;
+  wire axi_awready;
+  wire [127:0] axi_wdata;
+  wire [15:0] axi_wstrb;
+  wire axi_wlast;
+  wire axi_wvalid;
+  wire axi_wready;
+  wire [3:0] axi_bid;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  wire axi_bready;
+  wire [3:0] axi_arid;
+  wire [39:0] axi_araddr;
+  wire [7:0] axi_arlen;
+  wire axi_arvalid;
+  wire axi_arready;
+  wire [3:0] axi_rid;
+  wire [127:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+  wire axi_rvalid;
+  wire axi_rready;
+
+  // Messages
+  wire [63:0] msg_in_data;
+  wire msg_in_last;
+  wire msg_in_valid;
+  wire msg_in_ready;
+  wire [63:0] msg_out_data;
+  wire msg_out_last;
+  wire msg_out_valid;
+  wire msg_out_ready;
+
+  wire link_down_pins = !rst_link_n || !rst_core_n;
+  wire bus_down_pins = !rst_bus_n || !rst_core_n;
+
+  vhub dut (
+    .clk_core      (clk_core),
+    .scan_clk      (scan_clk),
+    .clk_bus_out   (clk_bus_out),
+    .clk_link_out  (clk_link_out),
+    .rst_core_n    (rst_core_n),
+    .rst_bus_n     (rst_bus_n),
+    .rst_link_n    (rst_link_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .link_rx_data  (link_rx_data),
+    .link_rx_keep  (link_rx_keep),
+    .link_rx_sop   (link_rx_sop),
+    .link_rx_eop   (link_rx_eop),
+    .link_rx_error (link_rx_error),
+    .link_rx_valid (link_rx_valid),
+    .link_rx_ready (link_rx_ready),
+    .link_tx_data  (link_tx_data),
+    .link_tx_keep  (link_tx_keep),
+    .link_tx_sop   (link_tx_sop),
+    .link_tx_eop   (link_tx_eop),
+    .link_tx_error (link_tx_error),
+    .link_tx_valid (link_tx_valid),
+    .link_tx_ready (link_tx_ready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .msg_in_data   (msg_in_data),
+    .msg_in_last   (msg_in_last),
+    .msg_in_valid  (msg_in_valid),
+    .msg_in_ready  (msg_in_ready),
+    .msg_out_data  (msg_out_data),
+    .msg_out_last  (msg_out_last),
+    .msg_out_valid (msg_out_valid),
+    .msg_out_ready (msg_out_ready)
+  );
+
+  vhub_tb_link host (
+    .clk          (clk_link_out),
+    .domain_reset (link_down_pins),
+    .rx_data      (link_rx_data),
+    .rx_keep      (link_rx_keep),
+    .rx_sop       (link_rx_sop),
+    .rx_eop       (link_rx_eop),
+    .rx_error     (link_rx_error),
+    .rx_valid     (link_rx_valid),
+    .rx_ready     (link_rx_ready),
+    .tx_data      (link_tx_data),
+    .tx_keep      (link_tx_keep),
+    .tx_sop       (link_tx_sop),
+    .tx_eop       (link_tx_eop),
+    .tx_error     (link_tx_error),
+    .tx_valid     (link_tx_valid),
+    .tx_ready     (link_tx_ready)
+  );
+
+  vhub_tb_axi_mem memory (
+    .clk     (clk_bus_out),
+    .reset   (bus_down_pins),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  vhub_tb_mailbox mailbox (
+    .clk       (clk_bus_out),
+    .reset     (bus_down_pins),
+    .in_data   (msg_in_data),
+    .in_last   (msg_in_last),
+    .in_valid  (msg_in_valid),
+    .in_ready  (msg_in_ready),
+    .out_data  (msg_out_data),
+    .out_last  (msg_out_last),
+    .out_valid (msg_out_valid),
+    .out_ready (msg_out_ready)
+  );
+
+  // Clocks
+  initial begin
+    dma_engines = dut.DMA_ENGINES;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+  end
+
+  always #(period_ns / 2.0) clk_core = ~clk_core;
+  always #5.0 scan_clk = ~scan_clk;
+
+  // Cycle counts shared with the reference model
+  always @(posedge clk_core)
+    core_now = core_now + 1;
+  always @(posedge clk_link_out)
+    link_now = link_now + 1;
+  always @(posedge clk_bus_out)
+    bus_now = bus_now + 1;
+
+  // Monitors
+  // Nothing is judged before the first reset has acted (monitoring is 0 until then).
+
+  bit monitoring = 0;
+  int link_pin_edges = 0;
+  int core_pin_link_edges = 0;
+  longint link_closed_until = -1;
+  int bus_pin_edges = 0;
+  int core_pin_bus_edges = 0;
+  longint bus_closed_until = -1;
+  int core_low_cycles = 0;
+  int core_high_cycles = 0;
+  logic bus_clock_before = 0;
+  real last_bus_rise = 0.0;
+  real last_link_rise = 0.0;
+
+  always @(posedge clk_link_out) begin
+    link_pin_edges = rst_link_n ? 0 : link_pin_edges + 1;
+    core_pin_link_edges = rst_core_n ? 0 : core_pin_link_edges + 1;
+    if (link_pin_edges >= 4)
+      link_closed_until = link_now + 2;
+    if (core_pin_link_edges >= 6)
+      link_closed_until = link_now + 3;
+  end
+
+  always @(posedge clk_bus_out) begin
+    bus_pin_edges = rst_bus_n ? 0 : bus_pin_edges + 1;
+    core_pin_bus_edges = rst_core_n ? 0 : core_pin_bus_edges + 1;
+    if (bus_pin_edges >= 4)
+      bus_closed_until = bus_now + 2;
+    if (core_pin_bus_edges >= 8)
+      bus_closed_until = bus_now + 3;
+  end
+
+  // After rst_core_n rises the ports stay closed through the context clear (256 core
+  // cycles) and open at most 270 core cycles after the rise. The edge on which a waiting
+  // word can first move is kept for the runs.
+  localparam longint CLEAR_CYCLES = 256;
+  localparam longint PORT_OPEN_BOUND = 270;
+  longint core_rise = -1;
+  bit link_open_seen = 1;
+  bit bus_open_seen = 1;
+  bit open_late_reported = 0;
+  longint link_open_edge = -1;
+  longint bus_open_edge = -1;
+
+  always @(posedge rst_core_n) begin
+    core_rise = core_now;
+    link_open_seen = 0;
+    bus_open_seen = 0;
+    open_late_reported = 0;
+  end
+
+  function automatic bit in_context_clear();
+    return core_rise >= 0 && rst_core_n && core_now - core_rise < CLEAR_CYCLES;
+  endfunction
+
+  always @(negedge clk_link_out)
+    if (!link_open_seen && rst_core_n && link_rx_ready === 1) begin
+      link_open_seen = 1;
+      link_open_edge = link_now + 1;
+      note($sformatf("link_rx_ready open %0d core cycles after rst_core_n rose", core_now - core_rise));
+    end
+
+  always @(negedge clk_bus_out)
+    if (!bus_open_seen && rst_core_n && msg_in_ready === 1) begin
+      bus_open_seen = 1;
+      bus_open_edge = bus_now + 1;
+      note($sformatf("msg_in_ready open %0d core cycles after rst_core_n rose", core_now - core_rise));
+    end
+
+  always @(negedge clk_core)
+    if (monitoring && !open_late_reported && core_rise >= 0 && rst_core_n && core_now - core_rise > PORT_OPEN_BOUND &&
+        (!link_open_seen || !bus_open_seen)) begin
+      fail($sformatf("%s still closed %0d core cycles after rst_core_n rose", !link_open_seen ? "link_rx_ready" :
+                     "msg_in_ready", PORT_OPEN_BOUND));
+      open_late_reported = 1;
+    end
+
+  // Handshakes stay closed while the logic behind a port is in reset
+  always @(negedge clk_link_out)
+    if (monitoring && (link_now + 1 <= link_closed_until || in_context_clear())) begin
+      if (link_rx_ready !== 0 || link_tx_valid !== 0)
+        fail($sformatf("link handshake open while the link domain is in reset (rx_ready %b, tx_valid %b, %0d edges before the end of the closed window)",
+                       link_rx_ready, link_tx_valid, link_closed_until - link_now - 1));
+    end
+
+  always @(negedge clk_bus_out)
+    if (monitoring && (bus_now + 1 <= bus_closed_until || in_context_clear())) begin
+      if (axi_awvalid !== 0 || axi_wvalid !== 0 || axi_arvalid !== 0 || axi_rready !== 0 || axi_bready !== 0 ||
+          msg_in_ready !== 0 || msg_out_valid !== 0)
+        fail($sformatf("bus handshake open while the bus domain is in reset (awvalid %b wvalid %b arvalid %b rready %b bready %b msg_in_ready %b msg_out_valid %b, %0d edges before the end of the closed window)",
+                       axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready, msg_in_ready, msg_out_valid,
+                       bus_closed_until - bus_now - 1));
+    end
+
+  // Divided clocks: in phase, at their periods, and stopped low in a long core reset
+  always @(negedge clk_core) begin
+    bus_clock_before = clk_bus_out;
+    core_low_cycles = rst_core_n ? 0 : core_low_cycles + 1;
+    core_high_cycles = rst_core_n ? core_high_cycles + 1 : 0;
+    if (monitoring && core_low_cycles >= 40 && (clk_bus_out !== 0 || clk_link_out !== 0))
+      fail("divided clocks still running 40 core cycles into the core reset");
+  end
+
+  always @(posedge clk_link_out) begin
+    if (monitoring && !(clk_bus_out === 1 && bus_clock_before === 0))
+      fail("clk_link_out rose without a rising clk_bus_out");
+    if (monitoring && core_high_cycles > 16 && last_link_rise > 0.0 &&
+        ($realtime - last_link_rise) > 4.01 * period_ns)
+      fail($sformatf("clk_link_out period %0.3f ns", $realtime - last_link_rise));
+    last_link_rise = $realtime;
+  end
+
+  always @(posedge clk_bus_out) begin
+    if (monitoring && core_high_cycles > 16 && last_bus_rise > 0.0 &&
+        (($realtime - last_bus_rise) > 2.01 * period_ns || ($realtime - last_bus_rise) < 1.99 * period_ns))
+      fail($sformatf("clk_bus_out period %0.3f ns", $realtime - last_bus_rise));
+    last_bus_rise = $realtime;
+  end
+
+  // Trace of the reset pins and the clock restart
+  always @(rst_core_n or rst_bus_n or rst_link_n)
+    note($sformatf("reset pins core %b bus %b link %b", rst_core_n, rst_bus_n, rst_link_n));
+
+  always @(posedge clk_link_out)
+    if (core_high_cycles > 0 && core_high_cycles < 400 && link_pin_edges == 0 && verbose)
+      note($sformatf("clk_link_out edge %0d cycles after the core reset", core_high_cycles));
+
+  // Scoreboard watchdogs, once a link cycle
+  always @(negedge clk_link_out)
+    if (monitoring && model != null)
+      model.watch();
+
+  // Firmware: messages, rings and descriptors
+
+  function automatic message make_message(logic [63:0] word0);
+    message m;
+    m = new();
+    m.words.push_back(word0);
+    return m;
+  endfunction
+
+  task automatic wait_bus(int cycles);
+    repeat (cycles) @(posedge clk_bus_out);
+  endtask
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge clk_link_out);
+  endtask
+
+  task automatic wait_mailbox();
+    while (!mailbox.idle())
+      @(posedge clk_bus_out);
+    wait_bus(16);
+  endtask
+
+  task automatic wait_config_done();
+    longint limit;
+    limit = bus_now + 2000;
+    while (!mailbox.idle() && bus_now < limit)
+      @(posedge clk_bus_out);
+    while (model.config_expect.size() > 0 && bus_now < limit)
+      @(posedge clk_bus_out);
+  endtask
+
+  task automatic connect_device(int device, logic [6:0] address);
+    message m;
+    m = make_message({41'h0, 1'b1, 5'h0, 3'(device), MSG_PORT_CONNECT});
+    mailbox.send(m);
+    m = make_message({41'h0, address, 5'h0, 3'(device), MSG_SET_DEVICE_ADDRESS});
+    mailbox.send(m);
+    wait_mailbox();
+  endtask
+
+  task automatic disconnect_device(int device);
+    mailbox.send(make_message({47'h0, 1'b0, 5'h0, 3'(device), MSG_PORT_CONNECT}));
+    wait_mailbox();
+  endtask
+
+  task automatic load_hub_descriptor();
+    message m;
+    logic [63:0] second;
+    logic [63:0] third;
+    for (int i = 0; i < 12; i++)
+      model.hub_descriptor[i] = (i == 0) ? 8'd12 : (i == 1) ? 8'h2A : 8'(8'h30 + i * 7);
+    second = '0;
+    third = '0;
+    for (int i = 0; i < 8; i++)
+      second[8 * i +: 8] = model.hub_descriptor[i];
+    for (int i = 0; i < 4; i++)
+      third[8 * i +: 8] = model.hub_descriptor[8 + i];
+    m = make_message({56'h0, MSG_HUB_DESCRIPTOR});
+    m.words.push_back(second);
+    m.words.push_back(third);
+    mailbox.send(m);
+    wait_mailbox();
+  endtask
+
+  // Configure an endpoint and wait for CONFIG_DONE; returns the predicted acceptance
+  task automatic configure(int index, bit enable, int max_packet, output bit accepted);
+    message m;
+    logic [1:0] kind;
+    kind = ((index % 32) < 2) ? EP_CONTROL : EP_BULK;
+    accepted = model.predict_ep_config(index, enable, int'(kind), max_packet);
+    m = make_message({34'h0, 11'(max_packet), kind, enable, 8'(index), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(index)});
+    m.expect_config = 1;
+    m.expect_index = index;
+    m.expect_accepted = accepted;
+    mailbox.send(m);
+    wait_config_done();
+  endtask
+
+  task automatic enable_endpoint(int index, int max_packet);
+    bit accepted;
+    configure(index, 1, max_packet, accepted);
+    if (!accepted)
+      fail($sformatf("bench: context %0d does not fit its pool share", index));
+  endtask
+
+  task automatic halt_endpoint(int index, bit value, bit wait_done);
+    message m;
+    m = make_message({47'h0, value, 8'(index), MSG_HALT});
+    m.expect_config = 1;
+    m.expect_index = index;
+    m.expect_accepted = 1;
+    mailbox.send(m);
+    if (wait_done)
+      wait_config_done();
+  endtask
+
+  function automatic void doorbell(int index);
+    message m;
+    m = make_message({40'h0, 8'(model.ep[index].posted % 256), 8'(index), MSG_DOORBELL});
+    mailbox.send(m);
+  endfunction
+
+  // Write one descriptor into the ring of a context
+  function automatic descriptor post(int index, int length, logic [3:0] region, bit valid, int skew);
+    descriptor d;
+    endpoint e;
+    logic [127:0] entry;
+    logic [39:0] slot;
+    e = model.ep[index];
+    d = new();
+    d.address = buffer_address(index, e.posted, region) + 40'(skew);
+    d.length = length;
+    d.valid = valid;
+    entry = '0;
+    entry[39:0] = d.address;
+    entry[50:40] = 11'(length);
+    entry[64] = valid;
+    entry[127:96] = 32'hC0DE_0000 + 32'(e.posted);
+    slot = {ring_base_of(index), 12'h0} + 40'(16 * (e.posted % 256));
+    dram[slot[39:4]] = entry;
+    model.post(index, d);
+    return d;
+  endfunction
+
+  function automatic void post_many(int index, int count, int length);
+    for (int i = 0; i < count; i++)
+      void'(post(index, length, REGION_BUFFER, 1, 0));
+    doorbell(index);
+  endfunction
+
+  // Keep a number of descriptors posted ahead on streaming contexts
+  int keep_posted[KEYS];
+  int keep_length[KEYS];
+  bit firmware_on = 0;
+
+  initial begin
+    foreach (keep_posted[k]) begin
+      keep_posted[k] = 0;
+      keep_length[k] = 0;
+    end
+  end
+
+  always @(posedge clk_bus_out)
+    if (firmware_on && model != null && !bus_down_pins && bus_now % 16 == 0)
+      for (int k = 0; k < 256; k++)
+        if (keep_posted[k] > 0 && model.ep[k].configured && model.ep[k].pending_descriptors() < keep_posted[k] / 2) begin
+          while (model.ep[k].pending_descriptors() < keep_posted[k])
+            void'(post(k, keep_length[k], REGION_BUFFER, 1, 0));
+          doorbell(k);
+        end
+
+  // Host: single requests
+  int request_count = 0;
+
+  function automatic request make_request(int key, int kind);
+    request r;
+    r = new();
+    request_count++;
+    r.id = request_count;
+    r.key = key;
+    r.kind = kind;
+    r.word1 = '0;
+    return r;
+  endfunction
+
+  function automatic logic [63:0] word0_for(int key, logic [4:0] kind, logic [3:0] subtype, int seq, int nump,
+                                            bit retry, bit setup);
+    logic [3:0] endpoint_number;
+    endpoint_number = (key >= HUB_KEY) ? 4'((key - HUB_KEY) / 2) : 4'((key % 32) / 2);
+    return header(kind, model.route_of(key), model.address_of(key), subtype, endpoint_number, 1'(key % 2),
+                  5'(seq), 5'(nump), retry, setup);
+  endfunction
+
+  function automatic request out_request(int key, int seq, int length, int serial, bit error, bit within_credit);
+    request r;
+    r = make_request(key, REQ_OUT);
+    r.word0 = word0_for(key, TYPE_DPH, 4'd0, seq, 0, 0, 0);
+    r.word1 = {53'h0, 11'(length)};
+    for (int i = 0; i < length; i++)
+      r.payload.push_back(payload_byte(key, serial, i));
+    r.serial = serial;
+    r.error = error;
+    r.within_credit = within_credit;
+    return r;
+  endfunction
+
+  function automatic request ack_request(int key, int seq, int nump, bit retry);
+    request r;
+    r = make_request(key, REQ_IN_ACK);
+    r.word0 = word0_for(key, TYPE_TP, TP_ACK, seq, nump, retry, 0);
+    return r;
+  endfunction
+
+  function automatic request tp_request(int key, int kind, logic [3:0] subtype, int seq);
+    request r;
+    r = make_request(key, kind);
+    r.word0 = word0_for(key, TYPE_TP, subtype, seq, 0, 0, 0);
+    return r;
+  endfunction
+
+  function automatic request setup_request(int key, logic [7:0] request_type, logic [7:0] code, logic [15:0] value,
+                                           logic [15:0] index, logic [15:0] length);
+    request r;
+    r = make_request(key, REQ_SETUP);
+    r.word0 = word0_for(key, TYPE_DPH, 4'd0, 0, 0, 0, 1);
+    r.word1 = 64'd8;
+    r.payload = {request_type, code, value[7:0], value[15:8], index[7:0], index[15:8], length[7:0], length[15:8]};
+    r.setup = 1;
+    r.within_credit = 1;
+    return r;
+  endfunction
+
+  // Send one request and wait for its response (or for the bound when none is due)
+  task automatic transact(request r, int quiet_cycles = 16);
+    longint limit;
+    host.send(r);
+    limit = link_now + RESPONSE_BOUND + 200;
+    while (!r.delivered && !r.dropped && link_now < limit)
+      @(posedge clk_link_out);
+    while (r.needs_response && !r.answered && link_now < limit)
+      @(posedge clk_link_out);
+    if (!r.delivered)
+      fail($sformatf("bench: request %h never left the host", r.word0));
+    wait_link(quiet_cycles);
+  endtask
+
+  task automatic expect_answer(request r, logic [3:0] subtype, bit data, string what);
+    if (!r.answered)
+      fail($sformatf("%s: no response", what));
+    else if (data != r.answer_dp || (!data && r.answer_subtype != subtype))
+      fail($sformatf("%s: answered with %s", what, r.answer_dp ? "a data packet" : subtype_name(r.answer_subtype)));
+  endtask
+
+  // Host: streaming engine
+
+  bit stream_on[KEYS];
+  int stream_length[KEYS];
+  bit stream_random_length = 0;
+  request host_open[KEYS][$];
+  int host_credit[KEYS];
+  bit host_probe[KEYS];
+  int host_seq[KEYS];
+  int host_serial[KEYS];
+  int host_queued[KEYS];
+  int host_last_dp[KEYS];
+  bit host_wait_erdy[KEYS];
+  bit host_erdy_credit[KEYS];
+  int host_erdy_seen[KEYS];
+  longint host_idle_since[KEYS];
+  longint host_wait_since[KEYS];
+  int host_window = 6;
+  int host_window_override = 0;
+  int host_depth = 3;
+  bit host_running = 0;
+  int host_next = 0;
+  longint host_packets_in[KEYS];
+  longint host_packets_out[KEYS];
+  request host_resend[KEYS][$];
+
+  initial
+    foreach (stream_on[k]) begin
+      stream_on[k] = 0;
+      stream_length[k] = 1024;
+      host_credit[k] = 2;
+      host_probe[k] = 0;
+      host_seq[k] = 0;
+      host_serial[k] = 0;
+      host_queued[k] = 0;
+      host_last_dp[k] = -1;
+      host_wait_erdy[k] = 0;
+      host_erdy_credit[k] = 0;
+      host_wait_since[k] = 0;
+      host_erdy_seen[k] = 0;
+      host_idle_since[k] = 0;
+      host_packets_in[k] = 0;
+      host_packets_out[k] = 0;
+    end
+
+  function automatic int host_open_total();
+    int count;
+    count = 0;
+    foreach (host_open[k])
+      count += host_open[k].size();
+    return count;
+  endfunction
+
+  function automatic void stream_start(int key, int length);
+    stream_on[key] = 1;
+    stream_length[key] = length;
+    host_credit[key] = 2;
+    host_probe[key] = 0;
+    host_seq[key] = model.ep[key].seq;
+    host_wait_erdy[key] = 0;
+    host_erdy_seen[key] = model.ep[key].erdy_count;
+    host_idle_since[key] = link_now;
+    host_open[key].delete();
+    host_resend[key].delete();
+  endfunction
+
+  // Forget the open requests after a reset of the link; credits are probed again
+  function automatic void host_resync();
+    foreach (stream_on[k]) begin
+      if (!stream_on[k])
+        continue;
+      if (!model.ep[k].dir_in) begin
+        for (int i = 0; i < host_open[k].size(); i++) begin
+          request open;
+          open = host_open[k][i];
+          if (open != null && !open.delivered)
+            host_resend[k].push_back(out_request(k, 0, open.payload.size(), open.serial, 0, 0));
+        end
+        host_seq[k] = model.ep[k].seq;
+        host_credit[k] = 0;
+        host_probe[k] = 1;
+      end
+      host_open[k].delete();
+      host_wait_erdy[k] = 0;
+    end
+  endfunction
+
+  function automatic int next_length(int key);
+    if (!stream_random_length)
+      return stream_length[key];
+    case ($urandom_range(3))
+      0: return 1 + $urandom_range(stream_length[key] - 1);
+      1: return 8 * (1 + $urandom_range(stream_length[key] / 8 - 1));
+      default: return stream_length[key];
+    endcase
+  endfunction
+
+  function automatic bit host_issue(int key);
+    request r;
+    endpoint e;
+    e = model.ep[key];
+    if (host_wait_erdy[key]) begin
+      if (e.erdy_owed && link_now - host_wait_since[key] < 600)
+        return 0;
+      host_wait_erdy[key] = 0;
+      if (!e.dir_in) begin
+        host_credit[key] = 0;
+        host_probe[key] = 1;
+      end
+    end
+    if (e.dir_in) begin
+      if (host_open[key].size() > 0)
+        return 0;
+      r = ack_request(key, (host_last_dp[key] == e.seq) ? (e.seq + 1) % 32 : e.seq, 1, 0);
+    end else begin
+      int serial;
+      int length;
+      bit credited;
+      if (host_open[key].size() >= 2)
+        return 0;
+      if (e.erdy_count != host_erdy_seen[key]) begin
+        host_erdy_seen[key] = e.erdy_count;
+        host_credit[key] = e.erdy_nump - host_open[key].size();
+        host_erdy_credit[key] = 1;
+      end
+      if (host_credit[key] > 0 || host_open[key].size() > 0)
+        host_idle_since[key] = link_now;
+      else if (link_now - host_idle_since[key] > 300)
+        host_probe[key] = 1;
+      credited = host_credit[key] > 0;
+      if (!credited && !(host_probe[key] && host_open[key].size() == 0))
+        return 0;
+      if (host_resend[key].size() > 0) begin
+        serial = host_resend[key][0].serial;
+        length = host_resend[key][0].payload.size();
+        void'(host_resend[key].pop_front());
+      end else begin
+        serial = host_serial[key];
+        host_serial[key]++;
+        length = next_length(key);
+      end
+      r = out_request(key, host_seq[key], length, serial, 0, credited);
+      r.erdy_credit = credited && host_erdy_credit[key];
+      if (credited)
+        host_credit[key]--;
+      host_probe[key] = 0;
+      host_seq[key] = (host_seq[key] + 1) % 32;
+    end
+    host_queued[key]++;
+    r.host_index = host_queued[key];
+    host_open[key].push_back(r);
+    host.send(r);
+    return 1;
+  endfunction
+
+  function automatic void host_collect(int key);
+    request r;
+    while (host_open[key].size() > 0) begin
+      int index;
+      r = host_open[key][0];
+      if (!r.answered && !(r.delivered && !r.needs_response))
+        break;
+      void'(host_open[key].pop_front());
+      index = r.host_index;
+      if (!r.answered)
+        continue;
+      if (model.ep[key].dir_in) begin
+        if (r.answer_dp) begin
+          host_last_dp[key] = r.answer_seq;
+          host_packets_in[key]++;
+        end else if (r.answer_subtype == TP_NRDY) begin
+          host_wait_erdy[key] = 1;
+          host_wait_since[key] = link_now;
+        end
+      end else begin
+        if (r.answer_subtype == TP_ACK && !r.answer_retry && r.answer_seq == (int'(r.word0[45:41]) + 1) % 32) begin
+          host_packets_out[key]++;
+          host_credit[key] = r.answer_nump - (host_queued[key] - index);
+          host_erdy_credit[key] = 0;
+          note($sformatf("host: key %0d credit %0d from nump %0d", key, host_credit[key], r.answer_nump));
+        end else begin
+          // Refused: send it again from the sequence number that vhub holds
+          host_resend[key].push_back(out_request(key, 0, r.payload.size(), r.serial, 0, 0));
+          host_seq[key] = model.ep[key].seq;
+          host_credit[key] = 0;
+          if (r.answer_subtype == TP_NRDY) begin
+            host_wait_erdy[key] = 1;
+            host_wait_since[key] = link_now;
+          end else
+            host_probe[key] = 1;
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk_link_out)
+    if (host_running && !link_down_pins) begin
+      for (int k = 0; k < KEYS; k++)
+        if (stream_on[k])
+          host_collect(k);
+      if (host.queued_words() < 3 && host_open_total() < ((host_window_override > 0) ? host_window_override : host_window))
+        for (int step = 0; step < KEYS; step++) begin
+          int k;
+          k = (host_next + step) % KEYS;
+          if (stream_on[k] && host_issue(k)) begin
+            host_next = (k + 1) % KEYS;
+            break;
+          end
+        end
+    end
+
+  task automatic stream_stop_and_drain(int limit_cycles);
+    longint limit;
+    host_running = 0;
+    limit = link_now + limit_cycles;
+    while ((host.queued_words() > 0 || host_open_total() > 0) && link_now < limit) begin
+      @(negedge clk_link_out);
+      foreach (stream_on[k])
+        if (stream_on[k])
+          host_collect(k);
+    end
+    if (host_open_total() > 0)
+      fail($sformatf("%0d host requests still open after the drain", host_open_total()));
+    foreach (stream_on[k])
+      stream_on[k] = 0;
+  endtask
+
+  // Read and acknowledge every packet queued on an IN endpoint, asking for no more
+  task automatic drain_in(int key);
+    request r;
+    for (int i = 0; i < 8; i++) begin
+      endpoint e;
+      e = model.ep[key];
+      if (host_last_dp[key] == e.seq) begin
+        r = ack_request(key, (e.seq + 1) % 32, (e.in_queue.size() > 1) ? 1 : 0, 0);
+        transact(r, 4);
+        if (r.answered && r.answer_dp)
+          host_last_dp[key] = r.answer_seq;
+        if (!r.needs_response)
+          break;
+      end else begin
+        if (e.in_queue.size() == 0)
+          break;
+        r = ack_request(key, e.seq, 1, 0);
+        transact(r, 4);
+        if (r.answered && r.answer_dp)
+          host_last_dp[key] = r.answer_seq;
+        else
+          break;
+      end
+    end
+  endtask
+
+  // Wait until every accepted OUT packet of the given contexts reached DRAM
+  task automatic wait_out_drained(int limit_cycles);
+    longint limit;
+    bit busy;
+    limit = bus_now + limit_cycles;
+    busy = 1;
+    while (busy && bus_now < limit) begin
+      @(posedge clk_bus_out);
+      busy = 0;
+      for (int k = 0; k < 256; k++)
+        if (!model.ep[k].dir_in && model.ep[k].out_queue.size() > 0)
+          busy = 1;
+    end
+    for (int k = 0; k < 256; k++)
+      if (!model.ep[k].dir_in && model.ep[k].out_queue.size() > 0)
+        fail($sformatf("context %0d: %0d accepted packets never reached DRAM", k, model.ep[k].out_queue.size()));
+  endtask
+
+  task automatic wait_completions(int count, int limit_cycles);
+    longint limit;
+    limit = bus_now + limit_cycles;
+    while (model.completions_seen < count && bus_now < limit)
+      @(posedge clk_bus_out);
+    if (model.completions_seen < count)
+      fail($sformatf("%0d of %0d completions after %0d bus cycles", model.completions_seen, count, limit_cycles));
+  endtask
+
+  // Resets
+
+  task automatic apply_reset(bit core, bit bus, bit link, real low_ns, int phase);
+    @(posedge clk_core);
+    #(period_ns * (real'(phase) + 0.25));
+    if (core)
+      rst_core_n = 0;
+    if (bus)
+      rst_bus_n = 0;
+    if (link)
+      rst_link_n = 0;
+    if (link || core)
+      model.link_reset(1);
+    if (bus || core)
+      model.bus_reset();
+    #(low_ns);
+    rst_core_n = 1;
+    rst_bus_n = 1;
+    rst_link_n = 1;
+  endtask
+
+  task automatic wait_ports_open();
+    @(posedge clk_core);
+    while (!(link_open_seen && bus_open_seen) && core_now - core_rise <= PORT_OPEN_BOUND + 16)
+      @(posedge clk_core);
+  endtask
+
+  task automatic start(bit random_start);
+    model = new();
+    // The design's own assertions judge a random state only once the first reset is over
+    if (random_start) begin
+      $assertoff(0, dut);
+      rst_core_n = 1;
+      rst_bus_n = 1;
+      rst_link_n = 1;
+      repeat (20 + $urandom_range(40))
+        @(posedge clk_core);
+    end
+    rst_core_n = 0;
+    rst_bus_n = 0;
+    rst_link_n = 0;
+    repeat (100)
+      @(posedge clk_core);
+    rst_core_n = 1;
+    rst_bus_n = 1;
+    rst_link_n = 1;
+    repeat (4) @(posedge clk_bus_out);
+    host.checking = 1;
+    memory.checking = 1;
+    mailbox.checking = 1;
+    monitoring = 1;
+    if (random_start)
+      $asserton(0, dut);
+    wait_ports_open();
+    wait_link(8);
+  endtask
+
+  function automatic void finish_run();
+    model.final_checks(0);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  // Watchdog
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns))
+      ;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Runs
+
+  string test_name = "workload";
+  int seed = 1;
+
+  function automatic int figure(longint count, longint cycles);
+    if (cycles <= 0)
+      return 0;
+    return int'((count * 1000) / cycles);
+  endfunction
+
+  function automatic int min2(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // Workload: DMA bursts, then sustained full duplex on several devices
+  task automatic run_workload();
+    int in_keys[8];
+    int out_keys[8];
+    int read_figure;
+    int write_figure;
+    int duplex_figure;
+    int base;
+    longint rx_start;
+    longint tx_start;
+    request r;
+
+    start(0);
+    load_hub_descriptor();
+    for (int d = 0; d < 8; d++) begin
+      connect_device(d, 7'(20 + d));
+      in_keys[d] = 32 * d + 3;
+      out_keys[d] = 32 * d + 4;
+    end
+    for (int d = 0; d < 8; d++)
+      enable_endpoint(in_keys[d], 1024);
+    for (int d = 0; d < 8; d++)
+      enable_endpoint(out_keys[d], 1024);
+    transact(setup_request(HUB_KEY, 8'hA0, 8'h06, 16'h2A00, 16'h0, 16'd12));
+    transact(ack_request(HUB_KEY + 1, 0, 1, 0));
+    transact(tp_request(HUB_KEY, REQ_STATUS, TP_STATUS, 0));
+
+    // IN prefetch burst: descriptors are fetched while the contexts are halted, then the
+    // halts are cleared together so that every engine starts at once.
+    for (int d = 0; d < 8; d++)
+      halt_endpoint(in_keys[d], 1, 0);
+    wait_config_done();
+    for (int d = 0; d < 8; d++)
+      post_many(in_keys[d], 2, 1024);
+    wait_mailbox();
+    wait_bus(400);
+    base = model.completions_seen;
+    memory.read_first = -1;
+    memory.read_beats = 0;
+    memory.measure = 1;
+    for (int d = 0; d < 8; d++)
+      halt_endpoint(in_keys[d], 0, 0);
+    wait_config_done();
+    wait_bus(600);
+    if (model.completions_seen == base)
+      for (int d = 0; d < 8; d++)
+        doorbell(in_keys[d]);
+    wait_completions(base + 12, 6000);
+    memory.measure = 0;
+    read_figure = figure(memory.read_beats, memory.read_last - memory.read_first + 1);
+    $display("IN prefetch burst: %0d R beats in %0d bus cycles", memory.read_beats,
+             memory.read_last - memory.read_first + 1);
+    if (memory.read_beats < 512)
+      fail($sformatf("IN prefetch burst of %0d beats, at least 512 needed", memory.read_beats));
+
+    // OUT drain burst: two packets queued on each of eight contexts, then the descriptors
+    for (int d = 0; d < 8; d++) begin
+      stream_start(out_keys[d], 1024);
+      for (int i = 0; i < 2; i++) begin
+        r = out_request(out_keys[d], i, 1024, i, 0, 1);
+        host.send(r);
+        host_open[out_keys[d]].push_back(r);
+      end
+      host_serial[out_keys[d]] = 2;
+      host_seq[out_keys[d]] = 2;
+      stream_on[out_keys[d]] = 0;
+    end
+    begin
+      longint limit;
+      limit = link_now + 4000;
+      while (link_now < limit && host.queued_words() > 0)
+        @(posedge clk_link_out);
+      wait_link(40);
+      for (int d = 0; d < 8; d++) begin
+        for (int i = 0; i < host_open[out_keys[d]].size(); i++) begin
+          request open;
+          open = host_open[out_keys[d]][i];
+          if (open != null && !open.answered)
+            fail($sformatf("context %0d: OUT packet not answered", out_keys[d]));
+        end
+        host_open[out_keys[d]].delete();
+      end
+    end
+    base = model.completions_seen;
+    memory.write_first = -1;
+    memory.write_beat_count = 0;
+    memory.measure = 1;
+    for (int d = 0; d < 8; d++)
+      post_many(out_keys[d], 2, 1024);
+    wait_completions(base + 16, 6000);
+    memory.measure = 0;
+    write_figure = figure(memory.write_beat_count, memory.write_last - memory.write_first + 1);
+    $display("OUT drain burst: %0d W beats in %0d bus cycles", memory.write_beat_count,
+             memory.write_last - memory.write_first + 1);
+    if (memory.write_beat_count < 512)
+      fail($sformatf("OUT drain burst of %0d beats, at least 512 needed", memory.write_beat_count));
+    $display("FIGURE dma_beats_per_kcycle %0d", min2(read_figure, write_figure));
+
+    // Full duplex: OUT on four devices, IN on four others. The IN endpoints that take
+    // no part give back their packets first, so their loans are free.
+    for (int d = 0; d < 4; d++)
+      drain_in(in_keys[d]);
+    for (int d = 0; d < 4; d++) begin
+      keep_posted[out_keys[d]] = 8;
+      keep_length[out_keys[d]] = 1024;
+      keep_posted[in_keys[4 + d]] = 8;
+      keep_length[in_keys[4 + d]] = 1024;
+      stream_start(out_keys[d], 1024);
+      stream_start(in_keys[4 + d], 1024);
+    end
+    firmware_on = 1;
+    host_window = 6;
+    host_running = 1;
+    wait_link(600);
+    rx_start = host.rx_words;
+    tx_start = host.tx_words;
+    wait_link(4096);
+    duplex_figure = min2(figure(host.rx_words - rx_start, 4096), figure(host.tx_words - tx_start, 4096));
+    $display("duplex window: %0d words received, %0d sent in 4096 link cycles", host.rx_words - rx_start,
+             host.tx_words - tx_start);
+    $display("FIGURE duplex_words_per_kcycle %0d", duplex_figure);
+    stream_stop_and_drain(3000);
+    wait_out_drained(6000);
+    firmware_on = 0;
+  endtask
+
+  // Latency: each request alone on the link
+  task automatic run_latency();
+    request r;
+    int base;
+    start(0);
+    load_hub_descriptor();
+    connect_device(0, 7'd5);
+    enable_endpoint(2, 512);
+    enable_endpoint(3, 512);
+    base = model.completions_seen;
+    void'(post(3, 8, REGION_BUFFER, 1, 0));
+    void'(post(3, 100, REGION_BUFFER, 1, 0));
+    void'(post(3, 512, REGION_BUFFER, 1, 0));
+    doorbell(3);
+    wait_completions(base + 2, 2000);
+    wait_bus(200);
+
+    // IN with a queued packet
+    r = ack_request(3, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN request with a packet queued");
+    for (int s = 1; s < 3; s++) begin
+      wait_completions(base + 1 + s, 2000);
+      wait_bus(100);
+      r = ack_request(3, s, 1, 0);
+      transact(r);
+      expect_answer(r, 0, 1, "IN request with a packet queued");
+    end
+    r = ack_request(3, 3, 1, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "IN request on an empty queue");
+    base = model.completions_seen;
+    void'(post(3, 64, REGION_BUFFER, 1, 0));
+    doorbell(3);
+    wait_completions(base + 1, 2000);
+    wait_link(100);
+    if (model.ep[3].erdy_owed)
+      fail("no ERDY after the IN packet was queued");
+    r = ack_request(3, 3, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN request after ERDY");
+    transact(ack_request(3, 4, 0, 0));
+
+    // PING
+    r = tp_request(2, REQ_PING, TP_PING, 0);
+    transact(r);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING on OUT endpoint");
+    r = tp_request(3, REQ_PING, TP_PING, 0);
+    transact(r);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING on IN endpoint");
+
+    // OUT data
+    post_many(2, 3, 512);
+    wait_mailbox();
+    wait_bus(200);
+    r = out_request(2, 0, 8, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT data of 8 bytes");
+    r = out_request(2, 1, 64, 1, 0, 1);
+    transact(r, 200);
+    expect_answer(r, TP_ACK, 0, "OUT data of 64 bytes");
+    r = out_request(2, 2, 512, 2, 0, 1);
+    transact(r, 200);
+    expect_answer(r, TP_ACK, 0, "OUT data of 512 bytes");
+
+    // Hub request with its data stage
+    r = setup_request(HUB_KEY, 8'hA3, 8'h00, 16'h0, 16'd1, 16'd4);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "hub SETUP");
+    r = ack_request(HUB_KEY + 1, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "hub data stage");
+    transact(ack_request(HUB_KEY + 1, 1, 0, 0));
+    r = tp_request(HUB_KEY, REQ_STATUS, TP_STATUS, 0);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "hub status stage");
+
+    wait_out_drained(2000);
+    $display("%0d responses, worst latency %0d link cycles", model.responses, model.worst_latency);
+    $display("FIGURE response_link_cycles %0d", model.worst_latency);
+    if (model.worst_latency > 5)
+      fail($sformatf("response latency %0d link cycles, the limit is 5", model.worst_latency));
+    if (model.responses < 13)
+      fail($sformatf("only %0d responses measured", model.responses));
+  endtask
+
+  // Errors: AXI responses, bad descriptors, CRC errors, halts, NRDY and ERDY
+  task automatic run_errors();
+    request r;
+    int base;
+    bit accepted;
+    start(0);
+    connect_device(0, 7'd3);
+    connect_device(1, 7'd4);
+    enable_endpoint(2, 1024);
+    enable_endpoint(3, 1024);
+    memory.ready_percent = 60;
+    host.tx_ready_percent = 70;
+    mailbox.ready_percent = 70;
+
+    // IN: SLVERR, DECERR and four bad descriptors, then a good one
+    base = model.completions_seen;
+    void'(post(3, 256, REGION_SLVERR, 1, 0));
+    void'(post(3, 512, REGION_DECERR, 1, 0));
+    void'(post(3, 256, REGION_BUFFER, 0, 0));
+    void'(post(3, 1025, REGION_BUFFER, 1, 0));
+    void'(post(3, 0, REGION_BUFFER, 1, 0));
+    void'(post(3, 64, REGION_BUFFER, 1, 8));
+    void'(post(3, 300, REGION_BUFFER, 1, 0));
+    doorbell(3);
+    wait_completions(base + 7, 4000);
+    r = ack_request(3, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN after failed transfers");
+    r = ack_request(3, 0, 1, 1);
+    transact(r);
+    expect_answer(r, 0, 1, "IN retry");
+    r = ack_request(3, 0, 0, 1);
+    transact(r, 40);
+    transact(ack_request(3, 1, 0, 0));
+
+    // OUT: payload CRC error, then the retry, then a repeat
+    post_many(2, 1, 1024);
+    wait_mailbox();
+    r = out_request(2, 0, 200, 0, 1, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT with a payload CRC error");
+    if (r.answered && !r.answer_retry)
+      fail("OUT with a payload CRC error acknowledged without retry");
+    r = out_request(2, 0, 200, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT resent after a CRC error");
+    r = out_request(2, 0, 200, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT repeat of an acknowledged packet");
+    wait_out_drained(2000);
+
+    // OUT whose payload is shorter than its header says, by a word and within a word
+    r = out_request(2, 1, 200, 1, 0, 1);
+    r.word1[10:0] = 11'd208;
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT with a payload shorter than its length");
+    if (r.answered && !r.answer_retry)
+      fail("OUT with a payload shorter than its length acknowledged without retry");
+    r = out_request(2, 1, 98, 1, 0, 1);
+    r.word1[10:0] = 11'd100;
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT with a last word shorter than its length");
+    if (r.answered && !r.answer_retry)
+      fail("OUT with a last word shorter than its length acknowledged without retry");
+
+    // OUT: AXI errors, bad descriptor, buffer shorter than the packet
+    base = model.completions_seen;
+    void'(post(2, 1024, REGION_SLVERR, 1, 0));
+    void'(post(2, 1024, REGION_DECERR, 1, 0));
+    void'(post(2, 1024, REGION_BUFFER, 0, 0));
+    void'(post(2, 100, REGION_BUFFER, 1, 0));
+    void'(post(2, 1024, REGION_BUFFER, 1, 0));
+    void'(post(2, 1024, REGION_BUFFER, 1, 0));
+    doorbell(2);
+    for (int i = 0; i < 5; i++) begin
+      r = out_request(2, 1 + i, 200 + 100 * i, 1 + i, 0, 1);
+      transact(r, 100);
+      expect_answer(r, TP_ACK, 0, "OUT to a failing descriptor");
+    end
+    wait_completions(base + 6, 4000);
+    wait_out_drained(2000);
+
+    // Length above the maximum packet size
+    enable_endpoint(4, 64);
+    r = out_request(4, 0, 100, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT longer than the maximum packet");
+
+    // Halted endpoints
+    halt_endpoint(2, 1, 1);
+    halt_endpoint(3, 1, 1);
+    r = out_request(2, model.ep[2].seq, 64, 90, 0, 1);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "OUT on a halted endpoint");
+    r = ack_request(3, model.ep[3].seq, 1, 0);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "IN on a halted endpoint");
+    r = tp_request(2, REQ_PING, TP_PING, 0);
+    transact(r);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING on a halted endpoint");
+    halt_endpoint(2, 0, 1);
+    halt_endpoint(3, 0, 1);
+    post_many(2, 1, 1024);
+    wait_mailbox();
+    r = out_request(2, 0, 64, 91, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after the halt was cleared");
+    wait_out_drained(2000);
+
+    // Zero-length OUT packet: completion of length 0 and no AXI write
+    begin
+      longint beats;
+      wait_bus(100);
+      beats = memory.total_write_beats;
+      base = model.completions_seen;
+      post_many(2, 1, 1024);
+      wait_mailbox();
+      r = out_request(2, 1, 0, 92, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT of length 0");
+      wait_completions(base + 1, 2000);
+      wait_bus(100);
+      if (memory.total_write_beats != beats)
+        fail($sformatf("OUT of length 0 wrote %0d beats", memory.total_write_beats - beats));
+    end
+
+    // OUT: NRDY when both slots are full, ERDY when DMA frees one
+    enable_endpoint(6, 1024);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(6, i, 512, i, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT filling the queue");
+    end
+    r = out_request(6, 2, 512, 2, 0, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "OUT with the queue full");
+    post_many(6, 4, 1024);
+    wait_link(300);
+    if (model.ep[6].erdy_owed)
+      fail("no ERDY on the OUT endpoint after its queue drained");
+    r = out_request(6, 2, 512, 2, 0, 0);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after ERDY");
+    wait_out_drained(2000);
+
+    // HALT that lands between the header and the end of a data packet
+    begin
+      longint limit;
+      r = out_request(6, model.ep[6].seq, 1024, 3, 0, 1);
+      host.send(r);
+      limit = link_now + 200;
+      while (!r.started && link_now < limit)
+        @(posedge clk_link_out);
+      halt_endpoint(6, 1, 0);
+      limit = link_now + RESPONSE_BOUND;
+      while (!r.answered && link_now < limit)
+        @(posedge clk_link_out);
+      expect_answer(r, TP_STALL, 0, "OUT halted between its header and its end");
+      wait_config_done();
+      halt_endpoint(6, 0, 1);
+    end
+
+    // IN: NRDY on an empty queue, ERDY when DMA queues a packet
+    enable_endpoint(7, 1024);
+    r = ack_request(7, 0, 1, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "IN with nothing queued");
+    post_many(7, 1, 700);
+    wait_link(300);
+    if (model.ep[7].erdy_owed)
+      fail("no ERDY on the IN endpoint after its packet was queued");
+    r = ack_request(7, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN after ERDY");
+
+    // Unconfigured endpoints
+    r = out_request(8, 0, 64, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "OUT on an unconfigured endpoint");
+    r = ack_request(9, 0, 1, 0);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "IN on an unconfigured endpoint");
+
+    // Packets that must be dropped without a response
+    r = tp_request(2, REQ_PING, TP_PING, 0);
+    r.word0[31:25] = 7'd99;
+    transact(r, 40);
+    r = tp_request(66, REQ_PING, TP_PING, 0);
+    transact(r, 40);
+    r = tp_request(2, REQ_OTHER, TP_PING, 0);
+    r.word0[4:0] = 5'h1F;
+    transact(r, 40);
+    r = tp_request(8, REQ_PING, TP_PING, 0);
+    transact(r, 40);
+
+    // Unknown message
+    begin
+      message m;
+      m = make_message({56'h0, 8'h7E});
+      m.expect_error = 1;
+      mailbox.send(m);
+      wait_mailbox();
+      wait_bus(200);
+    end
+
+    // Pool shares: EP_CONFIG refused when the share is full, accepted after a release
+    for (int e = 1; e <= 11; e++)
+      configure(32 + 2 * e + 1, 1, 1024, accepted);
+    for (int e = 1; e <= 7; e++)
+      configure(32 + 2 * e, 1, 1024, accepted);
+    configure(32 + 2 * 1, 0, 1024, accepted);
+    configure(32 + 2 * 7, 1, 1024, accepted);
+    if (!accepted)
+      fail("bench: OUT endpoint did not fit after a release");
+    configure(32 + 2 * 1 + 1, 0, 1024, accepted);
+    configure(32 + 2 * 11 + 1, 1, 1024, accepted);
+
+    memory.ready_percent = 100;
+    host.tx_ready_percent = 100;
+    mailbox.ready_percent = 100;
+    wait_out_drained(2000);
+  endtask
+
+  // Review cases: double grant, back-to-back OUT, unread IN endpoints
+  task automatic run_review();
+    int in_group[8];
+    request r;
+    int base;
+    longint window_start;
+    longint packets_in;
+    longint packets_out;
+    int rate_in;
+    int rate_out;
+
+    start(0);
+    for (int d = 0; d < 6; d++)
+      connect_device(d, 7'(40 + d));
+    for (int d = 0; d < 4; d++) begin
+      in_group[2 * d] = 32 * d + 3;
+      in_group[2 * d + 1] = 32 * d + 5;
+    end
+    foreach (in_group[i])
+      enable_endpoint(in_group[i], 1024);
+    enable_endpoint(2, 1024);
+    enable_endpoint(131, 1024);
+    enable_endpoint(133, 1024);
+    enable_endpoint(163, 1024);
+    enable_endpoint(165, 1024);
+
+    // Every engine held on an IN transfer while two OUT packets wait on one context.
+    // The memory holds read data 600 extra cycles here to keep the engines busy.
+    memory.extra_latency = 600;
+    base = model.completions_seen;
+    foreach (in_group[i])
+      post_many(in_group[i], 1, 1024);
+    wait_mailbox();
+    wait_bus(100);
+    memory.extra_latency = 0;
+    post_many(2, 6, 1024);
+    wait_mailbox();
+    stream_start(2, 1024);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(2, i, 1024, i, 0, 1);
+      host.send(r);
+    end
+    host_serial[2] = 2;
+    host_seq[2] = 2;
+    wait_link(400);
+    r = out_request(2, 2, 1024, 2, 0, 0);
+    transact(r);
+    wait_completions(base + 10, 6000);
+    wait_out_drained(4000);
+    stream_on[2] = 0;
+
+    // Back-to-back OUT on one endpoint while its DMA completes
+    keep_posted[2] = 8;
+    keep_length[2] = 1024;
+    firmware_on = 1;
+    stream_start(2, 1024);
+    host_seq[2] = model.ep[2].seq;
+    host_credit[2] = 2;
+    host_running = 1;
+    wait_link(300);
+    window_start = host.rx_words;
+    packets_out = host_packets_out[2];
+    wait_link(1500);
+    rate_out = figure(host.rx_words - window_start, 1500);
+    $display("one OUT endpoint back to back: %0d words per 1000 link cycles, %0d packets", rate_out,
+             host_packets_out[2] - packets_out);
+    if (rate_out < 900)
+      fail($sformatf("back-to-back OUT on one endpoint reaches %0d words per 1000 link cycles, 900 expected", rate_out));
+    stream_stop_and_drain(2000);
+    wait_out_drained(4000);
+
+    // An IN endpoint that the host never reads, beside an IN and an OUT that are read
+    keep_posted[131] = 4;
+    keep_length[131] = 1024;
+    keep_posted[133] = 6;
+    keep_length[133] = 1024;
+    stream_start(2, 1024);
+    stream_start(133, 1024);
+    host_running = 1;
+    wait_link(300);
+    packets_in = host_packets_in[133];
+    packets_out = host_packets_out[2];
+    wait_link(2000);
+    rate_in = figure((host_packets_in[133] - packets_in) * 130, 2000);
+    rate_out = figure((host_packets_out[2] - packets_out) * 130, 2000);
+    $display("beside an unread IN endpoint: IN %0d, OUT %0d words per 1000 link cycles", rate_in, rate_out);
+    if (rate_in < 800 || rate_out < 800)
+      fail($sformatf("an unread IN endpoint slows the others to IN %0d, OUT %0d words per 1000 link cycles", rate_in,
+                     rate_out));
+    stream_stop_and_drain(2000);
+
+    // Eight IN endpoints each hold an unread packet, three more hold a loan each, and
+    // one loan is left. Their further descriptors must not stop the OUT drain or a read
+    // IN endpoint.
+    keep_posted[163] = 2;
+    keep_length[163] = 1024;
+    keep_posted[165] = 2;
+    keep_length[165] = 1024;
+    wait_bus(1000);
+    foreach (in_group[i])
+      post_many(in_group[i], 3, 1024);
+    wait_mailbox();
+    stream_start(2, 1024);
+    stream_start(133, 1024);
+    host_running = 1;
+    wait_link(300);
+    packets_in = host_packets_in[133];
+    packets_out = host_packets_out[2];
+    wait_link(2000);
+    rate_in = figure((host_packets_in[133] - packets_in) * 130, 2000);
+    rate_out = figure((host_packets_out[2] - packets_out) * 130, 2000);
+    $display("beside eight endpoints waiting for a loan: IN %0d, OUT %0d words per 1000 link cycles", rate_in, rate_out);
+    if (rate_in < 400 || rate_out < 800)
+      fail($sformatf("endpoints waiting for a loan slow the others to IN %0d, OUT %0d words per 1000 link cycles",
+                     rate_in, rate_out));
+    stream_stop_and_drain(2000);
+    wait_out_drained(4000);
+    firmware_on = 0;
+  endtask
+
+  // Hub emulation
+  task automatic hub_request(logic [7:0] request_type, logic [7:0] code, logic [15:0] value, logic [15:0] index,
+                             logic [15:0] length, bit stall, string what);
+    request r;
+    r = setup_request(HUB_KEY, request_type, code, value, index, length);
+    transact(r);
+    if (stall) begin
+      expect_answer(r, TP_STALL, 0, what);
+      return;
+    end
+    expect_answer(r, TP_ACK, 0, what);
+    if (model.hub_data_ready) begin
+      r = ack_request(HUB_KEY + 1, 0, 1, 0);
+      transact(r);
+      expect_answer(r, 0, 1, {what, " data stage"});
+      transact(ack_request(HUB_KEY + 1, 1, 0, 0));
+    end
+    r = tp_request(HUB_KEY, REQ_STATUS, TP_STATUS, 0);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, {what, " status stage"});
+  endtask
+
+  task automatic run_hub();
+    request r;
+    int base;
+    start(0);
+    load_hub_descriptor();
+
+    hub_request(8'hA0, 8'h06, 16'h2A00, 16'h0, 16'd12, 0, "GET_DESCRIPTOR");
+    hub_request(8'hA0, 8'h06, 16'h2A00, 16'h0, 16'd8, 0, "GET_DESCRIPTOR of 8 bytes");
+    hub_request(8'hA0, 8'h00, 16'h0, 16'h0, 16'd4, 0, "GET_STATUS of the hub");
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd1, 16'd4, 0, "GET_STATUS of port 1 after reset");
+    for (int p = 1; p <= 3; p++)
+      hub_request(8'h23, 8'h03, 16'd8, 16'(p), 16'd0, 0, "SET_FEATURE PORT_POWER");
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd1, 16'd4, 0, "GET_STATUS of port 1");
+
+    // Status change endpoint: NRDY, then ERDY after PORT_CONNECT
+    r = ack_request(HUB_KEY + 3, 0, 1, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "status change endpoint with no change");
+    connect_device(0, 7'd0);
+    connect_device(1, 7'd0);
+    wait_link(100);
+    if (model.ep[HUB_KEY + 3].erdy_owed)
+      fail("no ERDY from the status change endpoint after PORT_CONNECT");
+    r = ack_request(HUB_KEY + 3, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "status change bitmap");
+    transact(ack_request(HUB_KEY + 3, 1, 0, 0));
+
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd1, 16'd4, 0, "GET_STATUS of a connected port");
+    hub_request(8'h23, 8'h01, 16'd16, 16'd1, 16'd0, 0, "CLEAR_FEATURE C_PORT_CONNECTION");
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd1, 16'd4, 0, "GET_STATUS after clearing the change");
+
+    // PORT_RESET: the device returns to address 0 and a port event goes to firmware
+    connect_device(1, 7'd9);
+    enable_endpoint(34, 64);
+    r = tp_request(34, REQ_PING, TP_PING, 0);
+    transact(r);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING at the assigned address");
+    hub_request(8'h23, 8'h03, 16'd4, 16'd2, 16'd0, 0, "SET_FEATURE PORT_RESET");
+    wait_bus(200);
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd2, 16'd4, 0, "GET_STATUS after PORT_RESET");
+    r = tp_request(34, REQ_PING, TP_PING, 0);
+    transact(r);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING at address 0 after PORT_RESET");
+    r = tp_request(34, REQ_PING, TP_PING, 0);
+    r.word0[31:25] = 7'd9;
+    transact(r, 40);
+    r = tp_request(32, REQ_STATUS, TP_STATUS, 0);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "STATUS on an unconfigured endpoint 0");
+    hub_request(8'h23, 8'h01, 16'd20, 16'd2, 16'd0, 0, "CLEAR_FEATURE C_PORT_RESET");
+    hub_request(8'h23, 8'h01, 16'd8, 16'd3, 16'd0, 0, "CLEAR_FEATURE PORT_POWER");
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd3, 16'd4, 0, "GET_STATUS of an unpowered port");
+    hub_request(8'hA3, 8'h07, 16'h0, 16'd1, 16'd0, 1, "unsupported request");
+    hub_request(8'h00, 8'h09, 16'd1, 16'd0, 16'd0, 0, "SET_CONFIGURATION");
+
+    // SET_ADDRESS takes effect after the status stage
+    hub_request(8'h00, 8'h05, 16'h0011, 16'd0, 16'd0, 0, "SET_ADDRESS");
+    if (model.hub_address != 7'h11)
+      fail("bench: hub address not moved");
+    hub_request(8'hA0, 8'h00, 16'h0, 16'h0, 16'd4, 0, "GET_STATUS at the new hub address");
+    r = setup_request(HUB_KEY, 8'hA0, 8'h00, 16'h0, 16'h0, 16'd4);
+    r.word0[31:25] = 7'd0;
+    transact(r, 40);
+
+    // Control transfer on a virtual device: SETUP goes to DRAM with the setup bit
+    enable_endpoint(0, 64);
+    enable_endpoint(1, 64);
+    post_many(0, 2, 64);
+    wait_mailbox();
+    base = model.completions_seen;
+    r = setup_request(0, 8'h80, 8'h06, 16'h0100, 16'h0, 16'd18);
+    r.within_credit = 1;
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "device SETUP");
+    wait_completions(base + 1, 2000);
+    post_many(1, 1, 18);
+    wait_mailbox();
+    wait_completions(base + 2, 2000);
+    r = ack_request(1, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "device control data stage");
+    transact(ack_request(1, 1, 0, 0));
+    r = tp_request(0, REQ_STATUS, TP_STATUS, 3);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "device status stage");
+    r = setup_request(0, 8'h00, 8'h09, 16'h1, 16'h0, 16'd0);
+    r.word0[45:41] = 5'd7;
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "second device SETUP with another seq");
+    wait_out_drained(2000);
+
+    // STATUS on a halted endpoint 0
+    halt_endpoint(0, 1, 1);
+    r = tp_request(0, REQ_STATUS, TP_STATUS, 0);
+    transact(r);
+    expect_answer(r, TP_STALL, 0, "STATUS on a halted endpoint 0");
+    halt_endpoint(0, 0, 1);
+
+    // SETUP with both slots taken gets NRDY, and the ERDY follows the drain
+    for (int i = 0; i < 2; i++) begin
+      r = setup_request(0, 8'h00, 8'h09, 16'(i), 16'h0, 16'd0);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "device SETUP filling the queue");
+    end
+    r = setup_request(0, 8'h00, 8'h09, 16'h2, 16'h0, 16'd0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "device SETUP with no free slot");
+    post_many(0, 2, 64);
+    wait_mailbox();
+    wait_out_drained(2000);
+    wait_link(100);
+    if (model.ep[0].erdy_owed)
+      fail("no ERDY after a SETUP got NRDY");
+
+    // A disconnect clears the connection and enable bits
+    disconnect_device(1);
+    hub_request(8'hA3, 8'h00, 16'h0, 16'd2, 16'd4, 0, "GET_STATUS of a disconnected port");
+  endtask
+
+  // Arbiter bound: many contexts compete for the engines
+  task automatic run_arbiter();
+    int in_keys[$];
+    int out_keys[$];
+    longint limit;
+    bit waiting;
+    start(0);
+    for (int d = 0; d < 8; d++)
+      connect_device(d, 7'(60 + d));
+    for (int d = 0; d < 8; d++) begin
+      for (int e = 1; e <= 3; e++) begin
+        in_keys.push_back(32 * d + 2 * e + 1);
+        enable_endpoint(32 * d + 2 * e + 1, 256);
+      end
+      out_keys.push_back(32 * d + 2);
+      enable_endpoint(32 * d + 2, 512);
+    end
+    foreach (in_keys[i]) begin
+      keep_posted[in_keys[i]] = 6;
+      keep_length[in_keys[i]] = 1 + $urandom_range(255);
+      stream_start(in_keys[i], 256);
+    end
+    foreach (out_keys[i]) begin
+      keep_posted[out_keys[i]] = 6;
+      keep_length[out_keys[i]] = 512;
+      stream_start(out_keys[i], 512);
+    end
+    stream_random_length = 1;
+    memory.ready_percent = 80;
+    firmware_on = 1;
+    host_window = 10;
+    host_running = 1;
+    wait_link(5000);
+    stream_stop_and_drain(4000);
+    wait_out_drained(8000);
+
+    // With the host stopped, every IN context must still get its allotted packet
+    limit = core_now + ARBITER_BOUND + FETCH_ALLOWANCE + TRANSFER_ALLOWANCE;
+    waiting = 1;
+    while (waiting && core_now < limit) begin
+      wait_bus(64);
+      waiting = 0;
+      foreach (in_keys[i])
+        if (model.ep[in_keys[i]].pending_descriptors() > 0 && model.ep[in_keys[i]].seen_count() == 0)
+          waiting = 1;
+    end
+    foreach (in_keys[i])
+      if (model.ep[in_keys[i]].pending_descriptors() > 0 && model.ep[in_keys[i]].seen_count() == 0)
+        fail($sformatf("IN context %0d got no packet within the arbiter bound", in_keys[i]));
+    firmware_on = 0;
+    memory.ready_percent = 100;
+  endtask
+
+  // Resets in mid-traffic
+  task automatic traffic_setup();
+    connect_device(0, 7'd12);
+    connect_device(1, 7'd13);
+    enable_endpoint(2, 1024);
+    enable_endpoint(34, 256);
+    enable_endpoint(3, 1024);
+    enable_endpoint(35, 256);
+    keep_posted[2] = 6;
+    keep_length[2] = 1024;
+    keep_posted[34] = 6;
+    keep_length[34] = 256;
+    keep_posted[3] = 6;
+    keep_length[3] = 1024;
+    keep_posted[35] = 6;
+    keep_length[35] = 1 + $urandom_range(255);
+    stream_random_length = 1;
+    stream_start(2, 1024);
+    stream_start(34, 256);
+    stream_start(3, 1024);
+    stream_start(35, 256);
+    firmware_on = 1;
+    host_window = 6;
+    host_running = 1;
+  endtask
+
+  task automatic run_resets(bit core, bit bus, bit link);
+    longint release_edge;
+    longint bus_release_edge;
+    request probe;
+    real low_ns;
+    low_ns = core ? 64.0 * period_ns : bus ? 64.0 * period_ns : 32.0 * period_ns;
+    traffic_setup();
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_link(150 + $urandom_range(250));
+      if (core) begin
+        firmware_on = 0;
+        host_running = 0;
+      end
+      fork
+        apply_reset(core, bus, link, low_ns, phase);
+      join_none
+      wait (!rst_core_n || !rst_bus_n || !rst_link_n);
+      // The probe is queued once the port has closed, so it must wait for the release
+      if (core)
+        #(period_ns * 50.0);
+      else if (link)
+        wait_link(5);
+      if (core) begin
+        host.flush();
+        foreach (stream_on[k])
+          stream_on[k] = 0;
+        foreach (host_open[k])
+          host_open[k].delete();
+        foreach (host_last_dp[k])
+          host_last_dp[k] = -1;
+        model.reset_all();
+      end
+      if (core || link) begin
+        // A request waits at the port through the reset and moves in the first open cycle
+        probe = core ? setup_request(HUB_KEY, 8'hA0, 8'h00, 16'h0, 16'h0, 16'd4) : tp_request(34, REQ_PING, TP_PING, 0);
+        host.send(probe);
+      end
+      wait (rst_core_n && rst_bus_n && rst_link_n);
+      // A message waits at the mailbox from the first cycle after the release
+      if (bus || core) begin
+        mailbox.watch_first = 1;
+        bus_release_edge = bus_now;
+        if (core)
+          mailbox.send(make_message({41'h0, 1'b1, 5'h0, 3'd0, MSG_PORT_CONNECT}));
+        else
+          for (int k = 0; k < 256; k++)
+            if (model.ep[k].configured && model.ep[k].pending_descriptors() > 0)
+              doorbell(k);
+      end
+      if (core || link) begin
+        host.watch_first = 1;
+        release_edge = link_now;
+      end
+      if (link || core)
+        model.link_reset(0);
+
+      // After a core reset the waiting word and message move on the first edge on which
+      // their port is open. After a link or bus reset alone they move within 6 edges.
+      if (core) begin
+        wait_ports_open();
+        wait_link(2);
+        wait_bus(2);
+        if (host.watch_first || host.first_rx_edge != link_open_edge)
+          fail($sformatf("first word after the core reset %s", host.watch_first ? "did not move" :
+                         $sformatf("moved on link edge %0d, the port opened for edge %0d", host.first_rx_edge,
+                                   link_open_edge)));
+        if (mailbox.watch_first || mailbox.first_in_edge != bus_open_edge)
+          fail($sformatf("first message after the core reset %s", mailbox.watch_first ? "did not move" :
+                         $sformatf("moved on bus edge %0d, the port opened for edge %0d", mailbox.first_in_edge,
+                                   bus_open_edge)));
+        wait_link(8);
+      end else
+        wait_link(8);
+      if (link && !core && (host.watch_first || host.first_rx_edge - release_edge > 6))
+        fail($sformatf("first word after the reset %s", host.watch_first ? "did not move" :
+                       $sformatf("moved %0d link edges after release", host.first_rx_edge - release_edge)));
+      if (core || link)
+        host_resync();
+      if (bus && !core && (mailbox.watch_first || mailbox.first_in_edge - bus_release_edge > 6))
+        fail($sformatf("first message after the reset %s", mailbox.watch_first ? "did not move" :
+                       $sformatf("moved %0d bus edges after release", mailbox.first_in_edge - bus_release_edge)));
+      if (core) begin
+        for (int i = 0; i < 400 && !probe.answered; i++)
+          wait_link(1);
+        if (!probe.answered)
+          fail("hub request waiting through the core reset got no response");
+        traffic_setup();
+      end
+      wait_link(200);
+    end
+    stream_stop_and_drain(4000);
+    wait_out_drained(8000);
+    firmware_on = 0;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($test$plusargs("verbose"))
+      verbose = 1;
+    if ($value$plusargs("host_window=%d", host_window_override))
+      $display("vhub_tb: at most %0d open requests", host_window_override);
+    $display("vhub_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "errors": run_errors();
+      "review": run_review();
+      "hub": run_hub();
+      "arbiter": run_arbiter();
+      "reset_link": begin
+        start(0);
+        run_resets(0, 0, 1);
+      end
+      "reset_bus": begin
+        start(0);
+        run_resets(0, 1, 0);
+      end
+      "reset_core": begin
+        start(0);
+        run_resets(1, 0, 0);
+      end
+      "reset_all": begin
+        start(1);
+        run_resets(1, 1, 1);
+      end
+      default: begin
+        model = new();
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule

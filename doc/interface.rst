@@ -470,8 +470,8 @@ read from the buffer into the pool, queued, and a COMPLETION event follows the l
 beat. The event for an IN packet means the data is in the pool, not that the host has read
 it.
 
-AXI4 use: IDs 0 to ``DMA_ENGINES - 1`` belong to the DMA engines, ID 15 to the descriptor
-fetcher. A burst never crosses a 4 KB boundary and has at most 64 beats. Writes of one ID
+AXI4 use: IDs 0 to ``DMA_ENGINES - 1`` (0 to 3 as built, with four engines) belong to the DMA
+engines, ID 15 to the descriptor fetcher. A burst never crosses a 4 KB boundary and has at most 64 beats. Writes of one ID
 complete in order. A response of SLVERR or DECERR on any beat fails the transfer with that
 status; the pages of a failed IN transfer are freed and the descriptor is consumed.
 

@@ -15,7 +15,8 @@ package vhub_ref_pkg;
   localparam logic [39:0] BUFFER_STRIDE = 40'h410;
 
   // Bounds
-  int dma_engines = 8;
+  // Engine count of the design as built (the integration notes give IDs 0 to 3)
+  int dma_engines = 4;
   localparam longint ARBITER_BOUND = 65408;
   localparam longint FETCH_ALLOWANCE = 4096;
   localparam longint TRANSFER_ALLOWANCE = 512;

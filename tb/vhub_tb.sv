@@ -200,7 +200,6 @@ module vhub_tb;
 
   // Clocks
   initial begin
-    dma_engines = dut.DMA_ENGINES;
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
   end

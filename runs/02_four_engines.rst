@@ -8,12 +8,14 @@ The flow of run 01 was repeated with ``DMA_ENGINES = 4``, the count nearest 50,0
    1_synth_vt.rpt      cells 58069   LVT 22.3%   RVT 67.5%   SLVT 10.2%
    2_1_floorplan.rpt   die_um 219.510 219.510   core_area_um2 46306.7   utilization_pct 51.98
    3_place_timing.rpt  clock   worst_slack_ps_before worst_slack_ps_after
-                       clk_core -18.6  32.7
-                       clk_bus   64.1 207.8
-                       clk_link  36.0 158.8
-                       tns_ps 0.0   cells 56403   SLVT 5.1%
+                       clk_core -36.2  21.4
+                       clk_bus   95.3 218.4
+                       clk_link  42.2 161.3
+                       tns_ps 0.0   cells 56316   SLVT 5.2%
 
-Synthesis took 118 s and timing-driven placement 630 s on eight threads. The placed design
+Synthesis took 118 s and timing-driven placement 630 s on eight threads. The figures are from
+the placement that ran again after a comment-only change of the SDC (the stamps hash content,
+comments included); the first pass gave +32.7, +207.8 and +158.8 ps. The placed design
 meets setup on every clock with ideal clocks, inside the bounds set for the trial netlist
 (-50, -100 and -200 ps). ``scripts/check_floorplan.tcl`` passed (8 chains, 113 clock gates
 with their test enable on ``scan_en``), and ``signoff run --early`` on ``3_place.odb`` gave

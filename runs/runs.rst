@@ -33,7 +33,7 @@ macros from synthesis.
    * - 02
      - 662716a
      - placement and setup repair
-     - +32.7 / +207.8 / +158.8
+     - +21.4 / +218.4 / +161.3
      - 0
      - not repaired
      -

@@ -23,11 +23,11 @@ a whole sign-off run are still to come, and two testbench runs fail on open desi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +32.7 ps | run 02 |
-| clk_bus worst setup slack at placement | >= -100 ps | +207.8 ps | run 02 |
-| clk_link worst setup slack at placement | >= -200 ps | +158.8 ps | run 02 |
+| clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +21.4 ps | run 02 |
+| clk_bus worst setup slack at placement | >= -100 ps | +218.4 ps | run 02 |
+| clk_link worst setup slack at placement | >= -200 ps | +161.3 ps | run 02 |
 | cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 58,069 | run 02 |
-| SLVT share of cells | <= 28% | 10.2% (synthesis), 5.1% (placed) | run 02 |
+| SLVT share of cells | <= 28% | 10.2% (synthesis), 5.2% (placed) | run 02 |
 | starting utilization | 52% | 51.98% | run 02 |
 | outline | near square | 219.51 x 219.51 um die | run 02 |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | bench `test=workload` |

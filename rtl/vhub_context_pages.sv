@@ -168,8 +168,13 @@ module vhub_context_pages
       end
     end
 
+    // Page slots are written through constant part-selects. A variable one
+    // becomes a shift by a negative amount in the Yosys netlist, and that
+    // netlist then simulates wrongly in Verilator.
     if (alloc_b_take) begin
-      pages[7*taken[1:0] +: 7] <= alloc_b_page;
+      for (int slot = 0; slot < 4; slot++)
+        if (taken[1:0] == 2'(slot))
+          pages[7*slot +: 7] <= alloc_b_page;
       last_page <= alloc_b_page;
       taken <= taken + 3'd1;
       link_b_from <= last_page;
@@ -177,7 +182,9 @@ module vhub_context_pages
     end
 
     if ((state == WALK) && !bus_down) begin
-      pages[7*taken[1:0] +: 7] <= next_page_ctx;
+      for (int slot = 0; slot < 4; slot++)
+        if (taken[1:0] == 2'(slot))
+          pages[7*slot +: 7] <= next_page_ctx;
       walk_page <= next_page_ctx;
       taken <= taken + 3'd1;
     end

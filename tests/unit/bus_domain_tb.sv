@@ -956,10 +956,15 @@ module bus_domain_tb;
     while (lock_owner[index] != -1)
       @(posedge clk);
     context_word = contexts[index];
-    pages = allocate_chain(pages_needed(11'(length)));
-    for (int w = 0; w < pages_needed(11'(length)) * 16; w++) begin
-      word = {$urandom, $urandom, $urandom, $urandom};
-      pool[{pages[7 * (w / 16) +: 7], 4'(w % 16)}] = word;
+
+    // A zero-length packet holds no page, as the receive path leaves it
+    pages = '0;
+    if (length != 0) begin
+      pages = allocate_chain(pages_needed(11'(length)));
+      for (int w = 0; w < pages_needed(11'(length)) * 16; w++) begin
+        word = {$urandom, $urandom, $urandom, $urandom};
+        pool[{pages[7 * (w / 16) +: 7], 4'(w % 16)}] = word;
+      end
     end
     packet.complete = 1'b1;
     packet.flag = setup;

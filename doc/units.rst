@@ -250,7 +250,9 @@ On every write of a context the pipeline computes, from the written value:
   allotment free (``ready_loan = 0``) or no loan in use (``ready_loan = 1``).
 * whether an ERDY is owed and can be sent (OUT: a queue slot is free; IN: a complete packet is
   queued). If so it clears ``erdy_pending`` in the value written and raises an ERDY request to
-  the packet engine (a 4-entry queue).
+  the packet engine (a 4-entry queue). When that queue is full, the index and its credit go
+  into a 256-entry deferred set instead, and the lowest deferred index is queued as soon as
+  there is room, because the context may never be written again.
 
 With ``bus_down`` it drops the locks of the bus requesters, and frees the pages that it
 allocated for IN transfers that never wrote back (it keeps a record per engine).

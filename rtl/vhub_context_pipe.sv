@@ -322,7 +322,9 @@ module vhub_context_pipe
   logic [2:0]   write_free_count;
   logic         write_loan_return;
   logic [1:0]   written_ready;
+  logic         erdy_owed;
   logic         erdy_fire;
+  logic         erdy_defer;
   logic [12:0]  erdy_entries [ERDY_DEPTH];
   logic [12:0]  erdy_head;
   logic [2:0]   erdy_count;
@@ -334,13 +336,16 @@ module vhub_context_pipe
   assign ctx_enable = init_active || bus_issue || p_issue;
   assign ctx_write = init_active || write_now;
 
-  // A sent ERDY clears the flag in the value written. With the queue full the flag stays,
-  // so the next write of the context tries again.
-  assign erdy_fire = write_now && erdy_owed_of(written) && (erdy_count != 3'(ERDY_DEPTH));
+  // An owed ERDY clears the flag in the value written. When the queue is full, the index
+  // and its credit wait in the deferred set instead, because the context may never be
+  // written again and its endpoint would then wait for ever.
+  assign erdy_owed = write_now && erdy_owed_of(written);
+  assign erdy_fire = erdy_owed && (erdy_count != 3'(ERDY_DEPTH));
+  assign erdy_defer = erdy_owed && (erdy_count == 3'(ERDY_DEPTH));
 
   always_comb begin
     ctx_write_data = written;
-    ctx_write_data.erdy_pending = written.erdy_pending && !erdy_fire;
+    ctx_write_data.erdy_pending = written.erdy_pending && !erdy_owed;
     if (init_active)
       ctx_write_data = '0;
   end
@@ -565,6 +570,63 @@ module vhub_context_pipe
     busy_clear_index <= ctx_address;
   end
 
+  // Deferred ERDYs, each with its credit (1 or 2)
+  logic [CONTEXTS-1:0] deferred;
+  logic [CONTEXTS-1:0] deferred_two;
+  logic [15:0]         deferred_groups;
+  logic [3:0]          deferred_group;
+  logic [15:0]         deferred_members;
+  logic [3:0]          deferred_member;
+  logic                retry_valid;
+  logic [7:0]          retry_index;
+  logic                retry_nump_two;
+  logic                retry_fire;
+  logic                retry_fire_q;
+  logic                queue_push;
+  logic [12:0]         queue_entry;
+
+  always_comb begin
+    for (int group = 0; group < 16; group++)
+      deferred_groups[group] = |deferred[16*group +: 16];
+    deferred_group = 4'd0;
+    for (int group = 15; group >= 0; group--)
+      if (deferred_groups[group])
+        deferred_group = 4'(group);
+    deferred_members = deferred[16*deferred_group +: 16];
+    deferred_member = 4'd0;
+    for (int member = 15; member >= 0; member--)
+      if (deferred_members[member])
+        deferred_member = 4'(member);
+  end
+
+  // A retry takes the queue only when no write fires, and never in the cycle after a push,
+  // whose candidate was chosen before the pushed bit was cleared
+  assign retry_fire = retry_valid && !retry_fire_q && !erdy_owed && (erdy_count != 3'(ERDY_DEPTH));
+  assign queue_push = erdy_fire || retry_fire;
+  assign queue_entry = erdy_fire ? {ctx_address, erdy_nump_of(written)} :
+                                   {retry_index, retry_nump_two ? 5'd2 : 5'd1};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deferred <= '0;
+      retry_valid <= 1'b0;
+      retry_fire_q <= 1'b0;
+    end else begin
+      if (erdy_defer) begin
+        deferred[ctx_address] <= 1'b1;
+        deferred_two[ctx_address] <= erdy_nump_of(written) == 5'd2;
+      end
+      if (erdy_fire)
+        deferred[ctx_address] <= 1'b0;
+      if (retry_fire)
+        deferred[retry_index] <= 1'b0;
+      retry_valid <= deferred_groups != 16'd0;
+      retry_fire_q <= queue_push;
+    end
+    retry_index <= {deferred_group, deferred_member};
+    retry_nump_two <= deferred_two[{deferred_group, deferred_member}];
+  end
+
   // ERDY request queue
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -572,14 +634,14 @@ module vhub_context_pipe
       erdy_write_pointer <= 2'd0;
       erdy_read_pointer <= 2'd0;
     end else begin
-      if (erdy_fire)
+      if (queue_push)
         erdy_write_pointer <= erdy_write_pointer + 2'd1;
       if (erdy_valid && erdy_ready)
         erdy_read_pointer <= erdy_read_pointer + 2'd1;
-      erdy_count <= erdy_count + 3'(erdy_fire) - 3'(erdy_valid && erdy_ready);
+      erdy_count <= erdy_count + 3'(queue_push) - 3'(erdy_valid && erdy_ready);
     end
-    if (erdy_fire)
-      erdy_entries[erdy_write_pointer] <= {ctx_address, erdy_nump_of(written)};
+    if (queue_push)
+      erdy_entries[erdy_write_pointer] <= queue_entry;
   end
 
   assign erdy_valid = erdy_count != 3'd0;

@@ -851,7 +851,8 @@ module context_pipe_tb;
     if (!back.erdy_pending)
       fail("ERDY: IN flag cleared without a queued packet");
 
-    // Full queue keeps the flag
+    // Full queue: the fifth ERDY is deferred, its flag cleared in the context, and it
+    // follows once the queue has room, with no further write of the context
     erdy_ready <= 1'b0;
     base = erdy_log_index.size();
     for (int i = 0; i < 5; i++) begin
@@ -861,20 +862,20 @@ module context_pipe_tb;
     end
     wait_core(4);
     p_get(84, back);
-    if (!back.erdy_pending)
-      fail("ERDY: flag cleared while the queue was full");
+    if (back.erdy_pending)
+      fail("ERDY: deferred flag left set in the context");
     erdy_ready <= 1'b1;
-    wait_core(8);
-    if (erdy_log_index.size() != base + 4)
-      fail($sformatf("ERDY: %0d requests from a full queue, expected 4", erdy_log_index.size() - base));
-    for (int i = 0; (i < 4) && (base + i < erdy_log_index.size()); i++) begin
+    wait_core(16);
+    if (erdy_log_index.size() != base + 5)
+      fail($sformatf("ERDY: %0d requests from a full queue, expected 5", erdy_log_index.size() - base));
+    for (int i = 0; (i < 5) && (base + i < erdy_log_index.size()); i++) begin
       if ((erdy_log_index[base + i] != 80 + i) || (erdy_log_nump[base + i] != 2))
         fail("ERDY: queue order or NumP wrong");
     end
     p_set(84, back);
     wait_core(6);
-    if ((erdy_log_index.size() != base + 5) || (erdy_log_index[base + 4] != 84))
-      fail("ERDY: the held flag was not sent on the next write");
+    if (erdy_log_index.size() != base + 5)
+      fail("ERDY: a deferred ERDY was sent twice");
   endtask
 
   // Allocation, walk, free, final and loan return

@@ -40,3 +40,13 @@ macros from synthesis.
      -
      - 58,069 (4 engines)
      - 22,884
+   * - 03
+     - 8cfcfe4
+     - placement and setup repair
+     - +5.7 / +238.1 / +118.4
+     - 0
+     - not repaired
+     -
+     -
+     - 64,487 (4 engines)
+     - 23,749

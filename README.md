@@ -10,10 +10,13 @@ and link sides.
 
 ![Placement of vhub, coloured by unit](doc/images/placement.png)
 
-The picture is the placed database of run 02 (`flow/scripts/picture.py`): the pool's four
-macro columns in the middle, the context and descriptor SRAMs to their west, the link-side
-units along the west edge and the bus-side units to the east. Grey cells are logic that
-synthesis left without a unit name.
+The picture is the placed database of run 03 (`make picture`, `flow/scripts/picture.py`):
+the pool's four macro columns in the middle with their bank registers in the channels, the
+context and descriptor SRAMs to their west, the link-side units along the west edge and the
+bus-side units to the east. Colours: pool blue, context pipeline orange, arbiter red, packet
+engine dark green, RX path light green, TX path olive, hub and demultiplexer cyan, link port
+pink, DMA engines purple, AXI manager brown, descriptor fetcher lilac, message port light
+brown; grey cells are logic that synthesis left without a unit name.
 
 ## Status
 
@@ -23,13 +26,13 @@ a whole sign-off run are still to come, and two testbench runs fail on open desi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +21.4 ps | run 02 |
-| clk_bus worst setup slack at placement | >= -100 ps | +218.4 ps | run 02 |
-| clk_link worst setup slack at placement | >= -200 ps | +161.3 ps | run 02 |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 58,069 | run 02 |
-| SLVT share of cells | <= 28% | 10.2% (synthesis), 5.2% (placed) | run 02 |
-| starting utilization | 52% | 51.98% | run 02 |
-| outline | near square | 219.51 x 219.51 um die | run 02 |
+| clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +5.7 ps | run 03 |
+| clk_bus worst setup slack at placement | >= -100 ps | +238.1 ps | run 03 |
+| clk_link worst setup slack at placement | >= -200 ps | +118.4 ps | run 03 |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 64,487 | run 03 |
+| SLVT share of cells | <= 28% | 9.3% (synthesis), 4.4% (placed) | run 03 |
+| starting utilization | 52% | 51.97% | run 03 |
+| outline | near square | 223.72 x 223.83 um die | run 03 |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | bench `test=latency` |

@@ -93,3 +93,45 @@ picture: $(STAGE_DIR)/3_place.odb
 	openroad -no_init -exit $(FLOW_WORK)/picture_def.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) VHUB_PICTURE_DEF=$(FLOW_WORK)/picture.def VHUB_PICTURE=$(FLOW_ROOT)/doc/images/placement.png \
 	  $(PYTHON_EXE) $(FLOW_SCRIPTS)/picture.py
+
+# Clock tree, routing and finish
+.PHONY: cts route finish gds final
+cts: $(STAGE_DIR)/4_cts.odb
+route: $(STAGE_DIR)/5_route.odb
+finish: $(STAGE_DIR)/6_final.odb
+gds: $(STAGE_DIR)/final.gds
+final: $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.gds
+
+define backend_stage
+$(STAGE_DIR)/stamps/$(1).sha: $(3) FORCE
+	@$(STAMP) $$@ $(FLOW_SCRIPTS)/$(2) $(FLOW_SCRIPTS)/load.tcl $(VHUB_SDC) $(3)
+
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/stamps/$(1).sha
+	@mkdir -p $(STAGE_DIR)/logs $(STAGE_DIR)/reports
+	rm -f $$@
+	@start=$$$$(date +%s); \
+	$(OPENROAD_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/$(2) > $(STAGE_DIR)/logs/$(1).log 2>&1; \
+	if [ ! -f $$@ ]; then grep -E "Error|ERROR" $(STAGE_DIR)/logs/$(1).log | tail -5; \
+	  echo "$(1) failed, see $(STAGE_DIR)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(STAGE_DIR)/reports/$(1).time
+endef
+
+$(eval $(call backend_stage,4_cts,cts.tcl,$(STAGE_DIR)/3_place.odb))
+$(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_route.odb))
+
+# The finish stage writes the final database, DEF and netlist beside 6_final.odb
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/6_final.odb
+	@test -f $@ || { echo "$@ missing: run the finish stage again"; exit 1; }
+
+# GDS by KLayout from the final DEF, with the kit's cell layouts merged
+GDS_INPUTS := $(FLOW_SCRIPTS)/gds.py $(STAGE_DIR)/final.def
+$(STAGE_DIR)/stamps/final_gds.sha: $(STAGE_DIR)/final.def FORCE
+	@$(STAMP) $@ $(GDS_INPUTS)
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/stamps/final_gds.sha
+	rm -f $@
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) VHUB_BUILD=$(STAGE_DIR) klayout -zz -r $(FLOW_SCRIPTS)/gds.py > $(STAGE_DIR)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/logs/final_gds.log; exit 1; }; \
+	echo "final_gds $$(( $$(date +%s) - start )) s" > $(STAGE_DIR)/reports/final_gds.time

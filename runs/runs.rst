@@ -50,3 +50,13 @@ macros from synthesis.
      -
      - 64,487 (4 engines)
      - 23,749
+   * - 04
+     - 662716a
+     - clock tree; detailed routing stopped (DRT-0255)
+     - -25.6 / +61 / +54 (SS, after tree)
+     - -434
+     - -54.2 at FF, 5 endpoints
+     - 0
+     -
+     - 80,006 after hold repair
+     - 22,884 (synthesis)

@@ -77,6 +77,7 @@
       "+test=review",
       "+test=hub",
       "+test=arbiter",
+      "+test=pool",
       "+test=reset_link",
       "+test=reset_bus",
       "+test=reset_core",

@@ -6,8 +6,8 @@ response, event, DRAM write and handshake against a reference model written from
 interface specification and the specification. It stands the design once, as ``dut``, with
 ``DMA_ENGINES`` at its default, and runs under Verilator (``--binary --timing``). Each run is
 chosen by ``+test=NAME``; ``+seed=N`` seeds the random choices and ``+period_ns`` sets the
-``clk_core`` period (1.0 ns by default). ``scan_clk`` runs at 10 ns, ``test_mode``,
-``scan_en`` and ``scan_in`` stay 0.
+``clk_core`` period (1.0 ns by default). ``scan_clk`` runs at 10 ns, ``scan_en`` and
+``scan_in`` stay 0, and ``test_mode`` is 0 except for a short check in the latency run.
 
 Structure
 ---------
@@ -63,6 +63,10 @@ model allows both outcomes within what the events seen so far permit:
 An ACK with ``nump = 0`` on an OUT endpoint, like an NRDY, makes the model owe an ERDY, and
 the ERDY is then due within 400 link cycles of the next COMPLETION on that context.
 
+The model keeps the pool share counts and predicts the CONFIG_DONE of every EP_CONFIG from
+them. A bus reset sets both counts to zero, and an endpoint that was configured before it no
+longer holds share, so disabling it afterwards returns nothing.
+
 IN payloads are taken from DRAM when the descriptor is posted. OUT payloads are compared
 with DRAM at the COMPLETION, together with the bytes after the packet up to one beat past
 its end (``wstrb``), and a buffer word written more than once fails the run.
@@ -87,7 +91,9 @@ Models
        answer SLVERR and = 9 answer DECERR on every beat. Checks alignment, at most 64
        beats, no 4 KB crossing, ``WLAST``, IDs (below ``DMA_ENGINES`` for engines, 15
        only for one-beat ring reads) and that at most one engine has bursts outstanding
-       on a context.
+       on a context. It can log the context of every engine write burst in AW order, and
+       add latency to the read data (``extra_latency``) or to the write responses
+       (``write_extra_latency``) of the bursts accepted while it is set.
    * - mailbox
      - sends messages word by word and takes one-word events, with ``msg_out_ready`` at 1
        (70% in the error run).
@@ -148,10 +154,12 @@ Runs
        warm-up, OUT on four devices and IN on four others, with the firmware keeping 8
        descriptors posted. Prints both throughput figures.
    * - ``+test=latency``
-     - requests one at a time with 16 idle link cycles between: IN requests with a queued
-       packet and on an empty queue, the IN request after ERDY, PING on OUT and IN, OUT
-       data of 8, 64 and 512 bytes, and GET_STATUS of port 1 with its data and status
-       stages. Prints the worst latency and fails above 5.
+     - first, with the resets held, ``test_mode`` at 1 for ten ``scan_clk`` cycles:
+       ``clk_bus_out`` and ``clk_link_out`` must follow ``scan_clk`` (sampled 2.5 ns after
+       each edge of the last eight). Then requests one at a time with 16 idle link cycles
+       between: IN requests with a queued packet and on an empty queue, the IN request
+       after ERDY, PING on OUT and IN, OUT data of 8, 64 and 512 bytes, and GET_STATUS of
+       port 1 with its data and status stages. Prints the worst latency and fails above 5.
    * - ``+test=errors``
      - IN descriptors answered with SLVERR and DECERR (full length reported), with valid
        0, length 0, length above the maximum and an unaligned address (length 0 reported);
@@ -174,7 +182,10 @@ Runs
        endpoint that keep at least 800 words per 1,000 link cycles each; eight IN
        endpoints holding an unread packet and wanting loans, three holding a loan each,
        while the OUT drain keeps 800 and a read IN endpoint, left with its allotment
-       alone, keeps moving at 400 or more.
+       alone, keeps moving at 400 or more. The back-to-back case runs on context 2 and
+       again on context 130, each followed by 1,000 link cycles of 64-byte packets, and six
+       OUT transfers on context 210 (device 6) come before the loan case, which must still
+       find its loans.
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -186,10 +197,25 @@ Runs
        and on a halted endpoint 0 (STALL); a SETUP that finds both slots taken (NRDY, then
        ERDY when DMA drains one); a disconnect, which clears the connection and enable bits.
    * - ``+test=arbiter``
-     - 24 IN endpoints of 256 bytes and 8 OUT endpoints of 512 bytes on 8 devices, random
+     - first, round robin in one group of 16, for the groups of contexts 112 to 127 and 240
+       to 255 in turn: seven OUT endpoints of the group (members 0 to 12) each hold two
+       packets of 64 bytes, and their descriptors are fetched while every engine waits 600
+       bus cycles for a write response, so all seven are eligible together. The first seven
+       write bursts must go to seven different contexts. Then 24 IN endpoints of 256 bytes and 8 OUT endpoints of 512 bytes on 8 devices, random
        lengths, 80% AXI ready, 5,000 link cycles with every completion held to the bound,
        then the host stops reading and every IN context must still get its allotted packet
        within the bound.
+   * - ``+test=pool``
+     - 8 devices. Eight IN completions and a CONFIG_DONE held together at ``msg_out`` for
+       600 bus cycles, then all must arrive. SETUP and data packets queued on endpoint 0
+       of every device before their descriptors, in both orders, with write responses
+       200 bus cycles late so that every engine is used; each completion must carry its
+       own setup bit. Zero-length OUT packets on eight endpoints. Then the pool is filled
+       whole, twice: two OUT packets of 1024 bytes on each of eight endpoints (64 pages),
+       an IN packet of 1024 bytes on each of twelve endpoints and four more on loans, and
+       exactly 16 IN packets must be queued. The first OUT endpoint is drained, every IN
+       packet is read while eight more IN descriptors take the freed pages, and the other
+       OUT packets are drained (through every engine) and compared last.
    * - ``+test=reset_link``
      - ``rst_link_n`` alone for 8 link cycles in mid-traffic (two OUT and two IN
        endpoints), four times, asserted a quarter core cycle after each of the four core
@@ -197,10 +223,14 @@ Runs
        within 6 link edges of release. Delivered requests must have taken effect: the next
        sequence numbers, the DRAM contents and the IN data order show it.
    * - ``+test=reset_bus``
-     - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases. Doorbells are sent
+     - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
+       an engine read and an engine write are under way. Doorbells are sent
        again in the first bus cycle after release and must move within 6 bus edges.
        Interrupted transfers run again: every accepted OUT packet reaches DRAM once in
-       order, and the IN data keeps its order with no packet lost.
+       order, and the IN data keeps its order with no packet lost. Then every share of the
+       pool is filled as in the pool run, on eight OUT and twelve IN endpoints configured
+       after the resets, so a page that a reset lost shows as an IN packet that never
+       completes.
    * - ``+test=reset_core``
      - ``rst_core_n`` alone for 64 core cycles, at the same four phases. The divided clocks
        stop low and restart in phase. A hub request waiting at the link port through the
@@ -229,6 +259,10 @@ The model applies these rules, which the interface specification does not state:
   its last word moved. An ERDY is due within 400 link cycles of the COMPLETION that
   allows it.
 * The first word after a link or bus reset alone moves within 6 edges of the release.
+* With every share in use all 128 pages are usable: the full-pool case queues 1024-byte
+  packets in every share at once (``+last_loan_length=N`` shortens the last loan packet).
+* In a group of 16 contexts that become eligible together, each is granted once before any
+  is granted twice, which is what the specification's round robin gives.
 
 Figures
 -------
@@ -268,4 +302,4 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All ten runs together take about 3 s of CPU time on the RTL.
+All eleven runs together take about 3 s of CPU time on the RTL.

@@ -1,7 +1,7 @@
 // Page allocator of the pool. A free map of the 128 pages feeds two
 // registered next-free pages, port A from the lowest free page and port B
 // from the highest, so the two never collide unless one page is left, which
-// goes to A. Pages held in the next-free registers are already out of the
+// goes to A and passes to B when B has none. Pages held in the next-free registers are already out of the
 // map. A count of the map's pages tells when it is empty or down to one page,
 // so the search result only has to clear its own bit. The next pointers chain
 // the pages of a packet.
@@ -41,6 +41,7 @@ module vhub_pool_allocator (
   logic                  refill_b;
   logic                  give_a;
   logic                  give_b;
+  logic                  hand_over;
   logic [PAGES-1:0]      freed;
   logic [PAGES-1:0][6:0] next_pointer;
 
@@ -79,6 +80,11 @@ module vhub_pool_allocator (
   assign give_a = refill_a && any_free;
   assign give_b = refill_b && any_free && !(one_left && give_a);
 
+  // Port B takes port A's page when the map has none for it. With every share in use the
+  // last free page can sit in port A while the receive side, whose share is full, never
+  // takes it, and an IN transfer that is owed that page would wait.
+  assign hand_over = !alloc_b_valid && !give_b && alloc_a_valid && !alloc_a_take;
+
   // Free map
   always_comb begin
     freed = '0;
@@ -108,8 +114,10 @@ module vhub_pool_allocator (
     end else begin
       if (refill_a)
         alloc_a_valid <= give_a;
+      if (hand_over)
+        alloc_a_valid <= 1'b0;
       if (refill_b)
-        alloc_b_valid <= give_b;
+        alloc_b_valid <= give_b || hand_over;
     end
   end
 
@@ -118,6 +126,8 @@ module vhub_pool_allocator (
       alloc_a_page <= encode(lowest);
     if (give_b)
       alloc_b_page <= encode(highest);
+    else if (hand_over)
+      alloc_b_page <= alloc_a_page;
   end
 
   // Free page count, including the two next-free pages

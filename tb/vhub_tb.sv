@@ -921,6 +921,35 @@ module vhub_tb;
     wait_link(8);
   endtask
 
+  // Shift mode, before the first reset is released: both forwarded clocks must follow
+  // scan_clk. We sample a quarter period after each scan_clk edge to stay clear of the
+  // clock muxes' delay in a netlist.
+  task automatic check_shift_clocks();
+    int high_wrong;
+    int low_wrong;
+    high_wrong = 0;
+    low_wrong = 0;
+    test_mode = 1;
+    repeat (2)
+      @(posedge scan_clk);
+    repeat (8) begin
+      @(posedge scan_clk);
+      #2.5;
+      if (clk_bus_out !== 1 || clk_link_out !== 1)
+        high_wrong++;
+      @(negedge scan_clk);
+      #2.5;
+      if (clk_bus_out !== 0 || clk_link_out !== 0)
+        low_wrong++;
+    end
+    if (high_wrong > 0 || low_wrong > 0)
+      fail($sformatf("shift mode: clk_bus_out and clk_link_out do not follow scan_clk (%0d high and %0d low samples wrong of 8 each)",
+                     high_wrong, low_wrong));
+    test_mode = 0;
+    repeat (4)
+      @(posedge clk_core);
+  endtask
+
   function automatic void finish_run();
     model.final_checks(0);
     if (errors == 0)
@@ -1087,6 +1116,7 @@ module vhub_tb;
   task automatic run_latency();
     request r;
     int base;
+    check_shift_clocks();
     start(0);
     load_hub_descriptor();
     connect_device(0, 7'd5);
@@ -1395,6 +1425,7 @@ module vhub_tb;
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
+    int back_to_back[2] = '{2, 130};
     request r;
     int base;
     longint window_start;
@@ -1404,7 +1435,7 @@ module vhub_tb;
     int rate_out;
 
     start(0);
-    for (int d = 0; d < 6; d++)
+    for (int d = 0; d < 7; d++)
       connect_device(d, 7'(40 + d));
     for (int d = 0; d < 4; d++) begin
       in_group[2 * d] = 32 * d + 3;
@@ -1417,6 +1448,8 @@ module vhub_tb;
     enable_endpoint(133, 1024);
     enable_endpoint(163, 1024);
     enable_endpoint(165, 1024);
+    enable_endpoint(130, 1024);
+    enable_endpoint(210, 1024);
 
     // Every engine held on an IN transfer while two OUT packets wait on one context.
     // The memory holds read data 600 extra cycles here to keep the engines busy.
@@ -1443,24 +1476,61 @@ module vhub_tb;
     wait_out_drained(4000);
     stream_on[2] = 0;
 
-    // Back-to-back OUT on one endpoint while its DMA completes
+    // Back-to-back OUT on one endpoint while its DMA completes, on a context below 128
+    // and on one above
+    foreach (back_to_back[j]) begin
+      int key;
+      key = back_to_back[j];
+      keep_posted[key] = 8;
+      keep_length[key] = 1024;
+      firmware_on = 1;
+      stream_start(key, 1024);
+      host_seq[key] = model.ep[key].seq;
+      host_credit[key] = 2;
+      host_running = 1;
+      wait_link(300);
+      window_start = host.rx_words;
+      packets_out = host_packets_out[key];
+      wait_link(1500);
+      rate_out = figure(host.rx_words - window_start, 1500);
+      $display("OUT endpoint %0d back to back: %0d words per 1000 link cycles, %0d packets", key, rate_out,
+               host_packets_out[key] - packets_out);
+      if (rate_out < 900)
+        fail($sformatf("back-to-back OUT on context %0d reaches %0d words per 1000 link cycles, 900 expected", key,
+                       rate_out));
+      stream_stop_and_drain(2000);
+      wait_out_drained(4000);
+      keep_posted[key] = 0;
+    end
+    // Short packets back to back on the same two contexts, so that the host's packets
+    // and the DMA completions meet on one context many times
+    foreach (back_to_back[j]) begin
+      int key;
+      key = back_to_back[j];
+      keep_posted[key] = 8;
+      keep_length[key] = 64;
+      stream_start(key, 64);
+      host_seq[key] = model.ep[key].seq;
+      host_credit[key] = 2;
+      host_running = 1;
+      wait_link(1000);
+      stream_stop_and_drain(2000);
+      wait_out_drained(4000);
+      keep_posted[key] = 0;
+    end
     keep_posted[2] = 8;
     keep_length[2] = 1024;
-    firmware_on = 1;
-    stream_start(2, 1024);
-    host_seq[2] = model.ep[2].seq;
-    host_credit[2] = 2;
-    host_running = 1;
-    wait_link(300);
-    window_start = host.rx_words;
-    packets_out = host_packets_out[2];
-    wait_link(1500);
-    rate_out = figure(host.rx_words - window_start, 1500);
-    $display("one OUT endpoint back to back: %0d words per 1000 link cycles, %0d packets", rate_out,
-             host_packets_out[2] - packets_out);
-    if (rate_out < 900)
-      fail($sformatf("back-to-back OUT on one endpoint reaches %0d words per 1000 link cycles, 900 expected", rate_out));
-    stream_stop_and_drain(2000);
+
+    // OUT transfers take no loan (context 210 here), so the loan case below still finds
+    // its loans
+    post_many(210, 6, 1024);
+    wait_mailbox();
+    for (int i = 0; i < 6; i++) begin
+      r = out_request(210, model.ep[210].seq, 512, host_serial[210], 0, 1);
+      host_serial[210]++;
+      transact(r, 60);
+      expect_answer(r, TP_ACK, 0, "OUT on context 210");
+    end
     wait_out_drained(4000);
 
     // An IN endpoint that the host never reads, beside an IN and an OUT that are read
@@ -1654,6 +1724,69 @@ module vhub_tb;
     hub_request(8'hA3, 8'h00, 16'h0, 16'd2, 16'd4, 0, "GET_STATUS of a disconnected port");
   endtask
 
+  // Round robin within one group of 16: seven OUT contexts of the group (members 0 to 12)
+  // each hold two packets, and their descriptors are fetched while every engine waits for
+  // a slow write response, so all seven are eligible together when the engines come free.
+  // Each must then be granted once before any is granted again.
+  task automatic group_round_robin(int first);
+    int group_keys[$];
+    int holders[$];
+    int first_round[$];
+    bit seen[int];
+    bit accepted;
+    longint beats;
+    longint limit;
+    request r;
+    for (int m = 0; m < 7; m++)
+      group_keys.push_back(first + 2 * m);
+    for (int d = 0; d < 4; d++)
+      holders.push_back(32 * d + 12);
+    foreach (group_keys[i])
+      enable_endpoint(group_keys[i], 64);
+    foreach (holders[i])
+      if (!model.ep[holders[i]].configured)
+        enable_endpoint(holders[i], 64);
+    foreach (group_keys[i])
+      for (int n = 0; n < 2; n++) begin
+        r = out_request(group_keys[i], model.ep[group_keys[i]].seq, 64, host_serial[group_keys[i]], 0, 1);
+        host_serial[group_keys[i]]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "OUT packet waiting for its descriptor");
+      end
+    foreach (holders[i]) begin
+      r = out_request(holders[i], model.ep[holders[i]].seq, 64, host_serial[holders[i]], 0, 1);
+      host_serial[holders[i]]++;
+      transact(r, 2);
+      expect_answer(r, TP_ACK, 0, "OUT packet of an engine holder");
+    end
+
+    beats = memory.total_write_beats;
+    memory.write_extra_latency = 600;
+    foreach (holders[i])
+      post_many(holders[i], 1, 64);
+    limit = bus_now + 400;
+    while (memory.total_write_beats < beats + 16 && bus_now < limit)
+      @(posedge clk_bus_out);
+    memory.write_extra_latency = 0;
+    memory.write_order.delete();
+    memory.log_writes = 1;
+    foreach (group_keys[i])
+      post_many(group_keys[i], 2, 64);
+    wait_out_drained(4000);
+    memory.log_writes = 0;
+
+    foreach (memory.write_order[i])
+      if (i < group_keys.size())
+        first_round.push_back(memory.write_order[i]);
+    foreach (first_round[i])
+      seen[first_round[i]] = 1;
+    if (memory.write_order.size() != 2 * group_keys.size() || seen.num() != group_keys.size())
+      fail($sformatf("round robin in the group of context %0d: the first %0d write bursts went to %0d contexts (%p), all %0d expected",
+                     first, first_round.size(), seen.num(), first_round, group_keys.size()));
+    foreach (group_keys[i])
+      configure(group_keys[i], 0, 64, accepted);
+  endtask
+
   // Arbiter bound: many contexts compete for the engines
   task automatic run_arbiter();
     int in_keys[$];
@@ -1663,6 +1796,8 @@ module vhub_tb;
     start(0);
     for (int d = 0; d < 8; d++)
       connect_device(d, 7'(60 + d));
+    group_round_robin(112);
+    group_round_robin(240);
     for (int d = 0; d < 8; d++) begin
       for (int e = 1; e <= 3; e++) begin
         in_keys.push_back(32 * d + 2 * e + 1);
@@ -1707,6 +1842,182 @@ module vhub_tb;
     memory.ready_percent = 100;
   endtask
 
+  // Read and acknowledge every IN packet of the given contexts until their descriptors are done
+  task automatic drain_in_all(int keys[$], int limit_cycles);
+    longint limit;
+    bit left;
+    limit = bus_now + limit_cycles;
+    left = 1;
+    while (left && bus_now < limit) begin
+      left = 0;
+      foreach (keys[i]) begin
+        drain_in(keys[i]);
+        if (model.ep[keys[i]].in_queue.size() > 0 || model.ep[keys[i]].pending_descriptors() > 0)
+          left = 1;
+      end
+      if (left)
+        wait_bus(200);
+    end
+    foreach (keys[i])
+      if (model.ep[keys[i]].in_queue.size() > 0 || model.ep[keys[i]].pending_descriptors() > 0)
+        fail($sformatf("IN context %0d: %0d packets unread and %0d descriptors open after the drain", keys[i],
+                       model.ep[keys[i]].in_queue.size(), model.ep[keys[i]].pending_descriptors()));
+  endtask
+
+  // Every share of the pool taken at once: two packets of 1024 bytes queued on each of
+  // eight OUT endpoints (64 pages), one IN packet of 1024 bytes on each of twelve
+  // endpoints (the allotments, 48 pages) and four more on loans, so all 128 pages are
+  // in use (+last_loan_length=N shortens the last loan packet). Any page lost before
+  // then leaves an IN packet without pages. The OUT endpoint filled
+  // first is then drained and the IN side takes pages again while the other OUT packets
+  // wait, so a page handed out twice shows in the data of one side or the other.
+  task automatic fill_pool(int out_keys[$], int in_keys[$]);
+    request r;
+    int base;
+    int last_loan_length;
+    longint limit;
+    last_loan_length = 1024;
+    if ($value$plusargs("last_loan_length=%d", last_loan_length))
+      ;
+    foreach (out_keys[i])
+      for (int n = 0; n < 2; n++) begin
+        r = out_request(out_keys[i], model.ep[out_keys[i]].seq, 1024, host_serial[out_keys[i]], 0, 1);
+        host_serial[out_keys[i]]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "OUT packet filling the pool");
+      end
+    base = model.completions_seen;
+    foreach (in_keys[i])
+      post_many(in_keys[i], 1, 1024);
+    for (int i = 0; i < 4; i++)
+      post_many(in_keys[i], 1, (i == 3) ? last_loan_length : 1024);
+    wait_completions(base + 16, 8000);
+    wait_bus(400);
+    if (model.completions_seen != base + 16)
+      fail($sformatf("%0d IN packets queued with every allotment and loan in use, 16 expected",
+                     model.completions_seen - base));
+    for (int i = 4; i < in_keys.size(); i++)
+      post_many(in_keys[i], 1, 1024);
+
+    post_many(out_keys[0], 2, 1024);
+    limit = bus_now + 3000;
+    while (model.ep[out_keys[0]].out_queue.size() > 0 && bus_now < limit)
+      @(posedge clk_bus_out);
+    drain_in_all(in_keys, 12000);
+    memory.write_extra_latency = 200;
+    for (int i = 1; i < out_keys.size(); i++)
+      post_many(out_keys[i], 2, 1024);
+    wait_out_drained(8000);
+    memory.write_extra_latency = 0;
+  endtask
+
+  // Pool: events that meet at the message port, the setup bit on every engine, large OUT
+  // packets through every engine, then every share of the pool in use at once
+  task automatic run_pool();
+    int out_keys[$];
+    int in_keys[$];
+    int base;
+    bit accepted;
+    request r;
+
+    start(0);
+    for (int d = 0; d < 8; d++)
+      connect_device(d, 7'(80 + d));
+    for (int d = 0; d < 8; d++) begin
+      out_keys.push_back(32 * d + 4);
+      in_keys.push_back(32 * d + 5);
+    end
+    for (int d = 0; d < 4; d++)
+      in_keys.push_back(32 * d + 7);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+
+    // Completions of every engine and a CONFIG_DONE wait together for msg_out_ready
+    base = model.completions_seen;
+    mailbox.ready_percent = 0;
+    for (int d = 0; d < 8; d++)
+      post_many(in_keys[d], 1, 16);
+    wait_bus(500);
+    halt_endpoint(in_keys[8], 0, 0);
+    wait_bus(100);
+    mailbox.ready_percent = 100;
+    wait_completions(base + 8, 2000);
+    wait_config_done();
+    drain_in_all(in_keys, 4000);
+
+    // SETUP and data packets queued in both orders on endpoint 0 of every device before
+    // their descriptors. Slow write responses keep every engine in use, so that each
+    // engine reports both values of the setup bit.
+    for (int d = 0; d < 8; d++)
+      enable_endpoint(32 * d, 64);
+    memory.write_extra_latency = 200;
+    for (int round = 0; round < 2; round++) begin
+      base = model.completions_seen;
+      for (int d = 0; d < 8; d++)
+        for (int n = 0; n < 2; n++) begin
+          if ((n == 0) == (round == 0)) begin
+            r = setup_request(32 * d, 8'h00, 8'h09, 16'(d), 16'h0, 16'd0);
+            transact(r, 2);
+            expect_answer(r, TP_ACK, 0, "SETUP queued on endpoint 0");
+          end else begin
+            r = out_request(32 * d, model.ep[32 * d].seq, 40 + d, host_serial[32 * d], 0, 1);
+            host_serial[32 * d]++;
+            transact(r, 2);
+            expect_answer(r, TP_ACK, 0, "data packet queued on endpoint 0");
+          end
+        end
+      for (int d = 0; d < 8; d++)
+        post_many(32 * d, 2, 64);
+      wait_completions(base + 16, 4000);
+    end
+    wait_out_drained(2000);
+    memory.write_extra_latency = 0;
+    for (int d = 0; d < 8; d++)
+      configure(32 * d, 0, 64, accepted);
+
+    // Zero-length OUT packets hold no page, so their completions free none
+    foreach (out_keys[i]) begin
+      enable_endpoint(out_keys[i], 1024);
+      post_many(out_keys[i], 1, 1024);
+    end
+    wait_mailbox();
+    foreach (out_keys[i]) begin
+      r = out_request(out_keys[i], model.ep[out_keys[i]].seq, 0, host_serial[out_keys[i]], 0, 1);
+      host_serial[out_keys[i]]++;
+      transact(r, 2);
+      expect_answer(r, TP_ACK, 0, "OUT of length 0");
+    end
+    wait_out_drained(2000);
+
+    // The pool filled twice: the OUT drain at the end of the first moves packets of
+    // 1024 bytes through every engine, and the second finds any page that they lost
+    fill_pool(out_keys, in_keys);
+    fill_pool(out_keys, in_keys);
+  endtask
+
+  // After the bus resets the share counts start from zero, so every page that an
+  // interrupted transfer held must be back in the pool for it to fill whole
+  task automatic refill_after_bus_reset();
+    int out_keys[$];
+    int in_keys[$];
+    int streamed[$];
+    streamed = {3, 35};
+    drain_in_all(streamed, 8000);
+    for (int d = 2; d < 8; d++)
+      connect_device(d, 7'(14 + d));
+    for (int d = 0; d < 8; d++) begin
+      out_keys.push_back(32 * d + 4);
+      in_keys.push_back(32 * d + 5);
+    end
+    for (int d = 0; d < 4; d++)
+      in_keys.push_back(32 * d + 7);
+    foreach (out_keys[i])
+      enable_endpoint(out_keys[i], 1024);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+    fill_pool(out_keys, in_keys);
+  endtask
+
   // Resets in mid-traffic
   task automatic traffic_setup();
     connect_device(0, 7'd12);
@@ -1745,6 +2056,13 @@ module vhub_tb;
       if (core) begin
         firmware_on = 0;
         host_running = 0;
+      end
+      // A bus reset alone cuts an engine read and an engine write under way
+      if (bus && !core) begin
+        longint limit;
+        limit = bus_now + 2000;
+        while (!(memory.engine_read_open() && memory.engine_write_open()) && bus_now < limit)
+          @(posedge clk_bus_out);
       end
       fork
         apply_reset(core, bus, link, low_ns, phase);
@@ -1845,6 +2163,7 @@ module vhub_tb;
       "review": run_review();
       "hub": run_hub();
       "arbiter": run_arbiter();
+      "pool": run_pool();
       "reset_link": begin
         start(0);
         run_resets(0, 0, 1);
@@ -1852,6 +2171,7 @@ module vhub_tb;
       "reset_bus": begin
         start(0);
         run_resets(0, 1, 0);
+        refill_after_bus_reset();
       end
       "reset_core": begin
         start(0);

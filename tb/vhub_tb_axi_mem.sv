@@ -68,12 +68,17 @@ module vhub_tb_axi_mem
   bit checking = 0;
   int ready_percent = 100;
   int extra_latency = 0;
+  int write_extra_latency = 0;
 
   // Per-context ownership: one engine may have bursts outstanding on a context at a time
   int write_owner[256];
   int write_outstanding[256];
   int read_owner[256];
   int read_outstanding[256];
+
+  // Contexts of the engine write bursts, in AW order
+  bit log_writes = 0;
+  int write_order[$];
 
   // Measurement
   bit measure = 0;
@@ -116,6 +121,18 @@ module vhub_tb_axi_mem
 
   always @(posedge clk)
     edge_count = edge_count + 1;
+
+  // Engine bursts under way on each side
+  function automatic bit engine_read_open();
+    foreach (read_bursts[i])
+      if (read_bursts[i].id != FETCH_ID)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit engine_write_open();
+    return write_bursts.size() > 0 || responses.size() > 0;
+  endfunction
 
   function automatic logic [1:0] region_response(logic [39:0] address);
     if (address[39:36] == REGION_SLVERR)
@@ -206,6 +223,8 @@ module vhub_tb_axi_mem
           if (write_outstanding[owner] > 0 && write_owner[owner] != int'(awid))
             fail($sformatf("engines %0d and %0d write context %0d at once", write_owner[owner], awid, owner));
           write_owner[owner] = int'(awid);
+          if (log_writes)
+            write_order.push_back(owner);
           write_outstanding[owner]++;
         end
       end
@@ -265,7 +284,7 @@ module vhub_tb_axi_mem
           response_t response;
           response.id = write_bursts[burst_index].id;
           response.resp = region_response(write_bursts[burst_index].address);
-          response.due = next_edge + WRITE_RESPONSE_LATENCY;
+          response.due = next_edge + WRITE_RESPONSE_LATENCY + write_extra_latency;
           response.owner = int'(write_bursts[burst_index].address[35:28]);
           responses.push_back(response);
           write_bursts.delete(burst_index);

@@ -364,7 +364,8 @@ module pool_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Directed: state after reset, then the last free page goes to port A
+  // Directed: state after reset, then the last free page reaches port B through port A,
+  // and the next one stays with port A
   task automatic test_allocator_edges();
     int last;
     alloc_directed = 1'b1;
@@ -390,8 +391,8 @@ module pool_tb;
     @(negedge clk);
     free_valid <= 1'b0;
     step(3);
-    if (!alloc_a_valid || alloc_a_page != 7'(last) || alloc_b_valid)
-      fail($sformatf("last page %0d: A %0d/%0d, B %0d", last, alloc_a_valid, alloc_a_page, alloc_b_valid));
+    if (alloc_a_valid || !alloc_b_valid || alloc_b_page != 7'(last))
+      fail($sformatf("last page %0d: A %0d, B %0d/%0d", last, alloc_a_valid, alloc_b_valid, alloc_b_page));
     last = allocated[10];
     allocated.delete(10);
     @(negedge clk);
@@ -400,8 +401,8 @@ module pool_tb;
     @(negedge clk);
     free_valid <= 1'b0;
     step(3);
-    if (!alloc_b_valid || alloc_b_page != 7'(last))
-      fail($sformatf("second page %0d: B %0d/%0d", last, alloc_b_valid, alloc_b_page));
+    if (!alloc_a_valid || alloc_a_page != 7'(last))
+      fail($sformatf("second page %0d: A %0d/%0d", last, alloc_a_valid, alloc_a_page));
     alloc_directed = 1'b0;
     $display("allocator: reset state and last page checked");
   endtask

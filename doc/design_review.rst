@@ -65,15 +65,16 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - serious
      - Reset assertion and release are synchronous. Each synchronizer gives a registered
        ``quiesce`` one edge ahead of ``reset``, and only ``quiesce`` closes the handshakes.
-     - bench run ``test=resets``: each reset asserted at every core phase of a transfer,
-       delivered words checked
+     - bench runs ``test=reset_link``, ``test=reset_bus``, ``test=reset_core`` and
+       ``test=reset_all``: each reset asserted at several core phases of a transfer, delivered
+       words checked, handshakes closed while in reset
    * - R7
      - A bus reset in the middle of an AXI burst made the manager forget it while the fabric
        still owed and expected beats, so stale beats reached a new transfer.
      - serious
      - The interface reset is shared by both ends. The fabric's subordinate port and the
        mailbox are held in reset whenever the bus domain is.
-     - bench run ``test=resets``: the memory and mailbox models reset with the bus domain,
+     - bench run ``test=reset_bus``: the memory and mailbox models reset with the bus domain,
        and no beat crosses a reset
    * - R8
      - Yosys ties an inferred clock gate's test enable low, so in shift a register bank behind
@@ -81,7 +82,8 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - serious
      - The scan script connects every clock gate's test enable to ``scan_en``, and the
        floorplan and scan check fails on any that is not.
-     - floorplan and scan check; scan shift simulation through every chain
+     - floorplan and scan check (every clock gate's test enable on ``scan_en``, in CI); the
+       scan shift simulation through every chain is not written yet
    * - R9
      - ``rst_core_n`` falling just before a core edge reached the divider inside its setup
        window, so the dividers could emit a runt edge, and a crossing flag sampled an
@@ -90,7 +92,8 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - All reset assertion is synchronous. The core's synchronized reset drives the bus and
        link synchronizers as a timed path, and the dividers are cleared only after the divided
        domains have seen their reset.
-     - bench run ``test=resets``; divider phase check in netlist simulation
+     - bench runs ``test=reset_core`` and ``test=reset_all`` (clocks stop low and restart in
+       phase, on the RTL); the netlist simulation of the divider phase is not written yet
    * - R10
      - In shift the bus and link muxes took ``scan_clk`` straight into their trees, skipping
        the root mux and the divider, so crossing pairs saw about 100 ps of skew.
@@ -98,19 +101,22 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - The bus and link test inputs come from the core root through a delay cell matched to
        the divider. The divided insertion is planned at 380 to 410 ps and the core at 330 to
        350 ps.
-     - clock insertion and skew script in both modes and corners (after the clock tree)
+     - clock insertion and skew per domain after the tree (run 04, first tree, over the
+       limits); the script for both modes and corners is not written yet
    * - R11
      - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about
        1,023 ps at the slow corner, before skew.
      - serious
      - 650 ps of logic per stage. The grant is registered and the busy bit is set from it in
        the next cycle, when stage two skips the granted group.
-     - placed timing at the slow corner (runs table); arbiter standalone timing
+     - named-path report at placement (run 03: stage one +101.0 ps, stage two +149.1 ps);
+       arbiter standalone timing
    * - R12
      - The link port budget left out the setup uncertainty: 4.0 - 2.6 - 0.12 is 1.28 ns.
      - moderate
      - The plan states 1.28 ns.
-     - port timing at the slow corner
+     - port budgets in the SDC, checked by sign-off's early run (sdc check); port timing on
+       the routed layout is not run yet
    * - R13
      - The unit table adds up to 51,800 cells at eight engines, so seven would come nearer
        50,000.
@@ -122,7 +128,7 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - moderate
      - Each 16 um pad feeds along the strap under it, and the pool region is checked first,
        with the pad pitch halved over the macros if it reads over 2.5%.
-     - sign-off's IR check (after routing)
+     - sign-off's IR check, not run yet (no routed database)
    * - S1
      - Eight IN endpoints each hold an unread packet filling their allotment. The shared
        region has room for one packet, so all eight are ready, and with nothing debited at the

@@ -336,7 +336,8 @@ enters its bank register at the end of phase 1 and reaches the SRAM at the end o
 The page allocator keeps a 128-bit free map, a registered next free page for each of its two
 allocation ports (port A offers the lowest free page, port B the highest), and the 128 next
 pointers, which have no reset and are defined once a page is linked. Ports A (RX) and B (context pipeline) each take at
-most one page per cycle; A wins when both want the last free page. One free port. Two next
+most one page per cycle. The last free page goes to A and passes to B when B has none, since
+with every share in use the receive side never takes it. One free port. Two next
 pointer queries (TX and context pipeline). ``free_pages[7:0]`` is the count of free pages.
 
 DMA engine (``vhub_dma_engine``, bus, ``DMA_ENGINES`` copies)

@@ -20,15 +20,19 @@ brown; grey cells are logic that synthesis left without a unit name.
 
 ## Status
 
-The trial netlist is placed. The design is **not signed off**: clock tree, routing, GDS and
-a whole sign-off run are still to come, and two testbench runs fail on open design faults
-(see below). Figures are from commit `TBD` unless a row names another.
+The trial netlist is placed within its timing bounds, and the first clock tree has been
+built. The design is **not signed off**: detailed routing stops on pin access at one pool
+macro column, so there is no routed database, GDS or whole sign-off run yet, and the first
+clock tree misses its insertion and skew limits (`signoff/pending`). Figures are from commit
+`02e9653` unless a row names another; each names its run (`runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +5.7 ps | run 03 |
 | clk_bus worst setup slack at placement | >= -100 ps | +238.1 ps | run 03 |
 | clk_link worst setup slack at placement | >= -200 ps | +118.4 ps | run 03 |
+| pool read, SRAM to read register, at placement | >= 0 | +527.6 ps | run 03 |
+| arbiter stages one and two, at placement | >= 0 | +101.0, +149.1 ps | run 03 |
 | cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 64,487 | run 03 |
 | SLVT share of cells | <= 28% | 9.3% (synthesis), 4.4% (placed) | run 03 |
 | starting utilization | 52% | 51.97% | run 03 |
@@ -36,9 +40,35 @@ a whole sign-off run are still to come, and two testbench runs fail on open desi
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | bench `test=latency` |
+| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 28, 15 | sign-off `--only mutants` |
+| clock insertion, clk_core / divided | <= 350 / 420 ps | 567 / about 600 ps (miss) | run 04 |
+| clock skew within a domain | <= 80 ps | 127 core, 146 bus (miss) | run 04 |
 | setup and hold at SS and FF, both modes, routed | >= 0 | not run | |
-| clock insertion and skew | 350 / 420 ps, 80 ps | not run | |
 | static IR drop per rail | <= 3% | not run | |
+| DRC, LVS, coverage, gate-level simulation, equivalence | pass | not run | |
+
+`DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
+came out well above the plan's estimates (run 01). The design is one flat level, so there
+is no hierarchy for flat timing.
+
+Known weaknesses, found by the models, the benches or by reasoning:
+
+* The arbiter's 255-grant fairness bound is proven only to 40 cycles from reset and checked
+  in simulation; the unbounded proof did not converge in 26 minutes. Its safety properties
+  (no grant of a busy context, loans never over four) and a 4-cycle progress bound are
+  proven unbounded.
+* Seven mutants survive: two in the DMA engine that look unreachable or equivalent, the hub
+  answer pointer (the pops come in pairs), the context pipeline's zero-count free, the
+  fetcher's refill pick with a full queue, the packet engine's abort push, and a page leak in
+  one engine for packets over 768 bytes that no run exposes yet.
+* The packet engine answers every request only while the host keeps at most 10 open; a
+  response beyond that is dropped (stated in the interface specification).
+* The protocol model checks the OUT and IN endpoints in separate runs; together they passed
+  11 million states without finishing.
+* The AXI and message port handshakes close through an AND gate after their register, fed
+  by the bus quiesce register in the clock unit.
+* After a bus reset the OUT share and IN allotment counts restart at zero, so firmware must
+  configure its endpoints again.
 
 ## Layout of the repository
 

@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/vhub.toml
 THREADS ?= 8
 
-.PHONY: all model bench unit signoff ci ci-signoff early check
+.PHONY: all model bench unit signoff ci ci-signoff early check xcheck
 
 all: place
 
@@ -23,8 +23,18 @@ bench:
 signoff:
 	signoff run $(CONFIG)
 
+# Four-state reset check: no control output unknown after reset (Icarus)
+RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp $(RTL_FILES) sim/cells/*.v tests/xcheck/vhub_xcheck_tb.sv \
+	  > build/xcheck/build.log 2>&1 || (tail -20 build/xcheck/build.log; false)
+	vvp -n build/xcheck/xcheck.vvp > build/xcheck/run.log 2>&1; tail -3 build/xcheck/run.log; \
+	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/run.log)" = "PASS"
+
 # What CI runs on every landing
-ci: ci-signoff ci-flow early check
+ci: ci-signoff xcheck ci-flow early check
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants

@@ -386,10 +386,17 @@ module vhub_axi_manager
   assign w_head_last = w_fifo_last[w_fifo_read_pointer];
   assign w_head_bytes = w_fifo_bytes[w_fifo_read_pointer];
 
+  // wlast is reset, since it frames the burst
+  always_ff @(posedge clk) begin
+    if (reset)
+      axi_wlast <= 1'b0;
+    else if (w_pop)
+      axi_wlast <= w_head_last;
+  end
+
   always_ff @(posedge clk) begin
     if (w_pop) begin
       axi_wdata <= w_fifo_data[w_fifo_read_pointer];
-      axi_wlast <= w_head_last;
       for (int i = 0; i < 16; i++)
         axi_wstrb[i] <= !w_head_last || (w_head_bytes == 4'd0) || (4'(i) < w_head_bytes);
     end

@@ -93,7 +93,8 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the four-state reset check, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |
 | `make bench` | `signoff run signoff/vhub.toml --only lock,design,bench` |
 | `make unit` | the unit benches |

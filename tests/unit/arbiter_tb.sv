@@ -286,7 +286,7 @@ module arbiter_tb;
     last_grant_index <= grant_index;
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic step(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -1169,7 +1169,7 @@ module packet_engine_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Test helpers
+  // Test tasks
   // --------------------------------------------------------------------------
   function automatic context_t out_context(int max_packet);
     context_t c;

@@ -60,3 +60,13 @@ macros from synthesis.
      -
      - 80,006 after hold repair
      - 22,884 (synthesis)
+   * - 05
+     - 8cfcfe4
+     - clock tree; detailed routing stopped (DRT-0255)
+     - -117.0 / +55.4 / +106.8 (SS, after tree)
+     - -2,217
+     - -270.8 at SS, -208.0 at FF
+     - 0
+     -
+     - 87,000 after hold repair
+     - 23,749 (synthesis)

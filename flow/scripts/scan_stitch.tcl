@@ -127,6 +127,32 @@ proc order_slice { insts band } {
   return $ordered
 }
 
+# Clock unit registers stay inside a chain. The dividers are clocked at the
+# root, well ahead of the trees, and one at a chain's end missed hold to its
+# scan_out. Each one at an end moves next to the nearest other flop.
+proc clock_unit { inst } {
+  return [string match u_clocks.* [$inst getName]]
+}
+
+proc keep_clock_unit_inside { members } {
+  set others [lsearch -all [lmap inst $members {clock_unit $inst}] 0]
+  if { [llength $others] < 2 } {
+    error "a chain with fewer than two flops outside the clock unit"
+  }
+  set first [lindex $others 0]
+  set last [lindex $others end]
+  set head [lrange $members 0 [expr {$first - 1}]]
+  set tail [lrange $members [expr {$last + 1}] end]
+  set body [lrange $members $first $last]
+  if { [llength $tail] > 0 } {
+    set body [linsert $body end-1 {*}$tail]
+  }
+  if { [llength $head] > 0 } {
+    set body [linsert $body 1 {*}$head]
+  }
+  return $body
+}
+
 proc net_of { iterm name } {
   set net [$iterm getNet]
   if { $net eq "NULL" } {
@@ -157,7 +183,7 @@ foreach tree {core bus link} {
     foreach item [lrange $by_x $first $last] {
       lappend members [lindex $item 1]
     }
-    set members [order_slice $members $band]
+    set members [keep_clock_unit_inside [order_slice $members $band]]
 
     # scan_in, then QN to SI flop by flop
     set previous [$block findNet "scan_in\[$chain\]"]
@@ -188,6 +214,16 @@ foreach tree {core bus link} {
     $buffer setPlacementStatus PLACED
 
     puts $report "chain $chain tree $tree flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+    set position 0
+    foreach inst $members {
+      if { [clock_unit $inst] } {
+        puts $report "  clock unit register $position of [llength $members]: [$inst getName]"
+      }
+      incr position
+    }
+    if { [clock_unit [lindex $members 0]] || [clock_unit [lindex $members end]] } {
+      error "chain $chain starts or ends on a clock unit register"
+    }
     incr chain
   }
 }

@@ -68,5 +68,5 @@ macros from synthesis.
      - -270.8 at SS, -208.0 at FF
      - 0
      -
-     - 87,000 after hold repair
+     - not recorded
      - 23,749 (synthesis)

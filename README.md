@@ -21,8 +21,8 @@ brown; grey cells are logic that synthesis left without a unit name.
 ## Status
 
 The trial netlist is placed within its timing bounds, and the first clock tree has been
-built. The design is **not signed off**: detailed routing stops on pin access at one pool
-macro column, so there is no routed database, GDS or whole sign-off run yet, and the first
+built. The design is **not signed off**: detailed routing stops on pin access at the pool
+macros (runs 04 and 05), so there is no routed database, GDS or whole sign-off run yet, and the first
 clock tree misses its insertion and skew limits (`signoff/pending`). Each figure names its
 run (`runs/`). The placement figures are from run 03 (commit `8cfcfe4`); since then the RTL
 changed only in the page allocator's last-page hand-over and the reset of `axi_wlast`, and

@@ -294,8 +294,9 @@ DOORBELL only where the test says, so that the DMA drain is under the test's con
      - As P1 up to ACK(2, 0). Host sends DP(2) and holds
        ``link_rx_valid`` low after its first payload word. Post one OUT descriptor, wait for
        its COMPLETION, then finish DP(2).
-     - Response to DP(2) is NRDY, followed by ERDY NumP 1. No ERDY may appear on
-       ``link_tx`` before that NRDY. Packet 2 is not written to DRAM.
+     - Response to DP(2) is NRDY, followed by ERDY NumP 1. No ERDY that answers this NRDY
+       may appear on ``link_tx`` before it (the ERDY owed by the earlier ACK(2, 0) may). Packet
+       2 is not written to DRAM.
    * - P3
      - As P1 up to ACK(2, 0). Hold ``link_tx_ready`` at 0, post one OUT descriptor, wait for
        its COMPLETION, assert ``rst_link_n`` for 8 link cycles, then set ``link_tx_ready``.

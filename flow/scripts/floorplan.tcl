@@ -141,10 +141,41 @@ if { $east_band < $east_band_min - 0.001 } {
   error "east band $east_band um is under $east_band_min um"
 }
 
+# The fakeram pins lie on M4 but off its track grid, and the router then finds
+# no access to some of them (DRT-0418, then DRT-0255 at the pool). Each macro
+# moves up by less than one track pitch, so that its pin centers sit on tracks.
+proc track_offset { inst } {
+  set block [ord::get_db_block]
+  set layer [[$block getDataBase] getTech]
+  set layer [$layer findLayer M4]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] eq "M4" } {
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          return [list $center $origin $pitch]
+        }
+      }
+    }
+  }
+  error "[$inst getName]: no signal pin on M4"
+}
+
 proc place_sram { inst x y orient } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lassign [track_offset $inst] pin_center origin pitch
+  set y_dbu [expr {round($y * $dbu)}]
+  set miss [expr {($y_dbu + $pin_center - $origin) % $pitch}]
+  if { $miss != 0 } {
+    set y_dbu [expr {$y_dbu + $pitch - $miss}]
+  }
+  $inst setLocation [expr {round($x * $dbu)}] $y_dbu
   $inst setPlacementStatus FIRM
 }
 

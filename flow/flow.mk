@@ -116,7 +116,9 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/stamps/$(1).sha
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(STAGE_DIR)/reports/$(1).time
 endef
 
-$(eval $(call backend_stage,4_cts,cts.tcl,$(STAGE_DIR)/3_place.odb))
+$(eval $(call backend_stage,4_1_cts,cts.tcl,$(STAGE_DIR)/3_place.odb $(FLOW_SCRIPTS)/clock_report.tcl))
+$(eval $(call backend_stage,4_2_hold_fast,hold_fast.tcl,$(STAGE_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
+$(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_2_hold_fast.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
 $(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_route.odb))
 
@@ -135,3 +137,8 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/stamps/final_gds.sha
 	FLOW_HOME=$(FLOW_HOME) VHUB_BUILD=$(STAGE_DIR) klayout -zz -r $(FLOW_SCRIPTS)/gds.py > $(STAGE_DIR)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(STAGE_DIR)/logs/final_gds.log; exit 1; }; \
 	echo "final_gds $$(( $$(date +%s) - start )) s" > $(STAGE_DIR)/reports/final_gds.time
+
+# Sign-off's feed points at the landing pads, from the power grid stage
+.PHONY: pad-sources
+pad-sources: $(STAGE_DIR)/2_2_pdn.odb
+	$(OPENROAD_ENV) VHUB_PAD_SOURCES=$(FLOW_ROOT)/signoff/vhub_power.toml openroad -no_init -exit $(FLOW_SCRIPTS)/pad_sources.tcl

@@ -1,44 +1,32 @@
-# Clock trees of vhub, then setup and hold repair on the propagated clocks
+# Clock trees of vhub, then setup repair on the propagated clocks at the slow corner
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 # Main settings (ps, um)
 set clocks {clk_core clk_bus clk_link}
-set tree_buffer BUFx12f_ASAP7_75t_L
-set root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffer BUFx12f_ASAP7_75t_SL
+set root_buffer BUFx16f_ASAP7_75t_SL
 set setup_margin 0.0
-set hold_margin 3.0
 set divider_pattern {u_clocks.*_divider*}
+set delay_pattern {u_clocks.u_*_delay.*}
 set gate_cluster_diameter 30
-set gate_cell ICGx4_ASAP7_75t_L
+set gate_cluster_size 12
+set gate_cluster_span 30
+set gate_cell ICGx4_ASAP7_75t_SL
+set divider_cell SDFHx4_ASAP7_75t_SL
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_inverter_cell INVx3_ASAP7_75t_SL
 set buffer_distance 60
-set pad_buffer BUFx12f_ASAP7_75t_L
-set pad_delay 15.0
+set pad_buffer BUFx12f_ASAP7_75t_SL
+set port_buffer BUFx12f_ASAP7_75t_SL
+set pad_delay 12.0
 set crossing_margin 10.0
-set hold_buffer_percent 40
-set max_clock_span 50
+set core_lead 50.0
+set max_clock_span 60
 set min_split_loads 4
 
-# Slow and fast views. The SRAMs have only their typical view, in both.
-proc read_corner_views {} {
-  global platform_dir vt_names macro_masters
-  source $platform_dir/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
-    foreach vt $vt_names {
-      foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_*.lib*]] {
-        if { ![string match *FAKE* $lib] } {
-          read_liberty -corner $corner $lib
-        }
-      }
-    }
-    foreach macro $macro_masters {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-    }
-  }
-}
-
 read_db $build_dir/3_place.odb
-read_corner_views
+read_corner slow
 read_constraints
 set_parasitics
 set_cell_limits
@@ -83,8 +71,113 @@ $root_mux setLocation $pin_x [expr {[[$block getCoreArea] yMax] - 4 * [[$root_mu
 set root_net [buffer_after u_clocks.u_root_mux.u_mux $root_buffer]
 buffer_after u_clocks.u_bus_mux.u_mux $root_buffer
 buffer_after u_clocks.u_link_mux.u_mux $root_buffer
-# Clock gates at a drive that carries the wire to their own tree's root.
-# ICGx1 gave 100 to 150 ps and up to 330 ps of slew there.
+# Divided clock paths at speed. The bus and link trees start behind the
+# divider, an inverter and their mux, 115 ps after the core root at the slow
+# corner (run 06), so these cells and the root mux take the fastest Vt and
+# the dividers a stronger drive.
+proc swap_vt { inst master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no master $master_name for [$inst getName]"
+  }
+  $inst swapMaster $master
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match $divider_pattern $name] } {
+    swap_vt $inst $divider_cell
+  } elseif { [string match u_clocks.u_*_mux.u_mux $name] } {
+    swap_vt $inst $clock_mux_cell
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]] } {
+        swap_vt [$driver getInst] $clock_inverter_cell
+      }
+    }
+  }
+}
+
+# Clock gate cloning. A synthesized gate serves a whole register bank, up to
+# 183 flops over 60 by 120 um, and the tree builder then hangs a three-level
+# tree under it that it balances against the free registers with delay
+# buffers (run 05: 130 ps of skew and 490 ps to the gated flops). Each gate is
+# copied once for every cluster of at most gate_cluster_size loads within
+# gate_cluster_span, so that it sits about where a leaf buffer would.
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc cluster_loads { items max_count max_span } {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { [llength $items] < 2 || ([llength $items] <= $max_count && $width + $height <= $max_span * $dbu) } {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [cluster_loads [lrange $items 0 [expr {$half - 1}]] $max_count $max_span] \
+    [cluster_loads [lrange $items $half end] $max_count $max_span]]
+}
+
+proc place_at_center { inst group } {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend items [concat [pin_center $iterm] [list $iterm]]
+    }
+  }
+  set groups [cluster_loads $items $gate_cluster_size $gate_cluster_span]
+  place_at_center $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_clone$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$clone findITerm GCLK] connect $branch
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    place_at_center $clone $group
+    incr index
+    incr clones
+  }
+}
+puts "clock gates: [llength $gates] cloned into [expr {[llength $gates] + $clones}]"
+
+# Clock gates at a drive that carries their cluster. ICGx1 gave 100 to 150 ps
+# and up to 330 ps of slew on whole banks.
 foreach inst [$block getInsts] {
   if { [string match ICGx1_* [[$inst getMaster] getName]] } {
     $inst swapMaster [[ord::get_db] findMaster $gate_cell]
@@ -106,10 +199,14 @@ foreach iterm [$root_net getITerms] {
     lappend held [list sram $iterm]
   } elseif { [string match $divider_pattern [$inst getName]] } {
     lappend held [list divider $iterm]
+  } elseif { [string match $delay_pattern [$inst getName]] } {
+    lappend held [list delay $iterm]
   }
 }
-if { [llength [lsearch -all -index 0 $held divider]] != 2 } {
-  error "expected the two divider registers on [$root_net getName], found [llength [lsearch -all -index 0 $held divider]]"
+foreach kind {divider delay} {
+  if { [llength [lsearch -all -index 0 $held $kind]] != 2 } {
+    error "expected two ${kind}s on [$root_net getName], found [llength [lsearch -all -index 0 $held $kind]]"
+  }
 }
 foreach item $held {
   [lindex $item 1] disconnect
@@ -126,21 +223,43 @@ foreach {port mux} $forwarded {
 # which stops the tree builder (CTS-0114), so they are left out until the
 # constraints are read again.
 delete_generated_clock [get_clocks {clk_bus_out clk_link_out}]
+
+# The cloned gates drive their clusters directly: their nets get no tree.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $gated_nets
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
-  -sink_clustering_enable -apply_ndr none -distance_between_buffers $buffer_distance -dont_use_dummy_load -repair_clock_nets \
+  -sink_clustering_enable -obstruction_aware \
+  -apply_ndr none -distance_between_buffers $buffer_distance -dont_use_dummy_load -repair_clock_nets \
   -macro_clustering_size 8 -macro_clustering_max_diameter $gate_cluster_diameter
 
-# Dividers at the root, next to the root mux
-foreach item [lsearch -all -inline -index 0 $held divider] {
+# The tree builder's latency balancing counts the divided trees' registers in
+# the core tree while the dividers are held off it, and put 9 to 138 delay
+# buffers ahead of the gates (runs 06 and 06a, 190 ps too late). The gated and
+# free registers arrive within 20 ps of each other without them.
+set balance_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match delaybuf_* [$inst getName]] } {
+    lappend balance_buffers [$inst getName]
+  }
+}
+puts "balance buffers removed: [llength $balance_buffers]"
+if { [llength $balance_buffers] > 0 } {
+  remove_buffers {*}$balance_buffers
+}
+
+# Dividers and the shift-mode delay cells at the root, next to the root mux,
+# so that in shift the divided trees start where they do in func (R10)
+foreach item [concat [lsearch -all -inline -index 0 $held divider] [lsearch -all -inline -index 0 $held delay]] {
   [lindex $item 1] connect $root_net
 }
 
 # SRAMs one buffer ahead of the registers around them: each takes the input
 # net of the nearest leaf buffer of the core tree
-proc pin_center { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set leaves {}
 set leaf_pattern "clkbuf_leaf_*_[$root_net getName]*"
 foreach inst [$block getInsts] {
@@ -168,7 +287,7 @@ foreach item [lsearch -all -inline -index 0 $held sram] {
 }
 
 # Long clock nets split by bisection. Some of the tree builder's nets from a
-# branch to its leaf buffers span 100 to 140 um of the pool, and global
+# branch to its leaf buffers spanned 100 to 140 um of the pool (run 04), and global
 # routing then gave one of them 190 fF and 1.1 ns of wire delay.
 proc load_groups { items } {
   global max_clock_span
@@ -244,10 +363,11 @@ foreach net [$block getNets] {
 puts "long clock nets: $split_nets split with $split_buffers buffers"
 
 # Forwarded clock pins on the nearest leaf of their tree, so that they see
-# about the registers' arrival
+# about the registers' arrival. A leaf drives flops or the clock gates of
+# their cluster.
 proc drives_flops { inst } {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [regexp {^S?DFF} [[[$iterm getInst] getMaster] getName]] } {
+    if { [regexp {^(S?DFF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
       return 1
     }
   }
@@ -272,33 +392,20 @@ proc nearest_leaf { pattern x y } {
   }
   return $best
 }
+# Each pin gets a driver of its own beside it, fed from the leaf's input, since
+# a leaf net carried to the pin had 450 ps of slew there (run 05).
 foreach {port mux} $forwarded {
   set tree_net [[[[$block findInst $mux] findITerm Y] getNet] getName]_root
-  set leaf [nearest_leaf "clkbuf_*_${tree_net}*" {*}[location_of_bterm $port]]
-  [$block findBTerm $port] connect [[$leaf findITerm Y] getNet]
-}
-
-# Register arrivals of each clock at each corner (ps), from the sign-off helper
-# that the SDC sources: {clock {corner {count min max mean}}}
-proc register_arrivals {} {
-  set found {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set times {}
-    dict for {pin corners} $pins {
-      if { [string match $::divider_pattern [get_full_name [$pin instance]]] } {
-        continue
-      }
-      dict for {corner time} $corners {
-        dict lappend times $corner [expr {1e12 * $time}]
-      }
-    }
-    dict for {corner values} $times {
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      dict set found $clock $corner [list [llength $values] [tcl::mathfunc::min {*}$values] \
-        [tcl::mathfunc::max {*}$values] $mean]
-    }
-  }
-  return $found
+  lassign [location_of_bterm $port] pin_x pin_y
+  set leaf [nearest_leaf "clkbuf_*_${tree_net}*" $pin_x $pin_y]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port}_driver]
+  set port_net [odb::dbNet_create $block ${port}_driver]
+  $port_net setSigType CLOCK
+  [$driver findITerm A] connect [[$leaf findITerm A] getNet]
+  [$driver findITerm Y] connect $port_net
+  [$block findBTerm $port] connect $port_net
+  $driver setLocation $pin_x [expr {[[$block getCoreArea] yMax] - 2 * [[$driver getMaster] getHeight]}]
+  $driver setPlacementStatus PLACED
 }
 
 proc mean_arrival { arrivals clock } {
@@ -306,8 +413,10 @@ proc mean_arrival { arrivals clock } {
 }
 
 # Trunk padding. The divided trees start behind the divider and their mux,
-# so the core and link trunks get buffers until their mean arrival at the slow
-# corner is within the margin of the bus tree's. The dividers and the
+# so the core trunk gets buffers until its mean arrival at the slow corner is
+# within core_lead of the bus tree's, and the link trunk until it is within
+# crossing_margin. The core stays ahead, because its own insertion limit is
+# 70 ps below the divided trees' limit. The dividers and the
 # shift-mode delay cells stay ahead of the padding.
 proc pad_trunk { net count } {
   global pad_buffer
@@ -342,8 +451,8 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [register_arrivals]
-set target [expr {[mean_arrival $arrivals clk_bus] - $crossing_margin}]
-foreach {clock net_name} [list clk_core [$root_net getName] clk_link clk_link_out_root] {
+foreach {clock net_name lead} [list clk_core [$root_net getName] $core_lead clk_link clk_link_out_root $crossing_margin] {
+  set target [expr {[mean_arrival $arrivals clk_bus] - $lead}]
   set count [expr {int(round(($target - [mean_arrival $arrivals $clock]) / $pad_delay))}]
   puts "trunk padding $clock: [format %.1f [mean_arrival $arrivals $clock]] ps against [format %.1f $target] ps, $count buffers"
   if { $count > 0 } {
@@ -354,83 +463,17 @@ detailed_placement
 
 read_constraints
 estimate_parasitics -placement
-report_clock_latency -clocks $clocks -digits 1 > [report_file 4_cts_latency_tree.rpt]
+report_clock_latency -clocks $clocks -digits 1 > [report_file 4_1_cts_latency_tree.rpt]
 
 
-# Repair on the propagated clocks
+# Setup repair on the propagated clocks at the slow corner. Hold is repaired
+# in the next two stages, one corner each.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-
-# Hold repair also covers the scan paths: scan_en is set free for it, as in
-# shift, where the chains run on the same trees.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Clock report: register arrivals per clock and corner, then SRAMs and pins
-proc arrival_at { pin } {
-  set found {}
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    dict for {corner time} $corners {
-      dict set found $corner [expr {1e12 * $time}]
-    }
-  }
-  return $found
-}
-
-set report [open [report_file 4_cts_clocks.rpt] w]
-puts $report "clock corner registers min_ps max_ps mean_ps spread_ps"
-dict for {clock corners} [register_arrivals] {
-  dict for {corner values} $corners {
-    lassign $values count low high mean
-    puts $report [format "%s %s %d %.1f %.1f %.1f %.1f" $clock $corner $count $low $high $mean [expr {$high - $low}]]
-  }
-}
-set sram_times {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical *u_ram] -filter "name == clk"] {
-  dict for {corner time} [arrival_at $pin] {
-    dict lappend sram_times $corner $time
-  }
-}
-if { [dict size $sram_times] == 0 } {
-  error "no SRAM clock pin found"
-}
-dict for {corner values} $sram_times {
-  puts $report [format "sram_clk %s %d %.1f %.1f" $corner [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-foreach port {clk_bus_out clk_link_out} {
-  dict for {corner time} [arrival_at [sta::find_pin $port]] {
-    puts $report [format "port %s %s %.1f" $port $corner $time]
-  }
-}
-
-# Worst slack per clock
-proc worst_slack { clock side } {
-  set paths [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1 -sort_by_slack]
-  if { [llength $paths] == 0 } {
-    return "none"
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
-}
-puts $report "clock worst_setup_ps worst_hold_ps"
-foreach clock [concat $clocks {clk_bus_out clk_link_out}] {
-  puts $report "$clock [worst_slack $clock max] [worst_slack $clock min]"
-}
-puts $report "tns_setup_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
-puts $report "tns_hold_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]"
-close $report
-puts [exec cat [report_file 4_cts_clocks.rpt]]
-
-report_clock_latency -clocks $clocks -digits 1 > [report_file 4_cts_latency.rpt]
-report_clock_skew -setup -digits 1 > [report_file 4_cts_skew.rpt]
-report_clock_skew -hold -digits 1 >> [report_file 4_cts_skew.rpt]
-foreach clock $clocks {
-  report_checks -path_group $clock -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> [report_file 4_cts_paths.rpt]
-  report_checks -path_group $clock -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> [report_file 4_cts_paths.rpt]
-}
+clock_report 4_1_cts
 report_design_area
-save_stage 4_cts.odb
+save_stage 4_1_cts.odb

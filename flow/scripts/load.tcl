@@ -34,6 +34,26 @@ proc read_timing_views {} {
   }
 }
 
+# One corner's views: slow (SS) or fast (FF). The SRAMs have only their
+# typical view, in both. A session holds one corner, because with several
+# loaded a divided clock's latency up to its divider mixes them.
+proc read_corner { corner } {
+  global platform_dir vt_names macro_masters
+  set tag [dict get {slow SS fast FF} $corner]
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners $corner
+  foreach vt $vt_names {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_*.lib*]] {
+      if { ![string match *FAKE* $lib] } {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
 # The stage's SDC. Its warnings are collected so that the CI checks can fail
 # on a constraint that matches nothing.
 proc read_constraints {} {

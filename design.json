@@ -81,7 +81,8 @@
       "+test=reset_link",
       "+test=reset_bus",
       "+test=reset_core",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -433,6 +433,9 @@ package vhub_ref_pkg;
         e.configured = 0;
         return 1;
       end
+      // Refused with nothing changed: already enabled, or a maximum packet out of range
+      if (e.configured || max_packet == 0 || max_packet > 1024)
+        return 0;
       if (e.dir_in) begin
         if (in_pages + pages > IN_ALLOT_SHARE_PAGES)
           return 0;
@@ -474,7 +477,11 @@ package vhub_ref_pkg;
       case (m.words[0][7:0])
         MSG_SET_DEVICE_ADDRESS: device_address[m.words[0][10:8]] = m.words[0][22:16];
         MSG_PORT_CONNECT: port_connect(int'(m.words[0][10:8]), m.words[0][16]);
-        MSG_HALT: halt(int'(m.words[0][15:8]), m.words[0][16]);
+        MSG_HALT: begin
+          // HALT on a context that is not configured is refused and changes nothing
+          if (ep[int'(m.words[0][15:8])].configured)
+            halt(int'(m.words[0][15:8]), m.words[0][16]);
+        end
         default: ;
       endcase
       if (m.expect_config)

@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/vhub.toml
 THREADS ?= 8
 
-.PHONY: all model bench unit signoff ci ci-signoff early check xcheck
+.PHONY: all model bench unit signoff own-checks ci ci-signoff early check xcheck
 
 all: place
 
@@ -20,9 +20,6 @@ unit:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
-signoff:
-	signoff run $(CONFIG)
-
 # Four-state reset check: no control output unknown after reset (Icarus)
 RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -37,7 +34,7 @@ xcheck:
 ci: ci-signoff xcheck ci-flow early check
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 check: check-floorplan
 
@@ -45,3 +42,25 @@ early: build/vhub/3_place.odb
 	signoff run $(CONFIG) --early build/vhub/3_place.odb
 
 include flow/flow.mk
+include scripts/checks.mk
+
+# Sign-off of the final layout, then the project's own checks. Every part
+# runs, and the target fails if any part failed.
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# What sign-off does not measure: scan shift through every chain, the
+# dividers' phase at every core phase of the reset, clock insertion and skew
+# per domain and crossing, and the Vt share, utilization and outline.
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+FINAL_SPEF = build/vhub/6_final.spef
+own-checks: $(STAGE_DIR)/final.v $(STAGE_DIR)/final.odb
+	@status=0; \
+	$(MAKE) -C tests/scan NETLIST=build/vhub/final.v STITCH_REPORT=build/vhub/reports/3_2_stitch.rpt || status=1; \
+	$(MAKE) -C tests/divider NETLIST=build/vhub/final.v || status=1; \
+	$(MAKE) check-clocks ODB=build/vhub/final.odb SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) || status=1; \
+	$(MAKE) check-cells ODB=build/vhub/final.odb || status=1; \
+	exit $$status

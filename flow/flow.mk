@@ -95,9 +95,10 @@ picture: $(STAGE_DIR)/3_place.odb
 	  $(PYTHON_EXE) $(FLOW_SCRIPTS)/picture.py
 
 # Clock tree, routing and finish
-.PHONY: cts route finish gds final
+.PHONY: cts route eco finish gds final
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
+eco: $(STAGE_DIR)/5_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/final.gds
 final: $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.gds
@@ -118,9 +119,12 @@ endef
 
 $(eval $(call backend_stage,4_1_cts,cts.tcl,$(STAGE_DIR)/3_place.odb $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,4_2_hold_fast,hold_fast.tcl,$(STAGE_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
-$(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_2_hold_fast.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
+$(eval $(call backend_stage,4_3_hold_typical,hold_typical.tcl,$(STAGE_DIR)/4_2_hold_fast.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
+$(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_3_hold_typical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
-$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_route.odb))
+$(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl))
+$(eval $(call backend_stage,5_eco,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # The finish stage writes the final database, DEF and netlist beside 6_final.odb
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/6_final.odb

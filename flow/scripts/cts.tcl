@@ -6,12 +6,12 @@ source [file dirname [info script]]/clock_report.tcl
 set clocks {clk_core clk_bus clk_link}
 set tree_buffer BUFx12f_ASAP7_75t_SL
 set root_buffer BUFx16f_ASAP7_75t_SL
-set setup_margin 0.0
+set setup_margin 20.0
 set divider_pattern {u_clocks.*_divider*}
 set delay_pattern {u_clocks.u_*_delay.*}
 set gate_cluster_diameter 30
-set gate_cluster_size 12
-set gate_cluster_span 30
+set gate_cluster_size 10
+set gate_cluster_span 20
 set gate_cell ICGx4_ASAP7_75t_SL
 set divider_cell SDFHx4_ASAP7_75t_SL
 set clock_mux_cell AO22x2_ASAP7_75t_SL
@@ -68,9 +68,26 @@ proc buffer_after { inst_name master_name } {
 set root_mux [$block findInst u_clocks.u_root_mux.u_mux]
 lassign [location_of_bterm clk_core] pin_x pin_y
 $root_mux setLocation $pin_x [expr {[[$block getCoreArea] yMax] - 4 * [[$root_mux getMaster] getHeight]}]
+# The placement stage's port buffers on the forwarded clock pins go, since
+# each pin gets a driver of its own from its tree below
+foreach port {clk_bus_out clk_link_out} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffer [$driver getInst]
+  set mux_net [[$buffer findITerm A] getNet]
+  $bterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $port_net
+  $bterm connect $mux_net
+}
+
 set root_net [buffer_after u_clocks.u_root_mux.u_mux $root_buffer]
-buffer_after u_clocks.u_bus_mux.u_mux $root_buffer
-buffer_after u_clocks.u_link_mux.u_mux $root_buffer
+set bus_root_net [buffer_after u_clocks.u_bus_mux.u_mux $root_buffer]
+set link_root_net [buffer_after u_clocks.u_link_mux.u_mux $root_buffer]
 # Divided clock paths at speed. The bus and link trees start behind the
 # divider, an inverter and their mux, 115 ps after the core root at the slow
 # corner (run 06), so these cells and the root mux take the fastest Vt and
@@ -105,7 +122,9 @@ foreach inst [$block getInsts] {
 # tree under it that it balances against the free registers with delay
 # buffers (run 05: 130 ps of skew and 490 ps to the gated flops). Each gate is
 # copied once for every cluster of at most gate_cluster_size loads within
-# gate_cluster_span, so that it sits about where a leaf buffer would.
+# gate_cluster_span, so that it sits about where a leaf buffer would. Twelve
+# loads within 30 um left eight clock pins at 144 ps of slew at the typical
+# corner (run 06).
 proc pin_center { iterm } {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -451,7 +470,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [register_arrivals]
-foreach {clock net_name lead} [list clk_core [$root_net getName] $core_lead clk_link clk_link_out_root $crossing_margin] {
+foreach {clock net_name lead} [list clk_core [$root_net getName] $core_lead clk_link [$link_root_net getName] $crossing_margin] {
   set target [expr {[mean_arrival $arrivals clk_bus] - $lead}]
   set count [expr {int(round(($target - [mean_arrival $arrivals $clock]) / $pad_delay))}]
   puts "trunk padding $clock: [format %.1f [mean_arrival $arrivals $clock]] ps against [format %.1f $target] ps, $count buffers"

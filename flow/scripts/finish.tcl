@@ -1,5 +1,6 @@
 # Fill, supply connections and the final database, DEF and netlist of vhub
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/net_names.tcl
 
 # Main settings
 set clocks {clk_core clk_bus clk_link}
@@ -9,7 +10,7 @@ foreach tag $vt_tags {
 }
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_eco.odb
 set block [ord::get_db_block]
 
 # Fill cells of every Vt flavor, and no decap cells, which can break spacing
@@ -35,6 +36,8 @@ if { $unconnected > 0 } {
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file 6_final_$net.rpt]
 }
+
+rename_clashing_nets
 
 # Final views. The database and DEF are written before extraction, which
 # drops the router's patches.

@@ -5,8 +5,10 @@ source [file dirname [info script]]/clock_report.tcl
 # Main settings (ps)
 set clocks {clk_core clk_bus clk_link}
 set divider_pattern {u_clocks.*_divider*}
-set hold_margin 5.0
-set setup_margin 0.0
+# Margins for the routed wires: after run 06's tree, routing moved hold by up
+# to 72 ps and setup by 55 ps at the worst endpoints.
+set hold_margin 20.0
+set setup_margin 20.0
 set hold_buffer_percent 40
 
 read_db $build_dir/$hold_input

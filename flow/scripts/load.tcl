@@ -34,17 +34,23 @@ proc read_timing_views {} {
   }
 }
 
-# One corner's views: slow (SS) or fast (FF). The SRAMs have only their
-# typical view, in both. A session holds one corner, because with several
-# loaded a divided clock's latency up to its divider mixes them.
+# One corner's views: slow (SS), typical (TT) or fast (FF). The SRAMs have
+# only their typical view. A session holds one corner, because with several
+# loaded a divided clock's latency up to its divider mixes them. The kit links
+# some older library names to newer files, which are read once.
 proc read_corner { corner } {
   global platform_dir vt_names macro_masters
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   source $platform_dir/liberty_suppressions.tcl
   define_corners $corner
+  set read {}
   foreach vt $vt_names {
     foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_*.lib*]] {
-      if { ![string match *FAKE* $lib] } {
+      if { [file type $lib] eq "link" } {
+        set lib [file join [file dirname $lib] [file readlink $lib]]
+      }
+      if { ![string match *FAKE* $lib] && $lib ni $read } {
+        lappend read $lib
         read_liberty -corner $corner $lib
       }
     }

@@ -11,6 +11,12 @@ set tree_buffer BUFx6f_ASAP7_75t_L
 load_stage 2_3_scan.odb
 set block [ord::get_db_block]
 
+# A buffer at every port but the clocks, test ports included: the case
+# analysis on test_mode and scan_en would make buffer_ports skip them.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Placement without pins first, then pins by the cells that they serve
 global_placement -skip_io -density $density
 constrain_pins
@@ -95,9 +101,13 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Slew, capacitance and fanout, then legal rows
+# Slew, capacitance and fanout, then legal rows. scan_en is set free, since
+# the resizer leaves a net under case analysis alone and sign-off judges its
+# slew in every mode (1.6 ns on its tree in run 06).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,7 +6,8 @@ set clocks {clk_core clk_bus clk_link}
 set layer_adjustment 0.25
 set overflow_limit 200
 set congestion_iterations 50
-set setup_margin 0.0
+set setup_margin 10.0
+set hold_margin 10.0
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb
@@ -60,10 +61,14 @@ set report [open [report_file 5_route.rpt] a]
 puts $report [join [timing_lines global_route] "\n"]
 close $report
 
-# Setup repair on the global routes' parasitics, then the moved nets again
+# Setup and hold repair at the slow corner on the global routes' parasitics,
+# then the moved nets again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [report_file 5_route_congestion_repair.rpt]

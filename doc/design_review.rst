@@ -82,8 +82,9 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - serious
      - The scan script connects every clock gate's test enable to ``scan_en``, and the
        floorplan and scan check fails on any that is not.
-     - floorplan and scan check (every clock gate's test enable on ``scan_en``, in CI); the
-       scan shift simulation through every chain is not written yet
+     - floorplan and scan check (every clock gate's test enable on ``scan_en``, in CI); scan
+       shift simulation of the final netlist through all eight chains, with registers behind
+       inferred and cloned clock gates probed (``make -C tests/scan``, in ``make signoff``)
    * - R9
      - ``rst_core_n`` falling just before a core edge reached the divider inside its setup
        window, so the dividers could emit a runt edge, and a crossing flag sampled an
@@ -93,7 +94,9 @@ it. Rows S1 and S2 come from a second reading of the plan.
        link synchronizers as a timed path, and the dividers are cleared only after the divided
        domains have seen their reset.
      - bench runs ``test=reset_core`` and ``test=reset_all`` (clocks stop low and restart in
-       phase, on the RTL); the netlist simulation of the divider phase is not written yet
+       phase, on the RTL); netlist simulation of the divider phase with ``rst_core_n``
+       asserted and released at seven offsets in each core cycle of a link period
+       (``make -C tests/divider``, in ``make signoff``)
    * - R10
      - In shift the bus and link muxes took ``scan_clk`` straight into their trees, skipping
        the root mux and the divider, so crossing pairs saw about 100 ps of skew.
@@ -101,8 +104,9 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - The bus and link test inputs come from the core root through a delay cell matched to
        the divider. The divided insertion is planned at 380 to 410 ps and the core at 330 to
        350 ps.
-     - clock insertion and skew per domain after the tree (run 04, first tree, over the
-       limits); the script for both modes and corners is not written yet
+     - clock script ``make check-clocks``: insertion and skew per domain and on every
+       crossing, both modes, both corners, on the routed layout (in ``make signoff``; the
+       limits are not met yet, see ``signoff/pending``)
    * - R11
      - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about
        1,023 ps at the slow corner, before skew.
@@ -115,8 +119,8 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - The link port budget left out the setup uncertainty: 4.0 - 2.6 - 0.12 is 1.28 ns.
      - moderate
      - The plan states 1.28 ns.
-     - port budgets in the SDC, checked by sign-off's early run (sdc check); port timing on
-       the routed layout is not run yet
+     - port budgets in the SDC, checked by sign-off's sdc check; port timing on the routed
+       layout in sign-off's slack check (run 06: output hold misses by 26 ps on axi_wlast at FF)
    * - R13
      - The unit table adds up to 51,800 cells at eight engines, so seven would come nearer
        50,000.
@@ -128,7 +132,9 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - moderate
      - Each 16 um pad feeds along the strap under it, and the pool region is checked first,
        with the pad pitch halved over the macros if it reads over 2.5%.
-     - sign-off's IR check, not run yet (no routed database)
+     - sign-off's IR check fed at the pads' points (``make pad-sources``). The plain pattern
+       read 4.8% on VDD and 3.0% on VSS (run 06), so the pitch is halved over the SRAM block;
+       VDD still reads 3.2% in the pool's read channel (``signoff/pending``)
    * - S1
      - Eight IN endpoints each hold an unread packet filling their allotment. The shared
        region has room for one packet, so all eight are ready, and with nothing debited at the

@@ -82,6 +82,17 @@ stalls receive for lack of buffer space.
 Power
 -----
 
-The grid has M8 and M9 straps at 25 um pitch, with the block's supply pins on M9. The landing
-pad pattern that the chip must provide is given here once the static IR-drop analysis has
-fixed it.
+The grid has M8 and M9 straps at 25 um pitch, with the block's supply pins on M9 (VDD
+straps centered at x = 9.36 um plus multiples of 25 um, VSS at x = 6.16 um plus multiples of
+25 um). The chip's upper grid must land a 16 um pad on these straps in the following
+pattern, which is the one that sign-off's IR check is fed at (``signoff/vhub_power.toml``,
+written by ``make pad-sources``):
+
+* on every other strap of each rail (the first, third and so on from the west edge), one pad
+  every 50 um along the strap, centered at y = 25 um plus multiples of 50 um for VDD and at
+  y = 50 um plus multiples of 50 um for VSS;
+* over the SRAM block (x from 14.7 to 196.2 um, y from 15.3 to 208.7 um) also on the
+  remaining straps, and one more pad halfway between each pair along every strap.
+
+That is 64 VDD and 57 VSS pads. With it the static drop reads 3.19% on VDD, over the 3% limit
+in the pool's read channel, and under 3% on VSS (run 06 database, 114 mW).

@@ -3,7 +3,7 @@ Runs
 
 One row per flow run that decided something. Slack is the worst setup slack per clock in ps
 (core, bus, link) at the slow corner with ideal clocks and placement-estimated wires, until
-the clock tree exists. Hold is not repaired before the clock tree. Overflow and DRC count
+the clock tree exists, and on extracted parasitics once the layout is routed. Hold is not repaired before the clock tree. Overflow and DRC count
 need global and detailed routing and are blank until then. Area is standard cells plus
 macros from synthesis.
 
@@ -70,3 +70,13 @@ macros from synthesis.
      -
      - not recorded
      - 23,749 (synthesis)
+   * - 06
+     - 7466ebd
+     - GDS and a whole sign-off run (fails rtl, structure, ir, slack, clocks, electrical)
+     - -52.9 / +104.2 / +102.6 (SS, routed)
+     - -3,531
+     - -71.7 at FF (2,393 endpoints), -117.6 in shift at SS
+     - 0
+     - 0 (router); sign-off drc passes
+     - 69,608 placed (64,764 synthesis)
+     - 23,757

@@ -84,10 +84,12 @@ packs payload words in pairs into 128-bit pool words (requestor 0).
 
 To the packet engine, one header per packet: ``hdr_valid``, ``hdr_word0[63:0]``,
 ``hdr_word1[63:0]``. ``hdr_valid`` is a one-cycle pulse, and the packet engine must take it
-(at most one header every 8 core cycles).
+(at most one header every 8 core cycles). Bit 11 of ``hdr_word1`` is not the host's reserved
+bit but the RX path's own flag, set when payload words follow a data packet header of length 0.
 
-Disposition from the packet engine, once for each header whose word 0 has type 0x08 and a
-length other than 0, in header order, within 12 core cycles of ``hdr_valid``: ``disp_valid`` (pulse), ``disp_kind[1:0]`` (0 drop, 1 pool, 2 hub).
+Disposition from the packet engine, once for each header whose word 0 has type 0x08 and whose
+length is not 0 or whose bit 11 of word 1 is set, in header order, within 12 core cycles of
+``hdr_valid``: ``disp_valid`` (pulse), ``disp_kind[1:0]`` (0 drop, 1 pool, 2 hub).
 Payload words wait in a FIFO of 8 words until then; with kind 1 the path allocates pages and
 writes them; with kind 2 the first payload word goes to ``hub_setup_valid`` /
 ``hub_setup_data[63:0]`` (the 8 SETUP bytes); with kind 0 it drops them.
@@ -102,6 +104,8 @@ dispositions (first page 0). With ``link_down`` the path drops the packet in pro
 
 The hub kind forwards the payload word only for an 8-byte payload without error.
 ``eop_error`` is also set for framing errors (a packet shorter or longer than its length).
+Payload after a header of length 0 ends at its first word with ``eop_error``, and the words
+after it are dropped, so the packet takes at most one page.
 
 Pool writes (requestor 0): ``pool_wr_valid``, ``pool_wr_addr[10:0]`` (``{page, word[3:0]}``),
 ``pool_wr_data[127:0]``, ``pool_wr_ready``. The data moves in the cycle where valid and ready are

@@ -123,6 +123,7 @@ module vhub_packet_engine
   typedef struct packed {
     logic [52:0] word0;
     logic [10:0] length;
+    logic        disp_due;
   } fifo_entry_t;
 
   // Owed end of packet report
@@ -209,6 +210,7 @@ module vhub_packet_engine
   fifo_entry_t fifo [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_stale;
   fifo_entry_t fifo_in;
+  logic        fifo_due;
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
@@ -221,7 +223,10 @@ module vhub_packet_engine
   assign fifo_head = fifo[fifo_read];
   assign head_header = {11'd0, fifo_head.word0};
 
-  assign fifo_in = {hdr_word0[52:0], hdr_word1[10:0]};
+  // A data packet header owes a disposition when it has a length, or when the
+  // RX path flags payload after a length of 0 in bit 11 of word 1
+  assign fifo_due = (hdr_word0[4:0] == TYPE_DPH) & ((hdr_word1[10:0] != 11'd0) | hdr_word1[11]);
+  assign fifo_in = {hdr_word0[52:0], hdr_word1[10:0], fifo_due};
 
   always_ff @(posedge clk) begin
     if (fifo_push)
@@ -280,7 +285,7 @@ module vhub_packet_engine
     lookup_next.index = lookup_index;
     lookup_next.seq_prev = head_header.seq - 5'd1;
     lookup_next.setup = head_header.setup & (head_header.endpoint == 4'd0);
-    lookup_next.disp_due = (head_header.kind == TYPE_DPH) & (fifo_head.length != 11'd0);
+    lookup_next.disp_due = fifo_head.disp_due;
     lookup_next.hub_setup = (head_header.kind == TYPE_DPH) & head_header.setup
                           & (head_header.endpoint == 4'd0);
     lookup_next.kind = CLASS_DROP;

@@ -79,7 +79,12 @@ module vhub_rx_path
 
   frame_t      frame;
   logic        capture;
+  logic        header_data;
+  logic        header_length;
   logic        header_needs_payload;
+  logic        header_excess;
+  logic        header_due;
+  logic        hdr_due;
   logic [8:0]  header_words;
   logic [8:0]  words_left;
   logic        packet_lost;
@@ -124,7 +129,11 @@ module vhub_rx_path
   // Word capture at link phase 0
   assign capture = rx_word_valid & (link_phase == 2'd0) & ~link_down;
 
-  assign header_needs_payload = (hdr_word0[4:0] == TYPE_DPH) & (rx_word_data[10:0] != 11'd0);
+  assign header_data = (hdr_word0[4:0] == TYPE_DPH);
+  assign header_length = (rx_word_data[10:0] != 11'd0);
+  assign header_needs_payload = header_data & header_length;
+  assign header_excess = header_data & ~header_length & ~rx_word_eop;
+  assign header_due = header_needs_payload | header_excess;
   assign header_words = {1'b0, rx_word_data[10:3]} + {8'd0, (rx_word_data[2:0] != 3'd0)};
 
   // Framing, header split and FIFO push
@@ -153,10 +162,12 @@ module vhub_rx_path
           push_entry.error = 1'b1;
         end
       end else if (frame == FRAME_PAYLOAD) begin
+        // Words left at 0 means a header of length 0 with payload, so its
+        // first word ends the packet with an error
         push = 1'b1;
-        push_entry.last = rx_word_eop | (words_left == 9'd1);
+        push_entry.last = rx_word_eop | (words_left[8:1] == 8'd0);
         push_entry.error = (rx_word_eop & rx_word_error) | packet_lost
-                         | (rx_word_eop ^ (words_left == 9'd1));
+                         | (rx_word_eop ^ (words_left == 9'd1)) | (words_left == 9'd0);
         if (push_entry.last)
           push_entry.bytes = keep_bytes;
       end
@@ -187,7 +198,7 @@ module vhub_rx_path
               hdr_valid <= 1'b1;
               if (rx_word_eop)
                 frame <= FRAME_IDLE;
-              else if (header_needs_payload)
+              else if (header_due)
                 frame <= FRAME_PAYLOAD;
               else
                 frame <= FRAME_DISCARD;
@@ -215,8 +226,11 @@ module vhub_rx_path
   always_ff @(posedge clk) begin
     if (capture & rx_word_sop)
       hdr_word0 <= rx_word_data;
+    // Reserved bit 11 of header word 1 is replaced by the excess flag, which
+    // gives a header of length 0 with payload its disposition and report
     if (capture & ~rx_word_sop & (frame == FRAME_HEADER1)) begin
-      hdr_word1 <= rx_word_data;
+      hdr_word1 <= {rx_word_data[63:12], header_excess, rx_word_data[10:0]};
+      hdr_due <= header_due;
       words_left <= header_words;
     end else if (capture & ~rx_word_sop & (frame == FRAME_PAYLOAD)) begin
       words_left <= words_left - 9'd1;
@@ -275,8 +289,7 @@ module vhub_rx_path
       if (disp_pop)
         disp_read <= disp_read + 2'd1;
       disp_count <= disp_count + {2'd0, disp_valid} - {2'd0, disp_pop};
-      announced <= announced + {2'd0, hdr_valid & (hdr_word0[4:0] == TYPE_DPH) & (hdr_word1[10:0] != 11'd0)}
-                 - {2'd0, disp_pop};
+      announced <= announced + {2'd0, hdr_valid & hdr_due} - {2'd0, disp_pop};
       if (link_down)
         abort_left <= announced - {2'd0, disp_pop};
       else if (abort_report)

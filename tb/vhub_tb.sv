@@ -2199,14 +2199,11 @@ module vhub_tb;
     transact(r);
     expect_retry(r, "OUT with a last word longer than its length");
     // A payload word after a header of length 0 is a payload error by the interface rule
-    // on received lengths, but the design acknowledges such a packet at its header. The
-    // case runs only with +length_zero_payload.
-    if ($test$plusargs("length_zero_payload")) begin
-      r = out_request(2, 0, 8, 0, 0, 1);
-      r.word1[10:0] = 11'd0;
-      transact(r);
-      expect_retry(r, "OUT of length 0 with a payload word");
-    end
+    // on received lengths
+    r = out_request(2, 0, 8, 0, 0, 1);
+    r.word1[10:0] = 11'd0;
+    transact(r);
+    expect_retry(r, "OUT of length 0 with a payload word");
     r = out_request(2, 0, 64, 1, 0, 1);
     transact(r);
     expect_answer(r, TP_ACK, 0, "OUT after the framing errors");

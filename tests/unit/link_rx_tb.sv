@@ -64,6 +64,7 @@ module link_rx_tb;
     int          length;
     int          bytes_sent;
     bit          framing_error;
+    bit          wire_bit11;
   } packet_t;
 
   typedef struct {
@@ -73,6 +74,7 @@ module link_rx_tb;
     bit          aborted;
     logic [7:0]  payload [$];
     int          disposition_time;
+    bit          excess;
   } expect_t;
 
   packet_t     packets [$];
@@ -87,6 +89,7 @@ module link_rx_tb;
   int           taken_pages [$];
   int           pool_ready_pct = 80;
   int           line_gap_pct = 0;
+  int           excess_pct = 0;
   bit           sending = 1'b0;
 
   int packets_sent = 0;
@@ -96,6 +99,7 @@ module link_rx_tb;
   int reports_error = 0;
   int pool_packets = 0;
   int hub_setups = 0;
+  int excess_reports = 0;
   int hub_expected [$];
   logic [63:0] hub_data_expected [$];
 
@@ -148,6 +152,7 @@ module link_rx_tb;
           e.length = p.bytes_sent;
           e.error = p.error | p.framing_error;
           e.aborted = 0;
+          e.excess = p.words[1][11];
           for (int i = 2; i < p.words.size(); i++)
             for (int b = 0; b < 8; b++)
               e.payload.push_back(p.words[i][8*b +: 8]);
@@ -179,6 +184,8 @@ module link_rx_tb;
           if (eop_error !== e.error)
             fail($sformatf("eop_error %b, expected %b", eop_error, e.error));
         end
+        if (e.excess && !eop_aborted)
+          excess_reports++;
         if (eop_aborted)
           reports_aborted++;
         if (eop_error)
@@ -273,6 +280,7 @@ module link_rx_tb;
     w0[63:53] = '0;
     p.error = 0;
     p.framing_error = 0;
+    p.wire_bit11 = 0;
     p.last_keep = 8'hff;
     if (r < 25) begin
       // Transaction packet
@@ -314,6 +322,21 @@ module link_rx_tb;
       if (p.length % 8 != 0)
         p.last_keep = 8'hff >> (8 - p.length % 8);
     end
+    // Payload after a header of length 0: flagged in bit 11 of header word 1,
+    // and ended with an error at its first word, which alone is reported. The
+    // host's reserved bit 11 never reaches the packet engine.
+    if (excess_pct != 0)
+      p.wire_bit11 = 1'($urandom_range(1));
+    if (w0[4:0] == TYPE_DPH && excess_pct != 0 && $urandom_range(99) < excess_pct) begin
+      p.length = 0;
+      p.words[1] = {52'd0, 1'b1, 11'd0};
+      words = $urandom_range(3, 1);
+      p.needs_disposition = 1;
+      p.error = 0;
+      p.framing_error = 1;
+      p.last_keep = 8'hff;
+      p.bytes_sent = 8;
+    end
     for (int i = 0; i < words; i++)
       p.words.push_back({$urandom, $urandom});
     // A packet longer than its header reports the words up to its length
@@ -334,6 +357,8 @@ module link_rx_tb;
         end
         rx_word_valid = 1'b1;
         rx_word_data = current.words[word_position];
+        if (word_position == 1)
+          rx_word_data[11] = current.wire_bit11;
         rx_word_sop = (word_position == 0);
         rx_word_eop = (word_position == current.words.size() - 1);
         rx_word_keep = rx_word_eop ? current.last_keep : 8'hff;
@@ -386,6 +411,15 @@ module link_rx_tb;
     end
     repeat (4000) @(posedge clk);
 
+    // Headers of length 0 followed by payload, with gaps and link resets
+    excess_pct = 40;
+    line_gap_pct = 10;
+    for (int i = 0; i < 4; i++) begin
+      repeat ($urandom_range(3000, 1000)) @(posedge clk);
+      link_reset_pulse(32);
+    end
+    repeat (2000) @(posedge clk);
+
     // Drain
     sending = 0;
     repeat (1000) @(posedge clk);
@@ -396,7 +430,8 @@ module link_rx_tb;
 
     $display("packets %0d, headers %0d, reports %0d (%0d aborted, %0d with error), pool packets %0d, setups %0d",
              packets_sent, headers_seen, reports, reports_aborted, reports_error, pool_packets, hub_setups);
-    if (errors == 0 && reports_aborted > 5 && pool_packets > 250 && hub_setups > 15)
+    $display("reports of payload after a length of 0: %0d", excess_reports);
+    if (errors == 0 && reports_aborted > 5 && pool_packets > 250 && hub_setups > 15 && excess_reports > 20)
       $display("PASS");
     else
       $display("FAIL");

@@ -279,8 +279,9 @@ module packet_engine_tb;
     header_t     header;
   } action_t;
 
+  // Bit 11 of word 1 is the RX path's flag for payload after a length of 0
   function automatic bit needs_disposition(logic [63:0] word0, logic [63:0] word1);
-    return (word0[4:0] == TYPE_DPH) && (word1[10:0] != 11'd0);
+    return (word0[4:0] == TYPE_DPH) && ((word1[10:0] != 11'd0) || word1[11]);
   endfunction
 
   function automatic action_t classify(logic [63:0] word0, logic [63:0] word1);
@@ -381,13 +382,13 @@ module packet_engine_tb;
         end
         if (accept) begin
           tail = c.packet_head ^ c.packet_count[0];
-          p.complete = (length == 11'd0);
+          p.complete = !a.disp_due;
           p.flag = h.setup && (h.endpoint == 4'd0);
           p.first_page = 7'd0;
           p.length = length;
           a.written = set_slot(a.written, tail, p);
           a.written.packet_count = c.packet_count + 2'd1;
-          if (length == 11'd0) begin
+          if (!a.disp_due) begin
             a.written.seq = p.flag ? 5'd1 : c.seq + 5'd1;
             if (free_slots == 5'd1)
               a.written.erdy_pending = 1'b1;
@@ -847,6 +848,18 @@ module packet_engine_tb;
     rx_queue.push_back(p);
   endtask
 
+  // Header of length 0 followed by payload words, as the RX path flags it
+  task automatic send_excess(logic [63:0] word0, int words, int gap = 0);
+    packet_in_t p;
+    p.word0 = word0;
+    p.word1 = {52'd0, 1'b1, 11'd0};
+    p.payload_words = words;
+    p.gap = gap;
+    p.error = 1'b0;
+    p.abort_bytes = -1;
+    rx_queue.push_back(p);
+  endtask
+
   // Header driver: one link word every 4 core cycles
   initial begin
     forever begin
@@ -904,6 +917,9 @@ module packet_engine_tb;
         if (eop_queue.size() != 0 && e.due <= eop_queue[$].due)
           e.due = eop_queue[$].due + 1;
         bytes = s.packet.word1[10:0];
+        // The RX path ends payload after a length of 0 at its first word, with an error
+        if (s.packet.word1[11])
+          bytes = 8;
         e.aborted = (s.packet.abort_bytes >= 0);
         if (e.aborted)
           bytes = s.packet.abort_bytes;
@@ -914,7 +930,7 @@ module packet_engine_tb;
           e.page_count = pages_for(11'(bytes));
           e.first_page = 7'(page_alloc_chain(e.page_count));
         end
-        e.error = s.packet.error && !e.aborted;
+        e.error = (s.packet.error || s.packet.word1[11]) && !e.aborted;
         if (e.aborted) begin
           e.due = ((cycle > abort_at) ? cycle : abort_at) + eop_delay;
           if (eop_queue.size() != 0 && e.due <= eop_queue[$].due)
@@ -1412,6 +1428,44 @@ module packet_engine_tb;
     send(device_dph(0, 1, 0, 0, 0), 0);
     send(device_dph(0, 1, 0, 1, 0), 16);
     send(device_dph(0, 1, 0, 2, 0), 0);
+    end_test();
+  endtask
+
+  // A header of length 0 followed by payload words is a payload error: ACK with
+  // retry when the packet would be accepted, otherwise the answer of its row, and
+  // nothing queued. The trailing word's page is freed at the end of the packet.
+  task automatic test_out_zero_length_payload();
+    context_t c;
+    start_test("out_zero_length_payload");
+    memory[OUT1] = out_context(512);
+    memory[OUT0] = out_context(64);
+    memory[OUT0].ep_type = EP_CONTROL;
+    memory[OUT0].seq = 5'd3;
+    memory[index_of(0, 2, 0)] = out_context(64);
+    memory[index_of(0, 2, 0)].halted = 1'b1;
+    send_excess(device_dph(0, 1, 0, 0, 0), 1);
+    send(device_dph(0, 1, 0, 0, 0), 16);
+    send_excess(device_dph(0, 1, 0, 5, 0), 3);
+    send(device_dph(0, 1, 0, 1, 0), 0);
+    send_excess(device_dph(0, 1, 0, 2, 0), 2);
+    send_excess(device_dph(1, 0, 0, 0, 1), 1);
+    send_excess(device_dph(0, 2, 0, 0, 0), 1);
+    send_excess(device_dph(0, 3, 0, 0, 0), 1);
+    send_excess(device_dph(0, 1, 1, 0, 0), 2);
+    send_excess(device_dph(0, 1, 0, 0, 0) ^ 64'(7'd3 << 25), 1);
+    settle();
+    // late reports, so that a header waits for the update of the one before
+    eop_delay = 24;
+    disp_limit = 60;
+    send_excess(device_dph(1, 0, 0, 0, 1), 4);
+    send(device_dph(1, 0, 0, 0, 1), 8);
+    settle();
+    c = memory[OUT1];
+    if (c.seq != 5'd2 || c.packet_count != 2'd2)
+      fail($sformatf("OUT context after the run: seq %0d count %0d", c.seq, c.packet_count));
+    c = memory[OUT0];
+    if (c.seq != 5'd1 || c.packet_count != 2'd1)
+      fail($sformatf("control context after the run: seq %0d count %0d", c.seq, c.packet_count));
     end_test();
   endtask
 
@@ -2132,6 +2186,7 @@ module packet_engine_tb;
     cycles(2);
     if (which == "all" || which == "out_rules") test_out_rules();
     if (which == "all" || which == "out_zero_length") test_out_zero_length();
+    if (which == "all" || which == "out_zero_length_payload") test_out_zero_length_payload();
     if (which == "all" || which == "setup") test_setup();
     if (which == "all" || which == "in_rules") test_in_rules();
     if (which == "all" || which == "misc") test_misc();

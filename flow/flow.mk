@@ -63,7 +63,7 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/stamps/$(1).sha
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(STAGE_DIR)/reports/$(1).time
 endef
 
-$(eval $(call openroad_stage,2_1_floorplan,floorplan.tcl,$(STAGE_DIR)/1_synth.v))
+$(eval $(call openroad_stage,2_1_floorplan,floorplan.tcl,$(STAGE_DIR)/1_synth.v $(FLOW_ROOT)/flow/outline.json))
 $(eval $(call openroad_stage,2_2_pdn,pdn.tcl,$(STAGE_DIR)/2_1_floorplan.odb))
 $(eval $(call openroad_stage,2_3_scan,scan_swap.tcl,$(STAGE_DIR)/2_2_pdn.odb))
 $(eval $(call openroad_stage,3_1_place,place.tcl,$(STAGE_DIR)/2_3_scan.odb))
@@ -92,6 +92,12 @@ picture: $(STAGE_DIR)/3_place.odb
 	echo "write_def $(FLOW_WORK)/picture.def" >> $(FLOW_WORK)/picture_def.tcl
 	openroad -no_init -exit $(FLOW_WORK)/picture_def.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) VHUB_PICTURE_DEF=$(FLOW_WORK)/picture.def VHUB_PICTURE=$(FLOW_ROOT)/doc/images/placement.png \
+	  $(PYTHON_EXE) $(FLOW_SCRIPTS)/picture.py
+
+# The same picture of the final layout, for the README
+.PHONY: picture-final
+picture-final: $(STAGE_DIR)/final.def
+	FLOW_HOME=$(FLOW_HOME) VHUB_PICTURE_DEF=$(STAGE_DIR)/final.def VHUB_PICTURE=$(FLOW_ROOT)/doc/images/layout.png \
 	  $(PYTHON_EXE) $(FLOW_SCRIPTS)/picture.py
 
 # Clock tree, routing and finish
@@ -124,7 +130,7 @@ $(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_3_hold_typical.od
 $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
 $(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl))
 $(eval $(call backend_stage,5_eco,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl))
-$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_route.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # The finish stage writes the final database, DEF and netlist beside 6_final.odb
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/6_final.odb

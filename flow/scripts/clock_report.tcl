@@ -1,6 +1,6 @@
 # Clock and slack reports shared by the clock tree and hold stages
 
-# Register arrivals of each clock at each corner (ps), from the sign-off helper
+# Register arrivals of each clock at each corner (ps), from the clock_arrival procedures
 # that the SDC sources: {clock {corner {count min max mean}}}
 proc register_arrivals {} {
   set found {}

@@ -113,10 +113,32 @@ set context_channel [expr {[snap_up [expr {$macro_width + $context_channel}] $si
 set read_gap [expr {[snap_up [expr {$macro_width + $read_gap}] $site_width] - $column_width}]
 set fixed_width [expr {$west_band + 6 * $column_width + $context_channel + $back_gap + $read_gap + $east_band_min}]
 
-# Outline: near square at the target utilization, at least as large as the macro block needs
-set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
-set core_width [snap_up [expr {max($core_side, $fixed_width + 2 * [lindex $pool_channel_range 0])}] $site_width]
-set core_height [snap_up [expr {max($core_side, $block_height + 2 * $strip_min)}] $row_height]
+# Outline: near square at the target utilization, at least as large as the
+# macro block needs. From RTL freeze on, the outline is the frozen one in
+# flow/outline.json, and a netlist that would need more than max_utilization
+# of it stops here.
+set outline_file [file dirname [info script]]/../outline.json
+set max_utilization 0.56
+if { [file exists $outline_file] } {
+  set handle [open $outline_file]
+  set outline [read $handle]
+  close $handle
+  foreach key {die_width_um die_height_um} {
+    if { ![regexp "\"$key\":\\s*(\[0-9.\]+)" $outline -> value] } {
+      error "$outline_file: no $key"
+    }
+    set frozen($key) $value
+  }
+  set core_width [expr {$frozen(die_width_um) - 2 * $core_margin}]
+  set core_height [expr {$frozen(die_height_um) - 2 * $core_margin}]
+  if { ($cell_area + $macro_area) / ($core_width * $core_height) > $max_utilization } {
+    error "the netlist needs [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% of the frozen outline"
+  }
+} else {
+  set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+  set core_width [snap_up [expr {max($core_side, $fixed_width + 2 * [lindex $pool_channel_range 0])}] $site_width]
+  set core_height [snap_up [expr {max($core_side, $block_height + 2 * $strip_min)}] $row_height]
+}
 set pool_channel [expr {min(($core_width - $fixed_width) / 2.0, [lindex $pool_channel_range 1])}]
 set pool_channel [expr {floor($pool_channel / $site_width + 1e-6) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]

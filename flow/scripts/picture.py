@@ -1,5 +1,5 @@
-# Placement picture for the README: every instance of a stage's DEF drawn as a box,
-# coloured by the unit it belongs to, with the macros outlined
+# Layout picture for the README: every instance of a stage's DEF but fill and taps drawn
+# as a box, coloured by the unit it belongs to, with the macros outlined
 import os
 import re
 import klayout.db as db
@@ -45,7 +45,7 @@ die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \
 components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
 
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
-    if master not in sizes:
+    if master not in sizes or master.startswith(("FILLER", "TAPCELL")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

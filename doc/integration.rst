@@ -34,8 +34,10 @@ else.
      - ``scan_clk`` in shift
      - 4.0 ns of 10 ns
 
-The arrival and insertion of each clock output pin are measured on the routed layout and
-given here once the clock tree is built.
+The arrival of each clock output pin is measured on the routed layout by the clock check.
+In run 07 at the slow corner it is 516.6 ps after ``clk_core`` at ``clk_bus_out`` and 351.1
+ps at ``clk_link_out``, with 13.7 and 14.9 ps of slew. The trees do not meet their limits yet,
+so these figures will move.
 
 Resets
 ------

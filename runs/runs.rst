@@ -80,3 +80,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 69,608 placed (64,764 synthesis)
      - 23,757
+   * - 07
+     - c848fb9
+     - GDS and a whole sign-off run (fails rtl, ir, slack, clocks, electrical); ECO stopped
+     - -43.8 / +171.3 / +207.1 (SS, routed)
+     - -669
+     - -132.8 at FF (4,079 endpoints), -78.0 at TT
+     - 0
+     - 0 (router); sign-off drc passes
+     - 83,293 placed (64,764 synthesis)
+     - 23,757

@@ -8,47 +8,55 @@ them to and from BMC DRAM with descriptor-driven DMA engines on a 128-bit AXI4 m
 implemented flat on ASAP7 at 1.0 GHz, with on-block 2:1 and 4:1 clock dividers for the bus
 and link sides.
 
-![Placement of vhub, coloured by unit](doc/images/placement.png)
+![Final layout of vhub, coloured by unit](doc/images/layout.png)
 
-The picture is the placed database of run 03 (`make picture`, `flow/scripts/picture.py`):
-the pool's four macro columns in the middle with their bank registers in the channels, the
-context and descriptor SRAMs to their west, the link-side units along the west edge and the
-bus-side units to the east. Colours: pool blue, context pipeline orange, arbiter red, packet
-engine dark green, RX path light green, TX path olive, hub and demultiplexer cyan, link port
-pink, DMA engines purple, AXI manager brown, descriptor fetcher lilac, message port light
-brown; grey cells are logic that synthesis left without a unit name.
+The picture is the final layout of run 07 without fill and taps (`make picture-final`,
+`flow/scripts/picture.py`): the 19 SRAMs in six columns across the middle with the pool's
+bank registers in the channels between them, the link-side units along the west edge and the
+bus-side units to the east and in the strips above and below. Colours: pool blue, context
+pipeline orange, arbiter red, packet engine dark green, RX path light green, TX path olive, hub
+and demultiplexer cyan, link port pink, DMA engines purple, AXI manager brown, descriptor
+fetcher lilac, message port light brown; grey cells are clock, hold and repair buffers, cloned
+clock gates and logic that synthesis left without a unit name.
 
 ## Status
 
-The trial netlist is placed within its timing bounds, and the first clock tree has been
-built. The design is **not signed off**: detailed routing stops on pin access at the pool
-macros (runs 04 and 05), so there is no routed database, GDS or whole sign-off run yet, and the first
-clock tree misses its insertion and skew limits (`signoff/pending`). Each figure names its
-run (`runs/`). The placement figures are from run 03 (commit `8cfcfe4`); since then the RTL
-changed only in the page allocator's last-page hand-over and the reset of `axi_wlast`, and
-every landing places the design again in CI. The bench and mutant figures are from commit
-`2e58d14`.
+The design is **not signed off**. Runs 06 and 07 took the full-size design through clock
+trees, routing, an extracted finish and GDS, and the whole `signoff run signoff/vhub.toml`
+of run 07 (recorded in `runs/signoff.csv`) gave SIGNOFF FAIL with 23 checks passed and five
+failed: `rtl`, `ir`, `slack`, `clocks` and `electrical`. Each miss stands in
+`signoff/pending` with its figure and cause, and the project's own checks run in
+`make signoff`. The layout figures are from RTL commit `2e58d14`; the RTL has changed once
+since, to make a zero-length data header with payload a payload error (commit `7c3b4bf`), and
+the bench, coverage and mutant figures are from that commit.
+
+**RTL freeze** is declared at commit `7c3b4bf`. The outline that the 52% starting utilization
+gave is frozen with it: die 223.776 x 223.830 um, `die_area_um2` 50,087.8 (`flow/outline.json`,
+which the floorplan now reads). From here on an RTL change needs a reason from a report, a
+review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core worst setup slack at placement (SS, ideal clocks) | >= -50 ps | +5.7 ps | run 03 |
-| clk_bus worst setup slack at placement | >= -100 ps | +238.1 ps | run 03 |
-| clk_link worst setup slack at placement | >= -200 ps | +118.4 ps | run 03 |
-| pool read, SRAM to read register, at placement | >= 0 | +527.6 ps | run 03 |
-| arbiter stages one and two, at placement | >= 0 | +101.0, +149.1 ps | run 03 |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 64,487 | run 03 |
-| SLVT share of cells | <= 28% | 9.3% (synthesis), 4.4% (placed) | run 03 |
-| starting utilization | 52% | 51.97% | run 03 |
-| outline | near square | 223.72 x 223.83 um die | run 03 |
+| setup slack, func, SS, routed | >= 0 | -43.8 ps core (61 endpoints), +171.3 bus, +207.1 link (miss) | run 07, sign-off |
+| hold slack, func, FF / TT / SS, routed | >= 0 | -132.8 / -78.0 / -37.5 ps (miss) | run 07, sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS | <= 350 / 420 / 420 ps | 516.5 / 600.7 / 373.1 ps (miss; run 06: 449.5 / 471.4 / 365.9) | run 07, `make check-clocks` |
+| clock skew within a domain, SS | <= 80 ps | 243.2 core, 207.4 bus, 54.4 link (miss; run 06: 141.4, 102.0, 32.5) | run 07, `make check-clocks` |
+| skew between launch and capture on crossings, SS | <= 80 ps | 323.0 bus to core (miss; run 06: 176.8) | run 07, `make check-clocks` |
+| clock-pin slew at TT | <= 60 ps | 85.7 ps at 2 pins (miss) | run 07, sign-off |
+| slew and capacitance | Liberty's limits | 1,095 pins over slew on tie-driven nets (miss); capacitance passes | run 07, sign-off |
+| static IR drop per rail | <= 3% | VDD passes, VSS 3.23% (miss) | run 07, sign-off |
+| routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | run 07, sign-off |
+| scan shift through all 8 chains, divider phase at every core phase | pass | pass, pass | run 07, `make own-checks` |
+| SLVT share of cells | <= 28% | 6.26% | run 07, `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um die, 50,088 um2, 51.98% at the start, 56.2% final | run 07 |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 64,764 | run 07 |
+| line and branch coverage | >= 90% | 98.4% lines, 97.9% branches (sign-off coverage passes) | commit `7c3b4bf` |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | bench `test=latency` |
-| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 28, 15 | sign-off `--only mutants` |
-| clock insertion, clk_core / divided | <= 350 / 420 ps | 567 / about 600 ps (miss) | run 04 |
-| clock skew within a domain | <= 80 ps | 127 core, 146 bus (miss) | run 04 |
-| setup and hold at SS and FF, both modes, routed | >= 0 | not run | |
-| static IR drop per rail | <= 3% | not run | |
-| DRC, LVS, coverage, gate-level simulation, equivalence | pass | not run | |
+| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 28, 15 | commit `7c3b4bf`, sign-off |
+| gate-level simulation, synthesis to final equivalence | pass | pass | run 07, sign-off |
+| RTL to final netlist comparison | pass | 4,303 register next states unproved (miss) | run 07, sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there
@@ -72,6 +80,20 @@ Known weaknesses, found by the models, the benches or by reasoning:
   by the bus quiesce register in the clock unit.
 * After a bus reset the OUT share and IN allotment counts restart at zero, so firmware must
   configure its endpoints again.
+* Sign-off's RTL-to-netlist comparison leaves 4,303 register next states unproved (run 07), because
+  224 RTL registers that synthesis merged or renamed have no partner in the final netlist.
+  Gate-level simulation and the synthesis-to-final equivalence check pass.
+* The clock trees are much slower once routed than their placement estimate: the tree builder
+  puts the cloned clock gates on a tree of their own with branch nets of 40 to 60 fF, each
+  about 100 ps once routed (run 07). Insertion, skew and crossing skew miss their limits, and
+  the hold misses follow from them.
+* The ECO stages (`make eco`) stop in detailed routing, so no repair runs on the routed
+  database yet.
+* One tie cell drives each constant across the die, which breaks the slew limit on those
+  nets.
+* The scan and divider simulations run without delays, so hold in shift and tree skew are
+  left to static timing. The divider check runs in func only, with the bus and link resets
+  held inactive.
 
 ## Layout of the repository
 
@@ -79,10 +101,11 @@ Known weaknesses, found by the models, the benches or by reasoning:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `vhub.sv` is the top |
 | `tb/` | the self-checking top-level testbench and its reference model |
-| `tests/unit/` | unit benches; `tests/formal/` the arbiter's proof |
+| `tests/unit/` | unit benches; `tests/formal/` the arbiter's proof; `tests/xcheck/`, `tests/scan/`, `tests/divider/` the four-state, scan shift and divider phase checks |
 | `model/` | Murphi models of the protocol layer and the context pipeline (`make model`) |
 | `constraints/` | `vhub.sdc`, one file for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and our own Tcl stages; `scripts/check_floorplan.tcl` |
+| `flow/` | ORFS synthesis settings and our own Tcl stages |
+| `scripts/` | the floorplan and scan check, the clock check and the cell check |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, units, design review, testbench, protocol model |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -96,7 +119,10 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the four-state reset check, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan, placement, clock trees with hold at FF, TT and SS, routing, finish, GDS; the ECO stages of `make eco` do not work yet and are left out), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails |
+| `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n` at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
+| `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |
 | `make bench` | `signoff run signoff/vhub.toml --only lock,design,bench` |

@@ -62,6 +62,24 @@ finish stage's SPEF (ps):
    clk_link  max 373.1  mean 341.8  skew  54.4
    crossings worst: bus to core 323.0, core to bus 240.8, link to core 101.6, core to link 71.8
 
+Worst setup path at SS in func (sign-off's ``timing/func/SS/setup.rpt``, shortened, ns):
+
+.. code-block:: text
+
+   Startpoint: _111486_ (clk_core)   Endpoint: u_tx_path.tx_word_data[37]$_DFFE_PP_ (clk_core)
+     0.3232 ^ _111486_/CLK                      launch, through the register tree
+     0.3969 ^ _111486_/QN (SDFHx1)
+     0.6112 ^ place9029/Y (BUFx5_SL)            select fanned out to 52 loads in four buffers
+     1.1016 ^ _078545_/Y (OA222x2)              six gates of the word mux
+     1.2572 v u_tx_path.tx_word_data[37]/D      data arrival
+     1.2634 ^ u_tx_path.tx_word_data[37]/CLK    capture, through a cloned gate (0.2634 into the cycle)
+    -0.0438   slack (VIOLATED): launch 60 ps later than capture
+
+Worst hold paths at FF: ``u_pool.rx_data[15]`` to ``u_pool.u_bank6_low.u_ram/wd_in[15]``
+(-132.8 ps), and, typical of the thousands of misses, ``u_axi_manager.axi_wr_data[7]`` to
+``u_desc_fetch.data_descriptor[0][7]`` (-108.6 ps), whose capture clock comes through the
+gates' tree 205 ps after the launch register's clock.
+
 Cause of the clock misses
 -------------------------
 

@@ -90,3 +90,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 83,293 placed (64,764 synthesis)
      - 23,757
+   * - 08
+     - 6756485
+     - placement and setup repair, frozen RTL in the frozen outline (fresh-clone CI run, 21 minutes)
+     - +1.8 / +208.7 / +117.8
+     - 0
+     - not repaired
+     -
+     -
+     - 64,470 (synthesis)
+     - 23,757

@@ -33,7 +33,10 @@ the bench, coverage and mutant figures are from that commit.
 **RTL freeze** is declared at commit `7c3b4bf`. The outline that the 52% starting utilization
 gave is frozen with it: die 223.776 x 223.830 um, `die_area_um2` 50,087.8 (`flow/outline.json`,
 which the floorplan now reads). From here on an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The frozen RTL synthesizes to 64,470 cells and places in that outline
+at 51.98% with +1.8, +208.7 and +117.8 ps of setup slack on core, bus and link at SS with
+ideal clocks (run 08, a fresh-clone CI run with an empty HOME, 21 minutes); it has not been
+taken further yet.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -91,6 +91,16 @@ their tree with few buffers over long spans, and the placement estimate on M5 wi
 the whole tree at 391 ps. The register tree of the same clock, built from finer clusters,
 stays near its estimate.
 
+Two tree variants were tried afterwards on run 08's placement, with the clock stage alone
+and the clock nets' half-perimeter as the measure of long wires (run 07's tree: 84 nets over
+50 um, 24 over 80 um, the longest 177 um). A buffer distance of 30 um instead of 60 gave 67
+and 20 (core spread 113 ps, bus 60 ps on placement parasitics), and adding branching-point
+buffers at 15 um gave 68 and 25 with a wider core spread (158 ps). Neither shortens the
+longest nets, which are the trunk from the root to the tree's center and the top branches of
+the gates' tree. ``repair_clock_nets -max_wire_length 40`` warns that wires under 151 um only
+add delay, which shows that the M5 estimate of the clock wires is far more optimistic than
+their routed delay.
+
 Next steps from this run: build the gates' tree like the registers' (shorter buffer
 distance, clusters by diameter), estimate clock wires with the routed layers' resistance,
 split tie cells per load, and make the ECO stage keep the routed nets' guides.

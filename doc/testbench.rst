@@ -65,7 +65,9 @@ the ERDY is then due within 400 link cycles of the next COMPLETION on that conte
 
 The model keeps the pool share counts and predicts the CONFIG_DONE of every EP_CONFIG from
 them. A bus reset sets both counts to zero, and an endpoint that was configured before it no
-longer holds share, so disabling it afterwards returns nothing.
+longer holds share, so disabling it afterwards returns nothing. EP_CONFIG on an enabled
+endpoint, or with a maximum packet of 0 or above 1024, is predicted refused, and a HALT on an
+unconfigured context is refused and changes nothing.
 
 IN payloads are taken from DRAM when the descriptor is posted. OUT payloads are compared
 with DRAM at the COMPLETION, together with the bytes after the packet up to one beat past
@@ -241,6 +243,15 @@ Runs
      - starts from a random state with the reset pins high and the inputs idle, then the
        three resets together at the core's minimum length, four times at the four phases,
        with the checks of the core reset run.
+   * - ``+test=corners``
+     - received lengths that differ from the header's (a header with length and no payload,
+       words beyond the length, a last word too long, a payload word after a header of length
+       0), each answered with ACK with retry; zero-length SETUP and OUT packets; the hub's
+       status-change bitmap asked again; HALT and DOORBELL on unconfigured contexts, EP_CONFIG
+       on an enabled endpoint or with a maximum of 0 or 1025, an unknown message; events held
+       at ``msg_out``; endpoints disabled with two packets queued; 16 ERDYs held back by
+       ``link_tx_ready``; HALT 16 to 63 bus cycles after a DOORBELL; a bus reset, after which
+       the shares and the pool are filled exactly, so that a lost page or loan shows.
 
 Rules where the specification is silent
 ---------------------------------------
@@ -302,4 +313,4 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All eleven runs together take about 3 s of CPU time on the RTL.
+All twelve runs together take about 5 s of CPU time on the RTL.

@@ -68,6 +68,9 @@ unit's registers off the chain ends. Every clock gate's test enable is tied to `
 Clock trees
 -----------
 
+The tree stage first gives every load of a constant its own tie cell, since synthesis leaves
+one tie cell for each value and its net crossed the die with 1.6 ns of slew (run 07).
+
 The root mux stands beside the ``clk_core`` pin, with a strong buffer after it. The two
 dividers and the shift-mode delay cells hang directly on that buffer's net, so that the
 divided trees start about 80 ps after the core root in func and through a matched delay in

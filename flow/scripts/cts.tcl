@@ -32,6 +32,12 @@ set_parasitics
 set_cell_limits
 set block [ord::get_db_block]
 
+# Tie cells, one for each load. Synthesis leaves one tie cell for each value,
+# whose net then crosses the die with 1.6 ns of slew (run 07).
+foreach pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 [get_lib_pins */$pin]
+}
+
 # The platform's clock wire is 51 ohm/um. The trees are routed on M4 to M7,
 # so we estimate them on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5

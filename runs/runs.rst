@@ -100,3 +100,13 @@ macros from synthesis.
      -
      - 64,470 (synthesis)
      - 23,757
+   * - 09
+     - 7ad8370
+     - clock tree; setup repair at global route stopped (GRT-0228)
+     - -575.5 / -194.9 / +151.1 (SS, global route, before repair)
+     - -41,065
+     - -193.7 at FF after the tree (15,771 buffers, RSZ-0064); TT and SS clean
+     - 0
+     -
+     - 64,470 (synthesis)
+     - 23,757

@@ -35,8 +35,9 @@ gave is frozen with it: die 223.776 x 223.830 um, `die_area_um2` 50,087.8 (`flow
 which the floorplan now reads). From here on an RTL change needs a reason from a report, a
 review or a failing test. The frozen RTL synthesizes to 64,470 cells and places in that outline
 at 51.98% with +1.8, +208.7 and +117.8 ps of setup slack on core, bus and link at SS with
-ideal clocks (run 08, a fresh-clone CI run with an empty HOME, 21 minutes); it has not been
-taken further yet.
+ideal clocks (run 08, a fresh-clone CI run with an empty HOME, 21 minutes). Run 09 took it
+through the tree stages, and its setup repair at global route stopped with a router error
+(GRT-0228), so the frozen RTL has no routed database yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -92,8 +93,9 @@ Known weaknesses, found by the models, the benches or by reasoning:
   the hold misses follow from them.
 * The ECO stages (`make eco`) stop in detailed routing, so no repair runs on the routed
   database yet.
-* One tie cell drives each constant across the die, which breaks the slew limit on those
-  nets.
+* In runs 06 and 07 one tie cell drove each constant across the die, which breaks the slew
+  limit on those nets. The tree stage now gives each load its own tie cell (run 09), which
+  has not reached sign-off yet.
 * The scan and divider simulations run without delays, so hold in shift and tree skew are
   left to static timing. The divider check runs in func only, with the bus and link resets
   held inactive.

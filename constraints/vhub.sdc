@@ -108,14 +108,29 @@ if {$vhub_mode eq "func"} {
         set_output_delay {*}$outside -min 0 $outputs
     }
 
-    # Test ports, 40% of a core period. Every register of the block captures on a
-    # clk_core edge, so the core clock gives each of them its shortest window.
+    # Test ports, 40% of a period of the clock whose registers they reach.
+    # scan_en and test_mode reach every tree and take clk_core, the shortest
+    # window. Each scan chain stays inside one tree, and its scan_in and scan_out
+    # take that tree's clock: the stitch stage stops if its chains do not follow
+    # this list, one clock a chain. Against clk_core, a scan input of a clk_bus
+    # chain lost the core-to-bus skew in hold (run 13: -13.6 ps at FF).
+    set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_bus clk_bus clk_bus clk_link}
     set outside [at_mean_arrival clk_core]
     set test_budget [expr {0.4 * $core_period}]
-    set_input_delay {*}$outside -max $test_budget [get_ports {scan_in* scan_en test_mode}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-    set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+    set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+    set chain_periods [dict create clk_core $core_period clk_bus [expr {2 * $core_period}] \
+        clk_link [expr {4 * $core_period}]]
+    set chain 0
+    foreach clock $scan_chain_clocks {
+        set outside [at_mean_arrival $clock]
+        set test_budget [expr {0.4 * [dict get $chain_periods $clock]}]
+        set_input_delay {*}$outside -max $test_budget [get_ports "scan_in\\\[$chain\\\]"]
+        set_input_delay {*}$outside -min 0 [get_ports "scan_in\\\[$chain\\\]"]
+        set_output_delay {*}$outside -max $test_budget [get_ports "scan_out\\\[$chain\\\]"]
+        set_output_delay {*}$outside -min 0 [get_ports "scan_out\\\[$chain\\\]"]
+        incr chain
+    }
 
 } else {
 

@@ -108,6 +108,23 @@ while { $given > $chain_count } {
   incr given -1
 }
 
+# The SDC times each chain's scan_in and scan_out against the clock of its
+# tree, from its list of one clock a chain: the chains must follow that list
+set expected {}
+foreach tree {core bus link} {
+  for { set i 0 } { $i < [dict get $shares $tree] } { incr i } {
+    lappend expected clk_$tree
+  }
+}
+set sdc_text [exec cat $::env(VHUB_SDC)]
+if { ![regexp {set scan_chain_clocks \{([^\}]*)\}} $sdc_text -> sdc_chains] } {
+  error "the SDC gives no scan_chain_clocks list"
+}
+if { [join $sdc_chains " "] ne [join $expected " "] } {
+  error "the chains' trees are {$expected}, the SDC's scan_chain_clocks {$sdc_chains}"
+}
+puts "scan chains follow the SDC: $expected"
+
 proc location { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

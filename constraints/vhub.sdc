@@ -125,10 +125,10 @@ if {$vhub_mode eq "func"} {
     foreach clock $scan_chain_clocks {
         set outside [at_mean_arrival $clock]
         set test_budget [expr {0.4 * [dict get $chain_periods $clock]}]
-        set_input_delay {*}$outside -max $test_budget [get_ports "scan_in\\\[$chain\\\]"]
-        set_input_delay {*}$outside -min 0 [get_ports "scan_in\\\[$chain\\\]"]
-        set_output_delay {*}$outside -max $test_budget [get_ports "scan_out\\\[$chain\\\]"]
-        set_output_delay {*}$outside -min 0 [get_ports "scan_out\\\[$chain\\\]"]
+        set_input_delay {*}$outside -max $test_budget [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max $test_budget [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
         incr chain
     }
 

@@ -1,6 +1,11 @@
-# Timing ECO on the routed database at one corner, set by the stage script
-# that sources this file: repair on extracted parasitics, then the changed
-# nets routed again
+# Timing ECO on the routed database at one corner and in one mode, set by the
+# stage script that sources this file (eco_corner, eco_mode, eco_input,
+# eco_output, eco_repairs). The repair reads the routed wires' extraction;
+# only new and resized cells are legalized, with every other cell locked; the
+# wires of the nets on those cells are taken out and routed again, and the
+# detailed router keeps every other net's wires (its first passes skip nets
+# that are already routed).
+set script_dir [file dirname [info script]]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/net_names.tcl
@@ -10,8 +15,11 @@ set clocks {clk_core clk_bus clk_link}
 set divider_pattern {u_clocks.*_divider*}
 set hold_margin 5.0
 set setup_margin 0.0
-set hold_buffer_percent 10
+set hold_buffer_percent 2
+# The slew limit of the SDC and Liberty is met with this share to spare
+set slew_margin 10
 
+set ::SIGNOFF_MODE $eco_mode
 read_db $build_dir/$eco_input
 read_corner $eco_corner
 set ::clock_tree_built 1
@@ -23,46 +31,94 @@ set block [ord::get_db_block]
 # The SPEF reader takes a node of a net named like a cell for that cell's pin
 rename_clashing_nets
 
-# Parasitics of the routed wires
-proc extract_routed {} {
-  global platform_dir build_dir eco_output
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/${eco_output}.spef
-  read_spef $build_dir/${eco_output}.spef
+# Parasitics of the routed wires, extracted in a session of its own from the
+# database on disk: extraction in this session would drop the router's
+# patches, and the detailed router then took a million violations on wires
+# that it had not touched (run 13's database)
+proc extract_routed { odb name } {
+  global script_dir build_dir
+  set ::env(VHUB_EXTRACT_INPUT) $odb
+  set ::env(VHUB_EXTRACT_OUTPUT) $name.spef
+  exec openroad -no_init -exit $script_dir/extract.tcl > $build_dir/logs/$name.log 2>@1
+  read_spef $build_dir/$name.spef
 }
-extract_routed
-clock_report ${eco_output}_before
+extract_routed $eco_input ${eco_output}_before
+# The clock report names the func clocks
+if { $eco_mode eq "func" } {
+  clock_report ${eco_output}_before
+}
+set report [open [report_file ${eco_output}.rpt] w]
+puts $report "corner $eco_corner mode $eco_mode"
+puts $report "before setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+flush $report
 
-# Where every cell is, to find what the repair moves
+# Every cell as it stands: name, master, location
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set cells_before [llength [$block getInsts]]
 
-# Incremental global routing from the routed database's own guides. A fresh
-# global route gave every net new guides, and the detailed router then took
-# 12,248 routed nets for broken against them (run 07).
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.0
+# In func, scan_en is free for slew and hold, as in the tree stages, so that
+# repair_design keeps its fanout tree within the limits and hold covers the
+# scan paths. Setup is repaired with scan_en low, as sign-off times func.
+proc scan_enable_free { free } {
+  global eco_mode
+  if { $eco_mode ne "func" } {
+    return
+  }
+  if { $free } {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
 global_route -start_incremental
+foreach repair $eco_repairs {
+  switch $repair {
+    design {
+      scan_enable_free 1
+      repair_design -slew_margin $slew_margin
+      scan_enable_free 0
+    }
+    setup {
+      repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    }
+    hold {
+      scan_enable_free 1
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+      scan_enable_free 0
+    }
+  }
+}
 
-# Hold also covers the scan paths, with scan_en free as in the tree stages
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
-if { $eco_corner eq "slow" } {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Cells that the repair added or resized move; every other cell stays
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# The wires of every net on a new or moved cell go, and are routed again
+# The wires of every net on a new, resized or moved cell go, and are routed again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] } {
+  if { [dict exists $before $name] && [dict get $before $name]
+       eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -72,13 +128,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the repair took out of the netlist went with their wires
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $touched] nets routed again"
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts $report "cells_added $added"
+puts $report "cells_changed [llength $changed]"
+puts $report "nets_routed_again [dict size $touched]"
+flush $report
+puts "eco: $added cells added, [llength $changed] new or resized, [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file [report_file ${eco_output}_congestion.rpt]
 set drc_file [report_file ${eco_output}_drc.rpt]
@@ -87,12 +149,20 @@ if { ![file exists $drc_file] } {
   error "detailed route wrote no violation report"
 }
 set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_file]]
-
-extract_routed
-clock_report $eco_output
-set report [open [report_file ${eco_output}_clocks.rpt] a]
-puts $report "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
-puts $report "nets_routed_again [dict size $touched]"
 puts $report "detailed_route_violations $violations"
+flush $report
+if { $violations > 0 } {
+  error "the ECO's detailed route left $violations violations"
+}
+
+# The database is kept under a temporary name until the timing after the ECO
+# is read from its own extraction
+write_db $build_dir/$eco_output.odb.part
+extract_routed $eco_output.odb.part $eco_output
+if { $eco_mode eq "func" } {
+  clock_report $eco_output
+}
+puts $report "after setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
 close $report
-save_stage $eco_output.odb
+puts [exec cat [report_file ${eco_output}.rpt]]
+file rename -force $build_dir/$eco_output.odb.part $build_dir/$eco_output.odb

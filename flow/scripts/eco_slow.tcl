@@ -1,5 +1,7 @@
-# Timing ECO at the slow corner: hold, then setup
+# Timing ECO at the slow corner in func: slew, setup, then hold
 set eco_corner slow
+set eco_mode func
 set eco_input 5_route.odb
 set eco_output 5_1_eco_slow
+set eco_repairs {design setup hold}
 source [file dirname [info script]]/eco.tcl

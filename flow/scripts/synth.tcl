@@ -1,12 +1,41 @@
-# Synthesis of vhub: the stock ORFS sequence, with inferred clock gates ahead of flop mapping
+# Synthesis of vhub: flat, with the RTL register names kept and inferred clock gates ahead of flop mapping
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Generic synthesis, flat
+# Generic synthesis, flat. These are the coarse steps of synth without fsm,
+# so that every register keeps its RTL name and encoding for the RTL
+# comparison. Flip-flops are marked keep, because opt_merge would otherwise
+# fold registers with equal inputs into one (issued_index, ready_index,
+# busy_clear_index and lock_set_index all load ctx_address). Constant and
+# unread bits still go.
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+setattr -set keep 1 t:\$*dff*
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+
+# Register arrays to flip-flops, each entry under its RTL index. Without
+# -nordff, memory_dff takes read pointers into the ports and memory_map puts
+# them back as unnamed $rdreg flops. Without -nowiden, the four 2-bit entries
+# of r_worst are stored as two 4-bit words under the names of entries 0 and 1.
+memory -nomap -nordff -nowiden
+opt_clean
+memory_map
+setattr -set keep 1 t:\$*dff*
+
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $::env(DESIGN_NAME) {*}$synth_args
+synth -flatten -top $::env(DESIGN_NAME) {*}$synth_args -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge
@@ -42,6 +71,7 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+setattr -unset keep t:*DFF*
 
 # Reports and netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check

@@ -1,5 +1,5 @@
-# Scan chains of vhub: 8 chains shared out among the clock trees by flop
-# count, each ordered by location, stitched after placement
+# Scan chains of vhub: 8 chains shared out among the clock trees as the SDC
+# lists them, each ordered by location, stitched after placement
 source [file dirname [info script]]/load.tcl
 
 # Main settings
@@ -64,66 +64,30 @@ dict for {tree list} $flops {
   incr total [llength $list]
 }
 
-# Chains per tree in proportion to its flops, at least one for a tree with flops
-set shares [dict create]
-set given 0
-dict for {tree list} $flops {
-  set count [llength $list]
-  set share [expr {$count == 0 ? 0 : max(1, int(floor($chain_count * $count / double($total))))}]
-  dict set shares $tree $share
-  incr given $share
-}
-while { $given < $chain_count } {
-  set best ""
-  set best_load 0
-  dict for {tree list} $flops {
-    set share [dict get $shares $tree]
-    if { $share == 0 } {
-      continue
-    }
-    set load [expr {[llength $list] / double($share)}]
-    if { $load > $best_load } {
-      set best $tree
-      set best_load $load
-    }
-  }
-  dict incr shares $best
-  incr given
-}
-while { $given > $chain_count } {
-  set best ""
-  set best_load 1e30
-  dict for {tree list} $flops {
-    set share [dict get $shares $tree]
-    if { $share <= 1 } {
-      continue
-    }
-    set load [expr {[llength $list] / double($share - 1)}]
-    if { $load < $best_load } {
-      set best $tree
-      set best_load $load
-    }
-  }
-  dict incr shares $best -1
-  incr given -1
-}
-
-# The SDC times each chain's scan_in and scan_out against the clock of its
-# tree, from its list of one clock a chain: the chains must follow that list
-set expected {}
-foreach tree {core bus link} {
-  for { set i 0 } { $i < [dict get $shares $tree] } { incr i } {
-    lappend expected clk_$tree
-  }
-}
+# Chains per tree as the SDC lists them, one clock a chain: the SDC times
+# each chain's scan_in and scan_out against the clock of its tree
 set sdc_text [exec cat $::env(VHUB_SDC)]
 if { ![regexp {set scan_chain_clocks \{([^\}]*)\}} $sdc_text -> sdc_chains] } {
   error "the SDC gives no scan_chain_clocks list"
 }
-if { [join $sdc_chains " "] ne [join $expected " "] } {
-  error "the chains' trees are {$expected}, the SDC's scan_chain_clocks {$sdc_chains}"
+set shares [dict create core 0 bus 0 link 0]
+foreach clock $sdc_chains {
+  if { ![regexp {^clk_(core|bus|link)$} $clock -> tree] } {
+    error "scan_chain_clocks names $clock, not a tree's clock"
+  }
+  dict incr shares $tree
 }
-puts "scan chains follow the SDC: $expected"
+set expected {}
+dict for {tree share} $shares {
+  if { ($share == 0) != ([llength [dict get $flops $tree]] == 0) } {
+    error "the SDC gives $share chains to the $tree tree, which has [llength [dict get $flops $tree]] scan flops"
+  }
+  lappend expected {*}[lrepeat $share clk_$tree]
+}
+if { [llength $sdc_chains] != $chain_count || [join $sdc_chains " "] ne [join $expected " "] } {
+  error "scan_chain_clocks must list $chain_count chains, core first, then bus, then link: {$sdc_chains}"
+}
+puts "scan chains by tree: $shares"
 
 proc location { inst } {
   set box [$inst getBBox]

@@ -347,14 +347,21 @@ that its fanout tree is kept within the slew limit. The finish stage
 fills the rows, renames nets that the stages named like a cell (Verilog and the SPEF reader
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
-Two ECO stages (``make eco``) are meant to repair the routed database on its own extraction,
-at SS and then at FF, and route the touched nets again. They do not work yet: with a fresh
-global route the detailed router finds 12,248 nets broken against the new guides (run 07);
-with global route started incrementally from the database's own guides, the detailed router
-routed every net again and stood at 2.8 million violations in its first pass when it was
-stopped (run 07's database); without global routes in the session the resizer stops
-(RSZ-0074, run 10's database). The finish
-stage therefore reads the routed database as it is.
+Three ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
+finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
+hold), at FF in func (hold) and at FF in shift (hold). Slew and hold are repaired with
+``scan_en`` free, setup with it low. New and resized cells are legalized with every other cell
+locked, the wires of their nets are destroyed, incremental global route gives those nets new
+guides, and the detailed router routes them. Its first three passes skip every net that still
+has its wires, so the rest of the layout stays as it was routed. Each stage records its cells,
+rerouted nets, violations and slack before and after in ``reports/5_*_eco_*.rpt``.
+
+Extraction runs in an OpenROAD session of its own on the database as written, because
+extraction drops the router's patches from the database that it reads. The earlier ECO, which
+extracted in its own session, left the detailed router with about a million violations in its
+first pass (1.07 million at 30% on run 13's database, also with no edit at all). Before that,
+with a fresh global route, the router took 12,248 routed nets for broken against the new
+guides (run 07).
 
 Margins and figures
 -------------------

@@ -113,22 +113,46 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized or moved cell go, and are routed again
-set touched {}
+# The wires of every net on a new, resized or moved cell go, and are routed
+# again, with the signal nets of the cells that abut them in their row: the
+# router found no access point on such a neighbor's pin (DRT-1231, run 14)
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [dict get $before $name]
        eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }
+  lappend moved $inst
+}
+set touched {}
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
   }
+  set box [$inst getBBox]
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item xmin xmax neighbor
+    if { $xmax < [$box xMin] - $site || $xmin > [$box xMax] + $site } {
+      continue
+    }
+    foreach iterm [$neighbor getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
 }
-# Nets that the repair took out of the netlist went with their wires
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -138,13 +162,45 @@ foreach net [dict values $touched] {
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts $report "cells_added $added"
 puts $report "cells_changed [llength $changed]"
+puts $report "cells_moved [llength $moved]"
 puts $report "nets_routed_again [dict size $touched]"
 flush $report
 puts "eco: $added cells added, [llength $changed] new or resized, [dict size $touched] nets routed again"
-
 global_route -end_incremental -congestion_report_file [report_file ${eco_output}_congestion.rpt]
+
+# Detailed route in a session of its own. After a stop on a pin without an
+# access point, that pin's net loses its wires as well, and the router runs
+# again from the same database.
+set attempt 0
+while { 1 } {
+  write_db $build_dir/$eco_output.pre.odb
+  set ::env(VHUB_ROUTE_INPUT) $eco_output.pre.odb
+  set ::env(VHUB_ROUTE_OUTPUT) $eco_output.odb.part
+  set ::env(VHUB_ROUTE_DRC) ${eco_output}_drc.rpt
+  set log $build_dir/logs/${eco_output}_route$attempt.log
+  if { ![catch { exec openroad -no_init -exit $script_dir/eco_route.tcl > $log 2>@1 }] } {
+    break
+  }
+  set text [exec cat $log]
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $attempt >= 5 } {
+    error "the ECO's detailed route stopped, see $log"
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if { $inst eq "NULL" } {
+    error "the detailed route stopped on $pin, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts $report "route_stop $attempt $pin net [$net getName]"
+  flush $report
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr attempt
+}
+file delete $build_dir/$eco_output.pre.odb
 set drc_file [report_file ${eco_output}_drc.rpt]
-detailed_route -output_drc $drc_file -verbose 1
 if { ![file exists $drc_file] } {
   error "detailed route wrote no violation report"
 }
@@ -155,9 +211,8 @@ if { $violations > 0 } {
   error "the ECO's detailed route left $violations violations"
 }
 
-# The database is kept under a temporary name until the timing after the ECO
-# is read from its own extraction
-write_db $build_dir/$eco_output.odb.part
+# The routed database keeps a temporary name until the timing after the ECO
+# is read from its own extraction. This session holds the same netlist.
 extract_routed $eco_output.odb.part $eco_output
 if { $eco_mode eq "func" } {
   clock_report $eco_output

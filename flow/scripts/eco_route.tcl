@@ -3,6 +3,7 @@
 source [file dirname [info script]]/load.tcl
 
 read_db $build_dir/$::env(VHUB_ROUTE_INPUT)
+read_corner slow
 set_parasitics
 detailed_route -output_drc $build_dir/reports/$::env(VHUB_ROUTE_DRC) -verbose 1
 write_db $build_dir/$::env(VHUB_ROUTE_OUTPUT)

@@ -1,10 +1,10 @@
 # Timing ECO on the routed database at one corner and in one mode, set by the
 # stage script that sources this file (eco_corner, eco_mode, eco_input,
-# eco_output, eco_repairs). The repair reads the routed wires' extraction;
-# only new and resized cells are legalized, with every other cell locked; the
-# wires of the nets on those cells are taken out and routed again, and the
-# detailed router keeps every other net's wires (its first passes skip nets
-# that are already routed).
+# eco_output, eco_repairs, eco_route). The repair reads the extraction of the
+# wires as they stand; only new and resized cells are legalized, with every
+# other cell locked; the wires of the nets on those cells go, and incremental
+# global route gives them guides. The last stage routes them all at once: the
+# detailed router's first passes skip every net that still has its wires.
 set script_dir [file dirname [info script]]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
@@ -167,6 +167,16 @@ puts $report "nets_routed_again [dict size $touched]"
 flush $report
 puts "eco: $added cells added, [llength $changed] new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file [report_file ${eco_output}_congestion.rpt]
+
+# A stage that does not route leaves its nets to the next one. Their missing
+# wires read as none in the next stage's extraction, which makes their paths
+# faster there: pessimistic for hold, which is all that the later stages repair.
+if { !$eco_route } {
+  close $report
+  puts [exec cat [report_file ${eco_output}.rpt]]
+  save_stage $eco_output.odb
+  return
+}
 
 # Detailed route in a session of its own. After a stop on a pin without an
 # access point, that pin's net loses its wires as well, and the router runs

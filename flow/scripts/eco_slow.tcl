@@ -4,4 +4,5 @@ set eco_mode func
 set eco_input 5_route.odb
 set eco_output 5_1_eco_slow
 set eco_repairs {design setup hold}
+set eco_route 0
 source [file dirname [info script]]/eco.tcl

@@ -132,8 +132,14 @@ $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
 ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl
 $(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_2_eco_fast,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(ECO_SCRIPTS)))
-$(eval $(call backend_stage,5_eco,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))
+$(eval $(call backend_stage,5_3_eco_shift,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))
+$(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
+
+# Nets whose wires the ECO stages changed, against the routed database
+.PHONY: eco-wires
+eco-wires: $(STAGE_DIR)/5_eco.odb
+	$(OPENROAD_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/eco_wires.tcl > $(STAGE_DIR)/logs/eco_wires.log 2>&1
 
 # The finish stage writes the final database, DEF and netlist beside 6_final.odb
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/6_final.odb

@@ -14,7 +14,9 @@ source [file dirname [info script]]/net_names.tcl
 set clocks {clk_core clk_bus clk_link}
 set divider_pattern {u_clocks.*_divider*}
 set hold_margin 5.0
-set setup_margin 0.0
+# Run 14 closed setup at SS in its first ECO stage and signed off at -11.1 ps
+# after the FF hold stages and the detailed route
+set setup_margin 10.0
 set hold_buffer_percent 2
 # The slew limit of the SDC and Liberty is met with this share to spare
 set slew_margin 10
@@ -42,6 +44,10 @@ proc extract_routed { odb name } {
   exec openroad -no_init -exit $script_dir/extract.tcl > $build_dir/logs/$name.log 2>@1
   read_spef $build_dir/$name.spef
 }
+# Nets that an earlier stage left without wires, and nets that the repair
+# changes, take the placement estimate; the extraction replaces it on every
+# routed net
+estimate_parasitics -placement
 extract_routed $eco_input ${eco_output}_before
 # The clock report names the func clocks
 if { $eco_mode eq "func" } {
@@ -168,9 +174,8 @@ flush $report
 puts "eco: $added cells added, [llength $changed] new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file [report_file ${eco_output}_congestion.rpt]
 
-# A stage that does not route leaves its nets to the next one. Their missing
-# wires read as none in the next stage's extraction, which makes their paths
-# faster there: pessimistic for hold, which is all that the later stages repair.
+# A stage that does not route leaves its nets to the next one, which takes
+# their placement estimate
 if { !$eco_route } {
   close $report
   puts [exec cat [report_file ${eco_output}.rpt]]

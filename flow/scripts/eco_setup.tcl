@@ -1,0 +1,10 @@
+# Timing ECO at the slow corner in func once more, after the hold stages at FF:
+# slew, setup and hold, then the detailed route of every net that the ECO
+# stages touched
+set eco_corner slow
+set eco_mode func
+set eco_input 5_3_eco_shift.odb
+set eco_output 5_eco
+set eco_repairs {design setup hold}
+set eco_route 1
+source [file dirname [info script]]/eco.tcl

@@ -347,14 +347,22 @@ that its fanout tree is kept within the slew limit. The finish stage
 fills the rows, renames nets that the stages named like a cell (Verilog and the SPEF reader
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
-Three ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
+Four ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
 finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
-hold), at FF in func (hold) and at FF in shift (hold). Slew and hold are repaired with
-``scan_en`` free, setup with it low. New and resized cells are legalized with every other cell
-locked, the wires of their nets are destroyed, incremental global route gives those nets new
-guides, and the detailed router routes them. Its first three passes skip every net that still
-has its wires, so the rest of the layout stays as it was routed. Each stage records its cells,
-rerouted nets, violations and slack before and after in ``reports/5_*_eco_*.rpt``.
+hold), at FF in func (hold), at FF in shift (hold), and at SS in func again (slew, setup and
+hold), since hold buffers placed at FF are not timed at SS. Slew and hold are repaired with
+``scan_en`` free, setup with it low and with a 10 ps margin. New and resized cells are
+legalized with every other cell locked, the wires of their nets and of the signal nets of
+the cells that abut them are destroyed, and incremental global route gives those nets new
+guides. Only the last stage runs the detailed router, once for all four, because its pin
+access and first passes cover the whole die however few nets changed (about 20 minutes).
+Those first passes skip every net that still has its wires, so the rest of the layout stays
+as it was routed. A pin without an access point (DRT-1231, run 14) stops the router; the
+stage then takes that pin's net out as well and routes again. In each session the placement
+estimate is read first and the extraction over it, so the nets that an earlier stage left
+without wires and the nets that the repair changes are estimated. Each stage records its
+cells, rerouted nets, violations and slack in ``reports/5_*eco*.rpt``, and
+``make eco-wires`` counts the nets whose wires changed.
 
 Extraction runs in an OpenROAD session of its own on the database as written, because
 extraction drops the router's patches from the database that it reads. The earlier ECO, which

@@ -45,9 +45,10 @@ proc extract_routed { odb name } {
   read_spef $build_dir/$name.spef
 }
 # Nets that an earlier stage left without wires, and nets that the repair
-# changes, take the placement estimate; the extraction replaces it on every
-# routed net
-estimate_parasitics -placement
+# changes, read no wire (EST-0027), which is optimistic for setup: hence the
+# setup margin. With the placement estimate read first and the extraction over
+# it, the hold repair after repair_design found none of the 113 hold misses at
+# SS that a session without repair_design found and repaired (run 15).
 extract_routed $eco_input ${eco_output}_before
 # The clock report names the func clocks
 if { $eco_mode eq "func" } {
@@ -174,8 +175,7 @@ flush $report
 puts "eco: $added cells added, [llength $changed] new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file [report_file ${eco_output}_congestion.rpt]
 
-# A stage that does not route leaves its nets to the next one, which takes
-# their placement estimate
+# A stage that does not route leaves its nets to the next one
 if { !$eco_route } {
   close $report
   puts [exec cat [report_file ${eco_output}.rpt]]

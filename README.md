@@ -153,11 +153,12 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, finish, GDS; the ECO stages of `make eco` do not work yet and are left out), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails |
+| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails |
 | `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n`, `rst_bus_n` and `rst_link_n` alone and together at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |
 | `make clock-pins` | writes the forwarded clock pins' tables into the integration notes from a finished stage folder |
+| `make eco` | the four ECO stages on the routed database (SS func, FF func, FF shift, SS func again), one detailed route for all; `make eco-wires` counts the nets whose wires they changed |
 | `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |

@@ -358,9 +358,9 @@ guides. Only the last stage runs the detailed router, once for all four, because
 access and first passes cover the whole die however few nets changed (about 20 minutes).
 Those first passes skip every net that still has its wires, so the rest of the layout stays
 as it was routed. A pin without an access point (DRT-1231, run 14) stops the router; the
-stage then takes that pin's net out as well and routes again. In each session the placement
-estimate is read first and the extraction over it, so the nets that an earlier stage left
-without wires and the nets that the repair changes are estimated. Each stage records its
+stage then takes that pin's net out as well and routes again. Nets that an earlier stage left
+without wires, and nets that the repair changes, read no wire in a session, which is
+optimistic for setup and the reason for its margin. Each stage records its
 cells, rerouted nets, violations and slack in ``reports/5_*eco*.rpt``, and
 ``make eco-wires`` counts the nets whose wires changed.
 

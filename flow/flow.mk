@@ -133,7 +133,8 @@ ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRI
 $(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_2_eco_fast,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_3_eco_shift,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))
-$(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS)))
+$(eval $(call backend_stage,5_4_eco_shift_slow,eco_shift_slow.tcl,$(STAGE_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS)))
+$(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_4_eco_shift_slow.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # Nets whose wires the ECO stages changed, against the routed database

@@ -150,3 +150,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 74,013 placed (64,544 synthesis)
      - 23,764
+   * - 14
+     - 54c3d11 (flow to route), 18001c4 (ECO), 16af825 (RTL)
+     - first working ECO, GDS and a whole sign-off run (25 checks pass; slack and rtl open, electrical fails on a pending row nothing fails under)
+     - -11.1 core (SS, routed; 30 endpoints), bus and link met
+     - -116
+     - +21.5 at SS, -7.5 at FF (2 endpoints) in func; -31.2 / -13.2 / -19.0 in shift (3 / 5 / 452)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 72,848 placed (64,169 synthesis)
+     - 23,726

@@ -104,7 +104,7 @@ picture-final: $(STAGE_DIR)/final.def
 .PHONY: cts route eco finish gds final
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
-eco: $(STAGE_DIR)/5_6_eco_final.odb
+eco: $(STAGE_DIR)/5_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/final.gds
 final: $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.gds
@@ -135,12 +135,11 @@ $(eval $(call backend_stage,5_2_eco_fast,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.
 $(eval $(call backend_stage,5_3_eco_shift,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_4_eco_shift_slow,eco_shift_slow.tcl,$(STAGE_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_4_eco_shift_slow.odb $(ECO_SCRIPTS)))
-$(eval $(call backend_stage,5_6_eco_final,eco_final.tcl,$(STAGE_DIR)/5_eco.odb $(ECO_SCRIPTS)))
-$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_6_eco_final.odb $(FLOW_SCRIPTS)/net_names.tcl))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # Nets whose wires the ECO stages changed, against the routed database
 .PHONY: eco-wires
-eco-wires: $(STAGE_DIR)/5_6_eco_final.odb
+eco-wires: $(STAGE_DIR)/5_eco.odb
 	$(OPENROAD_ENV) openroad -no_init -exit $(FLOW_SCRIPTS)/eco_wires.tcl > $(STAGE_DIR)/logs/eco_wires.log 2>&1
 
 # The finish stage writes the final database, DEF and netlist beside 6_final.odb

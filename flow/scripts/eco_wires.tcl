@@ -14,7 +14,7 @@ proc wires { path } {
 }
 
 set before [wires $::env(VHUB_BUILD)/5_route.odb]
-set after [wires $::env(VHUB_BUILD)/5_6_eco_final.odb]
+set after [wires $::env(VHUB_BUILD)/5_eco.odb]
 set same 0
 set changed 0
 set gone 0

@@ -347,22 +347,32 @@ that its fanout tree is kept within the slew limit. The finish stage
 fills the rows, renames nets that the stages named like a cell (Verilog and the SPEF reader
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
-Four ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
-finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
-hold), at FF in func (hold), at FF in shift (hold), and at SS in func again (slew, setup and
-hold), since hold buffers placed at FF are not timed at SS. Slew and hold are repaired with
-``scan_en`` free, setup with it low and with a 10 ps margin. New and resized cells are
-legalized with every other cell locked, the wires of their nets and of the signal nets of
-the cells that abut them are destroyed, and incremental global route gives those nets new
-guides. Only the last stage runs the detailed router, once for all four, because its pin
-access and first passes cover the whole die however few nets changed (about 20 minutes).
-Those first passes skip every net that still has its wires, so the rest of the layout stays
-as it was routed. A pin without an access point (DRT-1231, run 14) stops the router; the
-stage then takes that pin's net out as well and routes again. Nets that an earlier stage left
-without wires, and nets that the repair changes, read no wire in a session, which is
-optimistic for setup and the reason for its margin. Each stage records its
-cells, rerouted nets, violations and slack in ``reports/5_*eco*.rpt``, and
-``make eco-wires`` counts the nets whose wires changed.
+Six ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
+finish) repair the routed database on its own extraction. The first five repair at SS in func
+(slew, setup, then hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in
+func again (slew, setup and hold), since hold buffers placed at FF are not timed at SS, and
+the fifth routes the nets of all five. The sixth repairs slew, setup and hold at SS once more
+on that routed database and routes its own nets. Slew and hold are repaired with ``scan_en``
+free, setup with it low and with a 10 ps margin. New and resized cells are legalized with
+every other cell locked, the wires of their nets and of the signal nets of the cells that
+abut them are destroyed, and incremental global route gives those nets new guides. The
+detailed router runs only twice, because its pin access and first passes cover the whole die
+however few nets changed (15 to 20 minutes). Those first passes skip every net that still has
+its wires, so the rest of the layout stays as it was routed. A pin without an access point
+(DRT-1231, run 14) stops the router; the stage then takes that pin's net out as well and
+routes again. Nets that an earlier stage left without wires, and nets that the repair
+changes, read no wire in a session, which is optimistic for setup: run 15 read -6.0 ps before
+its first ECO route and -27.7 ps after it, on a path whose driver's net had grown six hold
+buffers, hence the sixth stage. Each stage records its cells, rerouted nets, violations and
+slack in ``reports/5_*eco*.rpt``, and ``make eco-wires`` counts the nets whose wires changed.
+
+The kit's clock gates (ICGx*) time CLK to GCLK only under the condition (ENA) + (!ENA * SE),
+and OpenSTA passes no edge through a gate whose SE is held at 1, as ``scan_en`` is in shift.
+The ECO stages therefore read a run-time copy of each SEQ library, written into the build
+folder, with that condition left out of the gates' timing arcs, as sign-off times them. Before
+that, the registers behind the gates were untimed in the flow's shift sessions, and run 14
+signed off with 452 hold misses at FF in shift that its shift stage had not seen. The tree
+stage's shift hold repair (``4_2_hold_shift``) still reads the kit's libraries.
 
 Extraction runs in an OpenROAD session of its own on the database as written, because
 extraction drops the router's patches from the database that it reads. The earlier ECO, which

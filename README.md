@@ -158,7 +158,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |
 | `make clock-pins` | writes the forwarded clock pins' tables into the integration notes from a finished stage folder |
-| `make eco` | the four ECO stages on the routed database (SS func, FF func, FF shift, SS func again), one detailed route for all; `make eco-wires` counts the nets whose wires they changed |
+| `make eco` | the six ECO stages on the routed database (SS func, FF func, FF shift, SS shift and SS func again, routed together, then SS func once more on that routing); `make eco-wires` counts the nets whose wires they changed |
 | `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |

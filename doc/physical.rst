@@ -347,24 +347,27 @@ that its fanout tree is kept within the slew limit. The finish stage
 fills the rows, renames nets that the stages named like a cell (Verilog and the SPEF reader
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
-Six ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
-finish) repair the routed database on its own extraction. The first five repair at SS in func
-(slew, setup, then hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in
-func again (slew, setup and hold), since hold buffers placed at FF are not timed at SS, and
-the fifth routes the nets of all five. The sixth repairs slew, setup and hold at SS once more
-on that routed database and routes its own nets. Slew and hold are repaired with ``scan_en``
-free, setup with it low and with a 10 ps margin. New and resized cells are legalized with
-every other cell locked, the wires of their nets and of the signal nets of the cells that
-abut them are destroyed, and incremental global route gives those nets new guides. The
-detailed router runs only twice, because its pin access and first passes cover the whole die
-however few nets changed (15 to 20 minutes). Those first passes skip every net that still has
-its wires, so the rest of the layout stays as it was routed. A pin without an access point
-(DRT-1231, run 14) stops the router; the stage then takes that pin's net out as well and
-routes again. Nets that an earlier stage left without wires, and nets that the repair
-changes, read no wire in a session, which is optimistic for setup: run 15 read -6.0 ps before
-its first ECO route and -27.7 ps after it, on a path whose driver's net had grown six hold
-buffers, hence the sixth stage. Each stage records its cells, rerouted nets, violations and
-slack in ``reports/5_*eco*.rpt``, and ``make eco-wires`` counts the nets whose wires changed.
+Five ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
+finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
+hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in func again (slew,
+setup and hold), since hold buffers placed at FF are not timed at SS. Slew and hold are
+repaired with ``scan_en`` free, setup with it low and with a 10 ps margin. New and resized
+cells are legalized with every other cell locked, the wires of their nets and of the signal
+nets of the cells that abut them are destroyed, and incremental global route gives those nets
+new guides. Only the last stage runs the detailed router, once for all five, because its pin
+access and first passes cover the whole die however few nets changed (about 20 minutes).
+Those first passes skip every net that still has its wires, so the rest of the layout stays
+as it was routed (run 15: 71,647 of 74,957 routed nets kept their wires, ``make
+eco-wires``). A pin without an access point (DRT-1231, run 14) stops the router; the stage
+then takes that pin's net out as well and routes again. Each stage records its cells,
+rerouted nets, violations and slack in ``reports/5_*eco*.rpt``.
+
+Nets that an earlier stage left without wires, and nets that the repair changes, read no wire
+in a session, which is optimistic for setup and the reason for its margin. It was not enough
+in run 15: its last stage read -6.0 ps before the route and -27.7 ps after it, on one path
+whose driver's net had grown six hold buffers in the FF and shift stages. A sixth stage at SS
+on the ECO's routed database stopped in the resizer (RSZ-0074: the global routes that it
+builds a net's tree from reached 1 of 12 pins) and is not in the flow.
 
 The kit's clock gates (ICGx*) time CLK to GCLK only under the condition (ENA) + (!ENA * SE),
 and OpenSTA passes no edge through a gate whose SE is held at 1, as ``scan_en`` is in shift.

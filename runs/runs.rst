@@ -160,3 +160,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 72,848 placed (64,169 synthesis)
      - 23,726
+   * - 15
+     - 74d14a0 (synthesis), 3048c85 (ECO), 3d43bfd (finish), 16af825 (RTL)
+     - five ECO stages with one detailed route, GDS and a whole sign-off run (26 checks pass; setup and rtl open)
+     - -27.7 core (SS, routed; 1 endpoint), bus and link met
+     - -28
+     - +23.2 at SS, +4.4 at FF, in func and in shift
+     - 0
+     - 0 (router); sign-off drc passes
+     - 75,575 placed (64,929 synthesis)
+     - 23,830

@@ -50,7 +50,10 @@ stopped: with the placement estimate read under the extraction, the hold repair 
 (-25.7 ps), and a sixth stage on the routed database, meant for the setup miss below, stopped
 in the resizer with RSZ-0074 and was taken out of the flow.
 
-Whole sign-off (``signoff run signoff/vhub.toml --record``):
+Whole sign-off (``signoff run signoff/vhub.toml --record``): SIGNOFF OPEN, 26 checks pass,
+slack and rtl open under their pending rows. A first whole run read FAIL only because the
+pending row for hold, which nothing fails under any more, was still in place; the second run,
+with the rows of run 15, is the one recorded.
 
 .. list-table::
    :header-rows: 1

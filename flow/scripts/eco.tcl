@@ -91,11 +91,19 @@ proc extract_routed { odb name } {
   exec openroad -no_init -exit $script_dir/extract.tcl > $build_dir/logs/$name.log 2>@1
   read_spef $build_dir/$name.spef
 }
-# Nets that an earlier stage left without wires, and nets that the repair
-# changes, read no wire (EST-0027), which is optimistic for setup: hence the
-# setup margin. With the placement estimate read first and the extraction over
-# it, the hold repair after repair_design found none of the 113 hold misses at
-# SS that a session without repair_design found and repaired (run 15).
+# Nets that an earlier stage left without wires read the placement estimate,
+# and the extraction replaces it on every routed net. Read as no wire at all,
+# they had hidden 21.7 ps of setup at SS behind six hold buffers (run 15). The
+# estimate goes only into stages without repair_design, which estimated every
+# net again there: the hold repair after it then found none of the 113 hold
+# misses at SS that the stage's own report read (run 15).
+set eco_estimate [expr {$eco_input ne "5_route.odb"}]
+if { $eco_estimate && "design" in $eco_repairs } {
+  error "repair_design runs only on the routed database, without the placement estimate"
+}
+if { $eco_estimate } {
+  estimate_parasitics -placement
+}
 extract_routed $eco_input ${eco_output}_before
 # The clock report names the func clocks
 if { $eco_mode eq "func" } {
@@ -145,6 +153,9 @@ foreach repair $eco_repairs {
     }
   }
 }
+
+puts $report "after_repair setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+flush $report
 
 # Cells that the repair added or resized move; every other cell stays
 set changed {}

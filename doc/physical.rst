@@ -362,12 +362,17 @@ eco-wires``). A pin without an access point (DRT-1231, run 14) stops the router;
 then takes that pin's net out as well and routes again. Each stage records its cells,
 rerouted nets, violations and slack in ``reports/5_*eco*.rpt``.
 
-Nets that an earlier stage left without wires, and nets that the repair changes, read no wire
-in a session, which is optimistic for setup and the reason for its margin. It was not enough
-in run 15: its last stage read -6.0 ps before the route and -27.7 ps after it, on one path
-whose driver's net had grown six hold buffers in the FF and shift stages. A sixth stage at SS
-on the ECO's routed database stopped in the resizer (RSZ-0074: the global routes that it
-builds a net's tree from reached 1 of 12 pins) and is not in the flow.
+Nets that an earlier stage left without wires read the placement estimate in the stages
+after the first, and the extraction replaces it on every routed net. ``repair_design`` runs
+only in the first stage, on the routed database, because under the estimate it estimated
+every net again and the hold repair after it then missed 113 hold misses at SS (run 15).
+Unrouted nets still read optimistic for setup, which is the reason for its margin, and it
+was not enough. Reading them as no wire, run 15's last stage saw -6.0 ps before the route and
+-27.7 ps after it, on one path whose driver's net had grown six hold buffers in the FF and
+shift stages; with the estimate, run 16's last stage saw +18.8 ps and the route gave -19.8
+ps on the same endpoint. A sixth stage at SS on the ECO's routed database stopped in the
+resizer (RSZ-0074: the global routes that it builds a net's tree from reached 1 of 12 pins)
+and is not in the flow.
 
 The kit's clock gates (ICGx*) time CLK to GCLK only under the condition (ENA) + (!ENA * SE),
 and OpenSTA passes no edge through a gate whose SE is held at 1, as ``scan_en`` is in shift.

@@ -32,6 +32,12 @@ on the insertion of `clk_core` (371.0 ps against 350) and `clk_bus` (437.4 again
 crossing skew into the SRAM clock pins, and in shift. Each miss stands in `signoff/pending`
 with its figure and cause.
 
+The flow of this commit differs from run 15's in one point: the ECO stages after the first read
+the nets that earlier stages left without wires with the placement estimate. Its run 16, from
+run 15's routed database, went through sign-off's slack, electrical and clocks checks only
+(`--only`): setup -19.8 ps at the same endpoint, hold, slew and the clocks check pass. Its
+whole sign-off, own checks and hand-off views were not run, so run 15 stays the recorded one.
+
 Since run 13 the flow gained a working repair on the routed database (`make eco`, five
 stages and one detailed route that keeps the wires of every other net), scan ports timed
 against their chain's tree clock, and a synthesis that keeps the RTL's registers, so that
@@ -93,12 +99,13 @@ Known weaknesses, found by the models, the benches or by reasoning:
   their skew. In shift the divided trees start from the shift delay cells, 30 to 35 ps later
   than in func. Run 14 read 355.4 ps on `clk_core` and run 15 371.0 ps: run 15's trees came
   out about 30 ps slower in every domain at the tree stage, and why was not examined.
-* The ECO's stages before its detailed route read the nets that they leave without wires as
-  having none. Run 15 read -6.0 ps of setup at SS before that route and -27.7 ps after it, on
-  a path whose driver's net had grown six hold buffers in the FF and shift stages. A further
-  SS stage on the routed database stopped in the resizer (RSZ-0074, global routes that reach 1
-  of a net's 12 pins) and was taken out again. The ECO's detailed route runs pin access and
-  its first passes over the whole die, about 20 minutes for any change.
+* The ECO's stages before its detailed route misjudge setup on the nets that they leave
+  without wires. Read as no wire (run 15), a path whose driver's net had grown six hold buffers
+  in the FF and shift stages read -6.0 ps before that route and -27.7 ps after it; read with
+  the placement estimate (run 16), +18.8 and -19.8 ps. A further SS stage on the routed
+  database stopped in the resizer (RSZ-0074, global routes that reach 1 of a net's 12 pins)
+  and was taken out again. The ECO's detailed route runs pin access and its first passes over
+  the whole die, about 20 minutes for any change.
 * The tree stage's shift hold repair reads the kit's clock gates, which pass no edge in
   OpenSTA while SE is held at 1, so it leaves the gated registers untimed in shift; the ECO
   stages read them without that condition and repaired 1,260 buffers' worth at FF in run 15.

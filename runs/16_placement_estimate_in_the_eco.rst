@@ -45,7 +45,6 @@ extraction.
 Sign-off of slack, electrical and clocks only (``signoff run signoff/vhub.toml --only
 slack,electrical,clocks``): setup -19.8 ps at one endpoint (``bus_resp_context[5]`` to
 ``u_context_pipe.u_pages.state[2]``), every hold item in func and shift at SS, TT and FF
-passes, electrical passes; the clocks check had not finished when this record was written.
-The whole sign-off, the own checks and the hand-off views were not
+passes, electrical passes, and the clocks check passes (16 of 16 items). The whole sign-off, the own checks and the hand-off views were not
 run on this layout, so run 15 stays the recorded run; the flow keeps this ECO, which left the
 same endpoint 7.9 ps closer.

@@ -172,7 +172,7 @@ macros from synthesis.
      - 23,830
    * - 16
      - d349ae3 (ECO), from run 15's routed database
-     - ECO with the placement estimate for unrouted nets, GDS; sign-off of slack and electrical only
+     - ECO with the placement estimate for unrouted nets, GDS; sign-off of slack, electrical and clocks only
      - -19.8 core (SS, routed; 1 endpoint), bus and link met
      - -20
      - met in func and shift at every corner (sign-off slack)

@@ -35,7 +35,7 @@ with its figure and cause.
 The flow of this commit differs from run 15's in one point: the ECO stages after the first read
 the nets that earlier stages left without wires with the placement estimate. Its run 16, from
 run 15's routed database, went through sign-off's slack, electrical and clocks checks only
-(`--only`): setup -19.8 ps at the same endpoint, and hold and slew pass. Its whole sign-off,
+(`--only`): setup -19.8 ps at the same endpoint, and hold, slew and the clocks check pass. Its whole sign-off,
 own checks and hand-off views were not run, so run 15 stays the recorded one.
 
 Since run 13 the flow gained a working repair on the routed database (`make eco`, five

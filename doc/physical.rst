@@ -6,6 +6,21 @@ Physical design
 its objects by query and saves a database; only synthesis runs inside OpenROAD-flow-scripts.
 ``flow/flow.mk`` reruns a stage when the content of one of its inputs changes.
 
+Synthesis
+---------
+
+Synthesis is flat, in Yosys with our own script (``flow/scripts/synth.tcl``), and keeps every
+register of the RTL under its RTL name, so that sign-off's RTL comparison pairs them by name.
+It runs the generic steps of ``synth`` without FSM recoding, with every flip-flop marked keep
+(``opt_merge`` would otherwise fold registers that load the same value) and register arrays
+mapped entry by entry under their RTL index. Every ``opt`` runs with ``-keepdc``. Without it,
+a register with a constant input, an enable and no reset is tied to the constant, because its
+value before the first load is undefined; the RTL keeps that value open, and run 15's
+comparison found 6 next states and one output that read such bits unproved. Keeping them costs
+314 flip-flops (run 17). Clock gates are inferred on enabled banks of at least
+``VHUB_GATE_MIN_WIDTH`` bits, and flops are renamed after the signal that they drive before
+they are mapped.
+
 Floorplan
 ---------
 
@@ -267,7 +282,8 @@ clock pins, are:
      - BUFx12f
      - 1
      - about 15 each
-   * - trunk repeater, one for every 120 um from the root to the sinks' center
+   * - trunk repeaters, in segments of about 120 um from the root to the sinks' center (none
+       up to 180 um, one up to 300 um)
      - BUFx24
      - 1
      - 35 (core) to 58 (bus, link)
@@ -370,17 +386,30 @@ Unrouted nets still read optimistic for setup, which is the reason for its margi
 was not enough. Reading them as no wire, run 15's last stage saw -6.0 ps before the route and
 -27.7 ps after it, on one path whose driver's net had grown six hold buffers in the FF and
 shift stages; with the estimate, run 16's last stage saw +18.8 ps and the route gave -19.8
-ps on the same endpoint. A sixth stage at SS on the ECO's routed database stopped in the
-resizer (RSZ-0074: the global routes that it builds a net's tree from reached 1 of 12 pins)
-and is not in the flow.
+ps on the same endpoint. A sixth stage at SS on the ECO's routed database, with the full
+repair, stopped in the resizer (RSZ-0074: the global routes that it builds a net's tree from
+reached 1 of 12 pins).
+
+What the route costs is taken back on the routed database by Vt swaps alone
+(``5_5_eco_swap``, ``flow/scripts/eco_swap.tcl``). Every cell on a path that misses setup at
+SS in func by less than 5 ps may take the next faster flavor (RVT to LVT, LVT to SLVT). The
+flavors of a cell share footprint and pins, so no cell moves and no wire changes, and the
+stage needs no router. A faster cell shortens the hold paths through it as well, so the
+stage reads every candidate's hold slack in func at TT and FF and in shift at SS, TT and FF,
+each in an OpenROAD session of its own run side by side, and leaves alone a cell with less
+than 15 ps in any of them. Swaps go along each failing path, slowest cell first, until the
+path meets the margin. The same five sessions then read hold again on the swapped database,
+and the stage fails if a swapped cell misses. Hold buffers and registers are never swapped.
+On run 16's routed database two swaps (an OA21x2 and a MAJx2 to LVT) took the one failing
+endpoint from -19.8 to +9.0 ps.
 
 The kit's clock gates (ICGx*) time CLK to GCLK only under the condition (ENA) + (!ENA * SE),
 and OpenSTA passes no edge through a gate whose SE is held at 1, as ``scan_en`` is in shift.
 The ECO stages therefore read a run-time copy of each SEQ library, written into the build
 folder, with that condition left out of the gates' timing arcs, as sign-off times them. Before
 that, the registers behind the gates were untimed in the flow's shift sessions, and run 14
-signed off with 452 hold misses at FF in shift that its shift stage had not seen. The tree
-stage's shift hold repair (``4_2_hold_shift``) still reads the kit's libraries.
+signed off with 452 hold misses at FF in shift that its shift stage had not seen. Since run
+17 the tree stage's shift hold repair (``4_2_hold_shift``) reads the same copy.
 
 Extraction runs in an OpenROAD session of its own on the database as written, because
 extraction drops the router's patches from the database that it reads. The earlier ECO, which

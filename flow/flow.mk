@@ -104,7 +104,7 @@ picture-final: $(STAGE_DIR)/final.def
 .PHONY: cts route eco finish gds final
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
-eco: $(STAGE_DIR)/5_eco.odb
+eco: $(STAGE_DIR)/5_5_eco_swap.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/final.gds
 final: $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.gds
@@ -125,17 +125,19 @@ endef
 
 $(eval $(call backend_stage,4_1_cts,cts.tcl,$(STAGE_DIR)/3_place.odb $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,4_2_hold_fast,hold_fast.tcl,$(STAGE_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
-$(eval $(call backend_stage,4_2_hold_shift,hold_shift.tcl,$(STAGE_DIR)/4_2_hold_fast.odb))
+$(eval $(call backend_stage,4_2_hold_shift,hold_shift.tcl,$(STAGE_DIR)/4_2_hold_fast.odb $(FLOW_SCRIPTS)/corner_gates.tcl))
 $(eval $(call backend_stage,4_3_hold_typical,hold_typical.tcl,$(STAGE_DIR)/4_2_hold_shift.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_3_hold_typical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
-ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corner_gates.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl
 $(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_2_eco_fast,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_3_eco_shift,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_4_eco_shift_slow,eco_shift_slow.tcl,$(STAGE_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_4_eco_shift_slow.odb $(ECO_SCRIPTS)))
-$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_eco.odb $(FLOW_SCRIPTS)/net_names.tcl))
+SWAP_SCRIPTS := $(FLOW_SCRIPTS)/eco_swap_hold.tcl $(FLOW_SCRIPTS)/corner_gates.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/net_names.tcl
+$(eval $(call backend_stage,5_5_eco_swap,eco_swap.tcl,$(STAGE_DIR)/5_eco.odb $(SWAP_SCRIPTS)))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_5_eco_swap.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # Nets whose wires the ECO stages changed, against the routed database
 .PHONY: eco-wires

@@ -393,7 +393,11 @@ proc tree_node { items depth name } {
 }
 
 # One tree for each domain. The trunk runs from the root buffer at the clock
-# pin to the center node, with a repeater every trunk_span.
+# pin to the center node in segments of about trunk_span, a repeater between
+# each two. The count is rounded, because a segment of up to 1.5 trunk_span is
+# still faster than two with a repeater between them: with one more repeater
+# than that, run 15's 265 um bus trunk had two repeaters of 38 and 40 ps, and
+# the core and link trunks were padded after it.
 proc build_tree { net } {
   global bottom_fanout trunk_buffer trunk_span
   set block [ord::get_db_block]
@@ -412,7 +416,7 @@ proc build_tree { net } {
   lassign [$root getLocation] root_x root_y
   set dbu [$block getDbUnitsPerMicron]
   set distance [expr {abs($center_x - $root_x) + abs($center_y - $root_y)}]
-  set repeaters [expr {int($distance / ($trunk_span * $dbu))}]
+  set repeaters [expr {max(0, int(round($distance / ($trunk_span * $dbu))) - 1)}]
   set upstream $net
   for { set index 1 } { $index <= $repeaters } { incr index } {
     set fraction [expr {double($index) / ($repeaters + 1)}]

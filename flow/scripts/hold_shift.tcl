@@ -3,13 +3,14 @@
 # delay cells and the ports have their shift budgets; the func stages do not
 # see those paths (run 10: -156.7 ps at FF in shift on axi_rdata inputs).
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/corner_gates.tcl
 
 set ::SIGNOFF_MODE shift
 set hold_margin 5.0
 set hold_buffer_percent 10
 
 read_db $build_dir/4_2_hold_fast.odb
-read_corner fast
+read_corner_gates fast
 set ::clock_tree_built 1
 read_constraints
 set_parasitics

@@ -7,22 +7,26 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # so that every register keeps its RTL name and encoding for the RTL
 # comparison. Flip-flops are marked keep, because opt_merge would otherwise
 # fold registers with equal inputs into one (issued_index, ready_index,
-# busy_clear_index and lock_set_index all load ctx_address). Constant and
-# unread bits still go.
+# busy_clear_index and lock_set_index all load ctx_address). Every opt runs
+# with -keepdc: without it, opt_dff ties off a register with a constant input,
+# an enable and no reset, whose RTL value is unknown until its first load
+# (own_data[7] of the message port), and the RTL comparison then has no
+# partner for it (run 15: 6 next states and msg_out_data[7] unproved).
+# Unread bits still go.
 yosys proc
 flatten
 opt_expr
 opt_clean
 check
 setattr -set keep 1 t:\$*dff*
-opt -nodffe -nosdff
-opt
+opt -nodffe -nosdff -keepdc
+opt -keepdc
 wreduce
 peepopt
 opt_clean
 alumacc
 share
-opt
+opt -keepdc
 
 # Register arrays to flip-flops, each entry under its RTL index. Without
 # -nordff, memory_dff takes read pointers into the ports and memory_map puts
@@ -33,12 +37,17 @@ opt_clean
 memory_map
 setattr -set keep 1 t:\$*dff*
 
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $::env(DESIGN_NAME) {*}$synth_args -run fine:check
+# The fine steps of synth -noabc, with the stock and the flow's adder maps
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # Adders
 if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {

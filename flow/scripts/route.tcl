@@ -82,13 +82,12 @@ set report [open [report_file 5_route_clocks.rpt] w]
 puts $report [join [arrival_lines global_route] "\n"]
 close $report
 
-# Setup repair at global route stopped with GRT-0228 in run 09, after
-# repair_design had buffered 299 nets. A stop here is recorded, and routing
-# goes on from the routes as they stand.
-
-# Setup and hold repair at the slow corner on the global routes' parasitics,
-# then the moved nets again
-global_route -start_incremental
+# Setup and hold repair at the slow corner on the global routes' parasitics.
+# The resizer reroutes the nets that it changes by itself. Incremental mode
+# opens only for the legalization after it: opened ahead of the repair, the
+# two incremental routings took an uncongested edge's 16-bit usage count
+# below zero (GRT-0228, usage=65535, in run 09 and again on its database).
+# A stop is recorded, and routing goes on from the routes as they stand.
 # scan_en is free for repair_design too: under its case analysis the
 # resizer leaves its fanout tree alone, and run 10 signed off with 1 ns of
 # slew on that tree's routed branches.
@@ -105,6 +104,7 @@ if { [catch {
   puts "repair at global route $repair_status"
 }
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [report_file 5_route_congestion_repair.rpt]

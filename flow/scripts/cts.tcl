@@ -28,6 +28,7 @@ set setup_margin 20.0
 set divider_pattern {u_clocks.*_divider*}
 set delay_pattern {u_clocks.u_*_delay.*}
 set divider_cell SDFHx4_ASAP7_75t_SL
+set delay_cell HB4xp67_ASAP7_75t_SL
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_inverter_cell INVx3_ASAP7_75t_SL
 set pad_buffer BUFx12f_ASAP7_75t_SL
@@ -102,6 +103,25 @@ set root_mux [$block findInst u_clocks.u_root_mux.u_mux]
 lassign [location_of_bterm clk_core] pin_x pin_y
 set root_location [list $pin_x [expr {[[$block getCoreArea] yMax] - 4 * [[$root_mux getMaster] getHeight]}]]
 $root_mux setLocation {*}$root_location
+# scan_clk drives the root mux directly, as clk_core does. The placement
+# stage buffers it, because it is no clock in func, and the buffer delayed
+# every tree by 20 ps in shift (run 17).
+set bterm [$block findBTerm scan_clk]
+set port_net [$bterm getNet]
+foreach iterm [$port_net getITerms] {
+  set buffer [$iterm getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set buffered_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach load [$buffered_net getITerms] {
+    $load disconnect
+    $load connect $port_net
+  }
+  odb::dbNet_destroy $buffered_net
+}
+
 # The placement stage's port buffers on the forwarded clock pins go, since
 # each pin gets a driver of its own from its tree below
 foreach port {clk_bus_out clk_link_out} {
@@ -125,6 +145,9 @@ foreach port {clk_bus_out clk_link_out} {
 # the dividers a stronger drive. All of them move to the root mux, where
 # the three trunks start; the placer had put the bus mux 160 um from the
 # bus tree's center and the dividers 33 ps of wire from the root buffer.
+# The shift-mode delay cells stand in for the divider path, so they take
+# the same Vt: in RVT they started the divided trees 31 ps later in shift
+# than the SLVT dividers do in func (run 17).
 proc swap_vt { inst master_name } {
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
@@ -142,6 +165,7 @@ foreach inst [$block getInsts] {
     swap_vt $inst $divider_cell
     move_to_root $inst
   } elseif { [string match $delay_pattern $name] } {
+    swap_vt $inst $delay_cell
     move_to_root $inst
   } elseif { [string match u_clocks.u_*_mux.u_mux $name] } {
     swap_vt $inst $clock_mux_cell

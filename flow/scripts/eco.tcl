@@ -13,7 +13,9 @@ source [file dirname [info script]]/net_names.tcl
 # Main settings (ps)
 set clocks {clk_core clk_bus clk_link}
 set divider_pattern {u_clocks.*_divider*}
-set hold_margin 5.0
+# The detailed route at the end moved hold by up to 8.2 ps from what the FF
+# shift stage had left (+5.0 to -3.2 ps at msg_in_data[18], run 17)
+set hold_margin 10.0
 # Run 14 closed setup at SS in its first ECO stage and signed off at -11.1 ps
 # after the FF hold stages and the detailed route
 set setup_margin 10.0
@@ -209,22 +211,26 @@ while { 1 } {
   if { ![catch { exec openroad -no_init -exit $script_dir/eco_route.tcl > $log 2>@1 }] } {
     break
   }
-  set text [exec cat $log]
-  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] || $attempt >= 5 } {
+  # Every pin that the router reported before it stopped, so that one more
+  # attempt serves them all (run 17 took three, ten minutes each)
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+  if { [llength $pins] == 0 || $attempt >= 5 } {
     error "the ECO's detailed route stopped, see $log"
   }
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  if { $inst eq "NULL" } {
-    error "the detailed route stopped on $pin, which is not in the database"
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if { $inst eq "NULL" } {
+      error "the detailed route stopped on $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts $report "route_stop $attempt $pin net [$net getName]"
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
-  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  puts $report "route_stop $attempt $pin net [$net getName]"
   flush $report
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
   incr attempt
 }
 file delete $build_dir/$eco_output.pre.odb

@@ -5,7 +5,7 @@ source [file dirname [info script]]/load.tcl
 set density 0.62
 set core_margin 2.16
 set tree_fanout 24
-set tree_threshold 100
+set tree_threshold 64
 set tree_buffer BUFx6f_ASAP7_75t_L
 
 load_stage 2_3_scan.odb
@@ -23,8 +23,11 @@ constrain_pins
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -density $density
 
-# Fanout trees for scan_en and the synchronized resets. repair_design
-# buffers such a net as one long chain, which alone costs 2 to 3 ns.
+# Fanout trees for scan_en, the synchronized resets and every other net of
+# more than tree_threshold loads. repair_design buffers such a net as one
+# long chain, which alone costs 2 to 3 ns, or behind one strong buffer: a net
+# of 94 loads under a BUFx10 signed off at 0.32 to 0.34 ns of slew against
+# the limit of 0.32 (run 17), once the ECO had added its hold buffers.
 proc center { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -180,3 +180,23 @@ macros from synthesis.
      - 0 (router)
      - 
      - 23,830
+   * - 17
+     - 9c019e7 (flow), 16af825 (RTL)
+     - GDS and a whole sign-off run (26 checks pass; slack fails on hold in shift, electrical on one net's slew)
+     - +11.4 core (SS, routed), bus and link met
+     - 0
+     - -0.8 at SS and -3.2 at FF in shift (1 and 29 endpoints); func met
+     - 0
+     - 0 (router); sign-off drc passes
+     - 74,667 placed (65,532 synthesis)
+     - 23,965
+   * - 18
+     - 66fdbbd (route stage), from run 17's tree-stage database
+     - ECO stages; stopped, every database equal to run 17's
+     - as run 17
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - 23,965

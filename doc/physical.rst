@@ -334,6 +334,9 @@ same tree.
 The divided trees start behind the divider, its inverter and the test mux. The dividers and
 the shift-mode delay cells hang on the root mux's own output, and all of the divider path is
 moved to the root mux, so the bus and link roots come about 90 ps after the core root. The
+delay cells take SLVT like the dividers, since in RVT they started the divided trees 31 ps
+later in shift than in func (run 17), and ``scan_clk`` drives the root mux without the port
+buffer that the placement stage gives it, which cost every tree 20 ps in shift. The
 core trunk is then padded until its mean register arrival is 60 ps ahead of the bus tree's,
 and the link trunk until it is 20 ps ahead. The core lead is a choice between the core's own
 insertion limit and crossing skew. With no lead, the core tree would sit at the bus tree's
@@ -359,7 +362,10 @@ and setup again at SS, hold with 5 ps of margin. Hold repair runs with ``scan_en
 since sign-off times the scan inputs in func as well. Run 12 took 3,410 hold buffers at FF and
 1,932 in shift, and none at TT and SS. After global route, slew, setup and hold are repaired
 again at SS on the global routes' parasitics, ``repair_design`` with ``scan_en`` free too, so
-that its fanout tree is kept within the slew limit. The finish stage
+that its fanout tree is kept within the slew limit. The resizer reroutes the nets that it
+changes by itself there, and incremental global route is opened only for the legalization
+after it: opened ahead of the repair as well, the two nested incremental routings took an
+edge's usage count below zero and stopped run 09 (GRT-0228, run 18 record). The finish stage
 fills the rows, renames nets that the stages named like a cell (Verilog and the SPEF reader
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
@@ -367,7 +373,9 @@ Five ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahe
 finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
 hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in func again (slew,
 setup and hold), since hold buffers placed at FF are not timed at SS. Slew and hold are
-repaired with ``scan_en`` free, setup with it low and with a 10 ps margin. New and resized
+repaired with ``scan_en`` free, setup with it low and with a 10 ps margin, hold with a 10 ps
+margin, since the last detailed route moved hold in shift at FF by up to 8.2 ps from what the
+stage had read (run 17). New and resized
 cells are legalized with every other cell locked, the wires of their nets and of the signal
 nets of the cells that abut them are destroyed, and incremental global route gives those nets
 new guides. Only the last stage runs the detailed router, once for all five, because its pin
@@ -375,7 +383,7 @@ access and first passes cover the whole die however few nets changed (about 20 m
 Those first passes skip every net that still has its wires, so the rest of the layout stays
 as it was routed (run 15: 71,647 of 74,957 routed nets kept their wires, ``make
 eco-wires``). A pin without an access point (DRT-1231, run 14) stops the router; the stage
-then takes that pin's net out as well and routes again. Each stage records its cells,
+then takes the nets of every pin that the router named out as well and routes again. Each stage records its cells,
 rerouted nets, violations and slack in ``reports/5_*eco*.rpt``.
 
 Nets that an earlier stage left without wires read the placement estimate in the stages
@@ -433,6 +441,11 @@ Margins and figures
    * - placement density
      - 0.62
      - channels between the macro columns stay routable
+   * - fanout trees of BUFx6f, 24 loads each
+     - every signal net of more than 64 loads
+     - ``repair_design`` buffers a high-fanout net as one long chain or behind one strong
+       buffer; a net of 94 loads under a BUFx10 signed off at 0.34 ns of slew against 0.32
+       (run 17)
    * - global route adjustment
      - 0.25 on M2 to M4, none on M5 to M7
      - with 0.25 on M5 to M7 as well, whose tracks the straps thin, routes ran 12% longer

@@ -200,3 +200,13 @@ macros from synthesis.
      - 0 (router)
      -
      - 23,965
+   * - 19
+     - 67769d9 (flow), run 17's synthesis to scan, 16af825 (RTL)
+     - GDS and a whole sign-off run (SIGNOFF PASS, 28 checks pass)
+     - +9.9 core (SS, routed), bus and link met
+     - 0
+     - +30.1 / +16.7 / +5.8 in func, +30.1 / +16.7 / +2.9 in shift (SS / TT / FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 78,873 placed (65,532 synthesis)
+     - 23,965

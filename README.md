@@ -22,10 +22,11 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-Run 19 went from the RTL to GDS with the flow of this commit and through the whole `signoff
-run signoff/vhub.toml --record` (recorded in `runs/signoff.csv`): **SIGNOFF PASS** with 28 checks passed and the rest not applicable. Setup,
-hold, slew, capacitance, IR drop, DRC, LVS, the RTL-to-netlist comparison and the clocks check
-pass in both modes at SS, TT and FF. No release has been made, because the project's own
+vhub is signed off: run 19 went from the RTL to GDS with the flow of this commit and through
+the whole `signoff run signoff/vhub.toml --record` (recorded in `runs/signoff.csv`) with
+**SIGNOFF PASS**, 28 checks passed and the rest not applicable. Setup, hold, slew,
+capacitance, IR drop, DRC, LVS, the RTL-to-netlist comparison and the clocks check pass in
+both modes at SS, TT and FF. No release has been made, because the project's own
 clock check still fails: `clk_core` reaches 351.8 ps of insertion in func and 350.6 in shift
 at SS against 350, and the skew between the bus and core trees on their crossings is up to
 133.6 ps against 80, where bus registers feed the SRAM clock pins. Both stand in
@@ -53,7 +54,8 @@ third edge of the hold the divider clear no longer reads the dividers' own state
 unknown at power-up (commit `16af825`; the four-state reset check failed). Runs 14 to 19
 are laid out from that RTL.
 
-Every figure in the table comes from run 19 (RTL `16af825`) unless it names another run, and
+Every figure in the table comes from run 19 (RTL `16af825`, flow of commit `67769d9`, whose
+flow files this commit keeps unchanged) unless it names run 17 (flow of commit `9c019e7`), and
 the column says which check measured it.
 
 | target | limit | measured | run, check |

@@ -108,7 +108,8 @@ Known weaknesses, found by the models, the benches or by reasoning:
   wire lengths (the bus trunk's first branch 91.2 against 72.4 ps), which put `clk_core` 1.8
   ps over its insertion limit; the cause was not examined.
 * The Vt swap stage repairs setup only. Hold that the ECO's last route moves is not repaired
-  after it, and a net's slew is not either.
+  after it, and a net's slew is not either. Its own guard, which stops the stage when a
+  swapped cell misses hold in any hold view, has never been seen failing.
 * The arbiter's 255-grant fairness bound is proven unbounded by k-induction with helper
   assertions (`tests/formal`); abc pdr does not converge, so the proof rests on one method
   with two solvers. The count restarts on any ready write to the watched context, so a

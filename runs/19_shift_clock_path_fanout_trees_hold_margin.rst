@@ -151,3 +151,8 @@ and ``make check-clocks`` fails as above. The hand-off views were built again fr
 database (``make handoff check-views``: 13 of 13 items pass, port slack within 0.01 ps of the
 database at 1,404 port edges; ``make check-views-bad`` fails on the edited arc as it must),
 and ``make clock-pins`` wrote the integration notes' tables. ``make eco-wires`` was not run.
+
+A clean checkout of commit ``f0ad82f`` (the same flow files), run with ``make signoff`` from
+an empty build folder, gave databases byte for byte equal to run 19's from floorplan through
+``5_route.odb``; only the source paths inside the synthesized netlist's attributes differ. It
+was stopped in the first ECO stage, because the session could not hold it to the end.

@@ -108,9 +108,9 @@ it. Rows S1 and S2 come from a second reading of the plan.
        the divider. The divided insertion is planned at 380 to 410 ps and the core at 330 to
        350 ps.
      - clock script ``make check-clocks``: insertion and skew per domain and on every
-       crossing, both modes, both corners, on the routed layout (in ``make signoff``). Run 12
-       meets skew in both modes; in shift the divided trees reach 448.4 / 427.7 ps and
-       crossings 124.1 ps at SS, over their limits (``signoff/pending``)
+       crossing, both modes, both corners, on the routed layout (in ``make signoff``). Run 20
+       (databases equal to run 21's) passes all 66 items: shift insertion 340.7 / 384.5 /
+       301.2 ps and shift crossings 71.8 / 75.2 ps at SS
    * - R11
      - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about
        1,023 ps at the slow corner, before skew.
@@ -124,7 +124,8 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - moderate
      - The plan states 1.28 ns.
      - port budgets in the SDC, checked by sign-off's sdc check; port timing on the routed
-       layout in sign-off's slack check (run 06: output hold misses by 26 ps on axi_wlast at FF)
+       layout in sign-off's slack check. Run 21 passes both: output setup +388.5 ps and output
+       hold +23.9 ps (``axi_wdata[117]``) at the worst corners in func
    * - R13
      - The unit table adds up to 51,800 cells at eight engines, so seven would come nearer
        50,000.

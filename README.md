@@ -22,7 +22,7 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-**Release 1.0** is commit `87a43a9` (git tag `vhub-1.0`). Run 21, a `make signoff THREADS=8
+**Release 1.0** is commit `87a43a9`. Run 21, a `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a clean checkout of commit `ad5c185`, whose flow files the
 release keeps, gave SIGNOFF PASS and passed every check of the project's own, and on its build
 `signoff run signoff/vhub.toml --release` passed every release bar (29 checks, run 21 record).

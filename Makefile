@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/vhub.toml
 THREADS ?= 8
 
-.PHONY: all model bench unit signoff own-checks ci ci-signoff early check xcheck handoff
+.PHONY: all model bench unit signoff own-checks ci ci-function ci-signoff early check xcheck handoff
 
 all: place
 
@@ -30,11 +30,22 @@ xcheck:
 	vvp -n build/xcheck/xcheck.vvp > build/xcheck/run.log 2>&1; tail -3 build/xcheck/run.log; \
 	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/run.log)" = "PASS"
 
-# What CI runs on every landing
-ci: ci-signoff xcheck ci-flow early check
+# What CI runs on every landing. The bench checks and the flow share no files, so
+# they run side by side, with their cores pinned (6 for sign-off, THREADS for the flow).
+CI_SIGNOFF_CORES ?= 6
+
+ci:
+	@mkdir -p build; status=0; \
+	$(MAKE) ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow early check || status=1; \
+	wait $$function || status=1; \
+	cat build/ci-function.log; \
+	exit $$status
+
+ci-function: ci-signoff xcheck
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 check: check-floorplan
 

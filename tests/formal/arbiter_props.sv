@@ -3,6 +3,8 @@
 module arbiter_props #(
   parameter bit FAIRNESS = 1'b0,
   parameter bit PROGRESS = 1'b0,
+  parameter bit WRITES = 1'b0,
+  parameter bit VOIDS = 1'b0,
   parameter bit STEPS = 1'b1
 ) (
   input logic       clk,
@@ -198,8 +200,9 @@ module arbiter_props #(
   end
 
   // Fairness, checked in its own task. From the first cycle in which the
-  // watched context is eligible, and as long as it stays eligible and
-  // unwritten, it sees at most 255 grants of other contexts before its own:
+  // watched context is eligible, and as long as it stays eligible (and
+  // unwritten, unless WRITES is set), it sees at most 255 grants of other
+  // contexts before its own:
   // at most 15 from its own group, and at most 15 from other groups before
   // each grant of its group. The budget below counts the grants still allowed
   // by the pointers, and each other grant uses one. A grant that was already
@@ -215,7 +218,7 @@ module arbiter_props #(
   assign watch_eligible = dut.ready_bits[watch] && !dut.busy_bits[watch] && !(dut.loan_bits[watch] && dut.loans_full);
   assign watch_written = ready_we && ready_index == watch;
   assign watch_issued = dut.issue && dut.hold_index == watch;
-  assign calm = watch_eligible && !watch_written && !watch_issued && !bus_down;
+  assign calm = watch_eligible && !(watch_written && !WRITES) && !watch_issued && !bus_down;
 
   always_ff @(posedge clk) begin
     if (reset || !calm)
@@ -286,6 +289,65 @@ module arbiter_props #(
   always_comb begin
     if (PROGRESS && started && !reset)
       assert (quiet_cycles <= 4'd4);
+  end
+
+  // Progress under ready writes. A write voids a grant only if it names the
+  // context that stage two picks at a load (phase 1) in the cycle of the
+  // write or in one of the next two. We count each such write once, at the
+  // first load it meets while a context waits for a free engine, and the wait
+  // may grow by 4 cycles for each one.
+  logic       waiting;
+  logic       pick_valid;
+  logic [7:0] pick_index;
+  logic       write_1_valid;
+  logic [7:0] write_1_index;
+  logic       write_1_counted;
+  logic       write_2_valid;
+  logic [7:0] write_2_index;
+  logic       write_2_counted;
+  logic       hit_0;
+  logic       hit_1;
+  logic       hit_2;
+  logic [6:0] waiting_cycles;
+  logic [4:0] waiting_writes;
+
+  assign waiting = (|dut.ready_to_run) && (|(dut.idle_sample & ~dut.engine_active)) && !bus_down && !dut.issue;
+  assign pick_valid = !bus_step && (|dut.stage_valid);
+  assign pick_index = {dut.picked_group, dut.picked_member};
+
+  assign hit_0 = waiting && pick_valid && ready_we && ready_index == pick_index;
+  assign hit_1 = waiting && pick_valid && write_1_valid && !write_1_counted && write_1_index == pick_index;
+  assign hit_2 = waiting && pick_valid && write_2_valid && !write_2_counted && write_2_index == pick_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_1_valid <= 1'b0;
+      write_2_valid <= 1'b0;
+    end else begin
+      write_1_valid <= ready_we;
+      write_2_valid <= write_1_valid;
+    end
+    write_1_index <= ready_index;
+    write_1_counted <= hit_0;
+    write_2_index <= write_1_index;
+    write_2_counted <= write_1_counted || hit_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !waiting) begin
+      waiting_cycles <= 7'd0;
+      waiting_writes <= 5'd0;
+    end else begin
+      if (waiting_cycles != 7'd127)
+        waiting_cycles <= waiting_cycles + 7'd1;
+      if (waiting_writes < 5'd28)
+        waiting_writes <= waiting_writes + 5'(hit_0) + 5'(hit_1) + 5'(hit_2);
+    end
+  end
+
+  always_comb begin
+    if (VOIDS && started && !reset && waiting_writes < 5'd16)
+      assert ({2'b00, waiting_cycles} <= 9'd4 + {2'b00, waiting_writes, 2'b00});
   end
 
 endmodule

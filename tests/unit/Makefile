@@ -46,10 +46,11 @@ endef
 $(eval $(call pool_run,pool))
 $(eval $(call pool_run,arbiter))
 
-# Proofs: safety unbounded (abc pdr), fairness unbounded (k-induction with
-# helper assertions), everything bounded to 40
-# cycles from reset (abc bmc3); each task fails the target unless it passes
-ARBITER_PROOFS := safety progress fairness bounded
+# Proofs: safety unbounded (abc pdr), fairness with and without ready writes
+# unbounded (k-induction with helper assertions), the cost of voided grants
+# (abc pdr), everything bounded to 40 cycles from reset (abc bmc3); each task
+# fails the target unless it passes
+ARBITER_PROOFS := safety progress fairness fairness_writes voids bounded
 
 arbiter-formal:
 	mkdir -p $(POOL_BUILD)/formal

@@ -177,19 +177,68 @@ taken in the grant cycle. No engine ever waits for pages after its grant.
 Arbiter bound
 -------------
 
-The arbiter grants in two-level round robin, so between the cycle when a context becomes
+A context is eligible when its ready flag is set, it is not busy and it does not wait for a
+loan. The arbiter grants in two-level round robin, so between the cycle when a context becomes
 eligible and its grant at most 255 other grants are made (a context alone in its group may be
-granted several times among them, but the count of 255 holds). A grant needs an idle engine. A transfer
-moves at most 64 beats on its data channel, and the R and W channels each carry one beat per bus
-cycle, so with every engine busy one engine becomes idle at least every ``64 + T`` bus cycles,
-where ``T`` is the fixed overhead of a transfer (context accesses and the AXI response latency
-``L``). With ``L`` at most 32 bus cycles, ``T`` is at most 64 bus cycles, and the bound is:
+granted several times among them, but the count of 255 holds). Ready writes that leave the
+context eligible do not restart the count, so it also holds for an OUT context whose flag is
+written at the end of every packet. It restarts only when the context stops being eligible or
+under a bus reset.
 
-``S = 2 * (255 * (64 + 64) + 64) = 65,408`` ``clk_core`` cycles from eligible to grant.
+A grant needs an idle engine. A transfer moves at most 64 beats on its data channel, and the R
+and W channels each carry one beat per bus cycle, so with every engine busy one engine becomes
+idle at least every ``64 + T`` bus cycles, where ``T`` is the fixed overhead of a transfer
+(context accesses and the AXI response latency ``L``). With ``L`` at most 32 bus cycles, ``T``
+is at most 64 bus cycles, which gives the engine part of the wait:
 
-The bound does not depend on the number of engines. The testbench checks it at the ports: a
-descriptor posted to a context with free pool room completes within ``S`` plus its own fetch
-and transfer time.
+``S = 2 * (255 * (64 + 64) + 64) = 65,408`` ``clk_core`` cycles.
+
+While an engine is idle the arbiter adds time of its own. The idle flag reaches the arbiter up
+to 2 core cycles after the engine raises it. Without ready writes an idle engine then takes a
+grant within 4 core cycles, and the issue itself takes one more. A ready write to the
+context that stage two picks, in the cycle of the write or in one of the next two, drops that
+grant, because the flags behind it may have changed. Neither pointer moves, so the same context
+is picked again a bus cycle later, and each such write costs at most 4 core cycles. A DMA
+engine writes only the context that it was granted, which is busy and cannot be picked, until
+its final write-back. The other writers are limited by three conditions on the traffic during
+the wait: between two grants of a context the host sends at most two packets to its endpoint
+(PING and retried packets included), firmware sends at most one DOORBELL for it, and firmware
+sends no EP_CONFIG or HALT. A compliant host keeps to the first, because it sends no more
+packets than its credit and waits for ERDY after NRDY, and a context that waits gets its ERDY
+only after its grant. We count intervals between grants: one under way for each of the 256
+contexts when the wait starts, and one started by each of the 255 other grants, 511 in all.
+With ``E`` engines the writes during one wait number at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - writer
+     - writes
+     - at most
+   * - final write-backs
+     - 1 for each transfer that ends in the wait
+     - ``255 + E``
+   * - message port
+     - 1 for each DOORBELL, one in each interval and one message under way
+     - 512
+   * - descriptor fetcher
+     - 3 for each refill or DOORBELL (the context and two descriptors), for ``255 + 2 * E``
+       refills (one waiting in each engine), 512 DOORBELLs and 17 entries queued or in work
+       when the wait starts, and 2 descriptors still in flight
+     - ``3 * (784 + 2 * E) + 2``
+   * - packet engine
+     - 2 for each packet (header and end of packet), two in each interval and at most 10
+       requests open when the wait starts
+     - ``2 * (1,022 + 10)``
+
+With ``E = 12``, the most the design accepts, this gives ``N = 5,269`` writes, and the bound
+from eligible to grant is:
+
+``S_W = S + 256 * (2 + 4 + 1) + 4 * N = 88,276`` ``clk_core`` cycles.
+
+Each engine fewer lowers ``S_W`` by 28 cycles. The testbench checks it at the ports: a
+descriptor posted to a context with free pool room completes within ``S_W`` plus its own
+fetch and transfer time.
 
 Performance figures
 -------------------

@@ -40,7 +40,7 @@ progress: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_
 fairness: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1
 fairness_writes: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1 -G WRITES=1
 voids: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G VOIDS=1
-bounded: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1 -G PROGRESS=1
+bounded: read_slang vhub_pkg.sv vhub_arbiter.sv arbiter_props.sv --top arbiter_props -G FAIRNESS=1 -G PROGRESS=1 -G WRITES=1 -G VOIDS=1
 prep -top arbiter_props
 
 [files]

@@ -2,7 +2,7 @@
 # RTL defaults to the design's sources; RTL=... builds against another set (for example a stub).
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD := $(ROOT)/build/tb
+BUILD ?= $(ROOT)/build/tb
 RTL ?= $(filter-out $(ROOT)/rtl/vhub_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 CELLS ?= $(wildcard $(ROOT)/sim/cells/*.v)
 BENCH := $(ROOT)/tb/vhub_ref_pkg.sv $(ROOT)/tb/vhub_tb_link.sv $(ROOT)/tb/vhub_tb_axi_mem.sv \
@@ -35,7 +35,8 @@ run: $(TESTS)
 # probe reaches inside the design, so it stays out of the sign-off bench.
 PROBE_BUILD ?= $(ROOT)/build/tb_probe
 PROBE := $(ROOT)/tb/vhub_tb_disposition_probe.sv $(ROOT)/tb/vhub_tb_peak_probe.sv \
-         $(ROOT)/tb/vhub_tb_disposition_bind.sv
+         $(ROOT)/tb/vhub_tb_disposition_bind.sv \
+         $(ROOT)/tb/vhub_tb_wait_probe.sv $(ROOT)/tb/vhub_tb_wait_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)

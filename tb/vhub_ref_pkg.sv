@@ -91,6 +91,84 @@ package vhub_ref_pkg;
     end
   endfunction
 
+  // Engine bursts seen at the AXI port, in handshake order, until their transfer completes.
+  // The memory model drops them in a bus reset, because the transfers run again.
+  typedef struct {
+    int context_index;
+    bit write;
+    int id;
+    logic [39:0] address;
+    int beats;
+  } burst_record;
+
+  burst_record engine_bursts[$];
+  int transfers_checked = 0;
+
+  function automatic void log_burst(bit write, logic [3:0] id, logic [39:0] address, logic [7:0] length);
+    burst_record b;
+    b.context_index = int'(address[35:28]);
+    b.write = write;
+    b.id = int'(id);
+    b.address = address;
+    b.beats = int'(length) + 1;
+    engine_bursts.push_back(b);
+  endfunction
+
+  function automatic string burst_text(burst_record b);
+    return $sformatf("%s ID %0d at %h of %0d beats", b.write ? "AW" : "AR", b.id, b.address, b.beats);
+  endfunction
+
+  // A transfer of N bytes at buffer address A moves ceil(N / 16) beats from A in one burst,
+  // or in two when it crosses a 4 KB boundary, the first ending at the boundary. Both come
+  // from one engine. The oldest bursts of the context are the transfer's own, because a
+  // context has one transfer at a time.
+  function automatic void check_bursts(int index, bit write, logic [39:0] address, int bytes, int ring_index);
+    int beats;
+    int first;
+    logic [39:0] expect_address[$];
+    int expect_beats[$];
+    burst_record seen[$];
+    string got;
+    string wanted;
+    bit wrong;
+    beats = (bytes + 15) / 16;
+    first = (4096 - int'(address[11:0])) / 16;
+    if (beats > 0) begin
+      expect_address.push_back(address);
+      expect_beats.push_back((beats < first) ? beats : first);
+    end
+    if (beats > first) begin
+      expect_address.push_back({address[39:12] + 28'd1, 12'h0});
+      expect_beats.push_back(beats - first);
+    end
+    for (int i = 0; i < engine_bursts.size() && seen.size() < expect_address.size(); ) begin
+      if (engine_bursts[i].context_index == index) begin
+        seen.push_back(engine_bursts[i]);
+        engine_bursts.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    if (beats > 0)
+      transfers_checked++;
+    wrong = (seen.size() != expect_address.size());
+    foreach (seen[i])
+      if (!wrong && (seen[i].write != write || seen[i].address != expect_address[i] || seen[i].beats != expect_beats[i] ||
+                     seen[i].id != seen[0].id))
+        wrong = 1;
+    if (wrong) begin
+      got = "";
+      foreach (seen[i])
+        got = {got, (i > 0) ? ", " : "", burst_text(seen[i])};
+      wanted = "";
+      foreach (expect_address[i])
+        wanted = {wanted, (i > 0) ? ", " : "", $sformatf("%s at %h of %0d beats", write ? "AW" : "AR", expect_address[i],
+                                                        expect_beats[i])};
+      fail($sformatf("context %0d index %0d: %0d bytes at %h moved by bursts [%s], expected [%s]", index, ring_index,
+                     bytes, address, got, (wanted == "") ? "none" : wanted));
+    end
+  endfunction
+
   // Header words
   function automatic logic [63:0] header(logic [4:0] kind, logic [19:0] route, logic [6:0] address,
                                          logic [3:0] subtype, logic [3:0] endpoint, logic dir_in,
@@ -1183,6 +1261,7 @@ package vhub_ref_pkg;
                          status, length, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length));
         if (setup)
           fail($sformatf("COMPLETION on IN context %0d with the setup bit", index));
+        check_bursts(index, 0, d.address, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length, d.ring_index);
         foreach (e.in_queue[i])
           if (e.in_queue[i].serial == d.serial)
             e.in_queue[i].seen = 1;
@@ -1207,6 +1286,8 @@ package vhub_ref_pkg;
       e = ep[index];
       // A bad descriptor moves nothing and leaves the packet queued for the next one
       if (d.status == STATUS_BAD_DESCRIPTOR) begin
+        if (seen)
+          check_bursts(index, 1, d.address, 0, d.ring_index);
         if (seen && (status != STATUS_BAD_DESCRIPTOR || length != 0))
           fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d length %0d, expected %0d length 0", index,
                          d.ring_index, status, length, STATUS_BAD_DESCRIPTOR));
@@ -1247,6 +1328,7 @@ package vhub_ref_pkg;
                          setup, p.setup));
         if (d.timed)
           check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
+        check_bursts(index, 1, d.address, moved, d.ring_index);
       end
       if (expected == STATUS_DONE || expected == STATUS_TRUNCATED)
         check_buffer(index, d, p, moved, !seen || e.skip_allowed);
@@ -1354,6 +1436,9 @@ package vhub_ref_pkg;
         fail($sformatf("%0d PORT_EVENT events missing", port_event_expect.size()));
       if (error_expect.size() != 0)
         fail($sformatf("%0d ERROR events missing", error_expect.size()));
+      if (engine_bursts.size() != 0 && !allow_pending)
+        fail($sformatf("%0d engine bursts without a completion, the first on context %0d: %s", engine_bursts.size(),
+                       engine_bursts[0].context_index, burst_text(engine_bursts[0])));
     endfunction
 
     // Watchdogs, called every link cycle

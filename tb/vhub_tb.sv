@@ -956,6 +956,7 @@ module vhub_tb;
 
   function automatic void finish_run();
     model.final_checks(0);
+    $display("engine bursts of %0d transfers checked against their descriptors", transfers_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2049,6 +2050,9 @@ module vhub_tb;
     // Transfers over 768 bytes on every engine
     large_transfers(out_keys, in_keys);
 
+    // Every engine kept waiting at the AXI manager
+    engine_waits(out_keys, in_keys);
+
     // The pool filled twice: the OUT drain at the end of the first moves packets of
     // 1024 bytes through every engine, and the second finds any page that they lost
     fill_pool(out_keys, in_keys);
@@ -2164,6 +2168,139 @@ module vhub_tb;
     if (engines_in(memory.write_engines[REGION_BUFFER]) != dma_engines)
       fail($sformatf("OUT packets over 768 bytes ran on engines %b, all %0d expected",
                      memory.write_engines[REGION_BUFFER], dma_engines));
+  endtask
+
+  // Descriptor whose buffer starts the given number of beats before a 4 KB boundary. It
+  // lies in an error region, so the buffers of the same context may overlap.
+  function automatic void post_before_boundary(int index, int length, logic [3:0] region, int beats_before);
+    logic [39:0] base;
+    base = buffer_address(index, model.ep[index].posted, region);
+    void'(post(index, length, region, 1, 4096 - 16 * beats_before - int'(base[11:0])));
+  endfunction
+
+  // One engine made to wait a set number of bus cycles for the AXI manager. The manager
+  // holds three AR bursts (port register and a queue of two) or five AW bursts (port
+  // register and a queue of four) before it stops taking bursts. Three fillers on the other
+  // engines fill it while its first address is held for GATE cycles, and a holder on the
+  // target engine keeps that engine busy until the fillers have their grants, so the target
+  // transfer, which crosses 4 KB, goes to the target engine. When the gate opens, its first
+  // burst takes the freed place, the next filler address enters the port register and is
+  // held for the wait, and the second burst is taken exactly that many cycles after it was
+  // offered. Fillers go to the SLVERR region and the target to the DECERR region, so the
+  // IDs seen there show that the case lined up.
+  localparam int GATE = 400;
+  localparam int HOLDER_CYCLES = 200;
+
+  task automatic wait_read(int target_engine, int wait_cycles, int fillers[$], int target, int holder);
+    int holds[$];
+    int position;
+    int base;
+    request r;
+
+    foreach (fillers[i])
+      halt_endpoint(fillers[i], 1, 0);
+    halt_endpoint(target, 1, 0);
+    wait_config_done();
+    foreach (fillers[i]) begin
+      post_before_boundary(fillers[i], 32, REGION_SLVERR, 8);
+      doorbell(fillers[i]);
+    end
+    post_before_boundary(target, 48, REGION_DECERR, 1);
+    doorbell(target);
+    post_before_boundary(holder, 1024, REGION_SLVERR, 8);
+    doorbell(holder);
+    wait_mailbox();
+    wait_bus(100);
+
+    base = model.completions_seen;
+    memory.clear_engines();
+    holds = {GATE, wait_cycles, 0, 0, 0};
+    memory.hold_reads(holds);
+    position = 0;
+    for (int e = 0; e < dma_engines; e++) begin
+      if (e == target_engine) begin
+        memory.write_extra_latency = HOLDER_CYCLES;
+        r = out_request(holder, model.ep[holder].seq, 16, host_serial[holder], 0, 1);
+        host_serial[holder]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "OUT packet of the engine holder");
+      end else begin
+        halt_endpoint(fillers[position], 0, 0);
+        position++;
+      end
+      wait_bus(30);
+    end
+    memory.write_extra_latency = 0;
+    halt_endpoint(target, 0, 0);
+    wait_completions(base + 5, 3000);
+    memory.release_holds();
+    if (memory.read_engines[REGION_DECERR] != 16'(1 << target_engine) ||
+        memory.read_engines[REGION_SLVERR] != (16'((1 << dma_engines) - 1) & ~16'(1 << target_engine)))
+      fail($sformatf("wait of %0d cycles on engine %0d: the target read ran on engines %b and the fillers on %b",
+                     wait_cycles, target_engine, memory.read_engines[REGION_DECERR], memory.read_engines[REGION_SLVERR]));
+  endtask
+
+  task automatic wait_write(int target_engine, int wait_cycles, int fillers[$], int target, int holder);
+    int holds[$];
+    int position;
+    int base;
+    request r;
+
+    // Filler AW bursts: two of each crossing filler and one of the last
+    foreach (fillers[i])
+      post_before_boundary(fillers[i], 32, REGION_SLVERR, (i < 2) ? 1 : 8);
+    post_before_boundary(target, 48, REGION_DECERR, 1);
+    halt_endpoint(holder, 1, 0);
+    wait_config_done();
+    post_before_boundary(holder, 32, REGION_SLVERR, 8);
+    foreach (fillers[i])
+      doorbell(fillers[i]);
+    doorbell(target);
+    doorbell(holder);
+    wait_mailbox();
+    wait_bus(100);
+
+    base = model.completions_seen;
+    memory.clear_engines();
+    holds = {GATE, wait_cycles, 0, 0, 0, 0, 0};
+    memory.hold_writes(holds);
+    position = 0;
+    for (int e = 0; e < dma_engines; e++) begin
+      if (e == target_engine) begin
+        longint limit;
+        memory.extra_latency = HOLDER_CYCLES;
+        halt_endpoint(holder, 0, 0);
+        limit = bus_now + 200;
+        while (!memory.read_engines[REGION_SLVERR][target_engine] && bus_now < limit)
+          @(posedge clk_bus_out);
+        memory.extra_latency = 0;
+      end else begin
+        r = out_request(fillers[position], model.ep[fillers[position]].seq, 32, host_serial[fillers[position]], 0, 1);
+        host_serial[fillers[position]]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "OUT packet of a filler");
+        position++;
+      end
+    end
+    r = out_request(target, model.ep[target].seq, 48, host_serial[target], 0, 1);
+    host_serial[target]++;
+    transact(r, 2);
+    expect_answer(r, TP_ACK, 0, "OUT packet of the waiting engine");
+    wait_completions(base + 5, 3000);
+    memory.release_holds();
+    if (memory.write_engines[REGION_DECERR] != 16'(1 << target_engine) ||
+        memory.write_engines[REGION_SLVERR] != (16'((1 << dma_engines) - 1) & ~16'(1 << target_engine)))
+      fail($sformatf("wait of %0d cycles on engine %0d: the target write ran on engines %b and the fillers on %b",
+                     wait_cycles, target_engine, memory.write_engines[REGION_DECERR],
+                     memory.write_engines[REGION_SLVERR]));
+  endtask
+
+  task automatic engine_waits(int out_keys[$], int in_keys[$]);
+    for (int e = 0; e < dma_engines; e++)
+      for (int w = 1; w <= 3; w++) begin
+        wait_read(e, w, in_keys[0:2], in_keys[3], out_keys[0]);
+        wait_write(e, w, out_keys[0:2], out_keys[3], in_keys[0]);
+      end
   endtask
 
   // After the bus resets the share counts start from zero, so every page that an

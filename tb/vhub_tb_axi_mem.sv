@@ -70,6 +70,16 @@ module vhub_tb_axi_mem
   int extra_latency = 0;
   int write_extra_latency = 0;
 
+  // Address holds: while a channel has a list, each of its new valids is held for the
+  // next length of the list, in turn, before ready rises. Channel 0 is AR, 1 is AW.
+  localparam int AR = 0;
+  localparam int AW = 1;
+  int ar_holds[$];
+  int aw_holds[$];
+  int hold_next[2] = '{0, 0};
+  int hold_left[2] = '{0, 0};
+  bit hold_open[2] = '{0, 0};
+
   // Per-context ownership: one engine may have bursts outstanding on a context at a time
   int write_owner[256];
   int write_outstanding[256];
@@ -174,6 +184,39 @@ module vhub_tb_axi_mem
     end
   endfunction
 
+  function automatic void hold_reads(int lengths[$]);
+    ar_holds = lengths;
+    hold_next[AR] = 0;
+  endfunction
+
+  function automatic void hold_writes(int lengths[$]);
+    aw_holds = lengths;
+    hold_next[AW] = 0;
+  endfunction
+
+  function automatic void release_holds();
+    ar_holds.delete();
+    aw_holds.delete();
+  endfunction
+
+  function automatic bit hold_ready(int channel, bit valid);
+    bit ready;
+    if (!valid) begin
+      hold_open[channel] = 0;
+      return 0;
+    end
+    if (!hold_open[channel]) begin
+      hold_left[channel] = (channel == AR) ? ar_holds[hold_next[AR] % ar_holds.size()]
+                                           : aw_holds[hold_next[AW] % aw_holds.size()];
+      hold_next[channel]++;
+    end
+    ready = (hold_left[channel] == 0);
+    hold_open[channel] = !ready;
+    if (!ready)
+      hold_left[channel]--;
+    return ready;
+  endfunction
+
   function automatic void flush();
     write_bursts.delete();
     write_beats.delete();
@@ -184,6 +227,8 @@ module vhub_tb_axi_mem
     aw_waiting = 0;
     w_waiting = 0;
     ar_waiting = 0;
+    hold_open = '{0, 0};
+    engine_bursts.delete();
     foreach (write_owner[c]) begin
       write_owner[c] = -1;
       write_outstanding[c] = 0;
@@ -217,7 +262,10 @@ module vhub_tb_axi_mem
         fail("AR changed or fell before its handshake");
 
       // Write address
-      ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+      if (aw_holds.size() > 0)
+        ready = hold_ready(AW, awvalid === 1);
+      else
+        ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
       awready <= ready;
       aw_waiting = checking && awvalid === 1 && !ready;
       aw_last = {awid, awaddr, awlen};
@@ -232,6 +280,8 @@ module vhub_tb_axi_mem
         write_bursts.push_back(burst);
         if (awid != FETCH_ID)
           write_engines[awaddr[39:36]][awid] = 1'b1;
+        if (int'(awid) < dma_engines && awaddr[39:36] != REGION_RING)
+          log_burst(1, awid, awaddr, awlen);
         owner = int'(awaddr[35:28]);
         if (awaddr[39:36] != REGION_RING) begin
           if (write_outstanding[owner] > 0 && write_owner[owner] != int'(awid))
@@ -324,7 +374,10 @@ module vhub_tb_axi_mem
       end
 
       // Read address
-      ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+      if (ar_holds.size() > 0)
+        ready = hold_ready(AR, arvalid === 1);
+      else
+        ready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
       arready <= ready;
       ar_waiting = checking && arvalid === 1 && !ready;
       ar_last = {arid, araddr, arlen};
@@ -336,6 +389,8 @@ module vhub_tb_axi_mem
         burst.beats = int'(arlen) + 1;
         burst.due = next_edge + READ_LATENCY + extra_latency;
         read_bursts.push_back(burst);
+        if (int'(arid) < dma_engines && araddr[39:36] != REGION_RING)
+          log_burst(0, arid, araddr, arlen);
         if (arid != FETCH_ID) begin
           int owner;
           read_engines[araddr[39:36]][arid] = 1'b1;

@@ -73,6 +73,17 @@ IN payloads are taken from DRAM when the descriptor is posted. OUT payloads are 
 with DRAM at the COMPLETION, together with the bytes after the packet up to one beat past
 its end (``wstrb``), and a buffer word written more than once fails the run.
 
+Every engine burst is checked at the COMPLETION of its transfer. The memory model keeps the
+AR and AW bursts of IDs 0 to 3 in handshake order, and the COMPLETION takes the oldest ones of
+its context, because a context has one transfer at a time. A transfer of N bytes at buffer
+address A must move ``ceil(N / 16)`` beats from A in one burst, or in two when it crosses a
+4 KB boundary, the first ending at the boundary, both with one ID. N is the descriptor's
+length for IN (a failed read too), the bytes moved for OUT, and 0 for a bad descriptor or a
+zero-length packet. A bus reset drops the logged bursts, since the interrupted transfers run
+again, and a burst still logged at the end of a run fails it. For example, a 48-byte OUT
+packet into a buffer that starts 16 bytes before a boundary must give an AW of one beat
+at A and an AW of two beats at the boundary.
+
 Models
 ~~~~~~
 
@@ -96,7 +107,10 @@ Models
        on a context. It can log the context of every engine write burst in AW order, keeps
        the IDs of the engines that issued reads and writes in each address region, and can
        add latency to the read data (``extra_latency``) or to the write responses
-       (``write_extra_latency``) of the bursts accepted while it is set.
+       (``write_extra_latency``) of the bursts accepted while it is set. ``hold_reads`` and
+       ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
+       next length of the list, in turn, before its ready rises (0 takes it at once), until
+       ``release_holds``. While a list is set it replaces the random ready of that channel.
    * - mailbox
      - sends messages word by word and takes one-word events, with ``msg_out_ready`` at 1
        (70% in the error run).
@@ -233,7 +247,9 @@ Runs
        with SLVERR or DECERR, fetched while their endpoints are halted and started
        together with 200 cycles of read latency, and sixteen OUT packets of 769 to 1024
        bytes drained with write responses 200 cycles late. The AR IDs of the failed reads
-       and the AW IDs of the OUT writes must each cover every engine. Then the pool is
+       and the AW IDs of the OUT writes must each cover every engine. Then every engine
+       waits 1, 2 and 3 bus cycles for the AXI manager, for reads and for writes (Engine
+       waits at the AXI manager). Then the pool is
        filled whole, twice, and the first fill finds any page that these transfers kept: two OUT packets of 1024 bytes on each of eight endpoints (64 pages),
        an IN packet of 1024 bytes on each of twelve endpoints and four more on loans, and
        exactly 16 IN packets must be queued. The first OUT endpoint is drained, every IN
@@ -275,6 +291,111 @@ Runs
        an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
        at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
+
+Engine waits at the AXI manager
+-------------------------------
+
+The AXI manager takes an engine's burst only while its queue has room. The AR side holds three
+bursts (the port register and a queue of two) and the AW side five (the port register and a
+queue of four), so a held address fills it quickly and the engines behind it wait. The pool
+run sets up one case for every engine, every wait of 1, 2 and 3 bus cycles and both
+directions, 24 in all, each with three fillers, a holder and a target transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - reads (AR)
+     - writes (AW)
+   * - fillers, on the three other engines
+     - three IN transfers of 32 bytes, one AR each
+     - three OUT packets of 32 bytes, two of them crossing 4 KB, so five AWs
+   * - holder, on the target engine
+     - an OUT packet of 16 bytes whose write response comes 200 bus cycles late
+     - an IN transfer whose read data comes 200 bus cycles late
+   * - target
+     - IN transfer of 48 bytes from 16 bytes before a 4 KB boundary
+     - OUT packet of 48 bytes to 16 bytes before a 4 KB boundary
+   * - hold list
+     - until opened, w, 0, 0, 0
+     - until opened, w, 0, 0, 0, 0, 0
+   * - held address opened
+     - 19 + w bus cycles after the holder's write response
+     - 19 + w bus cycles after the holder's last read beat
+
+Grants go to the lowest idle engine, so the fillers and the holder are started one by one in
+engine order, with the holder in the target engine's place. The target then finds only that
+engine free when the holder ends. The first filler address is held, the other fillers fill the
+queue, and the target's first burst, offered a fixed time after the holder's last response,
+waits behind them. Opening the held address 19 + w cycles after that response makes the first
+burst wait exactly w cycles, because the freed place goes to it. In the same cycle the next
+filler address enters the port register and is held for w cycles, so the queue stays full, and
+the second burst, offered in the next cycle, is taken w cycles later too. Nothing else is
+waiting then: the fillers' bursts have all been taken, and every descriptor was fetched before
+the case started (IN contexts halted while their descriptors were fetched, OUT contexts without
+a packet until the host sends it), so the fetcher is quiet. Fillers use the SLVERR region and
+the target the DECERR region, and the run fails unless the memory saw the target on its engine
+and the fillers on the other three. The 24 cases add about 24 us to the pool run.
+
+The offset of 19 cycles was measured with the probe below and is the same for every engine and
+direction. The bench cannot see the engine's request, so a change to the engine, the arbiter
+or the context pipeline that moves it must be followed by the probe again. A first burst that
+came after the opened address moved would wait fewer cycles or none, which the histogram
+shows.
+
+The mutant of the burst length register shows why both bursts matter. Its bit 6 toggles in
+every bus cycle after the engine's check, and the check is followed by one cycle of context
+write set-up, the context write (an even number of cycles as built) and the wait. A first burst
+is therefore wrong after a wait of 0 or 2 cycles, and a second burst, loaded when the first is
+taken, after a wait of 1 or 3.
+
+``make -C tb disposition`` binds a probe into the AXI manager that counts, for every engine,
+direction and burst (first, or second at a 4 KB boundary), the bus cycles from the request
+(``burst_valid`` rising, or the cycle after a taken first burst) to ``burst_ready``.
+
+.. list-table:: Burst waits in the pool run (``make -C tb disposition OPT=-O0``, ``build/tb_probe/pool.log``)
+   :header-rows: 1
+
+   * - engine, direction
+     - first bursts waiting 0, 1, 2, 3 cycles
+     - second bursts waiting 0, 1, 2, 3 cycles
+     - bursts waiting 4 or more
+   * - 0 IN
+     - 42, 1, 1, 1
+     - 8, 1, 1, 1
+     - 0
+   * - 0 OUT
+     - 39, 1, 1, 1
+     - 14, 1, 1, 1
+     - 0
+   * - 1 IN
+     - 27, 1, 1, 1
+     - 2, 1, 1, 1
+     - 0
+   * - 1 OUT
+     - 34, 1, 1, 1
+     - 10, 1, 1, 1
+     - 0
+   * - 2 IN
+     - 27, 1, 1, 1
+     - 2, 1, 1, 1
+     - 0
+   * - 2 OUT
+     - 31, 1, 1, 1
+     - 10, 1, 1, 1
+     - 0
+   * - 3 IN
+     - 16, 1, 1, 1
+     - 0, 1, 1, 1
+     - 0
+   * - 3 OUT
+     - 30, 1, 1, 1
+     - 1, 1, 1, 1
+     - 0
+
+Every other run takes every burst at once, the errors run with 60% AXI ready and the arbiter
+run with 80% included, because a random ready never leaves three reads or five writes
+waiting, so the pool run is the only one that makes an engine wait.
 
 Rules where the specification is silent
 ---------------------------------------
@@ -431,7 +552,7 @@ Mutants
 Sign-off's mutant check on RTL commit ``7c3b4bf`` left seven survivors. Two are now caught by
 the pool run, and the other five change nothing that a run can see at the pins. The divider
 change of commit ``87f430d`` moved the timing of every run, and one mutant that the arbiter run
-caught before now survives (last row). Sign-off numbers the mutants by its draw and the
+caught before survived it (last row). The pool run's engine waits now catch it on purpose. Sign-off numbers the mutants by its draw and the
 numbers moved between runs, so the table names them by their place in the RTL.
 
 .. list-table::
@@ -468,18 +589,30 @@ numbers moved between runs, so the table names them by their place in the RTL.
        every cycle
      - order only: when the index queue is full, or after a cycle without requests, another
        of the doorbell and refill requests goes in first. The interface leaves the order of
-       fetches between contexts free, so no run can tell the two orders apart
+       fetches between contexts free, so no run can tell the two orders apart. The module
+       also picks the AXI manager's AR and AW bursts and the message port's events, so held
+       AXI addresses and a held ``msg_out_ready`` change the order of bursts and events
+       between engines, which the interface leaves free as well. A copy of the RTL with the
+       pointer loaded in every cycle passed all twelve runs, the pool run's engine waits
+       included
    * - ``vhub_packet_engine.sv`` line 570, ``~owed_now.eop_aborted`` stuck at 1
      - equivalent: the RX path reports a packet aborted only for a link reset, and the owed
        update of such a packet is then quiet (marked while ``link_down`` is 1, or stale when
        taken after it), and a quiet update queues no response
    * - ``vhub_dma_engine.sv`` line 358, bit 6 of the burst length register inverted on its
        hold path in engine 2
-     - open: bit 6 then toggles in every bus cycle after the check, so a burst is wrong (64
-       beats too many, or 0) only when the AXI manager takes it an odd number of cycles
-       after that. Before commit ``87f430d`` the arbiter run had such a burst (an AR of 67
-       beats). No run now makes engine 2 wait a cycle for the manager on purpose: random
-       AXI ready and one-page packets beside four-page ones in the pool run did not do it
+     - caught by the pool run's engine waits: bit 6 toggles in every bus cycle after the
+       check, so a first burst is wrong (64 beats too many, or 0) after a wait of 0 or 2
+       cycles and a second burst after a wait of 1 or 3 (Engine waits at the AXI manager).
+       Since the engine's context write takes an even number of cycles, a copy of the RTL
+       with this mutant fails the pool run in its first phase, on a burst taken at once
+       (``AR burst of 65 beats``). A copy that inverts the bit only in the cycles in which
+       engine 2 waits for the manager passed all twelve runs of the bench without the
+       engine waits, and fails the pool run with them in the case of engine 2 and a read
+       wait of 1: ``AR burst at 9650002ff0 of 65 beats crosses 4 KB``, then ``context 101
+       index 8: 48 bytes at 9650002ff0 moved by bursts [AR ID 2 at 9650002ff0 of 65 beats,
+       AR ID 2 at 9650003000 of 66 beats], expected [AR at 9650002ff0 of 1 beats, AR at
+       9650003000 of 2 beats]``
 
 The corners run failed on the frozen RTL with its case of an OUT endpoint disabled while a
 zero-length packet is queued. The message port freed ``pages_for(0)``, one page, at the
@@ -509,9 +642,12 @@ one log per run there. A manual build from the project root is::
 
 All twelve runs together take about 5 s of CPU time on the RTL.
 
-``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with three probes
+``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with four probes
 bound into the design and runs the twelve runs with ``+seed=1``. The probes print the longest
 disposition latency of the packet engine (and of the headers that waited for an update of
-their own context), the peak of the RX path's payload FIFO and the longest lock that a bus
-requester held in the context pipeline. They reach inside the design, so they stay out of the
-sign-off bench. With ``OPT=-O0`` the build takes about two minutes.
+their own context), the peak of the RX path's payload FIFO, the longest lock that a bus
+requester held in the context pipeline and, at the end of each log, the histogram of engine
+burst waits at the AXI manager (``grep "burst waits" build/tb_probe/pool.log``). They reach
+inside the design, so they stay out of the sign-off bench. With ``OPT=-O0`` the build takes
+about two minutes. ``BUILD=...`` and ``PROBE_BUILD=...`` move either build, for example to
+build a copy of the RTL with a mutant (``RTL=...``) beside the released one.

@@ -2178,18 +2178,31 @@ module vhub_tb;
     void'(post(index, length, region, 1, 4096 - 16 * beats_before - int'(base[11:0])));
   endfunction
 
-  // One engine made to wait a set number of bus cycles for the AXI manager. The manager
-  // holds three AR bursts (port register and a queue of two) or five AW bursts (port
-  // register and a queue of four) before it stops taking bursts. Three fillers on the other
-  // engines fill it while its first address is held for GATE cycles, and a holder on the
-  // target engine keeps that engine busy until the fillers have their grants, so the target
-  // transfer, which crosses 4 KB, goes to the target engine. When the gate opens, its first
-  // burst takes the freed place, the next filler address enters the port register and is
-  // held for the wait, and the second burst is taken exactly that many cycles after it was
-  // offered. Fillers go to the SLVERR region and the target to the DECERR region, so the
-  // IDs seen there show that the case lined up.
-  localparam int GATE = 400;
+  // Engine waits at the AXI manager. Three fillers on the other engines fill the manager's
+  // queue behind an address that we hold, and a holder keeps the target engine busy until the
+  // fillers have their grants. Opening the held address OPEN_DELAY + w bus cycles after the
+  // holder's last response makes the target's first burst wait exactly w cycles (OPEN_DELAY
+  // was measured with the wait probe, the case being the same for every engine). The next filler
+  // address then enters the port register, held for w cycles, and the second burst, offered
+  // in the next cycle, waits w cycles as well.
+  localparam int GATE = 2000;
   localparam int HOLDER_CYCLES = 200;
+  localparam int OPEN_DELAY = 19;
+
+  // Opens the held address a set number of bus cycles after the holder's last response
+  task automatic open_after_holder(int channel, int engine, int cycles);
+    longint limit;
+    limit = bus_now + 2000;
+    if (channel == memory.AR)
+      while (!(axi_bvalid === 1 && axi_bready === 1 && axi_bid == 4'(engine)) && bus_now < limit)
+        @(posedge clk_bus_out);
+    else
+      while (!(axi_rvalid === 1 && axi_rready === 1 && axi_rlast === 1 && axi_rid == 4'(engine)) && bus_now < limit)
+        @(posedge clk_bus_out);
+    repeat (cycles)
+      @(posedge clk_bus_out);
+    memory.open_hold(channel);
+  endtask
 
   task automatic wait_read(int target_engine, int wait_cycles, int fillers[$], int target, int holder);
     int holds[$];
@@ -2232,6 +2245,7 @@ module vhub_tb;
     end
     memory.write_extra_latency = 0;
     halt_endpoint(target, 0, 0);
+    open_after_holder(memory.AR, target_engine, OPEN_DELAY + wait_cycles);
     wait_completions(base + 5, 3000);
     memory.release_holds();
     if (memory.read_engines[REGION_DECERR] != 16'(1 << target_engine) ||
@@ -2286,6 +2300,7 @@ module vhub_tb;
     host_serial[target]++;
     transact(r, 2);
     expect_answer(r, TP_ACK, 0, "OUT packet of the waiting engine");
+    open_after_holder(memory.AW, target_engine, OPEN_DELAY + wait_cycles);
     wait_completions(base + 5, 3000);
     memory.release_holds();
     if (memory.write_engines[REGION_DECERR] != 16'(1 << target_engine) ||

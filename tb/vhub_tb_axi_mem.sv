@@ -194,6 +194,11 @@ module vhub_tb_axi_mem
     hold_next[AW] = 0;
   endfunction
 
+  // Ends the hold of the address now in the port register: ready rises at the next falling edge
+  function automatic void open_hold(int channel);
+    hold_left[channel] = 0;
+  endfunction
+
   function automatic void release_holds();
     ar_holds.delete();
     aw_holds.delete();

@@ -584,7 +584,9 @@ numbers moved between runs, so the table names them by their place in the RTL.
        every cycle with one, so it differs from the true pointer exactly in the odd core
        cycles counted from the core reset. The TX path takes hub answers only at link
        phase 2, every 4 core cycles from the reset, and during a link reset it drops what
-       it takes
+       it takes. A held ``link_tx_ready`` only moves the take to a later link cycle, still at
+       phase 2. A copy of the RTL with this mutant passed all twelve runs, whose errors and
+       corners runs hold ``link_tx_ready``
    * - ``vhub_axi_round_robin.sv`` line 25, the descriptor fetcher's push pointer updated in
        every cycle
      - order only: when the index queue is full, or after a cycle without requests, another
@@ -640,7 +642,8 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All twelve runs together take about 5 s of CPU time on the RTL.
+All twelve runs together take about 5 s of CPU time on the RTL (``rtl_simulation_s`` of 4.7 s
+in ``signoff run signoff/vhub.toml --only lock,design,bench``, the pool run 1.1 s of it).
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with four probes
 bound into the design and runs the twelve runs with ``+seed=1``. The probes print the longest

@@ -32,10 +32,13 @@ $(TESTS): build
 run: $(TESTS)
 
 # Disposition latency: every run again with a probe bound into the packet engine. The
-# probe reaches inside the design, so it stays out of the sign-off bench.
+# probe reaches inside the design, so it stays out of the sign-off bench. A failed design
+# assertion is printed but does not end the run, so that the probes still report.
 PROBE_BUILD ?= $(ROOT)/build/tb_probe
 PROBE := $(ROOT)/tb/vhub_tb_disposition_probe.sv $(ROOT)/tb/vhub_tb_peak_probe.sv \
          $(ROOT)/tb/vhub_tb_disposition_bind.sv
+PROBE += $(ROOT)/tb/vhub_tb_hold_probe.sv $(ROOT)/tb/vhub_tb_loss_probe.sv $(ROOT)/tb/vhub_tb_pages_probe.sv \
+         $(ROOT)/tb/vhub_tb_hold_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)
@@ -46,6 +49,6 @@ $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 
 disposition: $(PROBE_BUILD)/obj/Vvhub_tb
 	@cd $(ROOT) && $(foreach test,$(TESTS),\
-	  $(PROBE_BUILD)/obj/Vvhub_tb +test=$(test) $(ARGS_$(test)) +seed=1 +period_ns=$(PERIOD) \
+	  $(PROBE_BUILD)/obj/Vvhub_tb +test=$(test) $(ARGS_$(test)) +seed=1 +period_ns=$(PERIOD) +verilator+error+limit+100 \
 	    > $(PROBE_BUILD)/$(test).log 2>&1; \
-	  echo "$(test): $$(grep -E 'disposition latency|peak level|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)
+	  echo "$(test): $$(grep -E 'disposition latency|peak level|lock hold|read wait|words refused|free pages|late dispositions|%Error:|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)

@@ -506,6 +506,16 @@ module vhub_tb;
           doorbell(k);
         end
 
+  // Doorbells on one context whenever the mailbox is idle
+  int doorbell_key = -1;
+  int doorbell_count = 0;
+
+  always @(posedge clk_bus_out)
+    if (doorbell_key >= 0 && !bus_down_pins && mailbox.idle()) begin
+      doorbell(doorbell_key);
+      doorbell_count++;
+    end
+
   // Host: single requests
   int request_count = 0;
 
@@ -610,6 +620,7 @@ module vhub_tb;
   int host_depth = 3;
   bit host_running = 0;
   int host_next = 0;
+  int host_first_key = -1;
   longint host_packets_in[KEYS];
   longint host_packets_out[KEYS];
   request host_resend[KEYS][$];
@@ -788,15 +799,21 @@ module vhub_tb;
       for (int k = 0; k < KEYS; k++)
         if (stream_on[k])
           host_collect(k);
-      if (host.queued_words() < 3 && host_open_total() < ((host_window_override > 0) ? host_window_override : host_window))
-        for (int step = 0; step < KEYS; step++) begin
+      if (host.queued_words() < 3 && host_open_total() < ((host_window_override > 0) ? host_window_override : host_window)) begin
+        // A favoured key goes first half of the time, so its packets often follow each other
+        bit issued;
+        issued = 0;
+        if (host_first_key >= 0 && stream_on[host_first_key] && $urandom_range(1) == 0)
+          issued = host_issue(host_first_key);
+        for (int step = 0; step < KEYS && !issued; step++) begin
           int k;
           k = (host_next + step) % KEYS;
           if (stream_on[k] && host_issue(k)) begin
             host_next = (k + 1) % KEYS;
-            break;
+            issued = 1;
           end
         end
+      end
     end
 
   task automatic stream_stop_and_drain(int limit_cycles);
@@ -1426,6 +1443,90 @@ module vhub_tb;
     wait_out_drained(2000);
   endtask
 
+  // Late dispositions. Context 2 takes OUT packets of 600 bytes (75 payload words) while
+  // five other OUT endpoints take 8-byte packets, and the host sends on context 2 first
+  // half of the time, so that its packets often follow each other and a header finds the
+  // report of the packet before still owed. The short packets leave port P a queue of
+  // headers and owed reports of other contexts, and a stream of doorbells on context 2
+  // keeps the message port and the descriptor fetcher taking its lock. A long packet that
+  // loses a payload word to a late disposition must be answered with ACK with retry and
+  // then be accepted whole when it is sent again. The pool is filled exactly afterwards,
+  // so a page that any of them lost shows.
+  task automatic late_dispositions(int in_keys[$]);
+    int others[5] = '{34, 66, 98, 162, 194};
+    int out_keys[$];
+    int key;
+    int serial_start;
+    int accepted_start;
+    int retries_start;
+    request r;
+    bit accepted;
+
+    key = 2;
+    foreach (others[i])
+      enable_endpoint(others[i], 1024);
+    configure(32 * 6 + 8, 1, 64, accepted);
+    if (accepted)
+      fail("bench: the OUT share was not full");
+    foreach (keep_posted[k])
+      keep_posted[k] = 0;
+    wait_out_drained(4000);
+
+    serial_start = host_serial[key];
+    accepted_start = model.ep[key].out_accepted;
+    retries_start = model.late_retries;
+    model.ep[key].late_retry = 1;
+    keep_posted[key] = 4;
+    keep_length[key] = 1024;
+    foreach (others[i]) begin
+      keep_posted[others[i]] = 8;
+      keep_length[others[i]] = 1024;
+    end
+    firmware_on = 1;
+    stream_start(key, 600);
+    foreach (others[i])
+      stream_start(others[i], 8);
+    host_first_key = key;
+    host_running = 1;
+    doorbell_key = key;
+    doorbell_count = 0;
+    wait_link(3000);
+    doorbell_key = -1;
+    host_first_key = -1;
+    stream_stop_and_drain(2000);
+    wait_mailbox();
+    wait_out_drained(4000);
+
+    // Packets answered with retry and not yet sent again
+    while (host_resend[key].size() > 0) begin
+      r = out_request(key, model.ep[key].seq, host_resend[key][0].payload.size(), host_resend[key][0].serial, 0, 1);
+      void'(host_resend[key].pop_front());
+      transact(r, 60);
+      expect_answer(r, TP_ACK, 0, "OUT sent again after ACK with retry");
+    end
+    wait_out_drained(4000);
+    $display("late dispositions: %0d packets of 600 bytes on context %0d, %0d answered with ACK with retry, %0d doorbells",
+             host_serial[key] - serial_start, key, model.late_retries - retries_start, doorbell_count);
+    if (model.ep[key].out_accepted - accepted_start != host_serial[key] - serial_start)
+      fail($sformatf("context %0d: %0d packets sent, %0d accepted", key, host_serial[key] - serial_start,
+                     model.ep[key].out_accepted - accepted_start));
+    model.ep[key].late_retry = 0;
+
+    // Every IN endpoint read out, the OUT descriptors left by the firmware dropped with a
+    // disable, then every share of the pool in use at once
+    foreach (keep_posted[k])
+      keep_posted[k] = 0;
+    firmware_on = 0;
+    wait_bus(200);
+    drain_in_all(in_keys, 20000);
+    out_keys = '{2, 130, 210, 34, 66, 98, 162, 194};
+    foreach (out_keys[i]) begin
+      configure(out_keys[i], 0, 1024, accepted);
+      enable_endpoint(out_keys[i], 1024);
+    end
+    fill_pool(out_keys, in_keys);
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1586,6 +1687,9 @@ module vhub_tb;
     stream_stop_and_drain(2000);
     wait_out_drained(4000);
     firmware_on = 0;
+
+    late_dispositions({in_group[0], in_group[1], in_group[2], in_group[3], in_group[4], in_group[5], in_group[6],
+                       in_group[7], 131, 133, 163, 165});
   endtask
 
   // Hub emulation

@@ -10,7 +10,12 @@ bind vhub_packet_engine vhub_tb_disposition_probe u_disposition_probe (
   .lookup_valid    (lookup_valid),
   .lookup_word0    (lookup.word0),
   .lookup_disp_due (lookup.disp_due),
-  .owed_blocks     (owed_blocks)
+  .owed_blocks     (owed_blocks),
+  .owed_full       (owed_full),
+  .lookup_index    (lookup.index),
+  .take_header     (take_header),
+  .take_eop        (take_eop),
+  .eop_valid       (eop_valid)
 );
 
 bind vhub_rx_path vhub_tb_peak_probe #(

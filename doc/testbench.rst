@@ -196,7 +196,16 @@ Runs
        1,000 of 8-byte packets, whose second header of a pair arrives before the end of
        the first is applied, and six
        OUT transfers on context 210 (device 6) come before the loan case, which must still
-       find its loans.
+       find its loans. Last, late dispositions for 3,000 link cycles: OUT packets of 600
+       bytes on context 2, sent first half of the time so that two often follow each other,
+       8-byte packets on five more OUT endpoints (contexts 34, 66, 98, 162 and 194, which
+       fill the OUT share, so an EP_CONFIG beyond it must be refused), and a DOORBELL on
+       context 2 whenever the mailbox is idle. A packet of context 2 answered with ACK with
+       retry is sent again and must then be accepted, every packet sent on context 2 must be
+       accepted exactly once, and the IN endpoints are then read out, the OUT endpoints
+       disabled and enabled again, and the pool filled as in the pool run, so that a page
+       lost by a retried packet shows. On the released RTL the RX path's assertion "payload
+       FIFO overflow" stops this run at 64.3 us (see the units document, Receive path).
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -297,6 +306,10 @@ The model applies these rules, which the interface specification does not state:
   packets in every share at once (``+last_loan_length=N`` shortens the last loan packet).
 * In a group of 16 contexts that become eligible together, each is granted once before any
   is granted twice, which is what the specification's round robin gives.
+* In the late-disposition case of the review run, a good OUT packet of more than 64 bytes on
+  context 2 may be answered with ACK with retry (``seq = S``, ``nump`` as for a payload
+  error), as the units document gives for a disposition that comes too late. The model then
+  takes the packet back out of the queue, and the host sends it again.
 
 Figures
 -------
@@ -509,9 +522,14 @@ one log per run there. A manual build from the project root is::
 
 All twelve runs together take about 5 s of CPU time on the RTL.
 
-``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with three probes
-bound into the design and runs the twelve runs with ``+seed=1``. The probes print the longest
-disposition latency of the packet engine (and of the headers that waited for an update of
-their own context), the peak of the RX path's payload FIFO and the longest lock that a bus
-requester held in the context pipeline. They reach inside the design, so they stay out of the
-sign-off bench. With ``OPT=-O0`` the build takes about two minutes.
+``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
+into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design
+assertion (``+verilator+error+limit+100``) so that the probes still report. The probes print
+the longest disposition latency of the packet engine (also for the headers that waited for an
+update of their own context) and the number later than 29 core cycles, the peak of the RX
+path's payload FIFO and the words it refused, the longest lock of each bus requester in the
+context pipeline, the waits of port P reads, and the pool's free pages at the end.
+``+hold_trace_from=N +hold_trace_to=M`` prints every context access and packet engine step in
+that window of core cycles. The probes reach inside the design, so they stay out of the
+sign-off bench. With ``OPT=-O0`` the build takes about two minutes and the twelve runs 41 s;
+with the default ``-O2`` the build takes 15 minutes.

@@ -98,24 +98,202 @@ The disposition comes 7 core cycles after ``hdr_valid`` when the packet engine i
 port P answers at once. Otherwise the header first waits for the context operations ahead of
 it. Each takes 6 cycles of port P, plus a bus issue cycle and a lock that a bus requester may
 hold on its index, at most ``L`` cycles from the issue of the requester's read to the issue
-of its write-back. The header's own read can wait for the same two. A header for a context
-that owes no end-of-packet update waits only for the operation in progress, which gives
-``15 + 2L`` core cycles after ``hdr_valid``. A header whose context still owes the
-end-of-packet update of an earlier packet also waits for the owed updates up to that one, at
-most two since the packet engine keeps two, which gives ``29 + 4L``.
+of its write-back. The header's own read can wait for the same two. With ``K`` operations
+ahead of the header, the one in progress included, the disposition comes at most
+``8 + L + K(7 + L)`` core cycles after ``hdr_valid``. A header that finds only the operation
+in progress ahead of it gets ``15 + 2L``, and one that also waits for two owed end-of-packet
+updates gets ``29 + 4L``. A port P read also needs room in the free queue (``read_room``),
+which no bench run has had to wait for.
+
+We bound ``L`` from the RTL. A bus read is issued in bus phase 0. A plain read answers on the
+shared bus response at the second bus edge after its issue, 4 core cycles later. A read with
+walk or alloc answers at the first bus edge after the page unit has walked or taken its
+pages, one page a core cycle. That is 6 core cycles after the issue for a one-page walk, 8
+for a walk of two or three pages or an allocation of one or two, and 10 for a walk of four
+pages or an allocation of three or four. The requester then spends whole bus cycles (the DMA
+engine checks the descriptor for one and prepares the write for one, the fetcher and the
+message port only prepare it) and presents its write-back, which the pipeline sees in the
+next phase 0, picks in phase 1 and issues in the phase 0 after. No requester waits on a pin
+while it holds a lock, because the AXI bursts, the completion event, the refill request, the
+doorbell and CONFIG_DONE all come after the write-back.
+
+Write-backs are issued one per bus cycle, the lowest requester number first, so each one
+that goes first costs a waiting write-back 2 core cycles. No read is issued while a
+write-back waits, so only requesters that already hold a lock can go first. Reads are issued
+one per bus cycle and not while the page unit is busy, so at most four locks besides the
+waiting one are held when it is presented. An engine's start write-back meets others only
+when its walk or allocation answers in phase 1. The read issued right after it then presents
+its write-back in the same bus cycle, and the reads of the next two bus cycles keep lower
+write-backs coming, so engine 3 can wait for the completion write-backs of the three other
+engines. With the four engines as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester (number)
+     - read
+     - hold alone
+     - write-backs that can go first
+     - longest hold
+   * - DMA engine (0 to 3), transfer start
+     - walk (OUT) or alloc (IN), 1 to 4 pages
+     - 12 to 16
+     - one per lower-numbered engine
+     - 22 (engine 3)
+   * - DMA engine (0 to 3), completion
+     - plain
+     - 8
+     - one per lower-numbered engine
+     - 14 (engine 3)
+   * - descriptor fetcher (14)
+     - plain
+     - 8
+     - 4 (the engines)
+     - 16
+   * - message port (15)
+     - plain
+     - 8
+     - 4 (engines and fetcher)
+     - 16
+
+So ``L = 22`` core cycles (``16 + 2(DMA_ENGINES - 1)`` in general), and the two bounds above
+are 59 and 117 core cycles. Two cases lie outside the table. A bus reset ends every hold,
+because ``bus_down`` drops the bus locks in its first cycle and no bus request is issued
+while it lasts. An allocation can also wait for port B of the allocator while the free map is
+empty, which needs every page of the pool in use or on its way back through the free queue.
+That queue holds at most 8 chains of up to 4 pages and the chain being freed, and it drains
+one page a core cycle because no walk can start during the allocation, so the wait is at most
+about 36 core cycles and ``L`` stays below 60 in that case. No hold waits on a port that the
+outside controls.
 
 The payload FIFO keeps its last entry for a packet's end, so a disposition later than 29
-core cycles after ``hdr_valid`` loses the eighth payload word of a long packet, which
-arrives 31 cycles after ``hdr_valid`` and finds the seven other entries full. The packet is
-then answered with ACK with retry. Both bounds pass 29 cycles once locks last longer than 7
-cycles, so the FIFO is safe only as long as long locks, a busy port P and a long packet do
-not meet. ``make -C tb disposition`` runs the twelve bench runs with probes bound into the
-packet engine, the RX path and the context pipeline. At seed 1 the longest disposition was
-17 core cycles, for one of the two headers that waited for an update of their own context
-(review run, 8-byte OUT packets back to back on contexts 2 and 130), and 15 for the others
-(workload, review and reset_link runs). The payload FIFO held at most 4 words, and the
-longest bus lock lasted 18 core cycles. The corners run stops at a pool assertion on the
-frozen RTL (see the testbench document), so it gave no figures.
+core cycles after ``hdr_valid`` loses the eighth payload word of a packet of more than eight
+payload words, which arrives 31 cycles after ``hdr_valid`` and finds the seven other entries
+full. The RX path then ends the packet with its error flag, the packet engine answers ACK with
+retry and frees its pages, and the RX path's assertion "payload FIFO overflow" fails. Even
+``15 + 2L`` passes 29 cycles once locks last longer than 7 cycles, and ``K`` is not limited
+to 3. A data header whose own context owes nothing still waits for the oldest owed update of
+any context while the packet engine keeps two, and it waits for every header ahead of it.
+Counting the operation in progress, up to four headers ahead (the lookup register and three
+FIFO entries) and up to six owed updates due before it, ``K`` reaches 11, which gives
+``85 + 12L`` = 349 core cycles.
+
+The review run lines this up (see the testbench document): OUT packets of 600 bytes on
+context 2, often two in a row, among 8-byte packets on five other endpoints, with a stream of
+doorbells on context 2. At seed 1 a header of context 2, whose context owed no update, found
+four operations ahead of it: the header of context 162 waiting 12 cycles for the lock of
+engine 2's transfer start, the owed update of context 98, the header of context 194 waiting
+for room among the owed updates, and the owed update of context 162. Its own read then waited
+6 cycles for the message port's lock on context 2. The disposition came 33 core cycles after
+``hdr_valid``, the FIFO refused the eighth word and the assertion stops the run. When the run
+goes on past the assertion, the packet is answered with ACK with retry, is accepted whole when
+sent again, and the pool fills exactly afterwards. This is a fault of the released RTL and is
+not fixed here.
+
+``make -C tb disposition`` runs the twelve bench runs with probes bound into the packet
+engine, the RX path, the allocator and the context pipeline, and lets each run go on past a
+failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - headers
+     - longest disposition
+     - later than 29
+     - FIFO peak
+     - words refused
+     - longest lock
+   * - workload
+     - 53
+     - 15
+     - 0
+     - 4
+     - 0
+     - 16
+   * - latency
+     - 4
+     - 7
+     - 0
+     - 2
+     - 0
+     - 14
+   * - errors
+     - 19
+     - 13
+     - 0
+     - 3
+     - 0
+     - 16
+   * - review
+     - 419
+     - 33
+     - 1
+     - 7
+     - 1
+     - 18
+   * - hub
+     - 28
+     - 7
+     - 0
+     - 1
+     - 0
+     - 14
+   * - arbiter
+     - 118
+     - 7
+     - 0
+     - 2
+     - 0
+     - 16
+   * - pool
+     - 86
+     - 7
+     - 0
+     - 2
+     - 0
+     - 18
+   * - reset_link
+     - 34
+     - 15
+     - 0
+     - 4
+     - 0
+     - 16
+   * - reset_bus
+     - 49
+     - 7
+     - 0
+     - 2
+     - 0
+     - 18
+   * - reset_core
+     - 39
+     - 13
+     - 0
+     - 3
+     - 0
+     - 16
+   * - reset_all
+     - 30
+     - 7
+     - 0
+     - 2
+     - 0
+     - 16
+   * - corners
+     - 32
+     - 7
+     - 0
+     - 2
+     - 0
+     - 18
+
+Dispositions and locks are in core cycles. The headers counted are those that owe a
+disposition. In the review run two headers waited for an update of their own context, at
+most 17 cycles. The longest holds per requester were 18 for the engines, 12 for the fetcher
+(arbiter run) and 12 for the message port (corners run), all within the table above. The corners run
+passes since commit ``b7123c6``.
 
 End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),
 ``eop_first_page[6:0]``, ``eop_page_count[2:0]`` (pages taken), ``eop_length[10:0]`` (bytes

@@ -22,7 +22,5 @@ bind vhub_rx_path vhub_tb_loss_probe u_loss_probe (
 );
 
 bind vhub_pool_allocator vhub_tb_pages_probe u_pages_probe (
-  .clk       (clk),
-  .reset     (reset),
   .free_pages(free_pages)
 );

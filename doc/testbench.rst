@@ -197,7 +197,9 @@ Runs
        the first is applied, and six
        OUT transfers on context 210 (device 6) come before the loan case, which must still
        find its loans. Last, late dispositions for 3,000 link cycles: OUT packets of 600
-       bytes on context 2, sent first half of the time so that two often follow each other,
+       bytes on context 2, sent first a quarter of the time by a fixed sequence (not
+       ``$urandom``, so the simulator's seed changes nothing) so that two sometimes follow
+       each other and sometimes come after a run of short packets,
        8-byte packets on five more OUT endpoints (contexts 34, 66, 98, 162 and 194, which
        fill the OUT share, so an EP_CONFIG beyond it must be refused), and a DOORBELL on
        context 2 whenever the mailbox is idle. A packet of context 2 answered with ACK with
@@ -205,7 +207,7 @@ Runs
        accepted exactly once, and the IN endpoints are then read out, the OUT endpoints
        disabled and enabled again, and the pool filled as in the pool run, so that a page
        lost by a retried packet shows. On the released RTL the RX path's assertion "payload
-       FIFO overflow" stops this run at 64.3 us (see the units document, Receive path).
+       FIFO overflow" stops this run at 67.2 us (see the units document, Receive path).
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the

@@ -621,6 +621,14 @@ module vhub_tb;
   bit host_running = 0;
   int host_next = 0;
   int host_first_key = -1;
+  int unsigned first_state = 0;
+
+  // A fixed sequence rather than $urandom, so that the order of the packets does not
+  // change with the simulator's seed
+  function automatic bit first_turn();
+    first_state = first_state * 1664525 + 1013904223;
+    return first_state[31:30] == 2'd0;
+  endfunction
   longint host_packets_in[KEYS];
   longint host_packets_out[KEYS];
   request host_resend[KEYS][$];
@@ -800,10 +808,11 @@ module vhub_tb;
         if (stream_on[k])
           host_collect(k);
       if (host.queued_words() < 3 && host_open_total() < ((host_window_override > 0) ? host_window_override : host_window)) begin
-        // A favoured key goes first half of the time, so its packets often follow each other
+        // A favoured key goes first a quarter of the time, so that its packets sometimes follow
+        // each other and sometimes come after a run of other packets
         bit issued;
         issued = 0;
-        if (host_first_key >= 0 && stream_on[host_first_key] && $urandom_range(1) == 0)
+        if (host_first_key >= 0 && stream_on[host_first_key] && first_turn())
           issued = host_issue(host_first_key);
         for (int step = 0; step < KEYS && !issued; step++) begin
           int k;
@@ -1444,11 +1453,13 @@ module vhub_tb;
   endtask
 
   // Late dispositions. Context 2 takes OUT packets of 600 bytes (75 payload words) while
-  // five other OUT endpoints take 8-byte packets, and the host sends on context 2 first
-  // half of the time, so that its packets often follow each other and a header finds the
-  // report of the packet before still owed. The short packets leave port P a queue of
-  // headers and owed reports of other contexts, and a stream of doorbells on context 2
-  // keeps the message port and the descriptor fetcher taking its lock. A long packet that
+  // five other OUT endpoints take 8-byte packets. The host sends on context 2 first a
+  // quarter of the time, so that its packets sometimes follow each other (a header then
+  // finds the report of the packet before still owed) and sometimes come after a run of
+  // short packets, which leave port P a queue of headers and owed reports of other
+  // contexts. A stream of doorbells on context 2 keeps the message port and the descriptor
+  // fetcher taking its lock. The sequence of host choices is fixed (state 8), and with it
+  // one header at 67.2 us gets its disposition 33 core cycles late on the released RTL. A long packet that
   // loses a payload word to a late disposition must be answered with ACK with retry and
   // then be accepted whole when it is sent again. The pool is filled exactly afterwards,
   // so a page that any of them lost shows.
@@ -1487,6 +1498,7 @@ module vhub_tb;
     foreach (others[i])
       stream_start(others[i], 8);
     host_first_key = key;
+    first_state = 8;
     host_running = 1;
     doorbell_key = key;
     doorbell_count = 0;

@@ -178,17 +178,17 @@ Counting the operation in progress, up to four headers ahead (the lookup registe
 FIFO entries) and up to six owed updates due before it, ``K`` reaches 11, which gives
 ``85 + 12L`` = 349 core cycles.
 
-The review run lines this up (see the testbench document): OUT packets of 600 bytes on
-context 2, often two in a row, among 8-byte packets on five other endpoints, with a stream of
-doorbells on context 2. At seed 1 a header of context 2, whose context owed no update, found
-four operations ahead of it: the header of context 162 waiting 12 cycles for the lock of
-engine 2's transfer start, the owed update of context 98, the header of context 194 waiting
-for room among the owed updates, and the owed update of context 162. Its own read then waited
-6 cycles for the message port's lock on context 2. The disposition came 33 core cycles after
-``hdr_valid``, the FIFO refused the eighth word and the assertion stops the run. When the run
-goes on past the assertion, the packet is answered with ACK with retry, is accepted whole when
-sent again, and the pool fills exactly afterwards. This is a fault of the released RTL and is
-not fixed here.
+The review run lines this up (see the testbench document) with OUT packets of 600 bytes on
+context 2 among 8-byte packets on five other endpoints and a stream of doorbells on context 2.
+At 67.2 us a header of context 2, whose context owed no update, found four operations ahead
+of it: the header of context 162, whose read waited 8 cycles for the descriptor fetcher's
+lock, the owed update of context 98, the header of context 194 waiting for room among the
+owed updates, and the owed update of context 162. Its own read then waited 6 cycles for
+engine 1, which held context 2 for 14 cycles at the start of a transfer. The disposition came
+31 core cycles after ``hdr_valid``, the FIFO refused the eighth word, and the assertion stops
+the run. When the run goes on past the assertion, the packet is answered with ACK with retry,
+is accepted whole when sent again, and the pool fills exactly afterwards. This is a fault of
+the released RTL and is not fixed here.
 
 ``make -C tb disposition`` runs the twelve bench runs with probes bound into the packet
 engine, the RX path, the allocator and the context pipeline, and lets each run go on past a
@@ -226,9 +226,9 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 0
      - 16
    * - review
-     - 419
+     - 447
      - 33
-     - 1
+     - 8
      - 7
      - 1
      - 18
@@ -290,8 +290,9 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 18
 
 Dispositions and locks are in core cycles. The headers counted are those that owe a
-disposition. In the review run two headers waited for an update of their own context, at
-most 17 cycles. The longest holds per requester were 18 for the engines, 12 for the fetcher
+disposition. In the review run seven of the eight late dispositions, up to 33 cycles, went to
+8-byte packets, which cannot lose a word, and two headers waited for an update of their own
+context, at most 17 cycles. The longest holds per requester were 18 for the engines, 12 for the fetcher
 (arbiter run) and 12 for the message port (corners run), all within the table above. The corners run
 passes since commit ``b7123c6``.
 

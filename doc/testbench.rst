@@ -522,7 +522,9 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All twelve runs together take about 5 s of CPU time on the RTL.
+All twelve runs together take about 5 s of CPU time on the RTL. The review run's
+late-disposition case, run to its end, adds 72 us of simulated time to that run (61 to 133
+us), about 0.7 s at the speed of sign-off's build (103 us/s).
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
 into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design

@@ -126,10 +126,13 @@ Known weaknesses, found by the models, the benches or by reasoning:
   that. The cycle bound (65,408 core cycles) is checked only by the bench.
 * Five mutants survive (29 of 30, 16 of 20 control), each with a written reason why no run
   can tell it apart or what a run would need (`doc/testbench.rst`).
-* A header's disposition can take up to 29 + 4L core cycles (L the longest bus lock), more
-  than the 29 cycles that the 8-word payload FIFO absorbs once locks exceed 7 cycles (18
-  seen); the eighth word of a long packet would then be lost and the packet answered with an
-  ACK retry. No run lines this up on purpose.
+* A header's disposition can come later than the 29 core cycles that the 8-word payload FIFO
+  absorbs. It waits for every port P operation ahead of it (up to 11), and each can wait for
+  a bus lock of up to 22 core cycles (`doc/units.rst`, Receive path). The review run lines
+  this up: at 67.2 us a 600-byte packet gets its disposition 31 core cycles after its header,
+  the FIFO refuses its eighth word and the RX path's assertion stops the run, so the bench
+  fails on the released RTL. Past the assertion the packet is answered with ACK with retry
+  and accepted when sent again, and no page is lost.
 * The packet engine answers every request only while the host keeps at most 10 open; a
   response beyond that is dropped (stated in the interface specification).
 * The hub drops PING on endpoints 2 to 15, a reduced rule of this design.

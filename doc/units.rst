@@ -156,10 +156,11 @@ engines. With the four engines as built:
      - 4 (engines and fetcher)
      - 16
 
-So ``L = 22`` core cycles (``16 + 2(DMA_ENGINES - 1)`` in general), and the two bounds above
-are 59 and 117 core cycles. Two cases lie outside the table. A bus reset ends every hold,
-because ``bus_down`` drops the bus locks in its first cycle and no bus request is issued
-while it lasts. An allocation can also wait for port B of the allocator while the free map is
+So ``L = 22`` core cycles, and the two bounds above are 59 and 117 core cycles. With more
+engines no more than four write-backs can go first, so ``L`` would be at most 24.
+
+Two cases lie outside the table. A bus reset ends every hold, because ``bus_down`` drops the
+bus locks in its first cycle and no bus request is issued while it lasts. An allocation can also wait for port B of the allocator while the free map is
 empty, which needs every page of the pool in use or on its way back through the free queue.
 That queue holds at most 8 chains of up to 4 pages and the chain being freed, and it drains
 one page a core cycle because no walk can start during the allocation, so the wait is at most

@@ -128,7 +128,7 @@ Known weaknesses, found by the models, the benches or by reasoning:
   can tell it apart or what a run would need (`doc/testbench.rst`).
 * A header's disposition can come later than the 29 core cycles that the 8-word payload FIFO
   absorbs. It waits for every port P operation ahead of it (up to 11), and each can wait for
-  a bus lock of up to 22 core cycles (`doc/units.rst`, Receive path). The review run lines
+  a bus lock of up to 22 core cycles (units document, Receive path). The review run lines
   this up: at 67.2 us a 600-byte packet gets its disposition 31 core cycles after its header,
   the FIFO refuses its eighth word and the RX path's assertion stops the run, so the bench
   fails on the released RTL. Past the assertion the packet is answered with ACK with retry

@@ -160,9 +160,10 @@ So ``L = 22`` core cycles, and the two bounds above are 59 and 117 core cycles. 
 engines no more than four write-backs can go first, so ``L`` would be at most 24.
 
 Two cases lie outside the table. A bus reset ends every hold, because ``bus_down`` drops the
-bus locks in its first cycle and no bus request is issued while it lasts. An allocation can also wait for port B of the allocator while the free map is
-empty, which needs every page of the pool in use or on its way back through the free queue.
-That queue holds at most 8 chains of up to 4 pages and the chain being freed, and it drains
+bus locks in its first cycle and no bus request is issued while it lasts. An allocation can
+also wait for port B of the allocator when the free map has no page for it (the map is empty,
+or its last page goes to port A), which needs nearly every page of the pool in use or on its
+way back through the free queue. That queue holds at most 8 chains of up to 4 pages and the chain being freed, and it drains
 one page a core cycle because no walk can start during the allocation, so the wait is at most
 about 36 core cycles and ``L`` stays below 60 in that case. No hold waits on a port that the
 outside controls.
@@ -294,7 +295,9 @@ Dispositions and locks are in core cycles. The headers counted are those that ow
 disposition. In the review run seven of the eight late dispositions, up to 33 cycles, went to
 8-byte packets, which cannot lose a word, and two headers waited for an update of their own
 context, at most 17 cycles. The longest holds per requester were 18 for the engines, 12 for the fetcher
-(arbiter run) and 12 for the message port (corners run), all within the table above. The corners run
+(arbiter run) and 12 for the message port (corners run), all within the table above. The
+18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101 that waited a bus
+cycle for port B while the pool was being filled (review, pool, reset_bus and corners runs). The corners run
 passes since commit ``b7123c6``.
 
 End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),

@@ -16,6 +16,7 @@ module vhub_tb_hold_probe (
 
   longint now = 0;
   longint read_at[16];
+  logic [7:0] read_index[16];
   int longest[16];
   int holds[16];
   int p_wait = 0;
@@ -54,12 +55,16 @@ module vhub_tb_hold_probe (
       for (int k = 0; k < 16; k++)
         read_at[k] = -1;
     end else if (bus_issue) begin
-      if (!pick_write)
+      if (!pick_write) begin
         read_at[pick_number] = now;
-      else if (read_at[pick_number] >= 0) begin
+        read_index[pick_number] = ctx_address;
+      end else if (read_at[pick_number] >= 0) begin
         int hold;
         hold = int'(now - read_at[pick_number]);
         holds[pick_number]++;
+        if (hold > 16)
+          $display("hold probe: requester %0d held index %0d for %0d core cycles from core cycle %0d", pick_number,
+                   read_index[pick_number], hold, read_at[pick_number]);
         if (hold > longest[pick_number])
           longest[pick_number] = hold;
         read_at[pick_number] = -1;

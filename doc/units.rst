@@ -161,12 +161,12 @@ engines no more than four write-backs can go first, so ``L`` would be at most 24
 
 Two cases lie outside the table. A bus reset ends every hold, because ``bus_down`` drops the
 bus locks in its first cycle and no bus request is issued while it lasts. An allocation can
-also wait for port B of the allocator when the free map has no page for it (the map is empty,
-or its last page goes to port A), which needs nearly every page of the pool in use or on its
-way back through the free queue. That queue holds at most 8 chains of up to 4 pages and the chain being freed, and it drains
-one page a core cycle because no walk can start during the allocation, so the wait is at most
-about 36 core cycles and ``L`` stays below 60 in that case. No hold waits on a port that the
-outside controls.
+also wait for port B of the allocator when the free map has no page for it (the map is
+empty, or its last page goes to port A), which needs nearly every page of the pool in use or
+on its way back through the free queue. That queue holds at most 8 chains of up to 4 pages
+and the chain being freed, and it drains one page a core cycle because no walk can start
+during the allocation, so the wait is at most about 36 core cycles and ``L`` stays below 60
+in that case. No hold waits on a port that the outside controls.
 
 The payload FIFO keeps its last entry for a packet's end, so a disposition later than 29
 core cycles after ``hdr_valid`` loses the eighth payload word of a packet of more than eight

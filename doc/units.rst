@@ -292,13 +292,13 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 18
 
 Dispositions and locks are in core cycles. The headers counted are those that owe a
-disposition. In the review run seven of the eight late dispositions, up to 33 cycles, went to
-8-byte packets, which cannot lose a word, and two headers waited for an update of their own
-context, at most 17 cycles. The longest holds per requester were 18 for the engines, 12 for the fetcher
-(arbiter run) and 12 for the message port (corners run), all within the table above. The
-18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101 that waited a bus
-cycle for port B while the pool was being filled (review, pool, reset_bus and corners runs). The corners run
-passes since commit ``b7123c6``.
+disposition. In the review run seven of the eight late dispositions, up to 33 cycles, went
+to 8-byte packets, which cannot lose a word, and two headers waited for an update of their
+own context, at most 17 cycles. The longest holds per requester were 18 for the engines, 12
+for the fetcher (arbiter run) and 12 for the message port (corners run), all within the
+table above. The 18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101
+that waited a bus cycle for port B while the pool was being filled (review, pool, reset_bus
+and corners runs). The corners run passes since commit ``b7123c6``.
 
 End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),
 ``eop_first_page[6:0]``, ``eop_page_count[2:0]`` (pages taken), ``eop_length[10:0]`` (bytes
@@ -419,8 +419,9 @@ A request is a read or a write of one context index. A read locks the index unti
 requester writes it back. A read of a locked index is parked in that requester's request
 register and replayed after the write-back, while requests to other indices go on. A write
 is never refused by the lock table and never waits behind a read at the SRAM port. Write-backs
-that meet at the port go in requester order, so one waits at most one cycle for each other
-write-back presented in that cycle. A lock may be released when its write-back is accepted or
+that meet at the port go in requester order, lowest number first, one per bus cycle, so one
+waits a bus cycle (2 core cycles) for each lower-numbered write-back that is issued before it
+(see Receive path for how many can be). A lock may be released when its write-back is accepted or
 when it is issued, since write-backs go first. At most one bus-side read is issued per bus
 cycle, in bus phase 0, so that its response goes out on the shared bus response at the next
 bus edge. Each requester holds at most one index at a time. A requester must write back every index it read, and soon: no

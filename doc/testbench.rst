@@ -197,17 +197,18 @@ Runs
        the first is applied, and six
        OUT transfers on context 210 (device 6) come before the loan case, which must still
        find its loans. Last, late dispositions for 3,000 link cycles: OUT packets of 600
-       bytes on context 2, sent first a quarter of the time by a fixed sequence (not
-       ``$urandom``, so the simulator's seed changes nothing) so that two sometimes follow
-       each other and sometimes come after a run of short packets,
-       8-byte packets on five more OUT endpoints (contexts 34, 66, 98, 162 and 194, which
-       fill the OUT share, so an EP_CONFIG beyond it must be refused), and a DOORBELL on
-       context 2 whenever the mailbox is idle. A packet of context 2 answered with ACK with
-       retry is sent again and must then be accepted, every packet sent on context 2 must be
-       accepted exactly once, and the IN endpoints are then read out, the OUT endpoints
-       disabled and enabled again, and the pool filled as in the pool run, so that a page
-       lost by a retried packet shows. On the released RTL the RX path's assertion "payload
-       FIFO overflow" stops this run at 67.2 us (see the units document, Receive path).
+       bytes on context 2, 8-byte packets on five more OUT endpoints (contexts 34, 66, 98,
+       162 and 194, which fill the OUT share, so an EP_CONFIG beyond it must be refused),
+       and a DOORBELL on context 2 whenever the mailbox is idle. The host sends on context 2
+       first a quarter of the time, by a fixed sequence rather than ``$urandom`` so that the
+       simulator's seed changes nothing, so two packets of context 2 sometimes follow each
+       other and sometimes come after a run of short packets. A packet of context 2 answered
+       with ACK with retry is sent again and must then be accepted, every packet sent on
+       context 2 must be accepted exactly once, and the IN endpoints are then read out, the
+       OUT endpoints disabled and enabled again, and the pool filled as in the pool run, so
+       that a page lost by a retried packet shows. On the released RTL the RX path's
+       assertion "payload FIFO overflow" stops this run at 67.2 us (see the units document,
+       Receive path).
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -308,10 +309,11 @@ The model applies these rules, which the interface specification does not state:
   packets in every share at once (``+last_loan_length=N`` shortens the last loan packet).
 * In a group of 16 contexts that become eligible together, each is granted once before any
   is granted twice, which is what the specification's round robin gives.
-* In the late-disposition case of the review run, a good OUT packet of more than 64 bytes on
-  context 2 may be answered with ACK with retry (``seq = S``, ``nump`` as for a payload
-  error), as the units document gives for a disposition that comes too late. The model then
-  takes the packet back out of the queue, and the host sends it again.
+* In the late-disposition case of the review run, and only there, a good OUT packet of more
+  than 64 bytes on context 2 may be answered with ACK with retry (``seq = S``, ``nump`` as
+  for a payload error). The interface specification's OUT table does not allow this, but the
+  units document gives it for a disposition that comes too late. The model then takes the
+  packet back out of its queue, and the host sends it again.
 
 Figures
 -------

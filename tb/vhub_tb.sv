@@ -1452,17 +1452,12 @@ module vhub_tb;
     wait_out_drained(2000);
   endtask
 
-  // Late dispositions. Context 2 takes OUT packets of 600 bytes (75 payload words) while
-  // five other OUT endpoints take 8-byte packets. The host sends on context 2 first a
-  // quarter of the time, so that its packets sometimes follow each other (a header then
-  // finds the report of the packet before still owed) and sometimes come after a run of
-  // short packets, which leave port P a queue of headers and owed reports of other
-  // contexts. A stream of doorbells on context 2 keeps the message port and the descriptor
-  // fetcher taking its lock. The sequence of host choices is fixed (state 8), and with it
-  // one header at 67.2 us gets its disposition 33 core cycles late on the released RTL. A long packet that
-  // loses a payload word to a late disposition must be answered with ACK with retry and
-  // then be accepted whole when it is sent again. The pool is filled exactly afterwards,
-  // so a page that any of them lost shows.
+  // Late dispositions: 600-byte OUT packets on context 2 among 8-byte packets on five other
+  // endpoints, with doorbells on context 2 keeping the message port and the fetcher on its
+  // lock. The short packets leave port P a queue of headers and owed reports, so a long
+  // packet's disposition can come after its eighth payload word. Such a packet must be
+  // answered with ACK with retry and then be accepted whole when sent again, and the pool
+  // is filled exactly afterwards so that a page it lost shows.
   task automatic late_dispositions(int in_keys[$]);
     int others[5] = '{34, 66, 98, 162, 194};
     int out_keys[$];

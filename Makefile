@@ -55,6 +55,7 @@ early: build/vhub/3_place.odb
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Sign-off of the final layout, then the project's own checks. Every part
 # runs, and the target fails if any part failed. SIGNOFF_FLAGS=--record

@@ -35,7 +35,8 @@ run: $(TESTS)
 # probe reaches inside the design, so it stays out of the sign-off bench.
 PROBE_BUILD ?= $(ROOT)/build/tb_probe
 PROBE := $(ROOT)/tb/vhub_tb_disposition_probe.sv $(ROOT)/tb/vhub_tb_peak_probe.sv \
-         $(ROOT)/tb/vhub_tb_disposition_bind.sv
+         $(ROOT)/tb/vhub_tb_disposition_bind.sv \
+         $(ROOT)/tb/vhub_tb_grant_probe.sv $(ROOT)/tb/vhub_tb_grant_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)
@@ -48,4 +49,4 @@ disposition: $(PROBE_BUILD)/obj/Vvhub_tb
 	@cd $(ROOT) && $(foreach test,$(TESTS),\
 	  $(PROBE_BUILD)/obj/Vvhub_tb +test=$(test) $(ARGS_$(test)) +seed=1 +period_ns=$(PERIOD) \
 	    > $(PROBE_BUILD)/$(test).log 2>&1; \
-	  echo "$(test): $$(grep -E 'disposition latency|peak level|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)
+	  echo "$(test): $$(grep -E 'disposition latency|peak level|grant probe|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)

@@ -339,6 +339,13 @@ package vhub_ref_pkg;
     longint worst_latency;
     int responses;
 
+    // Context held to the arbiter bound without the fetch allowance: its ring reads seen
+    // at the AXI port, by ring slot
+    int tight_context = -1;
+    longint ring_read_core[256];
+    longint tight_worst = 0;
+    int tight_count = 0;
+
     function new();
       foreach (ep[k])
         ep[k] = new();
@@ -1247,6 +1254,8 @@ package vhub_ref_pkg;
                          setup, p.setup));
         if (d.timed)
           check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
+        if (d.timed && index == tight_context)
+          check_tight(index, d, p.delivered_core);
       end
       if (expected == STATUS_DONE || expected == STATUS_TRUNCATED)
         check_buffer(index, d, p, moved, !seen || e.skip_allowed);
@@ -1286,6 +1295,26 @@ package vhub_ref_pkg;
       if (core_now - start_core > limit)
         fail($sformatf("context %0d ring index %0d completed %0d core cycles after it could start, bound %0d", index,
                        d.ring_index, core_now - start_core, limit));
+    endfunction
+
+    // Once its descriptor has been read and its packet delivered, the transfer waits only
+    // for the arbiter and its own transfer time
+    function void check_tight(int index, descriptor d, longint delivered_core);
+      longint read_core;
+      longint start_core;
+      read_core = ring_read_core[d.ring_index % 256];
+      if (read_core < d.posted_core) begin
+        fail($sformatf("context %0d ring index %0d completed without a ring read seen at the AXI port", index,
+                       d.ring_index));
+        return;
+      end
+      start_core = (delivered_core > read_core) ? delivered_core : read_core;
+      tight_count++;
+      if (core_now - start_core > tight_worst)
+        tight_worst = core_now - start_core;
+      if (core_now - start_core > ARBITER_BOUND + TRANSFER_ALLOWANCE)
+        fail($sformatf("context %0d ring index %0d completed %0d core cycles after its packet and descriptor were in, bound %0d",
+                       index, d.ring_index, core_now - start_core, ARBITER_BOUND + TRANSFER_ALLOWANCE));
     endfunction
 
     // Resets seen at the pins

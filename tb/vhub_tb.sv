@@ -1840,6 +1840,118 @@ module vhub_tb;
       configure(group_keys[i], 0, 64, accepted);
   endtask
 
+  // Ready writes in the grant cycles of a waiting context. Every engine is taken by
+  // holders: an IN transfer of 1024 bytes and OUT packets of 8 bytes, with each AXI
+  // response at the latency L of the arbiter bound. The watched OUT context then gets two
+  // packets of 8 bytes. The first comes right behind the holders' packets and makes it
+  // eligible, and the header and end of packet of the second write its ready flag while
+  // it waits. B comes one bus cycle inside L, and the gap before the second packet steps
+  // over four link cycles, so that in two rounds of four one of its writes lands in the
+  // void window of the grant that the first OUT holder's free engine brings.
+  localparam int WATCHED_CONTEXT = 138;
+  localparam int RESPONSE_LIMIT = 32;
+
+  always @(negedge clk_bus_out)
+    if (model != null && model.tight_context >= 0 && axi_arvalid && axi_arready &&
+        axi_araddr[39:12] == ring_base_of(model.tight_context))
+      for (int i = 0; i <= int'(axi_arlen); i++)
+        model.ring_read_core[(int'(axi_araddr[11:4]) + i) % 256] = core_now;
+
+  task automatic watched_rounds(int rounds, int first_gap);
+    int out_holders[$];
+    int in_holders[$];
+    request sent[$];
+    request first;
+    request second;
+    longint limit;
+    bit accepted;
+
+    for (int d = 0; d < 8; d++) begin
+      out_holders.push_back(32 * d + 18);
+      in_holders.push_back(32 * d + 19);
+      enable_endpoint(32 * d + 18, 64);
+      enable_endpoint(32 * d + 19, 1024);
+    end
+    enable_endpoint(WATCHED_CONTEXT, 64);
+    foreach (model.ring_read_core[i])
+      model.ring_read_core[i] = -1;
+    model.tight_context = WATCHED_CONTEXT;
+    memory.extra_latency = RESPONSE_LIMIT - READ_LATENCY;
+
+    for (int round = 0; round < rounds; round++) begin
+      int outs[$];
+      int in_holder;
+      in_holder = in_holders[round % 8];
+      for (int h = 1; h < dma_engines; h++)
+        outs.push_back(out_holders[(round * (dma_engines - 1) + h) % 8]);
+
+      // Descriptors of the OUT side in place before any packet comes
+      post_many(WATCHED_CONTEXT, 2, 64);
+      foreach (outs[i])
+        post_many(outs[i], 1, 64);
+      wait_mailbox();
+      wait_bus(200);
+      memory.write_extra_latency = RESPONSE_LIMIT - WRITE_RESPONSE_LATENCY - 1;
+
+      // The IN holder takes an engine as soon as its descriptor is read
+      post_many(in_holder, 1, 1024);
+      limit = bus_now + 2000;
+      @(negedge clk_bus_out);
+      while (!(axi_arvalid && axi_arready && axi_araddr[39:36] == REGION_BUFFER &&
+               int'(axi_araddr[35:28]) == in_holder) && bus_now < limit)
+        @(negedge clk_bus_out);
+
+      // OUT holders and the first packet back to back, the second after a gap
+      sent.delete();
+      foreach (outs[i]) begin
+        sent.push_back(out_request(outs[i], model.ep[outs[i]].seq, 8, host_serial[outs[i]], 0, 1));
+        host_serial[outs[i]]++;
+      end
+      first = out_request(WATCHED_CONTEXT, model.ep[WATCHED_CONTEXT].seq, 8, host_serial[WATCHED_CONTEXT], 0, 1);
+      host_serial[WATCHED_CONTEXT]++;
+      sent.push_back(first);
+      foreach (sent[i])
+        host.send(sent[i]);
+      limit = link_now + RESPONSE_BOUND;
+      while (!first.delivered && link_now < limit)
+        @(posedge clk_link_out);
+      wait_link(first_gap + round % 4);
+      second = out_request(WATCHED_CONTEXT, (model.ep[WATCHED_CONTEXT].seq + 1) % 32, 8,
+                           host_serial[WATCHED_CONTEXT], 0, 1);
+      host_serial[WATCHED_CONTEXT]++;
+      host.send(second);
+      sent.push_back(second);
+      limit = link_now + RESPONSE_BOUND;
+      foreach (sent[i]) begin
+        while (!sent[i].answered && link_now < limit)
+          @(posedge clk_link_out);
+        expect_answer(sent[i], TP_ACK, 0, $sformatf("OUT packet on context %0d in round %0d", sent[i].key, round));
+      end
+
+      // Both packets of the watched context in DRAM within the bound
+      limit = core_now + ARBITER_BOUND + TRANSFER_ALLOWANCE;
+      while (model.ep[WATCHED_CONTEXT].out_queue.size() > 0 && core_now < limit)
+        wait_bus(8);
+      if (model.ep[WATCHED_CONTEXT].out_queue.size() > 0)
+        fail($sformatf("context %0d: %0d packets not in DRAM %0d core cycles after both were acknowledged",
+                       WATCHED_CONTEXT, model.ep[WATCHED_CONTEXT].out_queue.size(),
+                       ARBITER_BOUND + TRANSFER_ALLOWANCE));
+      wait_out_drained(2000);
+      drain_in(in_holder);
+    end
+
+    memory.extra_latency = 0;
+    memory.write_extra_latency = 0;
+    $display("arbiter: context %0d, %0d completions, at most %0d core cycles from packet and descriptor in to COMPLETION",
+             WATCHED_CONTEXT, model.tight_count, model.tight_worst);
+    model.tight_context = -1;
+    foreach (out_holders[i]) begin
+      configure(out_holders[i], 0, 64, accepted);
+      configure(in_holders[i], 0, 1024, accepted);
+    end
+    configure(WATCHED_CONTEXT, 0, 64, accepted);
+  endtask
+
   // Arbiter bound: many contexts compete for the engines
   task automatic run_arbiter();
     int in_keys[$];
@@ -1851,6 +1963,7 @@ module vhub_tb;
       connect_device(d, 7'(60 + d));
     group_round_robin(112);
     group_round_robin(240);
+    watched_rounds(16, 15);
     for (int d = 0; d < 8; d++) begin
       for (int e = 1; e <= 3; e++) begin
         in_keys.push_back(32 * d + 2 * e + 1);

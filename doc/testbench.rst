@@ -217,10 +217,21 @@ Runs
        to 255 in turn: seven OUT endpoints of the group (members 0 to 12) each hold two
        packets of 64 bytes, and their descriptors are fetched while every engine waits 600
        bus cycles for a write response, so all seven are eligible together. The first seven
-       write bursts must go to seven different contexts. Then 24 IN endpoints of 256 bytes and 8 OUT endpoints of 512 bytes on 8 devices, random
-       lengths, 80% AXI ready, 5,000 link cycles with every completion held to the bound,
-       then the host stops reading and every IN context must still get its allotted packet
-       within the bound.
+       write bursts must go to seven different contexts. Then 16 rounds in which ready
+       writes fall in the grant cycles of a waiting OUT context (context 138, endpoint 5 of
+       device 4, see Ready writes in the grant cycles). In each round an IN transfer of 1024
+       bytes and three OUT packets of 8 bytes take the four engines, with read data and
+       write responses 32 and 31 bus cycles after their requests, within the latency ``L``
+       of the arbiter bound. The holders rotate over eight IN and eight OUT endpoints.
+       Context 138 then gets two packets of 8 bytes, the first right behind the holders'
+       packets and the second 15 to 18 link cycles later. Both must be in DRAM within
+       ``S`` plus 512 core cycles of their ACKs, and each of its descriptors must complete
+       within ``S`` plus 512 core cycles of the later of its packet's delivery and the
+       ring read of the descriptor at the AXI port, besides the bound of every descriptor
+       under Pin monitors. Then 24 IN endpoints of 256 bytes and 8 OUT endpoints of 512
+       bytes on 8 devices, random lengths, 80% AXI ready, 5,000 link cycles with every
+       completion held to the bound, then the host stops reading and every IN context
+       must still get its allotted packet within the bound.
    * - ``+test=pool``
      - 8 devices. Eight IN completions and a CONFIG_DONE held together at ``msg_out`` for
        600 bus cycles, then all must arrive. SETUP and data packets queued on endpoint 0
@@ -275,6 +286,79 @@ Runs
        an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
        at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
+
+Ready writes in the grant cycles
+--------------------------------
+
+Every write of a context from the context pipeline also writes its ready flag in the
+arbiter, and a write that reaches the arbiter while the context is on its way through stage
+one and stage two drops that grant (no busy bit, pointers unchanged). The formal fairness
+proof restarts its count on every such write, so the arbiter run holds a context that keeps
+receiving OUT packets to the bound ``S`` at the ports.
+
+A write that the arbiter takes in core cycle ``w`` is not yet seen by stage one in the
+loads of the grant register in cycles ``w``, ``w + 1`` and ``w + 2``. The register loads
+at the end of bus phase 1, so a write taken in a phase-1 cycle drops two loads and one taken
+in phase 0 drops one. The packet engine writes a context from port P once for the header
+of an OUT packet and once for its end of packet, and with this traffic both writes reach
+the arbiter in phase 0, eight core cycles apart for a packet of 8 bytes. So each write
+drops one grant, and the load two core cycles later grants the context, because its
+engine is still free and the round robin still points at it. A write from a bus requester
+is issued in phase 0 and reaches the arbiter in phase 1, so it can drop two loads.
+
+The arbiter run lines the writes up from the pins. The first OUT holder's engine comes
+free a fixed time after its packet, through the write response at 31 bus cycles and the
+final write-back, and the watched context's second packet is sent 15 to 18 link cycles
+after its first. In the rounds with a gap of 15 link cycles its end of packet, and in those
+with 17 its header, is taken by the arbiter one core cycle before the load that first
+finds the engine free.
+
+The grant probe of ``make -C tb disposition`` (``tb/vhub_tb_grant_probe.sv``) watches
+context 138. It counts the loads that picked it with an engine free and were dropped for a
+write while it stayed eligible (judged two cycles later, when every write of the window has
+reached the arbiter), the grants of other contexts between its becoming eligible and its
+grant, and the longest such wait:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``+test=arbiter``
+     - released RTL
+   * - waits of context 138 that ended in a grant
+     - 32
+   * - grants dropped for a ready write while it stayed eligible
+     - 24, at most 1 in one wait
+   * - grants of other contexts in one wait
+     - at most 0
+   * - longest wait from eligible to grant
+     - 74 core cycles
+   * - longest time from packet and descriptor in to COMPLETION (printed by the run)
+     - 249 core cycles, against a bound of 65,920
+   * - grants dropped on all contexts, with the context still eligible
+     - 224, 26
+
+Eight of the 24 drops are the second packet's writes, one in each round with a gap of 15
+or 17 link cycles. The other 16 come in the second wait of every round. The final
+write-back of the first packet's transfer makes the context eligible again, because its
+busy bit clears in the cycle that the write reaches the arbiter, and the same write then
+drops the first load that picks it, which costs two core cycles. That write reaches the
+arbiter in a phase-1 cycle, but the first of the two loads that it covers comes before the
+busy bit has cleared. No wait lost more than one grant. Two drops in one wait would need a
+bus write in a phase-1 cycle to a context that is already eligible, or two writes at most
+four core cycles apart, and none came in this traffic. Most of the drops on other contexts
+are of contexts whose write took their ready flag away.
+
+The check was seen failing on a copy of the arbiter, built with ``RTL=...`` in the build
+folder, in which a grant dropped for the write in the entry register holds its context out
+of stage one for 2^17 core cycles. The arbiter run then fails in its first round::
+
+   BENCH FAIL at 74771.5 ns: context 138: 2 packets not in DRAM 65920 core cycles after both were acknowledged
+   BENCH FAIL at 140020.5 ns: context 138 ring index 0 completed 131267 core cycles after it could start, bound 70016
+   BENCH FAIL at 140020.5 ns: context 138 ring index 0 completed 131267 core cycles after its packet and descriptor were in, bound 65920
+
+and the grant probe reports 131,138 core cycles from eligible to grant. The group round
+robin cases before it pass on that copy. The bound ``S`` is the constant ``ARBITER_BOUND``
+of the reference model, which every check above reads.
 
 Rules where the specification is silent
 ---------------------------------------
@@ -509,9 +593,10 @@ one log per run there. A manual build from the project root is::
 
 All twelve runs together take about 5 s of CPU time on the RTL.
 
-``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with three probes
+``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with four probes
 bound into the design and runs the twelve runs with ``+seed=1``. The probes print the longest
 disposition latency of the packet engine (and of the headers that waited for an update of
-their own context), the peak of the RX path's payload FIFO and the longest lock that a bus
-requester held in the context pipeline. They reach inside the design, so they stay out of the
-sign-off bench. With ``OPT=-O0`` the build takes about two minutes.
+their own context), the peak of the RX path's payload FIFO, the longest lock that a bus
+requester held in the context pipeline and the dropped grants of context 138 (see Ready
+writes in the grant cycles; ``+grant_trace`` prints its writes, loads and every grant).
+They reach inside the design, so they stay out of the sign-off bench. With ``OPT=-O0`` the build takes about two minutes.

@@ -1865,6 +1865,7 @@ module vhub_tb;
     request second;
     longint limit;
     bit accepted;
+    int seq;
 
     for (int d = 0; d < 8; d++) begin
       out_holders.push_back(32 * d + 18);
@@ -1907,7 +1908,8 @@ module vhub_tb;
         sent.push_back(out_request(outs[i], model.ep[outs[i]].seq, 8, host_serial[outs[i]], 0, 1));
         host_serial[outs[i]]++;
       end
-      first = out_request(WATCHED_CONTEXT, model.ep[WATCHED_CONTEXT].seq, 8, host_serial[WATCHED_CONTEXT], 0, 1);
+      seq = model.ep[WATCHED_CONTEXT].seq;
+      first = out_request(WATCHED_CONTEXT, seq, 8, host_serial[WATCHED_CONTEXT], 0, 1);
       host_serial[WATCHED_CONTEXT]++;
       sent.push_back(first);
       foreach (sent[i])
@@ -1916,8 +1918,7 @@ module vhub_tb;
       while (!first.delivered && link_now < limit)
         @(posedge clk_link_out);
       wait_link(first_gap + round % 4);
-      second = out_request(WATCHED_CONTEXT, (model.ep[WATCHED_CONTEXT].seq + 1) % 32, 8,
-                           host_serial[WATCHED_CONTEXT], 0, 1);
+      second = out_request(WATCHED_CONTEXT, (seq + 1) % 32, 8, host_serial[WATCHED_CONTEXT], 0, 1);
       host_serial[WATCHED_CONTEXT]++;
       host.send(second);
       sent.push_back(second);
@@ -1926,6 +1927,8 @@ module vhub_tb;
         while (!sent[i].answered && link_now < limit)
           @(posedge clk_link_out);
         expect_answer(sent[i], TP_ACK, 0, $sformatf("OUT packet on context %0d in round %0d", sent[i].key, round));
+        if (sent[i].answered && sent[i].answer_retry)
+          fail($sformatf("OUT packet on context %0d in round %0d refused", sent[i].key, round));
       end
 
       // Both packets of the watched context in DRAM within the bound

@@ -220,9 +220,9 @@ Runs
        write bursts must go to seven different contexts. Then 16 rounds in which ready
        writes fall in the grant cycles of a waiting OUT context (context 138, endpoint 5 of
        device 4, see Ready writes in the grant cycles). In each round an IN transfer of 1024
-       bytes and three OUT packets of 8 bytes take the four engines, with read data and
-       write responses 32 and 31 bus cycles after their requests, within the latency ``L``
-       of the arbiter bound. The holders rotate over eight IN and eight OUT endpoints.
+       bytes and three OUT packets of 8 bytes take the four engines, with the first R beat
+       32 bus cycles after AR and B 31 after the last W beat, within the latency ``L`` of
+       the arbiter bound. The holders rotate over eight IN and eight OUT endpoints.
        Context 138 then gets two packets of 8 bytes, the first right behind the holders'
        packets and the second 15 to 18 link cycles later. Both must be in DRAM within
        ``S`` plus 512 core cycles of their ACKs, and each of its descriptors must complete

@@ -1851,11 +1851,13 @@ module vhub_tb;
   localparam int WATCHED_CONTEXT = 138;
   localparam int RESPONSE_LIMIT = 32;
 
+  // The model is tested on its own first, because the latency run starts before it exists
   always @(negedge clk_bus_out)
-    if (model != null && model.tight_context >= 0 && axi_arvalid && axi_arready &&
-        axi_araddr[39:12] == ring_base_of(model.tight_context))
-      for (int i = 0; i <= int'(axi_arlen); i++)
-        model.ring_read_core[(int'(axi_araddr[11:4]) + i) % 256] = core_now;
+    if (model != null)
+      if (model.tight_context >= 0 && axi_arvalid && axi_arready &&
+          axi_araddr[39:12] == ring_base_of(model.tight_context))
+        for (int i = 0; i <= int'(axi_arlen); i++)
+          model.ring_read_core[(int'(axi_araddr[11:4]) + i) % 256] = core_now;
 
   task automatic watched_rounds(int rounds, int first_gap);
     int out_holders[$];

@@ -322,8 +322,8 @@ grant, and the longest such wait:
 .. list-table::
    :header-rows: 1
 
-   * - figure, ``+test=arbiter``
-     - released RTL
+   * - figure, ``+test=arbiter +seed=1``
+     - released RTL, ``make -C tb disposition OPT=-O0``
    * - waits of context 138 that ended in a grant
      - 32
    * - grants dropped for a ready write while it stayed eligible

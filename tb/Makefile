@@ -40,6 +40,7 @@ PROBE := $(ROOT)/tb/vhub_tb_disposition_probe.sv $(ROOT)/tb/vhub_tb_peak_probe.s
 PROBE += $(ROOT)/tb/vhub_tb_wait_probe.sv $(ROOT)/tb/vhub_tb_wait_bind.sv
 PROBE += $(ROOT)/tb/vhub_tb_hold_probe.sv $(ROOT)/tb/vhub_tb_loss_probe.sv $(ROOT)/tb/vhub_tb_pages_probe.sv \
          $(ROOT)/tb/vhub_tb_hold_bind.sv
+PROBE += $(ROOT)/tb/vhub_tb_grant_probe.sv $(ROOT)/tb/vhub_tb_grant_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)
@@ -52,4 +53,4 @@ disposition: $(PROBE_BUILD)/obj/Vvhub_tb
 	@cd $(ROOT) && $(foreach test,$(TESTS),\
 	  $(PROBE_BUILD)/obj/Vvhub_tb +test=$(test) $(ARGS_$(test)) +seed=1 +period_ns=$(PERIOD) +verilator+error+limit+100 \
 	    > $(PROBE_BUILD)/$(test).log 2>&1; \
-	  echo "$(test): $$(grep -E 'disposition latency|peak level|lock hold|read wait|words refused|free pages|late dispositions|%Error:|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)
+	  echo "$(test): $$(grep -E 'disposition latency|peak level|lock hold|read wait|words refused|free pages|late dispositions|grant probe|%Error:|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)

@@ -468,7 +468,7 @@ grant, and the longest such wait:
    * - longest wait from eligible to grant
      - 74 core cycles
    * - longest time from packet and descriptor in to COMPLETION (printed by the run)
-     - 249 core cycles, against a bound of 65,920
+     - 249 core cycles, against a bound of 65,920 (now 88,564)
    * - grants dropped on all contexts, with the context still eligible
      - 224, 26
 

@@ -280,10 +280,6 @@ package vhub_ref_pkg;
     packet dp_packet;
     bit resolve_out;
     packet out_packet;
-    bit retry_allowed;
-    int retry_seq;
-    int retry_nump_low;
-    int retry_nump_high;
 
     // filled on the response
     bit answered;
@@ -338,7 +334,6 @@ package vhub_ref_pkg;
     int in_delivered;
     int out_accepted;
     bit beyond_accepted;
-    bit late_retry;
 
     function int seen_count();
       int count;
@@ -370,15 +365,6 @@ package vhub_ref_pkg;
         if (!waiting[i].optional || waiting[i].delivered_edge >= before_edge)
           kept.push_back(waiting[i]);
       waiting = kept;
-    endfunction
-
-    // An accepted packet taken back when its ACK asks for it again
-    function bit take_back(packet p);
-      if (out_queue.size() == 0 || out_queue[out_queue.size() - 1] != p)
-        return 0;
-      void'(out_queue.pop_back());
-      out_accepted--;
-      return 1;
     endfunction
 
     function void clear();
@@ -430,7 +416,6 @@ package vhub_ref_pkg;
     // measurements
     longint worst_latency;
     int responses;
-    int late_retries;
 
     function new();
       foreach (ep[k])
@@ -449,7 +434,6 @@ package vhub_ref_pkg;
         ep[k].erdy_maybe = 0;
         ep[k].erdy_stale = 0;
         ep[k].beyond_accepted = 0;
-        ep[k].late_retry = 0;
         ep[k].clear();
         ep[k].skip_allowed = 0;
         ep[k].reset_window = 0;
@@ -762,14 +746,6 @@ package vhub_ref_pkg;
       r.nump_high = 1 - queued_low;
       if (r.nump_low < 0)
         r.nump_low = 0;
-      // A disposition that comes late costs a packet of more than eight payload words one
-      // word at the RX FIFO, and the packet is then answered as a payload error
-      if (e.late_retry && length > 64) begin
-        r.retry_allowed = 1;
-        r.retry_seq = e.seq;
-        r.retry_nump_low = 2 - queued_high;
-        r.retry_nump_high = 2 - queued_low;
-      end
       if (!r.resolve_out)
         accept_out(r);
     endfunction
@@ -1109,14 +1085,11 @@ package vhub_ref_pkg;
               fail($sformatf("%s: unexpected ACK %h", what, p.words[0]));
             return 0;
           end
-          if (r.retry_allowed && h.retry && int'(h.seq) == r.retry_seq) begin
-            if (int'(h.nump) < r.retry_nump_low || int'(h.nump) > r.retry_nump_high) begin
-              if (report)
-                fail($sformatf("%s: ACK with retry, nump %0d outside %0d to %0d", what, h.nump,
-                               r.retry_nump_low, r.retry_nump_high));
-              return 0;
-            end
-            return 1;
+          if (h.retry && r.out_packet != null) begin
+            if (report)
+              fail($sformatf("%s: OUT packet of %0d bytes without error answered with ACK with retry, expected a plain ACK",
+                             what, r.payload.size()));
+            return 0;
           end
           if (int'(h.seq) != r.ack_seq || h.retry != r.ack_retry) begin
             if (report)
@@ -1181,17 +1154,6 @@ package vhub_ref_pkg;
         end else if (r.key < HUB_KEY)
           e.in_delivered++;
         return;
-      end
-      if (r.retry_allowed && h.subtype == TP_ACK && h.retry) begin
-        late_retries++;
-        note($sformatf("key %0d: packet %0d answered with ACK with retry", r.key, r.serial));
-        if (!r.resolve_out) begin
-          if (e.take_back(r.out_packet))
-            e.seq = r.retry_seq;
-          else
-            fail($sformatf("bench: key %0d delivered a packet after %0d before its ACK with retry", r.key,
-                           r.serial));
-        end
       end
       if (r.resolve_out && h.subtype == TP_ACK && !h.retry)
         accept_out(r);

@@ -1456,16 +1456,15 @@ module vhub_tb;
   // Late dispositions: 600-byte OUT packets on context 2 among 8-byte packets on five other
   // endpoints, with doorbells on context 2 keeping the message port and the fetcher on its
   // lock. The short packets leave port P a queue of headers and owed reports, so a long
-  // packet's disposition can come after its eighth payload word. Such a packet must be
-  // answered with ACK with retry and then be accepted whole when sent again, and the pool
-  // is filled exactly afterwards so that a page it lost shows.
+  // packet's disposition can come after its eighth payload word. vhub must then hold the
+  // link rather than drop a word, so every good packet gets a plain ACK, and the pool is
+  // filled exactly afterwards so that a page lost on the way shows.
   task automatic late_dispositions(int in_keys[$]);
     int others[5] = '{34, 66, 98, 162, 194};
     int out_keys[$];
     int key;
     int serial_start;
     int accepted_start;
-    int retries_start;
     request r;
     bit accepted;
 
@@ -1481,8 +1480,6 @@ module vhub_tb;
 
     serial_start = host_serial[key];
     accepted_start = model.ep[key].out_accepted;
-    retries_start = model.late_retries;
-    model.ep[key].late_retry = 1;
     keep_posted[key] = 4;
     keep_length[key] = 1024;
     foreach (others[i]) begin
@@ -1505,20 +1502,19 @@ module vhub_tb;
     wait_mailbox();
     wait_out_drained(4000);
 
-    // Packets answered with retry and not yet sent again
+    // Packets refused and not yet sent again
     while (host_resend[key].size() > 0) begin
       r = out_request(key, model.ep[key].seq, host_resend[key][0].payload.size(), host_resend[key][0].serial, 0, 1);
       void'(host_resend[key].pop_front());
       transact(r, 60);
-      expect_answer(r, TP_ACK, 0, "OUT sent again after ACK with retry");
+      expect_answer(r, TP_ACK, 0, "OUT sent again after a refusal");
     end
     wait_out_drained(4000);
-    $display("late dispositions: %0d packets of 600 bytes on context %0d, %0d answered with ACK with retry, %0d doorbells",
-             host_serial[key] - serial_start, key, model.late_retries - retries_start, doorbell_count);
+    $display("late dispositions: %0d packets of 600 bytes on context %0d, %0d accepted, %0d doorbells",
+             host_serial[key] - serial_start, key, model.ep[key].out_accepted - accepted_start, doorbell_count);
     if (model.ep[key].out_accepted - accepted_start != host_serial[key] - serial_start)
       fail($sformatf("context %0d: %0d packets sent, %0d accepted", key, host_serial[key] - serial_start,
                      model.ep[key].out_accepted - accepted_start));
-    model.ep[key].late_retry = 0;
 
     // Every IN endpoint read out, the OUT descriptors left by the firmware dropped with a
     // disable, then every share of the pool in use at once

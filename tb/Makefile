@@ -40,6 +40,7 @@ PROBE := $(ROOT)/tb/vhub_tb_disposition_probe.sv $(ROOT)/tb/vhub_tb_peak_probe.s
 PROBE += $(ROOT)/tb/vhub_tb_wait_probe.sv $(ROOT)/tb/vhub_tb_wait_bind.sv
 PROBE += $(ROOT)/tb/vhub_tb_hold_probe.sv $(ROOT)/tb/vhub_tb_loss_probe.sv $(ROOT)/tb/vhub_tb_pages_probe.sv \
          $(ROOT)/tb/vhub_tb_hold_bind.sv
+PROBE += $(ROOT)/tb/vhub_tb_ready_probe.sv $(ROOT)/tb/vhub_tb_ready_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)

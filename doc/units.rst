@@ -67,8 +67,22 @@ loaded from the link synchronizer's ``quiesce_next``, so it falls on the same ed
 
 To the RX path: ``rx_word_valid``, ``rx_word_data[63:0]``, ``rx_word_keep[7:0]``,
 ``rx_word_sop``, ``rx_word_eop``, ``rx_word_error``. These are the input port registers; a word
-is valid for one link cycle and the RX path always takes it (there is no ready).
-``link_rx_ready`` is 1 whenever the link domain is not quiesced.
+is valid for one link cycle and the RX path always takes it (there is no ready). In release
+1.0 ``link_rx_ready`` is 1 whenever the link domain is not quiesced.
+
+Release 1.1 adds the receive hold ``rx_hold`` from the RX path, and the ready register loads
+``~quiesce_next & ~rx_hold``. The ready register falls at the first link edge after the hold
+is raised, and the word that moves on that edge still comes in. The thresholds that make this
+safe are in the Receive path section below.
+
+``rx_hold`` is the one exception to the crossing rule. It is decoded from the RX path's payload
+FIFO count and the packet engine's header FIFO count, which change in any core cycle, rather
+than from a register that loads two core cycles before the link edge. Static timing checks it
+at one core period like every other crossing, so an edge takes the value of the core cycle
+just before it, and a change made after an edge waits for the next one. Both counts rise only
+early in a link period (a payload word is pushed in phase 0 and a header in phase 1), so a
+rise is always seen at the coming edge. They fall in any phase, and a fall that just misses
+an edge only ends the hold one link cycle later.
 
 From the TX path: ``tx_word_valid``, ``tx_word_data``, ``tx_word_keep``, ``tx_word_sop``,
 ``tx_word_eop`` and back ``tx_word_ready``. This is a link-domain handshake whose other side
@@ -93,6 +107,10 @@ length is not 0 or whose bit 11 of word 1 is set, in header order: ``disp_valid`
 then; with kind 1 the path allocates pages and writes them; with kind 2 the first payload
 word goes to ``hub_setup_valid`` / ``hub_setup_data[63:0]`` (the 8 SETUP bytes); with kind
 0 it drops them.
+
+Receive hold (release 1.1): ``header_full`` from the packet engine (its 4-entry header FIFO is
+full) and ``rx_hold`` to the link port, which is 1 while the payload FIFO holds 6 or more words
+or ``header_full`` is 1. Both are combinational from the counts.
 
 The disposition comes 7 core cycles after ``hdr_valid`` when the packet engine is idle and
 port P answers at once. Otherwise the header first waits for the context operations ahead of
@@ -168,17 +186,36 @@ and the chain being freed, and it drains one page a core cycle because no walk c
 during the allocation, so the wait is at most about 36 core cycles and ``L`` stays below 60
 in that case. No hold waits on a port that the outside controls.
 
-The payload FIFO keeps its last entry for a packet's end, so a disposition later than 29
-core cycles after ``hdr_valid`` loses the eighth payload word of a packet of more than eight
-payload words, which arrives 31 cycles after ``hdr_valid`` and finds the seven other entries
-full. The RX path then ends the packet with its error flag, the packet engine answers ACK with
-retry and frees its pages, and the RX path's assertion "payload FIFO overflow" fails. Even
-``15 + 2L`` passes 29 cycles once locks last longer than 7 cycles, and ``K`` is not limited
-to 3. A data header whose own context owes nothing still waits for the oldest owed update of
-any context while the packet engine keeps two, and it waits for every header ahead of it.
-Counting the operation in progress, up to four headers ahead (the lookup register and three
-FIFO entries) and up to six owed updates due before it, ``K`` reaches 11, which gives
-``85 + 12L`` = 349 core cycles.
+The payload FIFO keeps its last entry for a packet's end. Payload words arrive one per link
+cycle, the eighth of a packet 31 core cycles after ``hdr_valid``, so a disposition later than
+29 core cycles leaves the eighth word of a packet of more than eight payload words in front of
+seven full entries. Even ``15 + 2L`` passes 29 cycles once locks last longer than 7 cycles,
+and ``K`` is not limited to 3. A data header whose own context owes nothing still waits for
+the oldest owed update of any context while the packet engine keeps two, and it waits for
+every header ahead of it. Counting the operation in progress, up to four headers ahead (the
+lookup register and three FIFO entries) and up to six owed updates due before it, ``K``
+reaches 11, which gives ``85 + 12L`` = 349 core cycles.
+
+Release 1.0 loses that word. The RX path ends the packet with its error flag, the packet
+engine answers ACK with retry and frees its pages, and the RX path's assertion "payload FIFO
+overflow" fails.
+
+Release 1.1 holds the link instead. The RX path raises ``rx_hold`` while its payload FIFO
+holds 6 or more words or the packet engine's 4-entry header FIFO is full, and the link port
+lowers ``link_rx_ready`` at the next link edge. The word that moves on that edge still comes
+in, so at most one word follows the hold. With 6 words in the FIFO that word takes the
+seventh entry and the eighth stays free for the packet's end, so no word is refused. A header
+needs two words, so a full header FIFO gets no new header before the port closes. For
+example, a 600-byte packet whose disposition is late fills entries 1 to 6 with payload words
+1 to 6, word 7 moves on the edge where the hold is first seen and takes entry 7, and word 8
+waits at the pin until the disposition lets the FIFO drain.
+
+The bounds above now limit the hold rather than a loss. The payload FIFO falls below 6 once
+the disposition of the packet at its head comes and the first pool write is taken, and the
+header FIFO has room once the packet engine takes the next header. Both wait at most for the
+disposition of a header that arrived before the hold began, 349 core cycles after its
+``hdr_valid``, so one hold lasts less than 88 link cycles. Without contention the disposition
+comes after 7 core cycles and the link is never held.
 
 The review run lines this up (see the testbench document) with OUT packets of 600 bytes on
 context 2 among 8-byte packets on five other endpoints and a stream of doorbells on context 2.
@@ -187,14 +224,24 @@ of it: the header of context 162, whose read waited 8 cycles for the descriptor 
 lock, the owed update of context 98, the header of context 194 waiting for room among the
 owed updates, and the owed update of context 162. Its own read then waited 6 cycles for
 engine 1, which held context 2 for 14 cycles at the start of a transfer. The disposition came
-31 core cycles after ``hdr_valid``, the FIFO refused the eighth word, and the assertion stops
-the run. When the run goes on past the assertion, the packet is answered with ACK with retry,
-is accepted whole when sent again, and the pool fills exactly afterwards. This is a fault of
-the released RTL and is not fixed here.
+31 core cycles after ``hdr_valid``. On release 1.0 the FIFO refused the eighth word and the
+assertion stops the run. When the run goes on past the assertion, the packet is answered with
+ACK with retry and the review run fails on that answer, because the interface specification
+gives a good packet in a free slot a plain ACK. On release 1.1 the same header is disposed 31
+core cycles after ``hdr_valid`` as before, the link is held for 2 link cycles with the eighth
+word waiting at the pin, and the packet gets a plain ACK.
 
 ``make -C tb disposition`` runs the twelve bench runs with probes bound into the packet
-engine, the RX path, the allocator and the context pipeline, and lets each run go on past a
-failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no figure):
+engine, the RX path, the allocator, the context pipeline and the link port, and lets each run
+go on past a failed design assertion. The table gives both releases at seed 1, built with
+``OPT=-O0`` (which changes no figure). Release 1.0 comes from ``make -C tb disposition
+OPT=-O0`` and release 1.1 from ``make eco-rtl`` followed by::
+
+   make -C tb disposition OPT=-O0 PROBE_BUILD=$PWD/build/tb_probe_eco \
+     RTL="$(ls $PWD/build/eco/rtl/*.sv | grep -v vhub_pkg)"
+
+Where the releases differ, a cell gives 1.0 / 1.1. The review run of release 1.0 fails at
+67.5 us and goes on, so its later figures come from a run that has already left its script.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +253,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - FIFO peak
      - words refused
      - longest lock
+     - link cycles held
    * - workload
      - 53
      - 15
@@ -213,6 +261,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 4
      - 0
      - 16
+     - 0
    * - latency
      - 4
      - 7
@@ -220,6 +269,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 2
      - 0
      - 14
+     - 0
    * - errors
      - 19
      - 13
@@ -227,13 +277,15 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 3
      - 0
      - 16
+     - 0
    * - review
-     - 447
-     - 33
-     - 8
+     - 425 / 445
+     - 37 / 35
+     - 2 / 2
      - 7
-     - 1
+     - 3 / 0
      - 18
+     - 0 / 2
    * - hub
      - 28
      - 7
@@ -241,6 +293,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 1
      - 0
      - 14
+     - 0
    * - arbiter
      - 118
      - 7
@@ -248,13 +301,15 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 2
      - 0
      - 16
+     - 0
    * - pool
-     - 86
+     - 146
      - 7
      - 0
      - 2
      - 0
      - 18
+     - 0
    * - reset_link
      - 34
      - 15
@@ -262,6 +317,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 4
      - 0
      - 16
+     - 0
    * - reset_bus
      - 49
      - 7
@@ -269,6 +325,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 2
      - 0
      - 18
+     - 0
    * - reset_core
      - 39
      - 13
@@ -276,6 +333,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 3
      - 0
      - 16
+     - 0
    * - reset_all
      - 30
      - 7
@@ -283,6 +341,7 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 2
      - 0
      - 16
+     - 0
    * - corners
      - 32
      - 7
@@ -290,13 +349,16 @@ failed design assertion. At seed 1 (built with ``OPT=-O0``, which changes no fig
      - 2
      - 0
      - 18
+     - 0
 
 Dispositions and locks are in core cycles. The headers counted are those that owe a
-disposition. In the review run seven of the eight late dispositions, up to 33 cycles, went
-to 8-byte packets, which cannot lose a word, and two headers waited for an update of their
-own context, at most 17 cycles. The longest holds per requester were 18 for the engines, 12
-for the fetcher (arbiter run) and 12 for the message port (corners run), all within the
-table above. The 18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101
+disposition. The last column counts link cycles with ``link_rx_ready`` at 0 outside resets
+(from the first reset, without the cycles of ``quiesce`` or ``reset``). In the review run of
+release 1.1 the two late dispositions were the header of context 2 at 67.2 us (31 cycles),
+which gave the only hold, and one more at 68.0 us (35 cycles). Two headers waited for an
+update of their own context, at most 17 cycles. The longest holds per requester were 18 for
+the engines, 12 for the fetcher (arbiter run) and 12 for the message port (corners run), all
+within the lock table above, and the same on both releases. The 18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101
 that waited a bus cycle for port B while the pool was being filled (review, pool, reset_bus
 and corners runs). The corners run passes since commit ``b7123c6``.
 

@@ -125,6 +125,14 @@ and QoS is 0. The integration notes list them for the fabric.
 Every stream follows the AXI valid/ready rule: once ``valid`` is 1, it and the data stay
 unchanged until the word moves. ``vhub`` never waits for ``ready`` before raising ``valid``.
 
+In release 1.0 ``link_rx_ready`` is 1 whenever no reset closes the link port. From release
+1.1 ``vhub`` may also hold it at 0 outside resets while its receive queues are full, that is
+while payload waits for the packet engine's decision on its packet or the engine's header
+queue is full. One such hold lasts at most about 88 link cycles, from the bound on a late
+decision that the units document derives (Units and internal interfaces, Receive path), and
+with no other traffic the port is never held. The link neighbor keeps its word under the valid/ready rule, so
+``link_rx_valid`` and the word stay unchanged until the word moves, and nothing is lost.
+
 Link packets
 ------------
 
@@ -201,7 +209,8 @@ request at a time on each of its endpoints). With no other traffic and ``link_tx
 1, the first word of the response is valid at ``link_tx`` at most 5 ``clk_link`` cycles after
 the edge on which the last word of the request moved at ``link_rx`` (the edge of the request
 counts as 0, and the first edge that samples the response with ``link_tx_valid`` at 1 counts
-at most 5). For a data packet, the request's last word is its last payload word.
+at most 5). For a data packet, the request's last word is its last payload word. A receive
+hold delays only the words still at ``link_rx``, so it does not change this count.
 
 Protocol rules
 --------------

@@ -170,9 +170,10 @@ The pool holds 128 pages of 256 bytes, in three shares that never borrow from ea
      - 4 loans of 4 pages; an IN endpoint whose allotment holds a packet may take one loan
 
 The RX path never stalls the link for pages: an OUT packet is written only to a slot that was
-reserved, and a packet for an endpoint with no free slot is dropped with NRDY. An IN context is
-ready for DMA only when its allotment is free or a loan may be taken for it, and the loan is
-taken in the grant cycle. No engine ever waits for pages after its grant.
+reserved, and a packet for an endpoint with no free slot is dropped with NRDY. From release
+1.1 it may hold the link while its payload and header FIFOs wait for the packet engine. An IN
+context is ready for DMA only when its allotment is free or a loan may be taken for it, and
+the loan is taken in the grant cycle. No engine ever waits for pages after its grant.
 
 Arbiter bound
 -------------

@@ -214,7 +214,8 @@ The bounds above now limit the hold rather than a loss. The payload FIFO falls b
 the disposition of the packet at its head comes and the first pool write is taken, and the
 header FIFO has room once the packet engine takes the next header. Both wait at most for the
 disposition of a header that arrived before the hold began, 349 core cycles after its
-``hdr_valid``, so one hold lasts less than 88 link cycles. Without contention the disposition
+``hdr_valid``, so one hold lasts at most about 88 link cycles, plus the few core cycles of
+that pool write. Without contention the disposition
 comes after 7 core cycles and the link is never held.
 
 The review run lines this up (see the testbench document) with OUT packets of 600 bytes on

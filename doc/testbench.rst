@@ -216,13 +216,11 @@ Runs
        and a DOORBELL on context 2 whenever the mailbox is idle. The host sends on context 2
        first a quarter of the time, by a fixed sequence rather than ``$urandom`` so that the
        simulator's seed changes nothing, so two packets of context 2 sometimes follow each
-       other and sometimes come after a run of short packets. A packet of context 2 answered
-       with ACK with retry is sent again and must then be accepted, every packet sent on
-       context 2 must be accepted exactly once, and the IN endpoints are then read out, the
-       OUT endpoints disabled and enabled again, and the pool filled as in the pool run, so
-       that a page lost by a retried packet shows. On the released RTL the RX path's
-       assertion "payload FIFO overflow" stops this run at 67.2 us (see the units document,
-       Receive path).
+       other and sometimes come after a run of short packets. Every good packet must get a
+       plain ACK, as the interface specification's OUT table gives it, and an ACK with retry
+       for one fails the run. Every packet sent on context 2 must be accepted exactly once,
+       and the IN endpoints are then read out, the OUT endpoints disabled and enabled again,
+       and the pool filled as in the pool run, so that a page lost on the way shows.
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -303,6 +301,22 @@ Runs
        an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
        at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
+
+The review run fails on release 1.0. In its late-disposition case the disposition of a
+600-byte packet on context 2 comes 31 core cycles after its header, the RX path's payload
+FIFO refuses the eighth word, and the design's assertion stops the run at 67.2 us::
+
+   [67245000] %Error: vhub_rx_path.sv:423: Assertion failed in vhub_tb.dut.u_rx_path: rx path: payload FIFO overflow
+
+Run past the assertion (``+verilator+error+limit+100``), the bench fails on the answer to
+that packet, then on the sequence numbers that follow it and on packets that never reach
+DRAM::
+
+   BENCH FAIL at 67529.5 ns: key 2, request 00003c1050000028: OUT packet of 600 bytes without error answered with ACK with retry, expected a plain ACK
+
+The units document (Receive path) traces the case. Release 1.1 holds ``link_rx_ready`` at
+0 instead, for 2 link cycles in this run, and all twelve runs pass on it (``make eco-rtl``,
+then ``make -C tb run`` with ``RTL=`` set to the patched copy in ``build/eco/rtl/``).
 
 Engine waits at the AXI manager
 -------------------------------
@@ -430,11 +444,6 @@ The model applies these rules, which the interface specification does not state:
   packets in every share at once (``+last_loan_length=N`` shortens the last loan packet).
 * In a group of 16 contexts that become eligible together, each is granted once before any
   is granted twice, which is what the specification's round robin gives.
-* In the late-disposition case of the review run, and only there, a good OUT packet of more
-  than 64 bytes on context 2 may be answered with ACK with retry (``seq = S``, ``nump`` as
-  for a payload error). The interface specification's OUT table does not allow this, but the
-  units document gives it for a disposition that comes too late. The model then takes the
-  packet back out of its queue, and the host sends it again.
 
 Figures
 -------
@@ -669,8 +678,9 @@ assertion (``+verilator+error+limit+100``) so that the probes still report. The 
 the longest disposition latency of the packet engine (also for the headers that waited for an
 update of their own context) and the number later than 29 core cycles, the peak of the RX
 path's payload FIFO and the words it refused, the longest lock of each bus requester in the
-context pipeline, the waits of port P reads, the pool's free pages at the end and, at the end
-of each log, the histogram of engine burst waits at the AXI manager (``grep "burst waits"
+context pipeline, the waits of port P reads, the pool's free pages at the end, the link
+cycles with ``link_rx_ready`` held at 0 outside resets (``grep "held low"``, 0 on release 1.0
+and in every run of release 1.1 but review) and, at the end of each log, the histogram of engine burst waits at the AXI manager (``grep "burst waits"
 build/tb_probe/pool.log``). ``+hold_trace_from=N +hold_trace_to=M`` prints every context
 access and packet engine step in that window of core cycles. The probes reach inside the
 design, so they stay out of the sign-off bench. With ``OPT=-O0`` the build takes about two

@@ -216,9 +216,9 @@ Runs
        and a DOORBELL on context 2 whenever the mailbox is idle. The host sends on context 2
        first a quarter of the time, by a fixed sequence rather than ``$urandom`` so that the
        simulator's seed changes nothing, so two packets of context 2 sometimes follow each
-       other and sometimes come after a run of short packets. Every good packet must get a
-       plain ACK, as the interface specification's OUT table gives it, and an ACK with retry
-       for one fails the run. Every packet sent on context 2 must be accepted exactly once,
+       other and sometimes come after a run of short packets. A good packet must get a plain
+       ACK, as the interface specification's OUT table gives it, and an ACK with retry for
+       one fails the run with its own message. Every packet sent on context 2 must be accepted exactly once,
        and the IN endpoints are then read out, the OUT endpoints disabled and enabled again,
        and the pool filled as in the pool run, so that a page lost on the way shows.
    * - ``+test=hub``
@@ -308,15 +308,16 @@ FIFO refuses the eighth word, and the design's assertion stops the run at 67.2 u
 
    [67245000] %Error: vhub_rx_path.sv:423: Assertion failed in vhub_tb.dut.u_rx_path: rx path: payload FIFO overflow
 
-Run past the assertion (``+verilator+error+limit+100``), the bench fails on the answer to
-that packet, then on the sequence numbers that follow it and on packets that never reach
-DRAM::
+Run past the assertion (``+verilator+error+limit+100``) or built with ``--no-assert``, the
+bench fails on the answer to that packet, then on the sequence numbers that follow it and on
+packets that never reach DRAM (22 failures in all)::
 
    BENCH FAIL at 67529.5 ns: key 2, request 00003c1050000028: OUT packet of 600 bytes without error answered with ACK with retry, expected a plain ACK
 
 The units document (Receive path) traces the case. Release 1.1 holds ``link_rx_ready`` at
-0 instead, for 2 link cycles in this run, and all twelve runs pass on it (``make eco-rtl``,
-then ``make -C tb run`` with ``RTL=`` set to the patched copy in ``build/eco/rtl/``).
+0 instead, for 2 link cycles in this run, and all twelve runs pass on it, both with ``make
+eco-rtl`` followed by ``make -C tb run`` with ``RTL=`` set to the patched copy in
+``build/eco/rtl/`` and in ``signoff run signoff/vhub_eco.toml --only lock,design,bench``.
 
 Engine waits at the AXI manager
 -------------------------------

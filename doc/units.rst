@@ -215,8 +215,8 @@ the disposition of the packet at its head comes and the first pool write is take
 header FIFO has room once the packet engine takes the next header. Both wait at most for the
 disposition of a header that arrived before the hold began, 349 core cycles after its
 ``hdr_valid``, so one hold lasts at most about 88 link cycles, plus the few core cycles of
-that pool write. Without contention the disposition
-comes after 7 core cycles and the link is never held.
+that pool write. Without contention the disposition comes after 7 core cycles and the link is
+never held.
 
 The review run lines this up (see the testbench document) with OUT packets of 600 bytes on
 context 2 among 8-byte packets on five other endpoints and a stream of doorbells on context 2.
@@ -359,9 +359,9 @@ release 1.1 the two late dispositions were the header of context 2 at 67.2 us (3
 which gave the only hold, and one more at 68.0 us (35 cycles). Two headers waited for an
 update of their own context, at most 17 cycles. The longest holds per requester were 18 for
 the engines, 12 for the fetcher (arbiter run) and 12 for the message port (corners run), all
-within the lock table above, and the same on both releases. The 18-cycle holds of engine 0 came from allocations for IN contexts 37 and 101
-that waited a bus cycle for port B while the pool was being filled (review, pool, reset_bus
-and corners runs). The corners run passes since commit ``b7123c6``.
+within the lock table above, and the same on both releases. The 18-cycle holds of engine 0
+came from allocations for IN contexts 37 and 101 that waited a bus cycle for port B while the
+pool was being filled (review, pool, reset_bus and corners runs). The corners run passes since commit ``b7123c6``.
 
 End of each data packet with payload, to the packet engine: ``eop_valid`` (pulse),
 ``eop_first_page[6:0]``, ``eop_page_count[2:0]`` (pages taken), ``eop_length[10:0]`` (bytes

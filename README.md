@@ -22,19 +22,30 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
+**Release 1.1** is release 1.0 with one functional ECO, the receive hold (commit named in the
+run 23 record). The bench's review run showed that 1.0 loses a payload word: with port P busy
+and bus requesters holding context locks, a header's disposition came 31 core cycles after the
+header, the RX path's 8-word payload FIFO refused the packet's eighth word and the RX path's
+own assertion stopped the run (testbench document, Mutants and review run; units document,
+Receive path). Release 1.1 holds `link_rx_ready` at 0 while the payload FIFO holds six words
+or the packet engine's header FIFO is full. The RTL change is `eco/rx_hold.patch`, which make
+applies to a copy in `build/eco/rtl/`, and the layout change is a scripted stage on 1.0's final
+database (`flow/scripts/eco_function.tcl`): three cells synthesized from
+`eco/rx_hold_logic.v`, legalized with every other cell locked, and 20 nets routed again. Its
+sign-off configuration is `signoff/vhub_eco.toml`, with 1.0's limits, a `[frozen]` table that
+starts at 1.0's final database and keeps its pins, pin order, outline, clock tree and
+placement, and its own targets (at most 10 cells added, none moved). `make signoff-eco`
+builds 1.0 and the ECO from a clean checkout and runs sign-off and the own checks on the
+result. On run 21's database (run 22) the ECO's sign-off passed every check but the record,
+which needs a first `--record`, and the own checks passed. The table gives both releases.
+
 **Release 1.0** is commit `87a43a9`. Run 21, a `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a clean checkout of commit `ad5c185`, whose flow files the
 release keeps, gave SIGNOFF PASS and passed every check of the project's own, and on its build
 `signoff run signoff/vhub.toml --release` passed every release bar (29 checks, run 21 record).
-Nothing is open: the pending list is empty and no item rests on the three-attempts rule or on
-a 'tool:' row. The block is signed off.
-
-vhub is signed off: run 20 went from the RTL to GDS through `make signoff` with **SIGNOFF
-PASS** (28 checks passed, the rest not applicable, figures recorded in `runs/signoff.csv`), and
-every check of the project's own passes on its final database: scan shift through all eight
-chains, the divider phase check, `make check-clocks` (0 of 66 items fail) and `make
-check-cells`. `signoff/pending` is empty. Setup, hold, slew, capacitance, IR drop, DRC, LVS,
-the RTL-to-netlist comparison and the clocks check pass in both modes at SS, TT and FF.
+The review run was extended after that release, and 1.0's RTL fails it: its bench, gate-level,
+coverage and mutant items now stand in `signoff/pending` under `vhub:`, each naming release
+1.1 as the fix. `make signoff` still rebuilds the 1.0 database, from which the ECO starts.
 
 Run 20 ran from a clean checkout of commit `084be4b` as far as routing and stopped in the FF
 ECO stage on the resizer's hold buffer cap. Commit `1c9594c` raised the cap, and the same
@@ -57,35 +68,37 @@ unknown at power-up (commit `16af825`; the four-state reset check failed). Runs 
 are laid out from that RTL.
 
 Run 21's databases are byte for byte run 20's (its SPEF and GDS differ only in date stamps),
-so its figures are run 20's. Every figure in the table comes from run 20 (RTL `16af825`; flow of commit `084be4b` through
-routing and of `1c9594c` from the ECO stages on, whose flow files this commit keeps
-unchanged), and the column says which check measured it.
+so 1.0's figures are run 20's (RTL `16af825`; flow of commit `084be4b` through routing and of
+`1c9594c` from the ECO stages on, whose flow files this commit keeps unchanged). Release 1.1's
+figures come from run 22, the ECO on run 21's final database. Where the two agree, the 1.1
+column says so; the last column says which check measured them.
 
-| target | limit | measured | run, check |
-|---|---|---|---|
-| setup slack, func and shift, SS / TT / FF, routed | >= 0 | +6.0 / +242.4 / +346.1 ps in func; shift +423.3 / +447.2 / +460.6 ps | run 20, sign-off |
-| hold slack, func / shift, SS / TT / FF, routed | >= 0 | +29.8 / +16.7 / +5.0 ps in func, +29.8 / +16.7 / +3.5 ps in shift | run 20, sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 342.3 / 387.6 / 325.1 | run 20, `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.7 / 384.5 / 301.2 | run 20, `make check-clocks` |
-| clock skew within a domain, SS / FF | <= 80 ps | 37.1 / 31.3 / 14.2 at SS, 29.3 / 22.7 / 9.0 at FF | run 20, `make check-clocks` |
-| skew between launch and capture on crossings, SS / FF | <= 80 ps | bus to core 73.2 / 53.3, core to bus 76.7 / 56.9, link pairs at most 51.9 (shift) | run 20, `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | clk_bus_out 363.9, clk_link_out 318.7 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 420.1 in the clock pin table | run 20, `make check-clocks`, `make clock-pins` |
-| clock-pin slew at TT, port skew | <= 60 ps | 28.4 ps; sign-off clocks check passes | run 20, sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | pass at every corner | run 20, sign-off |
-| static IR drop per rail | <= 3% | VDD 1.15%, VSS 1.19% | run 20, sign-off |
-| routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | run 20, sign-off |
-| scan shift through all 8 chains; divider phase with every reset combination | pass | pass (4,424 divider cases) | run 20, own checks |
-| SLVT share of cells | <= 28% | 9.55% | run 20, `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 55.74% final | run 20 |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 65,532 (78,006 placed) | run 20, sign-off |
-| line and branch coverage | >= 90% | 98.67% lines, 98.33% branches | run 20, sign-off |
-| duplex words per 1,000 link cycles | >= 1000 | 1000 | run 20, sign-off, bench `test=workload` |
-| DMA beats per 1,000 bus cycles | >= 1000 | 1000 | run 20, sign-off, bench `test=workload` |
-| response latency | <= 5 link cycles | 5 | run 20, sign-off, bench `test=latency` |
-| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 | run 20, sign-off |
-| gate-level simulation, synthesis to final equivalence | pass | pass | run 20, sign-off |
-| RTL to final netlist comparison | pass | pass: 14,226 of 14,537 next states and all 400 outputs proved, the rest over 64 random runs of 20,000 cycles | run 20, sign-off |
-| power at TT, workload | none | 118.2 mW | run 20, sign-off |
+| target | limit | 1.0 (run 20) | 1.1 (run 22) | check |
+|---|---|---|---|---|
+| setup slack, func and shift, SS / TT / FF, routed | >= 0 | +6.0 / +242.4 / +346.1 ps in func; shift +423.3 / +447.2 / +460.6 ps | the same; the ECO's path into `link_rx_ready` keeps 256.8 ps at SS | sign-off |
+| hold slack, func / shift, SS / TT / FF, routed | >= 0 | +29.8 / +16.7 / +5.0 ps in func, +29.8 / +16.7 / +3.5 ps in shift | the same | sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 342.3 / 387.6 / 325.1 | CLOCKS_FUNC | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.7 / 384.5 / 301.2 | CLOCKS_SHIFT | `make check-clocks` |
+| clock skew within a domain, SS / FF | <= 80 ps | 37.1 / 31.3 / 14.2 at SS, 29.3 / 22.7 / 9.0 at FF | CLOCKS_SKEW | `make check-clocks` |
+| skew between launch and capture on crossings, SS / FF | <= 80 ps | bus to core 73.2 / 53.3, core to bus 76.7 / 56.9, link pairs at most 51.9 (shift) | CLOCKS_CROSS | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 363.9, clk_link_out 318.7 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 420.1 in the clock pin table | CLOCKS_PINS | `make check-clocks`, `make clock-pins` (1.0) |
+| clock-pin slew at TT, port skew | <= 60 ps | 28.4 ps; sign-off clocks check passes | the same | sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner | pass, the same worst pins | sign-off |
+| static IR drop per rail | <= 3% | VDD 1.15%, VSS 1.19% | the same | sign-off |
+| routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | 0 router violations in the ECO's route; routing, lvs and drc pass | sign-off |
+| unchanged from 1.0 (`[frozen]`) | pins, pin order, outline, clock tree, placement | not applicable | 0 changes; 3 cells added, 0 moved or removed, 20 nets routed again | sign-off frozen and goals |
+| RTL to netlist, synthesis to final | pass | pass | pass against the patched RTL and its synthesis (13,805 of 13,805 registers' next states against the synthesis) | sign-off rtl and equiv |
+| scan shift through all 8 chains; divider phase with every reset combination | pass | pass (4,424 divider cases) | DIVIDER | own checks |
+| SLVT share of cells | <= 28% | 9.55% | CELLS_SLVT | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 55.74% final | the same outline | `make check-cells` |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 65,532 (78,006 placed) | 65,643 in the patched RTL's synthesis; 78,009 placed | sign-off |
+| line and branch coverage | >= 90% | 98.67% lines, 98.33% branches | 98.79% lines, 98.41% branches | sign-off |
+| duplex words per 1,000 link cycles | >= 1000 | 1000 | 1000 | sign-off, bench `test=workload` |
+| DMA beats per 1,000 bus cycles | >= 1000 | 1000 | 1000 | sign-off, bench `test=workload` |
+| response latency | <= 5 link cycles | 5 | 5 | sign-off, bench `test=latency` |
+| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 (before the review run's extension; the extended bench fails on 1.0's RTL) | 28, 16 | sign-off |
+| gate-level simulation | pass | pass in run 20; the extended review run fails on 1.0's netlists (pending) | pass (24 of 24) | sign-off |
+| power at TT, workload | none | 118.2 mW | 118.2 mW | sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there
@@ -119,20 +132,32 @@ Known weaknesses, found by the models, the benches or by reasoning:
   were not reconciled.
 * One fanout-tree buffer of the placement stage (`_060778__tree0_7`) drives nothing in runs 19
   and 20.
-* The arbiter's 255-grant fairness bound is proven unbounded by k-induction with helper
-  assertions (`tests/formal`); abc pdr does not converge, so the proof rests on one method
-  with two solvers. The count restarts on any ready write to the watched context, so a
-  pipeline that kept rewriting a context's ready flag could starve it, and nothing checks
-  that. The cycle bound (65,408 core cycles) is checked only by the bench.
-* Five mutants survive (29 of 30, 16 of 20 control), each with a written reason why no run
-  can tell it apart or what a run would need (`doc/testbench.rst`).
-* A header's disposition can come later than the 29 core cycles that the 8-word payload FIFO
-  absorbs. It waits for every port P operation ahead of it (up to 11), and each can wait for
-  a bus lock of up to 22 core cycles (units document, Receive path). The review run lines
-  this up: at 67.2 us a 600-byte packet gets its disposition 31 core cycles after its header,
-  the FIFO refuses its eighth word and the RX path's assertion stops the run, so the bench
-  fails on the released RTL. Past the assertion the packet is answered with ACK with retry
-  and accepted when sent again, and no page is lost.
+* The arbiter's 255-grant count is proven by k-induction with helper assertions, also
+  through ready writes that leave the context eligible (`tests/formal`); abc pdr does not
+  close the count, so that proof rests on one method with two solvers. The time that dropped
+  grants cost is proven per write (task voids), but the number of such writes in one wait,
+  and so the cycle bound `S_W` (88,052 core cycles with four engines), rests on a written
+  count under three limits on host and firmware traffic (specification, Arbiter bound). The
+  bench holds every descriptor to `S_W` at the ports; in its phase that lines ready writes up
+  with grant loads, no wait lost more than one grant in a row.
+* Six mutants survive on 1.1's RTL (28 of 30, 16 of 20 control), each with a written reason
+  or the run that should catch it in the testbench document.
+* A header's disposition waits for every port P operation ahead of it (up to 11), and each
+  can wait for a bus lock of up to 22 core cycles (units document, Receive path). Release 1.0
+  then loses the eighth payload word of a long packet: at 67.2 us in the review run a 600-byte
+  packet gets its disposition 31 core cycles after its header, the FIFO refuses its eighth
+  word, the RX path's assertion stops the run, and past the assertion the packet is answered
+  with ACK with retry, which the interface specification does not allow. Release 1.1 holds
+  `link_rx_ready` instead, for at most about 88 link cycles by that bound; the longest hold
+  seen is 2 link cycles (review run).
+* The review run's late-disposition case reaches that point through a fixed host order chosen
+  for the present timing, and the pool run's engine waits and the arbiter run's dropped grants
+  are lined up the same way. A timing change in the RTL can leave them passing without doing
+  what they are for, which only the probes of `make -C tb disposition` show.
+* The hold term of `link_rx_ready` comes from core counters that change in any core cycle,
+  the one exception to the rule that a core register driving a divided domain loads two core
+  cycles before its edge. It is timed at one core period like every crossing (256.8 ps of
+  slack at SS in run 22).
 * The packet engine answers every request only while the host keeps at most 10 open; a
   response beyond that is dropped (stated in the interface specification).
 * The hub drops PING on endpoints 2 to 15, a reduced rule of this design.
@@ -162,6 +187,7 @@ Known weaknesses, found by the models, the benches or by reasoning:
 | `scripts/` | the floorplan and scan check, the clock check, the cell check, the view check and the clock pin tables |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, units, design review, testbench, protocol model |
+| `eco/` | release 1.1's functional ECO: the RTL patch, the hold logic for the database, its synthesis settings, make rules and design file |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools and commands
@@ -173,8 +199,9 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks and the four-state reset check on release 1.1's RTL (`signoff/vhub_eco.toml`), beside the flow through placement with its tool checks, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This is release 1.0, whose bench items are pending |
+| `make signoff-eco` | release 1.1: the 1.0 database as `make signoff` builds it, the RTL patch on a copy (`make eco-rtl`), the patched RTL's synthesis (`make eco-synth`), the ECO stage on 1.0's final database (`make eco-layout`), finish and GDS into `build/eco/`, then `signoff run signoff/vhub_eco.toml` and `make own-checks-eco` |
 | `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n`, `rst_bus_n` and `rst_link_n` alone and together at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |

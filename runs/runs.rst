@@ -230,3 +230,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 78,006 placed (65,532 synthesis)
      - 23,965
+   * - 22
+     - 2840300 (ECO stage and patch) on run 21's final database
+     - release 1.1's ECO routed (3 cells, 20 nets), finish, GDS; sign-off 29 checks pass, record not yet written
+     - +6.0 core (SS, routed), bus and link met (+256.8 into ``link_rx_ready``)
+     - 0
+     - as run 20
+     - 0
+     - 0 (router); sign-off drc passes
+     - 78,009 placed (65,643 synthesis of the patched RTL)
+     - 23,967 (patched RTL's synthesis)

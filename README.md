@@ -37,7 +37,7 @@ starts at 1.0's final database and keeps its pins, pin order, outline, clock tre
 placement, and its own targets (at most 10 cells added, none moved). `make signoff-eco`
 builds 1.0 and the ECO from a clean checkout and runs sign-off and the own checks on the
 result. On run 21's database (run 22) the ECO's sign-off passed every check but the record,
-which needs a first `--record`, and the own checks passed. The table gives both releases.
+which needs a first `--record`, and every own check passed. The table gives both releases.
 
 **Release 1.0** is commit `87a43a9`. Run 21, a `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a clean checkout of commit `ad5c185`, whose flow files the
@@ -77,19 +77,19 @@ column says so; the last column says which check measured them.
 |---|---|---|---|---|
 | setup slack, func and shift, SS / TT / FF, routed | >= 0 | +6.0 / +242.4 / +346.1 ps in func; shift +423.3 / +447.2 / +460.6 ps | the same; the ECO's path into `link_rx_ready` keeps 256.8 ps at SS | sign-off |
 | hold slack, func / shift, SS / TT / FF, routed | >= 0 | +29.8 / +16.7 / +5.0 ps in func, +29.8 / +16.7 / +3.5 ps in shift | the same | sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 342.3 / 387.6 / 325.1 | CLOCKS_FUNC | `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.7 / 384.5 / 301.2 | CLOCKS_SHIFT | `make check-clocks` |
-| clock skew within a domain, SS / FF | <= 80 ps | 37.1 / 31.3 / 14.2 at SS, 29.3 / 22.7 / 9.0 at FF | CLOCKS_SKEW | `make check-clocks` |
-| skew between launch and capture on crossings, SS / FF | <= 80 ps | bus to core 73.2 / 53.3, core to bus 76.7 / 56.9, link pairs at most 51.9 (shift) | CLOCKS_CROSS | `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | clk_bus_out 363.9, clk_link_out 318.7 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 420.1 in the clock pin table | CLOCKS_PINS | `make check-clocks`, `make clock-pins` (1.0) |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 342.3 / 387.6 / 325.1 | the same | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.7 / 384.5 / 301.2 | the same | `make check-clocks` |
+| clock skew within a domain, SS / FF | <= 80 ps | 37.1 / 31.3 / 14.2 at SS, 29.3 / 22.7 / 9.0 at FF | the same | `make check-clocks` |
+| skew between launch and capture on crossings, SS / FF | <= 80 ps | bus to core 73.2 / 53.3, core to bus 76.7 / 56.9, link pairs at most 51.9 (shift) | the same, but core to link at FF in func 14.7 (was 12.9) with the 6 new pairs into `link_rx_ready` | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 363.9, clk_link_out 318.7 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 420.1 in the clock pin table | the same in `make check-clocks` | `make check-clocks`, `make clock-pins` (1.0) |
 | clock-pin slew at TT, port skew | <= 60 ps | 28.4 ps; sign-off clocks check passes | the same | sign-off |
 | slew and capacitance | Liberty's and the SDC's limits | pass at every corner | pass, the same worst pins | sign-off |
 | static IR drop per rail | <= 3% | VDD 1.15%, VSS 1.19% | the same | sign-off |
 | routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | 0 router violations in the ECO's route; routing, lvs and drc pass | sign-off |
 | unchanged from 1.0 (`[frozen]`) | pins, pin order, outline, clock tree, placement | not applicable | 0 changes; 3 cells added, 0 moved or removed, 20 nets routed again | sign-off frozen and goals |
 | RTL to netlist, synthesis to final | pass | pass | pass against the patched RTL and its synthesis (13,805 of 13,805 registers' next states against the synthesis) | sign-off rtl and equiv |
-| scan shift through all 8 chains; divider phase with every reset combination | pass | pass (4,424 divider cases) | DIVIDER | own checks |
-| SLVT share of cells | <= 28% | 9.55% | CELLS_SLVT | `make check-cells` |
+| scan shift through all 8 chains; divider phase with every reset combination | pass | pass (4,424 divider cases) | pass (0 of 4,424 divider cases fail) | own checks |
+| SLVT share of cells | <= 28% | 9.55% | 9.55% | `make check-cells` |
 | outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 55.74% final | the same outline | `make check-cells` |
 | cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 65,532 (78,006 placed) | 65,643 in the patched RTL's synthesis; 78,009 placed | sign-off |
 | line and branch coverage | >= 90% | 98.67% lines, 98.33% branches | 98.79% lines, 98.41% branches | sign-off |

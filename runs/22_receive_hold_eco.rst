@@ -71,9 +71,9 @@ Sign-off
    * - hold, func and shift, FF
      - +5.0 / +3.5 ps
      - +5.0 / +3.5 ps
-   * - worst setup into ``link_rx_ready``, SS (finish stage's report)
-     - 320.7 ps
-     - 256.8 ps, through the new cells
+   * - worst setup of ``clk_link``, SS (finish stage's report)
+     - 320.7 ps, into the link port's skid buffer
+     - 256.8 ps, into ``link_rx_ready`` through the new cells
    * - frozen: pins, pin order, outline, clock tree, placement
      - not applicable
      - 0 changes each

@@ -837,6 +837,8 @@ module vhub_tb;
     end
     if (host_open_total() > 0)
       fail($sformatf("%0d host requests still open after the drain", host_open_total()));
+    if (host.queued_words() > 0)
+      fail($sformatf("%0d words still waiting at link_rx after the drain", host.queued_words()));
     foreach (stream_on[k])
       stream_on[k] = 0;
   endtask
@@ -2592,6 +2594,50 @@ module vhub_tb;
     host_running = 1;
   endtask
 
+  // A link reset on a quiet link after headers that owe the RX path no disposition: a
+  // PING, a hub PING and a hub ACK TP. The reset must cut nothing, so the OUT packets
+  // that follow it must be accepted and reach DRAM. A packet of unknown type with a word
+  // beyond its header comes between them and must be dropped whole.
+  task automatic reset_after_transaction_packets();
+    request r;
+    int base;
+    connect_device(2, 7'd14);
+    enable_endpoint(66, 64);
+    r = tp_request(66, REQ_PING, TP_PING, 0);
+    transact(r, 4);
+    expect_answer(r, TP_PING_RESPONSE, 0, "PING before the quiet link reset");
+    r = tp_request(HUB_KEY, REQ_PING, TP_PING, 0);
+    transact(r, 4);
+    expect_answer(r, TP_PING_RESPONSE, 0, "hub PING before the quiet link reset");
+    r = ack_request(HUB_KEY + 4, 0, 1, 0);
+    transact(r, 4);
+    expect_answer(r, TP_STALL, 0, "hub ACK TP before the quiet link reset");
+
+    apply_reset(0, 0, 1, 32.0 * period_ns, 1);
+    model.link_reset(0);
+    wait_link(8);
+
+    r = tp_request(66, REQ_OTHER, TP_PING, 0);
+    r.word0[4:0] = 5'h1F;
+    for (int i = 0; i < 8; i++)
+      r.payload.push_back(8'(8'hA0 + i));
+    transact(r, 8);
+
+    base = model.completions_seen;
+    post_many(66, 2, 64);
+    wait_mailbox();
+    for (int serial = 0; serial < 2; serial++) begin
+      r = out_request(66, serial, 16 + 24 * serial, serial, 0, 1);
+      transact(r, 4);
+      expect_answer(r, TP_ACK, 0, "OUT packet after the quiet link reset");
+      if (r.answered && r.answer_retry)
+        fail("OUT packet after the quiet link reset: acknowledged with retry");
+    end
+    host_serial[66] = 2;
+    wait_completions(base + 2, 2000);
+    wait_out_drained(2000);
+  endtask
+
   task automatic run_resets(bit core, bit bus, bit link);
     longint release_edge;
     longint bus_release_edge;
@@ -3026,6 +3072,7 @@ module vhub_tb;
       "pool": run_pool();
       "reset_link": begin
         start(0);
+        reset_after_transaction_packets();
         run_resets(0, 0, 1);
       end
       "reset_bus": begin

@@ -152,6 +152,9 @@ design's own assertions are switched off until then as well.
 * Every request that needs a response gets it within 2,000 link cycles, an owed ERDY comes
   within 400 link cycles of the event that allows it, and CONFIG_DONE within 400 bus
   cycles of its message.
+* When a run stops its host traffic, every word that the host has queued must move at
+  ``link_rx`` within the drain time (2,000 to 4,000 link cycles), far beyond the longest
+  receive hold that the interface specification allows.
 * Every descriptor completes within the arbiter bound ``S_W`` (88,052 core cycles with four
   engines, from the specification's Arbiter bound) plus
   4,096 core cycles for its fetch and 512 for its transfer, counted from the later of its
@@ -278,11 +281,17 @@ Runs
        packet is read while eight more IN descriptors take the freed pages, and the other
        OUT packets are drained (through every engine) and compared last.
    * - ``+test=reset_link``
-     - ``rst_link_n`` alone for 8 link cycles in mid-traffic (two OUT and two IN
-       endpoints), four times, asserted a quarter core cycle after each of the four core
-       edges of a link cycle. A PING waits at the port through the reset and must move
-       within 6 link edges of release. Delivered requests must have taken effect: the next
-       sequence numbers, the DRAM contents and the IN data order show it.
+     - first a link reset on a quiet link after three transaction packets, which owe the RX
+       path no disposition: a PING on an OUT endpoint (PING_RESPONSE), a PING on the hub's
+       endpoint 0 and an ACK TP on its endpoint 2 OUT (STALL). After it come a packet of
+       unknown type with one word beyond its header (dropped, no response) and two OUT
+       packets of 16 and 40 bytes, each within the credits of a new endpoint, which must get
+       a plain ACK and reach DRAM. Then ``rst_link_n`` alone for 8 link cycles in
+       mid-traffic (two OUT and two IN endpoints), four times, asserted a quarter core cycle
+       after each of the four core edges of a link cycle. A PING waits at the port through
+       the reset and must move within 6 link edges of release. Delivered requests must have
+       taken effect: the next sequence numbers, the DRAM contents and the IN data order
+       show it, and no word may be left at the port after the drain.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
        an engine read and an engine write are under way. Doorbells are sent
@@ -669,6 +678,9 @@ the pool run, and the other five change nothing that a run can see at the pins. 
 change of commit ``87f430d`` moved the timing of every run, and one mutant that the arbiter run
 caught before survived it (last row). The pool run's engine waits now catch it on purpose. Sign-off numbers the mutants by its draw and the
 numbers moved between runs, so the table names them by their place in the RTL.
+The same check on release 1.1's RTL (``signoff run signoff/vhub_eco.toml --only mutants``)
+left a survivor in the RX path of that release, which the link reset run now catches (first
+row).
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +688,22 @@ numbers moved between runs, so the table names them by their place in the RTL.
 
    * - mutant
      - outcome
+   * - ``vhub_rx_path.sv`` line 140 of release 1.1, ``header_needs_payload`` stuck at 1 in
+       ``header_needs_payload | header_excess``, so every header is taken to owe a
+       disposition
+     - caught by the link reset run's quiet link reset. The RX path counts the three
+       transaction packets among the headers that owe a disposition, so after the reset it
+       reports the next three data packets aborted, each at its disposition, and leaves
+       their payload in its FIFO, which soon fills and holds the port. The first OUT packet
+       gets no response (``no response within 2000 link cycles to 000000101c000068 on key
+       66``), the second never leaves the host, and the drain ends with ``109 words still
+       waiting at link_rx after the drain``. The mid-traffic resets did the same after the
+       ACK TPs of the IN streams, but the run passed: the port stayed held until the next
+       reset, and the drain did not look at words still waiting at the host. A copy in which
+       only the framing decision is stuck, so that the count stays right but the words after
+       any header go to the payload FIFO, fails on the packet of unknown type, whose extra
+       word the next OUT packet takes as its own (``OUT packet of 16 bytes without error
+       answered with ACK with retry, expected a plain ACK``)
    * - ``vhub_dma_engine.sv`` line 135, ``length > 11'd768`` stuck at 0 in engine 2, which
        frees three pages instead of four
      - caught by the pool run: a failed IN transfer of 769 to 1024 bytes on engine 2 keeps
@@ -757,7 +785,8 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All twelve runs together take about 5 s of CPU time on the RTL. The pool run's engine waits
+All twelve runs together take about 5 s of CPU time on the RTL. The quiet link reset at the
+start of the link reset run adds about 0.6 us of simulated time. The pool run's engine waits
 add about 24 us of simulated time to that run, and the review run's late-disposition case 72
 us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s).
 

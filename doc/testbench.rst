@@ -534,6 +534,8 @@ The model applies these rules, which the interface specification does not state:
 * A retry with ``nump = 0`` is dropped whole, so it acknowledges nothing. The runs send it
   only with ``s = S``, where the two readings agree.
 * A failed OUT transfer reports the length of its packet, cut to the buffer.
+* A packet of unknown type is dropped whole, whatever its length, and leaves nothing behind
+  for the packets after it.
 * An IN request may get NRDY only if no COMPLETION of a queued packet had been seen when
   its last word moved. An ERDY is due within 400 link cycles of the COMPLETION that
   allows it.

@@ -312,7 +312,7 @@ Where the releases differ, a cell gives 1.0 / 1.1. The review run of release 1.0
      - 18
      - 0
    * - reset_link
-     - 34
+     - 36
      - 15
      - 0
      - 4

@@ -682,7 +682,9 @@ caught before survived it (last row). The pool run's engine waits now catch it o
 numbers moved between runs, so the table names them by their place in the RTL.
 The same check on release 1.1's RTL (``signoff run signoff/vhub_eco.toml --only mutants``)
 left a survivor in the RX path of that release, which the link reset run now catches (first
-row).
+row). With that change the check caught 45 of its 53 mutants (16 of 21 control), 3 were found
+equivalent by sign-off itself, and the five survivors are the rows below that are marked
+equivalent or order only (the packet engine's line 570 is line 572 in release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -96,8 +96,9 @@ Sign-off
      - not applicable
      - 13,805 of 13,805 registers, 400 of 400 outputs
 
-The new survivor is ``header_needs_payload`` stuck at 1 in the RX path, which the extended
-bench leaves unseen (testbench document, Mutants).
+The new survivor is ``header_needs_payload`` stuck at 1 in the RX path. The reset_link run
+now catches it with a link reset on a quiet link after three transaction packets, and sign-off's
+mutant check on 1.1 then catches 29 of 30 and 16 of 20 (testbench document, Mutants).
 
 ``make own-checks-eco`` passed on the ECO's final database: scan shift through all eight
 chains, the divider check (0 of 4,424 cases fail), ``make check-clocks`` (0 of 66 items fail)

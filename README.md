@@ -96,7 +96,7 @@ column says so; the last column says which check measured them.
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | 1000 | sign-off, bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | 1000 | sign-off, bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | 5 | sign-off, bench `test=latency` |
-| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 (before the review run's extension; the extended bench fails on 1.0's RTL) | 28, 16 | sign-off |
+| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 (before the review run's extension; the extended bench fails on 1.0's RTL) | 28, 16 in run 22; 29, 16 with the quiet link reset of the reset_link run | sign-off |
 | gate-level simulation | pass | pass in run 20; the extended review run fails on 1.0's netlists (pending) | pass (24 of 24) | sign-off |
 | power at TT, workload | none | 118.2 mW | 118.2 mW | sign-off |
 
@@ -140,8 +140,10 @@ Known weaknesses, found by the models, the benches or by reasoning:
   count under three limits on host and firmware traffic (specification, Arbiter bound). The
   bench holds every descriptor to `S_W` at the ports; in its phase that lines ready writes up
   with grant loads, no wait lost more than one grant in a row.
-* Six mutants survive on 1.1's RTL (28 of 30, 16 of 20 control), each with a written reason
-  or the run that should catch it in the testbench document.
+* Five mutants survive on 1.1's RTL (29 of 30, 16 of 20 control), each with a written reason
+  why no run can tell it apart or what a run would need (testbench document). A sixth, in the
+  RX path's count of headers that owe a disposition, survived the first check of 1.1 and is
+  now caught by the reset_link run's quiet link reset.
 * A header's disposition waits for every port P operation ahead of it (up to 11), and each
   can wait for a bus lock of up to 22 core cycles (units document, Receive path). Release 1.0
   then loses the eighth payload word of a long packet: at 67.2 us in the review run a 600-byte

@@ -52,12 +52,21 @@ folder, 4.8 minutes.
 Sign-off
 --------
 
-``make signoff-eco`` on run 21's build, without ``--record``:
+``make signoff-eco`` on run 21's build, without ``--record``, failed only on the record, which
+has no row for a new configuration. ``signoff run signoff/vhub_eco.toml -j 6 --record`` on the
+same build then passed and wrote the row:
 
 .. code-block:: text
 
    SIGNOFF FAIL vhub_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
    error run: runs/signoff.csv has no row for vhub_eco: run once with --record, and commit it
+
+   SIGNOFF PASS vhub_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The recorded run started on commit ``8fb6a3e``. The reset_link run's quiet link reset (commit
+``2fdeadc``) came into the checkout while it ran, after its bench, coverage and design checks
+and before its gate-level and mutant checks, so those may have built the extended bench. The
+release run below was made on one commit throughout.
 
 .. list-table::
    :header-rows: 1

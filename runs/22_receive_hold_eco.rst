@@ -119,3 +119,21 @@ of skew (limit 80).
 The 1.0 configuration now fails its bench on the review run, and with it the gate-level
 runs, coverage and mutants (each fails because one run does not pass). These items stand in
 ``signoff/pending`` under ``vhub:`` with release 1.1 as the fix.
+
+Release 1.1
+-----------
+
+``signoff run signoff/vhub_eco.toml -j 4 --release`` on run 22's build, at commit ``370463a``
+(the commits after it while it ran changed only the README and the run records), took 60
+minutes beside other runs:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vhub_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its mutant check left five survivors (29 of 30, 16 of 20 control), the five of the testbench
+document's table. ``make ci`` on commit ``beebead``, which differs from ``370463a`` only in the README and the
+run records, exited 0 from an empty build folder in 26 minutes on a loaded machine (placement
+933 s, against 589 s alone).
+

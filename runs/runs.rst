@@ -232,7 +232,7 @@ macros from synthesis.
      - 23,965
    * - 22
      - 2840300 (ECO stage and patch) on run 21's final database
-     - release 1.1's ECO routed (3 cells, 20 nets), finish, GDS; SIGNOFF PASS (29 checks, recorded); own checks pass
+     - release 1.1's ECO routed (3 cells, 20 nets), finish, GDS; SIGNOFF PASS (29 checks, recorded); own checks pass; ``--release`` passes at 370463a (30 checks)
      - +6.0 core (SS, routed), bus and link met (+256.8 into ``link_rx_ready``)
      - 0
      - as run 20

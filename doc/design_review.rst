@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw only
 the requirements and the plan. Each finding below came with a failing case worked through
 the plan. The table gives the fix that went into the plan and the test or run that covers
-it. Rows S1 and S2 come from a second reading of the plan.
+it. Rows S1 and S2 come from a second reading of the plan, and row E1 from a review of release
+1.1's receive hold by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,15 @@ it. Rows S1 and S2 come from a second reading of the plan.
      - While the grant register is valid, its one-hot bit is masked out of stage one's
        eligible vector, and stage two still skips the granted group.
      - arbiter unit bench (directed case) and formal proof (no grant while busy or in flight)
+   * - E1
+     - The link port's comment on the receive hold says that the RX path's thresholds allow
+       for a hold seen a link cycle late. That holds for a fall only: a rise seen late would
+       let three words follow a payload count of 5, and an eighth word that is not the
+       packet's last would be refused. Rises come only from pushes at the end of link phase 0
+       or 1, so none is late, and no failing case exists in the design.
+     - minor (comment)
+     - The comment in ``eco/rx_hold.patch`` states the rise and fall timing. The review's
+       cycle-by-cycle checks of both FIFOs, of deadlock, of the resets, of the crossing and of
+       the database logic against the patched RTL found no fault.
+     - review run and reset runs of the bench on release 1.1; sign-off's rtl and equiv checks of
+       the ECO's netlist

@@ -57,10 +57,10 @@ diff -ru a/rtl/vhub_link_port.sv b/rtl/vhub_link_port.sv
  
    // Pin handshakes close one edge ahead of reset. The ready register loads from
    // the synchronizer's quiesce input, so it falls on the same edge as quiesce.
-+  // rx_hold comes from core registers that may change in any core cycle of the
-+  // link period. It is timed at one core period like every crossing, and a hold
-+  // that changes late only moves link_rx_ready by one link cycle, which the RX
-+  // path's thresholds allow for.
++  // rx_hold comes from core counters. It rises only at the end of link phase 0
++  // or 1 (a push), so the next edge sees it, and may fall in any core cycle. It
++  // is timed at one core period like every crossing, and a fall seen late only
++  // keeps the port closed for one more link cycle.
    always_ff @(posedge clk) begin
 -    link_rx_ready <= ~quiesce_next;
 +    link_rx_ready <= ~quiesce_next & ~rx_hold;

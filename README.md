@@ -25,7 +25,8 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 **Release 1.1** is commit `370463a`: release 1.0 with one functional ECO, the receive hold.
 `signoff run signoff/vhub_eco.toml --release` on run 22's build passed every release bar
 (SIGNOFF PASS, 30 checks, record 18 of 18; run 22 record), and `make ci` passed on the same
-files. The bench's review run showed that 1.0 loses a payload word: with port P busy
+files. After the release, commit `8fcb935` changed one comment in the ECO's patch, following a
+review of the change that found no fault (design review, row E1). The bench's review run showed that 1.0 loses a payload word: with port P busy
 and bus requesters holding context locks, a header's disposition came 31 core cycles after the
 header, the RX path's 8-word payload FIFO refused the packet's eighth word and the RX path's
 own assertion stopped the run (testbench document, Mutants and review run; units document,

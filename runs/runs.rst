@@ -240,3 +240,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 78,009 placed (65,643 synthesis of the patched RTL)
      - 23,967 (patched RTL's synthesis)
+   * - 23
+     - 83b40f0 (clean checkout, ``make signoff-eco``)
+     - stopped in the ECO's GDS step; every database through ``build/eco/final.odb`` byte for byte run 21's and run 22's; no sign-off run
+     - as run 22
+     - 0
+     - as run 22
+     - 0
+     - 0 (router)
+     - 78,009 placed
+     - 23,967

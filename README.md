@@ -39,7 +39,9 @@ sign-off configuration is `signoff/vhub_eco.toml`, with 1.0's limits, a `[frozen
 starts at 1.0's final database and keeps its pins, pin order, outline, clock tree and
 placement, and its own targets (at most 10 cells added, none moved). `make signoff-eco`
 builds 1.0 and the ECO from a clean checkout and runs sign-off and the own checks on the
-result. On run 21's database (run 22) the ECO's sign-off gave **SIGNOFF PASS** (29 checks,
+result. Run 23 ran it from a clean checkout as far as the ECO's GDS and was stopped there, with
+every database through the ECO's `final.odb` byte for byte run 22's; its own sign-off did not
+run. On run 21's database (run 22) the ECO's sign-off gave **SIGNOFF PASS** (29 checks,
 recorded in `runs/signoff.csv`) and every own check passed: scan shift through all eight
 chains, the divider check, `make check-clocks` (0 of 66 items fail) and `make check-cells`. The table gives both releases.
 

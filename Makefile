@@ -43,14 +43,11 @@ ci:
 	cat build/ci-function.log; \
 	exit $$status
 
-# The bench, mutants, coverage and the four-state check run on the RTL of
-# release 1.1, the 1.0 RTL with the ECO's patch. The 1.0 RTL fails the
-# review run (see the testbench document), so CI does not run it.
 ci-function: ci-signoff
-	$(MAKE) xcheck XCHECK_DESIGN=eco/design.json
+	$(MAKE) xcheck
 
-ci-signoff: eco-rtl
-	signoff run signoff/vhub_eco.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
+ci-signoff:
+	signoff run $(CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 check: check-floorplan
 
@@ -60,7 +57,6 @@ early: build/vhub/3_place.odb
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # Sign-off of the final layout, then the project's own checks. Every part
 # runs, and the target fails if any part failed. SIGNOFF_FLAGS=--record

@@ -132,6 +132,7 @@ module vhub
   logic        rx_word_sop;
   logic        rx_word_eop;
   logic        rx_word_error;
+  logic        rx_hold;
   logic        tx_word_valid;
   logic [63:0] tx_word_data;
   logic [7:0]  tx_word_keep;
@@ -144,6 +145,7 @@ module vhub
     .reset(link_reset),
     .quiesce_next(link_quiesce_next),
     .quiesce(link_quiesce),
+    .rx_hold(rx_hold),
     .link_rx_data(link_rx_data),
     .link_rx_keep(link_rx_keep),
     .link_rx_sop(link_rx_sop),
@@ -176,6 +178,7 @@ module vhub
   logic         hdr_valid;
   logic [63:0]  hdr_word0;
   logic [63:0]  hdr_word1;
+  logic         header_full;
   logic         disp_valid;
   logic [1:0]   disp_kind;
   logic         eop_valid;
@@ -211,6 +214,8 @@ module vhub
     .hdr_valid(hdr_valid),
     .hdr_word0(hdr_word0),
     .hdr_word1(hdr_word1),
+    .header_full(header_full),
+    .rx_hold(rx_hold),
     .disp_valid(disp_valid),
     .disp_kind(disp_kind),
     .eop_valid(eop_valid),
@@ -277,6 +282,7 @@ module vhub
     .hdr_valid(hdr_valid),
     .hdr_word0(hdr_word0),
     .hdr_word1(hdr_word1),
+    .header_full(header_full),
     .disp_valid(disp_valid),
     .disp_kind(disp_kind),
     .eop_valid(eop_valid),

@@ -9,6 +9,7 @@ module vhub_link_port (
   input  logic        reset,
   input  logic        quiesce_next,
   input  logic        quiesce,
+  input  logic        rx_hold,
 
   // Link receive pins
   input  logic [63:0] link_rx_data,
@@ -64,8 +65,12 @@ module vhub_link_port (
 
   // Pin handshakes close one edge ahead of reset. The ready register loads from
   // the synchronizer's quiesce input, so it falls on the same edge as quiesce.
+  // rx_hold comes from core counters. It rises only at the end of link phase 0
+  // or 1 (a push), so the next edge sees it, and may fall in any core cycle. It
+  // is timed at one core period like every crossing, and a fall seen late only
+  // keeps the port closed for one more link cycle.
   always_ff @(posedge clk) begin
-    link_rx_ready <= ~quiesce_next;
+    link_rx_ready <= ~quiesce_next & ~rx_hold;
   end
 
   assign link_tx_valid = out_valid & ~quiesce;

@@ -17,6 +17,7 @@ module vhub_packet_engine
   input  logic         hdr_valid,
   input  logic [63:0]  hdr_word0,
   input  logic [63:0]  hdr_word1,
+  output logic         header_full,
   output logic         disp_valid,
   output logic [1:0]   disp_kind,
   input  logic         eop_valid,
@@ -220,6 +221,7 @@ module vhub_packet_engine
   header_t     head_header;
 
   assign fifo_push = hdr_valid & (fifo_count != 3'(FIFO_DEPTH));
+  assign header_full = (fifo_count == 3'(FIFO_DEPTH));
   assign fifo_head = fifo[fifo_read];
   assign head_header = {11'd0, fifo_head.word0};
 

@@ -25,6 +25,10 @@ module vhub_rx_path
   output logic         hdr_valid,
   output logic [63:0]  hdr_word0,
   output logic [63:0]  hdr_word1,
+  input  logic         header_full,
+
+  // Receive hold to the link port
+  output logic         rx_hold,
 
   // Disposition from the packet engine
   input  logic         disp_valid,
@@ -177,6 +181,12 @@ module vhub_rx_path
   // One slot is kept for a packet's last entry, so a packet that loses
   // words to a full FIFO still ends, with its error flag set
   assign push_room = push_entry.last ? (fifo_count != 4'd8) : (fifo_count < 4'd7);
+
+  // Receive hold. link_rx_ready falls one link edge after the hold is seen, so
+  // one more word can arrive after it: six entries leave room for that word and
+  // the packet's last entry, and a full header FIFO takes no header before the
+  // next edge, because a header needs two words.
+  assign rx_hold = (fifo_count >= 4'd6) | header_full;
 
   always_ff @(posedge clk) begin
     if (reset | link_down) begin

@@ -76,7 +76,8 @@ after that edge.
    * - ``link_rx_error``
      - in
      - link
-     - on the last word: the link layer found a bad payload CRC
+     - on the last word: the link layer found a bad payload CRC (ignored on a data packet of
+       length 0)
    * - ``link_rx_valid``, ``link_rx_ready``
      - in, out
      - link
@@ -191,7 +192,7 @@ Addressing
 ~~~~~~~~~~
 
 The hub has downstream ports 1 to 8, one virtual device on each. Device ``d`` (0 to 7) sits
-on port ``d + 1``. A packet is for device ``d`` when its route nibble 0 is ``d + 1`` and its
+on port ``d + 1``. A packet is for device ``d`` when its route string is ``d + 1`` (nibbles 1 to 4 are 0) and its
 address equals the address that firmware gave device ``d`` (0 until then), and the port is
 connected. A packet with route string 0 and the hub's address (0 until the host sets it) is
 for the hub. Any other packet is dropped without a response.
@@ -250,6 +251,9 @@ OUT endpoint (host to device), data packet with sequence ``s``:
      - payload dropped
      - ACK with ``seq = S``, ``retry = 1``
 
+Where several rows apply, the first in this order wins: not configured or halted, length above
+the maximum, ``s != S`` (not for SETUP), no free slot.
+
 An ACK acknowledges every packet before its ``seq``, so after a link reset one ACK can
 acknowledge two packets. An ACK with ``nump = 0`` owes an ERDY, as an NRDY does. The NRDY
 decision is taken at the packet header, but the ERDY is owed only from the end of the packet,
@@ -260,8 +264,9 @@ without an earlier ERDY. When a DMA transfer empties a queue slot of an endpoint
 an ERDY with ``nump`` = free slots and clears the flag. ``nump`` counts the free slots when the
 ERDY was raised. A packet that the host sends beyond its credit may take a slot before the
 ERDY is sent, and a later packet within the ERDY's ``nump`` then gets NRDY, which owes a new
-ERDY. ERDYs that were queued when a link reset began are sent again after it, so a host may
-see an ERDY twice.
+ERDY. An ERDY raised while an earlier one of the endpoint waits to be sent may be merged with
+it, and then carries the later ``nump``. ERDYs that were queued when a link reset began are
+sent again after it, so a host may see an ERDY twice.
 
 IN endpoint (device to host), ACK TP with sequence ``s``, ``nump = n``, ``retry = r``:
 
@@ -349,8 +354,9 @@ answered with ACK. An unsupported request is answered at the SETUP with STALL.
 
 ``wPortStatus`` bits: 0 connection, 1 enable, 4 reset, 9 power. ``wPortChange`` bits: 0
 connection change, 4 reset change. Port numbers ``p`` are 1 to 8 in ``wIndex``. After a block
-reset every port reads 0 in every bit. PORT_CONNECT sets or clears the connection bit (a
-disconnect also clears enable) and sets the connection change bit when the state changes.
+reset every port reads 0 in every bit. PORT_CONNECT sets or clears the connection bit and sets the connection change bit when the
+state changes. PORT_CONNECT with connected 0 clears enable, also on a port that is already
+disconnected.
 SET_FEATURE(PORT_POWER)
 sets power, PORT_RESET sets enable, and CLEAR_FEATURE(PORT_POWER) clears power only. The reset
 bit always reads 0, because a port reset completes at once.
@@ -455,6 +461,14 @@ Events on ``msg_out`` are one word each:
    * - 0x84
      - ERROR
      - 15:8 first byte of the unknown message
+
+Events of one context may leave out of ring order, and each names its ring index.
+
+SET_DEVICE_ADDRESS, PORT_CONNECT and HUB_DESCRIPTOR have no answer. A packet whose first word
+moves at ``link_rx`` three or more ``clk_bus`` cycles after the edge on which the message's
+last word moved at ``msg_in`` is handled with the new setting, provided that no earlier message
+was still waiting in the message port (every earlier EP_CONFIG and HALT answered, no DOORBELL
+waiting). A packet that arrives earlier may meet either setting.
 
 EP_CONFIG and HALT answer with CONFIG_DONE. EP_CONFIG with enable 1 is refused
 (``accepted = 0``) when the pool share of its direction has no room. An OUT endpoint takes

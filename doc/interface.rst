@@ -283,7 +283,8 @@ with ``nump > 0``. A halted or unconfigured IN endpoint answers any ACK TP with 
 A SETUP packet that finds no free slot gets NRDY. A data packet whose received length differs
 from the header's length is treated as a payload error. If firmware halts or disables the
 endpoint between a data packet's header and its end, the payload is dropped and the answer is
-STALL.
+STALL, even when the halt is cleared or the endpoint enabled again before the end. The
+packet's pages are freed at its end.
 
 PING TP to any configured endpoint of a connected device is answered with PING_RESPONSE, and a
 PING to an unconfigured endpoint gets no response.
@@ -459,7 +460,9 @@ Events on ``msg_out`` are one word each:
 EP_CONFIG and HALT answer with CONFIG_DONE. EP_CONFIG with enable 1 is refused
 (``accepted = 0``) when the pool share of its direction has no room. An OUT endpoint takes
 two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpoint one
-packet from the 48-page IN allotment share. Enable 0 returns them. Reconfiguring an endpoint
+packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
+that are complete in the queue and frees their pages. A packet that is still arriving is not
+dropped by enable 0, but answered STALL at its end (Protocol rules). Reconfiguring an endpoint
 that is enabled must first disable it.
 
 Completion status: 0 done, 1 AXI SLVERR, 2 AXI DECERR, 3 bad descriptor, 4 packet longer

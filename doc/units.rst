@@ -675,6 +675,12 @@ Parses messages from ``msg_in``, applies them (configuration bus, context writes
 fetcher queue), keeps the OUT share and IN allotment counts, and merges events from the engines,
 the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
 
+EP_CONFIG with enable 0 takes one read-modify-write for each complete packet that it frees, and
+the last one empties the queue. An OUT packet whose header took a slot and whose end is still to
+come keeps its pages: the last write sets the context's ``arrival_stall`` flag, which enable 1
+keeps and HALT 1 also sets. The packet engine's end of packet update then treats the packet as
+stalled whatever the context says, frees its pages, answers STALL and clears the flag.
+
 Clock unit (``vhub_clocks``, core)
 ----------------------------------
 

@@ -173,6 +173,10 @@ module vhub_msg_port
   logic        max_ok;
   logic        share_room;
   packet_t     head_packet;
+  packet_t     last_packet;
+  logic        head_droppable;
+  logic        arriving;
+  logic        drain_again;
   context_t    initial_context;
   context_t    drained;
   context_t    updated;
@@ -198,6 +202,12 @@ module vhub_msg_port
   assign share_room = field_dir_in ? ({2'd0, in_used} + new_pages <= 8'(IN_ALLOT_SHARE_PAGES))
                                    : ({1'b0, out_used} + new_pages <= 8'(OUT_SHARE_PAGES));
   assign head_packet = context_q.packet_head ? context_q.packet1 : context_q.packet0;
+  assign last_packet = (context_q.packet_head ^ context_q.packet_count[1]) ? context_q.packet1 : context_q.packet0;
+
+  // Queue as a disable or halt finds it: the packet in the last slot may still be arriving
+  assign arriving = (context_q.packet_count != 2'd0) && !last_packet.complete;
+  assign head_droppable = (context_q.packet_count != 2'd0) && head_packet.complete;
+  assign drain_again = head_droppable && (context_q.packet_count == 2'd2);
 
   always_comb begin
     initial_context = '0;
@@ -206,12 +216,14 @@ module vhub_msg_port
     initial_context.dir_in = field_dir_in;
     initial_context.max_packet = field_max;
     initial_context.ring_base = field_base;
+    initial_context.arrival_stall = context_q.arrival_stall;
   end
 
-  // Disabling frees one queued packet per pass and clears the context on the last pass
+  // Disabling frees one complete packet per pass and empties the queue on the last pass.
+  // A packet still arriving keeps its pages, which its own end of packet frees.
   always_comb begin
     drained = context_q;
-    if (context_q.packet_count != 2'd0) begin
+    if (head_droppable) begin
       if (context_q.packet_head)
         drained.packet1 = '0;
       else
@@ -219,7 +231,11 @@ module vhub_msg_port
       drained.packet_head = ~context_q.packet_head;
       drained.packet_count = context_q.packet_count - 2'd1;
     end
-    if (context_q.packet_count <= 2'd1) begin
+    if (!drain_again) begin
+      drained.packet0 = '0;
+      drained.packet1 = '0;
+      drained.packet_count = 2'd0;
+      drained.arrival_stall = context_q.arrival_stall || arriving;
       drained.configured = 1'b0;
       drained.allot_used = 1'b0;
       drained.loan_used = 1'b0;
@@ -248,10 +264,10 @@ module vhub_msg_port
           end
         end else if (context_q.configured) begin
           updated = drained;
-          update_free = (context_q.packet_count != 2'd0) && (head_packet.length != 11'd0);
-          update_loan_return = (context_q.packet_count != 2'd0) && context_q.dir_in && head_packet.flag;
-          update_again = (context_q.packet_count > 2'd1);
-          if (context_q.packet_count <= 2'd1) begin
+          update_free = head_droppable && (head_packet.length != 11'd0);
+          update_loan_return = head_droppable && context_q.dir_in && head_packet.flag;
+          update_again = drain_again;
+          if (!drain_again) begin
             // Counts restart from zero after a bus reset, so they are held at zero here
             if (context_q.dir_in)
               in_used_next = (in_used > old_pages[5:0]) ? (in_used - old_pages[5:0]) : 6'd0;
@@ -264,6 +280,8 @@ module vhub_msg_port
         update_accepted = context_q.configured;
         if (context_q.configured) begin
           updated.halted = field_flag;
+          if (field_flag)
+            updated.arrival_stall = context_q.arrival_stall || arriving;
           if (!field_flag)
             updated.seq = 5'd0;
         end

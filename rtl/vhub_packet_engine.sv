@@ -559,7 +559,10 @@ module vhub_packet_engine
     if (op_eop) begin
       // End of packet update
       if (owed_now.owe == OWE_POOL) begin
-        if (owed_now.eop_aborted | owed_now.eop_error | stall
+        // The endpoint may have been disabled and enabled again, or halted and released,
+        // since the header, and the flag then stands for the stall
+        next.arrival_stall = 1'b0;
+        if (owed_now.eop_aborted | owed_now.eop_error | stall | read.arrival_stall
             | (owed_now.eop_length != owed_now.length)) begin
           next_free_valid = (owed_now.eop_count != 3'd0);
           next_free_page = owed_now.eop_page;
@@ -570,7 +573,7 @@ module vhub_packet_engine
           else
             next.packet0.complete = 1'b0;
           push = ~owed_now.eop_aborted;
-          if (stall)
+          if (stall | read.arrival_stall)
             push_entry = tp_entry(target, TP_STALL, 5'd0, 5'd0, 1'b0);
           else
             push_entry = tp_entry(target, TP_ACK, read.seq, {3'd0, free_slots} + 5'd1, 1'b1);

@@ -55,9 +55,11 @@ package vhub_pkg;
     logic [10:0] length;
   } packet_t;
 
-  // Endpoint context, one 128-bit word per context
+  // Endpoint context, one 128-bit word per context. arrival_stall is set when the endpoint
+  // is disabled or halted while an OUT packet arrives, and that packet's end clears it.
   typedef struct packed {
-    logic [5:0]  spare;
+    logic [4:0]  spare;
+    logic        arrival_stall;
     logic [7:0]  done_index;
     logic [7:0]  ring_prod;
     logic [7:0]  ring_cons;

@@ -461,9 +461,12 @@ EP_CONFIG and HALT answer with CONFIG_DONE. EP_CONFIG with enable 1 is refused
 (``accepted = 0``) when the pool share of its direction has no room. An OUT endpoint takes
 two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpoint one
 packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
-that are complete in the queue and frees their pages. A packet that is still arriving is not
-dropped by enable 0, but answered STALL at its end (Protocol rules). Reconfiguring an endpoint
-that is enabled must first disable it.
+that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
+their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
+packet that a transfer is writing to DRAM, which that transfer frees. Reconfiguring an
+endpoint that is enabled must first disable it. Enable 1 gives a fresh endpoint: both OUT slots
+free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
+after the enable, whatever the old configuration still had in flight.
 
 Completion status: 0 done, 1 AXI SLVERR, 2 AXI DECERR, 3 bad descriptor, 4 packet longer
 than the buffer (truncated to the buffer, and the length reported is the buffer's). A failed
@@ -471,7 +474,10 @@ transfer reports its full length, and DECERR wins over SLVERR when both occur. A
 is freed even when its transfer failed. A bad descriptor reports length 0 and is consumed,
 and on an OUT endpoint the packet stays queued for the next descriptor. A zero-length OUT
 packet completes with length 0 and no AXI traffic. A transfer that finds at its start that
-the endpoint was disabled or halted since its grant ends without an event.
+the endpoint was disabled or halted since its grant ends without an event. So does a transfer
+whose endpoint is disabled while it runs, whether or not enable 1 follows. Its end leaves the
+context as it then is, frees the pages that an IN transfer filled or the OUT packet that it wrote to
+DRAM, and returns its loan. Its descriptor gets no COMPLETION.
 
 EP_CONFIG with enable 1 on an endpoint that is already enabled, or with a maximum packet of 0
 or above 1024, is refused. HALT on a context that is not configured is refused. A DOORBELL on

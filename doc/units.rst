@@ -634,6 +634,12 @@ One transfer at a time: one packet of at most 1024 bytes, in at most two bursts 
 5. Sends a COMPLETION event to the message port and pushes the context index to the
    descriptor fetcher's refill queue.
 
+From the write-back of its start until its final write is accepted, the engine shows
+``transfer_running`` with ``transfer_index``. When an EP_CONFIG with enable 0 empties that
+context, the message port pulses the engine's ``transfer_dropped``. The final write of such a
+transfer writes back the context as it reads it, with ``final``, frees the IN pages or the OUT
+packet found at the start, returns the loan, and is followed by no COMPLETION and no refill.
+
 Each engine has one burst request toward the AXI manager for both directions
 (``burst_valid``, ``burst_ready``, ``burst_write``, ``burst_address[39:0]``, ``burst_beats[6:0]``
 from 1 to 64, ``burst_first_beat[5:0]``, ``burst_last_bytes[3:0]`` with 0 meaning 16, and
@@ -666,7 +672,10 @@ with no ready. For each: context read, fetch up to ``2 - desc_count`` descriptor
 when ``ring_cons != ring_prod`` (AR with ID 15, one 16-byte beat each, at most 2 outstanding
 fetches), then a write of each descriptor into its slot with ``desc_count + 1`` and ``ring_cons +
 1``. The write-back of the first read happens at once; the descriptor writes are separate
-read-write pairs.
+read-write pairs. A fetch issued for a context before an endpoint disable of it
+(``disable_valid``, ``disable_index`` from the message port) is marked stale and its
+descriptor dropped, because the new ring starts at index 0 and the position check alone would
+take it.
 
 Message port (``vhub_msg_port``, bus)
 -------------------------------------
@@ -676,10 +685,14 @@ fetcher queue), keeps the OUT share and IN allotment counts, and merges events f
 the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
 
 EP_CONFIG with enable 0 takes one read-modify-write for each complete packet that it frees, and
-the last one empties the queue. An OUT packet whose header took a slot and whose end is still to
-come keeps its pages: the last write sets the context's ``arrival_stall`` flag, which enable 1
-keeps and HALT 1 also sets. The packet engine's end of packet update then treats the packet as
-stalled whatever the context says, frees its pages, answers STALL and clears the flag.
+the last one empties the queue. It compares the context index with the engines' running
+transfers while it holds the lock, so none starts or ends meanwhile. The head of an OUT queue
+that an engine is moving is left to that engine, and the last write pulses the
+``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. An OUT packet
+whose header took a slot and whose end is still to come keeps its pages: the last write sets
+the context's ``arrival_stall`` flag, which enable 1 keeps and HALT 1 also sets. The packet
+engine's end of packet update then treats the packet as stalled whatever the context says,
+frees its pages, answers STALL and clears the flag.
 
 Clock unit (``vhub_clocks``, core)
 ----------------------------------

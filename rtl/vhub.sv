@@ -651,6 +651,11 @@ module vhub
   logic [DMA_ENGINES-1:0]        refill_valid;
   logic [DMA_ENGINES-1:0]        refill_ready;
   logic [DMA_ENGINES-1:0][7:0]   refill_index;
+  logic [DMA_ENGINES-1:0]        transfer_running;
+  logic [DMA_ENGINES-1:0][7:0]   transfer_index;
+  logic [DMA_ENGINES-1:0]        transfer_dropped;
+  logic                          disable_valid;
+  logic [7:0]                    disable_index;
 
   for (genvar engine = 0; engine < DMA_ENGINES; engine++) begin : g_engine
     vhub_dma_engine #(
@@ -663,6 +668,9 @@ module vhub
       .grant_index(grant_index),
       .grant_loan(grant_loan),
       .engine_idle(engine_idle[engine]),
+      .transfer_running(transfer_running[engine]),
+      .transfer_index(transfer_index[engine]),
+      .transfer_dropped(transfer_dropped[engine]),
       .ctx_req_valid(bus_req_valid[engine]),
       .ctx_req_ready(bus_req_ready[engine]),
       .ctx_req_write(bus_req_write[engine]),
@@ -749,6 +757,8 @@ module vhub
     .refill_valid(refill_valid),
     .refill_index(refill_index),
     .refill_ready(refill_ready),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .ctx_req_valid(bus_req_valid[FETCH_REQUESTER]),
     .ctx_req_ready(bus_req_ready[FETCH_REQUESTER]),
     .ctx_req_write(bus_req_write[FETCH_REQUESTER]),
@@ -884,6 +894,11 @@ module vhub
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),
+    .transfer_running(transfer_running),
+    .transfer_index(transfer_index),
+    .transfer_dropped(transfer_dropped),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .completion_valid(completion_valid),
     .completion_data(completion_data),
     .completion_ready(completion_ready),

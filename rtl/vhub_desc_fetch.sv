@@ -20,6 +20,10 @@ module vhub_desc_fetch
   input  logic [DMA_ENGINES-1:0][7:0] refill_index,
   output logic [DMA_ENGINES-1:0]      refill_ready,
 
+  // Endpoint disables from the message port
+  input  logic                        disable_valid,
+  input  logic [7:0]                  disable_index,
+
   // Context pipeline requester
   output logic                        ctx_req_valid,
   input  logic                        ctx_req_ready,
@@ -134,6 +138,9 @@ module vhub_desc_fetch
   logic         track_push;
   logic         track_pop;
   logic         front_in_flight;
+  logic         track_stale [2];
+  logic         issue_stale;
+  logic         issue_disabled;
 
   // Descriptors returned, one for each tracked fetch, oldest in place 0
   logic [127:0] data_descriptor [2];
@@ -182,6 +189,7 @@ module vhub_desc_fetch
   assign to_fetch = !context_q.configured ? 2'd0 : ((wanted < room) ? wanted : room);
 
   assign descriptor_fits = !data_failed[0]
+                         && !track_stale[track_read_pointer]
                          && context_q.configured
                          && (context_q.ring_cons == track_position[track_read_pointer])
                          && (context_q.desc_count < 2'd2);
@@ -318,6 +326,23 @@ module vhub_desc_fetch
   end
 
   assign fetch_ar_address = {ring_base, fetch_position, 4'd0};
+
+  // A fetch that was issued for a context before its endpoint was disabled belongs to the
+  // old ring, and the new one may start at the same position, so its descriptor is dropped
+  assign issue_disabled = disable_valid && (disable_index == ctx_req_index);
+
+  always_ff @(posedge clk) begin
+    if ((state == APPLY) && !serving_data)
+      issue_stale <= 1'b0;
+    else if ((state == ISSUE) && issue_disabled)
+      issue_stale <= 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      if (track_push && (track_write_pointer == 1'(i)))
+        track_stale[i] <= issue_stale || issue_disabled;
+      else if (disable_valid && (track_index[i] == disable_index))
+        track_stale[i] <= 1'b1;
+    end
+  end
 
   // The captured context is the write data, and the oldest returned descriptor
   // stays in place 0 until its write is taken

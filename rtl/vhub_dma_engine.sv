@@ -3,7 +3,8 @@
 // page walk), write it back unchanged at once, check the descriptor and hand one or two
 // bursts to the AXI manager. When every burst has its response the context is read again
 // and the completion is written with the final flag, then the COMPLETION event and a
-// refill request for the descriptor fetcher end the transfer.
+// refill request for the descriptor fetcher end the transfer. If the endpoint was disabled
+// meanwhile, the final write leaves the context as read and only returns pages and loan.
 module vhub_dma_engine
   import vhub_pkg::*;
 #(
@@ -18,6 +19,11 @@ module vhub_dma_engine
   input  logic [7:0]   grant_index,
   input  logic         grant_loan,
   output logic         engine_idle,
+
+  // Running transfer, and its endpoint disabled by the message port
+  output logic         transfer_running,
+  output logic [7:0]   transfer_index,
+  input  logic         transfer_dropped,
 
   // Context pipeline requester
   output logic         ctx_req_valid,
@@ -109,6 +115,11 @@ module vhub_dma_engine
   logic [5:0]  second_first_beat;
   logic [3:0]  second_last_bytes;
   logic [1:0]  outstanding;
+  logic        dropped;
+  logic        packet_queued;
+  logic [6:0]  packet_page;
+  logic [2:0]  packet_pages;
+  logic        packet_empty;
 
   logic        dir_in;
   packet_t     head_packet;
@@ -211,6 +222,23 @@ module vhub_dma_engine
   end
 
   assign final_write = done_phase || (outcome != RUN);
+  assign packet_queued = (outcome == RUN) && (status == STATUS_DONE) && !dropped;
+
+  // Running from the write-back of the start until the final write, when the message port
+  // may report the endpoint disabled
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transfer_running <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      if ((state == WRITE) && ctx_req_ready)
+        transfer_running <= !final_write;
+      if ((state == IDLE) && grant_valid && (grant_engine == REQUESTER))
+        dropped <= 1'b0;
+      else if (transfer_dropped)
+        dropped <= 1'b1;
+    end
+  end
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -283,7 +311,7 @@ module vhub_dma_engine
         WRITE: begin
           if (ctx_req_ready) begin
             ctx_req_valid <= 1'b0;
-            if (outcome == ABORT) begin
+            if ((outcome == ABORT) || dropped) begin
               engine_idle <= 1'b1;
               state <= IDLE;
             end else if (final_write) begin
@@ -341,7 +369,8 @@ module vhub_dma_engine
       loan <= grant_loan;
     end
 
-    if ((state == APPLY) && final_write && (outcome != ABORT))
+    // A transfer whose endpoint was disabled writes back what it reads
+    if ((state == APPLY) && final_write && (outcome != ABORT) && !dropped)
       context_q <= completed;
 
     if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER)) begin
@@ -357,6 +386,9 @@ module vhub_dma_engine
 
     if (state == CHECK) begin
       bytes <= run_bytes;
+      packet_page <= head_packet.first_page;
+      packet_pages <= pages_of(head_packet.length);
+      packet_empty <= (head_packet.length == 11'd0);
       setup <= !dir_in && head_packet.flag;
       burst_address <= buffer_address;
       burst_beats <= first_beats;
@@ -401,18 +433,18 @@ module vhub_dma_engine
       ctx_req_final <= final_write;
       ring_index <= context_q.done_index;
 
-      // Returned pages: a failed or aborted IN transfer gives back what it was given,
-      // a moved OUT packet gives back its chain
+      // Returned pages: a failed, aborted or dropped IN transfer gives back what it was
+      // given, a moved OUT packet gives back the chain found at the start
       if (dir_in) begin
-        ctx_req_free <= final_write && alloc_ok && !((outcome == RUN) && (status == STATUS_DONE));
+        ctx_req_free <= final_write && alloc_ok && !packet_queued;
         ctx_req_free_page <= pages[6:0];
         ctx_req_free_count <= pages_of(buffer_length);
-        ctx_req_loan_return <= final_write && loan && !((outcome == RUN) && (status == STATUS_DONE));
+        ctx_req_loan_return <= final_write && loan && !packet_queued;
       end else begin
         // A zero-length packet holds no page
-        ctx_req_free <= final_write && (outcome == RUN) && (head_packet.length != 11'd0);
-        ctx_req_free_page <= head_packet.first_page;
-        ctx_req_free_count <= pages_of(head_packet.length);
+        ctx_req_free <= final_write && (outcome == RUN) && !packet_empty;
+        ctx_req_free_page <= packet_page;
+        ctx_req_free_count <= packet_pages;
         ctx_req_loan_return <= 1'b0;
       end
     end
@@ -420,6 +452,7 @@ module vhub_dma_engine
 
   // The captured context becomes the write data once the completion is applied
   assign ctx_req_context = context_q;
+  assign transfer_index = index;
   assign ctx_req_desc_write = 1'b0;
   assign ctx_req_desc_slot = 1'b0;
   assign ctx_req_descriptor = '0;

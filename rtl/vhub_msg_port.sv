@@ -60,6 +60,13 @@ module vhub_msg_port
   output logic [7:0]                   doorbell_index,
   input  logic                         doorbell_ready,
 
+  // Running transfers, and the endpoint disables that end them
+  input  logic [DMA_ENGINES-1:0]       transfer_running,
+  input  logic [DMA_ENGINES-1:0][7:0]  transfer_index,
+  output logic [DMA_ENGINES-1:0]       transfer_dropped,
+  output logic                         disable_valid,
+  output logic [7:0]                   disable_index,
+
   // Event sources
   input  logic [DMA_ENGINES-1:0]       completion_valid,
   input  logic [DMA_ENGINES-1:0][63:0] completion_data,
@@ -173,10 +180,17 @@ module vhub_msg_port
   logic        max_ok;
   logic        share_room;
   packet_t     head_packet;
+  packet_t     other_packet;
   packet_t     last_packet;
+  packet_t     drop_packet;
+  logic [DMA_ENGINES-1:0] held_by;
+  logic        head_held;
   logic        head_droppable;
+  logic        other_droppable;
+  logic        drop;
   logic        arriving;
   logic        drain_again;
+  logic        disabling;
   context_t    initial_context;
   context_t    drained;
   context_t    updated;
@@ -202,11 +216,17 @@ module vhub_msg_port
   assign share_room = field_dir_in ? ({2'd0, in_used} + new_pages <= 8'(IN_ALLOT_SHARE_PAGES))
                                    : ({1'b0, out_used} + new_pages <= 8'(OUT_SHARE_PAGES));
   assign head_packet = context_q.packet_head ? context_q.packet1 : context_q.packet0;
+  assign other_packet = context_q.packet_head ? context_q.packet0 : context_q.packet1;
   assign last_packet = (context_q.packet_head ^ context_q.packet_count[1]) ? context_q.packet1 : context_q.packet0;
 
-  // Queue as a disable or halt finds it: the packet in the last slot may still be arriving
+  // Queue as a disable or halt finds it: the packet in the last slot may still be arriving,
+  // and the head of an OUT queue may be moving to DRAM, in which case its engine frees it
   assign arriving = (context_q.packet_count != 2'd0) && !last_packet.complete;
-  assign head_droppable = (context_q.packet_count != 2'd0) && head_packet.complete;
+  assign head_held = (held_by != '0) && !context_q.dir_in;
+  assign head_droppable = (context_q.packet_count != 2'd0) && head_packet.complete && !head_held;
+  assign other_droppable = (context_q.packet_count == 2'd2) && other_packet.complete;
+  assign drop = head_droppable || other_droppable;
+  assign drop_packet = head_droppable ? head_packet : other_packet;
   assign drain_again = head_droppable && (context_q.packet_count == 2'd2);
 
   always_comb begin
@@ -264,8 +284,8 @@ module vhub_msg_port
           end
         end else if (context_q.configured) begin
           updated = drained;
-          update_free = head_droppable && (head_packet.length != 11'd0);
-          update_loan_return = head_droppable && context_q.dir_in && head_packet.flag;
+          update_free = drop && (drop_packet.length != 11'd0);
+          update_loan_return = drop && context_q.dir_in && drop_packet.flag;
           update_again = drain_again;
           if (!drain_again) begin
             // Counts restart from zero after a bus reset, so they are held at zero here
@@ -423,8 +443,8 @@ module vhub_msg_port
       ctx_req_write <= 1'b1;
       context_q <= updated;
       ctx_req_free <= update_free;
-      ctx_req_free_page <= head_packet.first_page;
-      ctx_req_free_count <= pages_for(head_packet.length);
+      ctx_req_free_page <= drop_packet.first_page;
+      ctx_req_free_count <= pages_for(drop_packet.length);
       ctx_req_loan_return <= update_loan_return;
     end
 
@@ -453,6 +473,26 @@ module vhub_msg_port
   assign ctx_req_alloc = 1'b0;
   assign ctx_req_walk = 1'b0;
   assign ctx_req_final = 1'b0;
+
+  // Transfers running on the context, seen while its lock is held, so none starts or
+  // ends meanwhile. The last write of a disable tells their engines and the fetcher.
+  assign disabling = (state == APPLY) && (message_type == MSG_EP_CONFIG) && !field_flag
+                  && context_q.configured && !drain_again;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transfer_dropped <= '0;
+      disable_valid <= 1'b0;
+    end else begin
+      transfer_dropped <= disabling ? held_by : '0;
+      disable_valid <= disabling;
+    end
+    if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER)) begin
+      for (int e = 0; e < DMA_ENGINES; e++)
+        held_by[e] <= transfer_running[e] && (transfer_index[e] == field_index);
+    end
+    disable_index <= field_index;
+  end
 
   // Hub event slot, taken across the crossing from a registered ready
   logic        hub_slot_valid;

@@ -499,6 +499,8 @@ written). ``vhub`` fetches descriptors in ring order, at most two ahead of the o
 
 A descriptor whose valid bit is 0, whose length is 0 or above the endpoint's maximum packet
 size, or whose address is not 16-byte aligned completes with status 3 and moves nothing.
+A descriptor whose read (ID 15) is answered with SLVERR or DECERR is a bad descriptor too, so it
+completes with status 3 and length 0 and is consumed.
 
 On an OUT endpoint each descriptor receives one packet: the payload is written at the buffer
 address (``wstrb`` marks the bytes of the last beat) and a COMPLETION event follows the

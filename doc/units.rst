@@ -666,7 +666,8 @@ with no ready. For each: context read, fetch up to ``2 - desc_count`` descriptor
 when ``ring_cons != ring_prod`` (AR with ID 15, one 16-byte beat each, at most 2 outstanding
 fetches), then a write of each descriptor into its slot with ``desc_count + 1`` and ``ring_cons +
 1``. The write-back of the first read happens at once; the descriptor writes are separate
-read-write pairs.
+read-write pairs. A fetch answered with SLVERR or DECERR is written with its valid bit at 0,
+so the engine that takes it completes it as a bad descriptor.
 
 Message port (``vhub_msg_port``, bus)
 -------------------------------------

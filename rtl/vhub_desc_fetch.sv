@@ -3,7 +3,8 @@
 // write it back at once, and issue one single-beat read (ID 15) for every descriptor that
 // the slots and the ring allow, at most two in flight. Each returning descriptor is then
 // written into the tail slot by its own read-write pair, which checks that the ring has
-// not moved meanwhile, so a stale or failed fetch is dropped and fetched again later.
+// not moved meanwhile, so a stale fetch is dropped and fetched again later. A read answered
+// with SLVERR or DECERR is written with its valid bit cleared and completes as a bad descriptor.
 module vhub_desc_fetch
   import vhub_pkg::*;
 #(
@@ -136,27 +137,29 @@ module vhub_desc_fetch
   logic         front_in_flight;
 
   // Descriptors returned, one for each tracked fetch, oldest in place 0
+  descriptor_t  returned;
   logic [127:0] data_descriptor [2];
-  logic         data_failed [2];
   logic [1:0]   data_count;
   logic         data_pop;
 
   assign front_in_flight = ((track_count != 2'd0) && (track_index[track_read_pointer] == front_index))
                         || ((track_count == 2'd2) && (track_index[~track_read_pointer] == front_index));
 
+  // A failed read must still consume its ring entry, or the ring would wait for a
+  // doorbell that firmware has no cause to send
+  always_comb begin
+    returned = descriptor_t'(fetch_r_data);
+    returned.valid = returned.valid && !fetch_r_resp[1];
+  end
+
   always_ff @(posedge clk) begin
-    if (data_pop) begin
+    if (data_pop)
       data_descriptor[0] <= data_descriptor[1];
-      data_failed[0] <= data_failed[1];
-    end
     if (fetch_r_valid) begin
-      if ((data_count == 2'd0) || ((data_count == 2'd1) && data_pop)) begin
-        data_descriptor[0] <= fetch_r_data;
-        data_failed[0] <= fetch_r_resp[1];
-      end else begin
-        data_descriptor[1] <= fetch_r_data;
-        data_failed[1] <= fetch_r_resp[1];
-      end
+      if ((data_count == 2'd0) || ((data_count == 2'd1) && data_pop))
+        data_descriptor[0] <= returned;
+      else
+        data_descriptor[1] <= returned;
     end
   end
 
@@ -181,8 +184,7 @@ module vhub_desc_fetch
   assign room = 2'd2 - track_count;
   assign to_fetch = !context_q.configured ? 2'd0 : ((wanted < room) ? wanted : room);
 
-  assign descriptor_fits = !data_failed[0]
-                         && context_q.configured
+  assign descriptor_fits = context_q.configured
                          && (context_q.ring_cons == track_position[track_read_pointer])
                          && (context_q.desc_count < 2'd2);
 

@@ -113,10 +113,11 @@ message port). The fabric's subordinate port and the mailbox must be held in res
 the bus domain is (see the integration notes), so no AXI beat or message crosses the reset.
 The core keeps running and sees the reset as ``bus_down``: it drops the context locks held by
 bus requesters, clears every busy bit, returns the loans and frees the pages of IN transfers
-that had not completed. Packets queued in contexts and prefetched descriptors stay, so the
-interrupted transfers run again after the reset. Descriptors that were being fetched are lost,
-and firmware sends each ring's doorbell again after a bus reset (it sees the reset because the
-mailbox is reset with us).
+that had not completed. An IN transfer whose final write-back the context pipeline took before
+``bus_down`` rose has completed, and its queued packet keeps its pages. Packets queued in
+contexts and prefetched descriptors stay, so the interrupted transfers run again after the
+reset. Descriptors that were being fetched are lost, and firmware sends each ring's doorbell
+again after a bus reset (it sees the reset because the mailbox is reset with us).
 
 ``rst_link_n`` alone resets the link port. The RX path drops the packet in progress (its pages
 are freed and its queue slot released, and the host sees no response to it), and the TX path

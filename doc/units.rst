@@ -529,7 +529,10 @@ On every write of a context the pipeline computes, from the written value:
   there is room, because the context may never be written again.
 
 With ``bus_down`` it drops the locks of the bus requesters, and frees the pages that it
-allocated for IN transfers that never wrote back (it keeps a record per engine).
+allocated for IN transfers that never wrote back (it keeps a record per engine). A final
+write-back clears its engine's record a cycle after the SRAM takes it, so it can arrive in the
+first ``bus_down`` cycle. The clean-up leaves out a record cleared in that cycle, because its
+packet is queued and keeps its pages.
 
 Allocator and pool ports used here: allocation port B (``alloc_b_*``, ``link_b_*``), the free
 port (``free_valid``, ``free_page[6:0]``, one page per cycle), and ``next_query_ctx`` /

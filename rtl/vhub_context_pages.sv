@@ -275,7 +275,16 @@ module vhub_context_pages
     end
   end
 
-  // Records and their clean-up after a bus reset
+  // Records and their clean-up after a bus reset. A final write arrives here a cycle
+  // after the SRAM took it, while its record still reads valid, so the scrub leaves out
+  // the record of a final write in that cycle: its packet is queued and keeps its pages.
+  logic [DMA_ENGINES-1:0] final_engine;
+
+  always_comb begin
+    for (int e = 0; e < DMA_ENGINES; e++)
+      final_engine[e] = final_valid && (final_requester == 4'(e));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       record_valid <= '0;
@@ -284,7 +293,7 @@ module vhub_context_pages
       for (int e = 0; e < DMA_ENGINES; e++) begin
         if (alloc_b_take && (requester == 4'(e)))
           record_valid[e] <= 1'b1;
-        else if (final_valid && (final_requester == 4'(e)))
+        else if (final_engine[e])
           record_valid[e] <= 1'b0;
         else if (chain_load && scrub_choice[e])
           record_valid[e] <= 1'b0;
@@ -292,7 +301,7 @@ module vhub_context_pages
         if (chain_load && scrub_choice[e])
           scrub[e] <= 1'b0;
         else if (bus_down)
-          scrub[e] <= record_valid[e];
+          scrub[e] <= record_valid[e] && !final_engine[e];
       end
     end
   end
@@ -321,7 +330,7 @@ module vhub_context_pages
               else $error("context pages: page %0d queued for freeing twice", push_page);
         end
         for (int e = 0; e < DMA_ENGINES; e++) begin
-          if (record_valid[e] && !(final_valid && (final_requester == 4'(e))))
+          if (record_valid[e] && !final_engine[e])
             assert (record_page[e] != push_page)
               else $error("context pages: page %0d freed while engine %0d holds it", push_page, e);
         end

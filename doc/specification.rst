@@ -108,6 +108,20 @@ their own edges later, so ``link_rx_ready``, ``msg_in_ready`` and the AXI handsh
 most 270 core cycles after ``rst_core_n`` rises. A bench or neighbor waits for ``ready``
 rather than counting cycles.
 
+At power-up every register holds an arbitrary value. The clock unit therefore keeps the core
+reset as sampled on each of the last 32 core edges and sets the hold on the first edge that
+finds the reset and all 32 samples asserted. A reset asserted from the first core edge
+overwrites every sample by edge 35, so from any power-up state the hold is set on edge 36 at
+the latest, the dividers are cleared by edge 39, and they stay low until the release as above.
+A power-up state that already reads as a core reset in progress (a synchronizer stage
+asserting, or samples at 1) sets the core's reset and the hold one edge earlier for each such
+stage or sample in a row. The bus handshakes close on the first ``clk_bus`` edge, and
+``link_rx_ready`` and ``link_tx_valid`` on the first ``clk_link`` edge, after the core's reset
+rises, which is by edge 8, and they stay closed until the ports open after the release. Only a
+power-up state with 29 or more samples at 1 can set the hold before that ``clk_link`` edge, and
+the link handshakes then keep their power-up values until the clocks run again after the
+release.
+
 ``rst_bus_n`` alone resets the bus domain (DMA engines, descriptor fetcher, AXI manager,
 message port). The fabric's subordinate port and the mailbox must be held in reset whenever
 the bus domain is (see the integration notes), so no AXI beat or message crosses the reset.

@@ -684,4 +684,10 @@ Clock unit (``vhub_clocks``, core)
 
 Root clock mux, the two dividers, the bus and link test muxes with their delay cells, the
 forwarded clock outputs, the three reset synchronizers and the divider hold sequence, and the
-phase registers ``bus_step`` and ``link_phase``.
+phase registers ``bus_step`` and ``link_phase``. The hold sequence is a 32-bit shift register of
+``core_reset`` samples (``reset_samples``), the hold register, which is set while
+``core_reset`` and every sample are 1, and two delayed copies of the hold. From the hold's third
+edge the dividers and the phase registers are cleared without reading their own state. Every
+register of the sequence is written from ``core_reset`` on every core edge, so none of them
+needs a released reset to reach a known value, and all of them are core-domain registers with
+no path from a reset pin other than the core synchronizer.

@@ -29,16 +29,16 @@ module vhub_clocks (
   output logic       link_down
 );
 
-  logic       bus_divider;
-  logic       link_divider;
-  logic       root_delayed_bus;
-  logic       root_delayed_link;
-  logic [5:0] hold_count;
-  logic       divider_hold;
-  logic [2:0] hold_edges;
-  logic       divider_stopped;
-  logic       bus_phase;
-  logic       link_phase_high;
+  logic        bus_divider;
+  logic        link_divider;
+  logic        root_delayed_bus;
+  logic        root_delayed_link;
+  logic [31:0] reset_samples;
+  logic        divider_hold;
+  logic [1:0]  hold_edges;
+  logic        divider_stopped;
+  logic        bus_phase;
+  logic        link_phase_high;
 
   // Root
   vhub_clock_mux u_root_mux (
@@ -140,24 +140,21 @@ module vhub_clocks (
     .reset(link_reset)
   );
 
-  // Divider hold: the divided domains see the core reset on at least two of
-  // their own edges before their clocks stop
+  // Divider hold after 32 core edges in a row that sampled the core reset, so
+  // the divided domains see it on at least two of their own edges before their
+  // clocks stop. We keep the samples rather than a count, because a reset that
+  // is asserted from power-up never clears a count, while the samples are all
+  // its own by edge 35 whatever the power-up state.
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
-      hold_count <= 6'd0;
-      divider_hold <= 1'b0;
-    end else if (hold_count != 6'd32) begin
-      hold_count <= hold_count + 6'd1;
-    end else begin
-      divider_hold <= 1'b1;
-    end
+    reset_samples <= {reset_samples[30:0], core_reset};
+    divider_hold <= core_reset && (&reset_samples);
   end
 
-  // The hold, three edges late
+  // The hold on its third edge
   always_ff @(posedge clk_core)
-    hold_edges <= {hold_edges[1:0], divider_hold};
+    hold_edges <= {hold_edges[0], divider_hold};
 
-  assign divider_stopped = &hold_edges;
+  assign divider_stopped = divider_hold && (&hold_edges);
 
   // Domain reset state, sampled in phase 0 of each divided clock
   always_ff @(posedge clk_core) begin

@@ -529,7 +529,10 @@ On every write of a context the pipeline computes, from the written value:
   there is room, because the context may never be written again.
 
 With ``bus_down`` it drops the locks of the bus requesters, and frees the pages that it
-allocated for IN transfers that never wrote back (it keeps a record per engine).
+allocated for IN transfers that never wrote back (it keeps a record per engine). A final
+write-back clears its engine's record a cycle after the SRAM takes it, so it can arrive in the
+first ``bus_down`` cycle. The clean-up leaves out a record cleared in that cycle, because its
+packet is queued and keeps its pages.
 
 Allocator and pool ports used here: allocation port B (``alloc_b_*``, ``link_b_*``), the free
 port (``free_valid``, ``free_page[6:0]``, one page per cycle), and ``next_query_ctx`` /
@@ -672,10 +675,11 @@ with no ready. For each: context read, fetch up to ``2 - desc_count`` descriptor
 when ``ring_cons != ring_prod`` (AR with ID 15, one 16-byte beat each, at most 2 outstanding
 fetches), then a write of each descriptor into its slot with ``desc_count + 1`` and ``ring_cons +
 1``. The write-back of the first read happens at once; the descriptor writes are separate
-read-write pairs. A fetch issued for a context before an endpoint disable of it
-(``disable_valid``, ``disable_index`` from the message port) is marked stale and its
-descriptor dropped, because the new ring starts at index 0 and the position check alone would
-take it.
+read-write pairs. A fetch answered with SLVERR or DECERR is written with its valid bit at 0,
+so the engine that takes it completes it as a bad descriptor. A fetch issued for a context
+before an endpoint disable of it (``disable_valid``, ``disable_index`` from the message port)
+is marked stale and its descriptor dropped, because the new ring starts at index 0 and the
+position check alone would take it.
 
 Message port (``vhub_msg_port``, bus)
 -------------------------------------
@@ -699,4 +703,10 @@ Clock unit (``vhub_clocks``, core)
 
 Root clock mux, the two dividers, the bus and link test muxes with their delay cells, the
 forwarded clock outputs, the three reset synchronizers and the divider hold sequence, and the
-phase registers ``bus_step`` and ``link_phase``.
+phase registers ``bus_step`` and ``link_phase``. The hold sequence is a 32-bit shift register of
+``core_reset`` samples (``reset_samples``), the hold register, which is set while
+``core_reset`` and every sample are 1, and two delayed copies of the hold. From the hold's third
+edge the dividers and the phase registers are cleared without reading their own state. Every
+register of the sequence is written from ``core_reset`` on every core edge, so none of them
+needs a released reset to reach a known value, and all of them are core-domain registers with
+no path from a reset pin other than the core synchronizer.

@@ -314,13 +314,18 @@ foreach macro $macro_masters {
 }
 set srams_timed [llength [lsearch -all -index 0 [dict values $sinks] sram]]
 
-# Clock gates are no sinks, but their enables can be reached from another domain
+# Clock gates are no sinks, but an enable reached from another tree is a
+# crossing captured at the gate's clock pin, one leaf driver ahead of its
+# registers
+set gates_unclocked 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   set arrival [rising_arrival $pin]
   if { [llength $arrival] == 2 } {
     dict set sinks $cell [list gate [tree_of $pin] {*}$arrival $pin]
     dict set found_pins $pin 1
+  } else {
+    incr gates_unclocked
   }
 }
 
@@ -333,6 +338,7 @@ foreach pin [sta::all_registers -clock_pins] {
 check unclocked "register clock pins without an arrival" $unclocked 0
 check trees "sinks off their clock's tree" [llength $mismatched] 0
 check srams "SRAM clock pins without an arrival" [expr {$sram_count - $srams_timed}] 0
+check gates "clock gate pins without one arrival" $gates_unclocked 0
 
 # Forwarded clock pins
 set port_arrivals {}
@@ -415,12 +421,14 @@ foreach tree [dict keys $insertion_limit] {
   }
 }
 
-# Crossings: every register or SRAM whose data inputs are reached from a
-# register or SRAM on another tree, by a walk back from each capturing
-# element to its startpoints. Pairs into clock gate enables are listed apart.
+# Crossings: every register, SRAM or clock gate whose data or enable inputs
+# are reached from a register or SRAM on another tree, by a walk back from
+# each capturing element to its startpoints. Gate enables form groups of
+# their own and are held to the same limit.
 set pairs {}
 set crossing {}
 set crossing_count {}
+set gate_crossing {}
 foreach capture [dict keys $sinks] {
   lassign [dict get $sinks $capture] capture_kind capture_tree capture_clock capture_time capture_pin
   set inputs {}
@@ -452,6 +460,30 @@ foreach capture [dict keys $sinks] {
     if { ![dict exists $crossing $key] || abs($skew) > abs([lindex [dict get $crossing $key] 0]) } {
       dict set crossing $key [list $skew "[get_full_name $start] -> [get_full_name $capture_pin]"]
     }
+    # Worst pair of each synthesized gate, its clones included, and the
+    # registers that they clock, which name the bank
+    if { $group eq "gate" } {
+      regsub {_clone[0-9]+$} [get_full_name $capture] {} gate_name
+      set gate_key [list $launch_tree $capture_tree $gate_name]
+      if { ![dict exists $gate_crossing $gate_key] } {
+        dict set gate_crossing $gate_key [list 0 {} 0 "" {}]
+      }
+      lassign [dict get $gate_crossing $gate_key] count clones worst where banked
+      if { $capture ni $clones } {
+        lappend clones $capture
+        set gated_net [[[sta::sta_to_db_inst $capture] findITerm GCLK] getNet]
+        foreach iterm [$gated_net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend banked [string map {\\ {}} [[$iterm getInst] getName]]
+          }
+        }
+      }
+      if { abs($skew) >= abs($worst) } {
+        set worst $skew
+        set where "[get_full_name $start] -> [get_full_name $capture_pin]"
+      }
+      dict set gate_crossing $gate_key [list [incr count] $clones $worst $where $banked]
+    }
   }
 }
 
@@ -461,9 +493,19 @@ foreach key [lsort [dict keys $crossing]] {
   lassign [dict get $crossing $key] skew where
   lappend crossing_lines [format "%-9s %-9s %-9s %7d %8.1f  %s" $launch_tree $capture_tree $group \
     [dict get $crossing_count $key] $skew $where]
-  if { $group eq "register" } {
-    check crossing "$launch_tree->$capture_tree, [dict get $crossing_count $key] pairs" [expr {abs($skew)}] $crossing_limit
+  set subject "$launch_tree->$capture_tree, [dict get $crossing_count $key] pairs"
+  if { $group eq "gate" } {
+    set subject "$launch_tree->$capture_tree gates, [dict get $crossing_count $key] pairs"
   }
+  check crossing $subject [expr {abs($skew)}] $crossing_limit
+}
+set gate_lines {}
+foreach key [lsort [dict keys $gate_crossing]] {
+  lassign $key launch_tree capture_tree gate_name
+  lassign [dict get $gate_crossing $key] count clones worst where banked
+  lappend gate_lines [format "%-9s %-9s %6d %9d %7d %8.1f  %s" $launch_tree $capture_tree [llength $clones] \
+    [llength $banked] $count $worst $gate_name]
+  lappend gate_lines "          first register [lindex [lsort $banked] 0], worst pair $where"
 }
 foreach launch_tree [dict keys $insertion_limit] {
   foreach capture_tree [dict keys $insertion_limit] {
@@ -618,11 +660,19 @@ if { [llength $gate_times] > 0 } {
 }
 puts $report ""
 puts $report "Crossings (capture minus launch arrival, worst per pair of trees). Pairs come from a walk back"
-puts $report "from every register, SRAM and clock gate to its startpoints. Only register and SRAM captures are"
-puts $report "held to the limit; clock gate enables are listed for information."
+puts $report "from every register, SRAM and clock gate to its startpoints. A clock gate captures its enable at"
+puts $report "its own clock pin, and every kind is held to the $crossing_limit ps limit."
 puts $report [format "%-9s %-9s %-9s %7s %8s  %s" launch capture kind pairs skew_ps "worst pair"]
 foreach line $crossing_lines {
   puts $report $line
+}
+if { [llength $gate_lines] > 0 } {
+  puts $report ""
+  puts $report "Clock gates with an enable from another tree, each with its clones"
+  puts $report [format "%-9s %-9s %6s %9s %7s %8s  %s" launch capture gates registers pairs skew_ps gate]
+  foreach line $gate_lines {
+    puts $report $line
+  }
 }
 if { $mode eq "func" } {
   puts $report "Timer check: $timer_paths worst paths per endpoint between two functional clocks, [llength $timer_missing] outside the walk"

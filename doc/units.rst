@@ -41,7 +41,10 @@ The rule for every core unit that faces a divided domain is the same:
   is possible.
 
 Static timing checks all of these paths at one core period and same-edge hold, with no
-exception.
+exception. Their clock skew is held to the specification's 80 ps at every capture, clock gate
+enables included. A core register whose load enable comes from a divided domain, and a link
+register whose load enable comes from the core, therefore has no clock gate (physical design,
+Synthesis).
 
 Resets and quiesce
 ~~~~~~~~~~~~~~~~~~

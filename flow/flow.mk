@@ -45,6 +45,7 @@ $(STAGE_DIR)/1_synth.v: $(STAGE_DIR)/stamps/1_synth.sha
 	echo "1_synth $$(( $$(date +%s) - start )) s" > $(STAGE_DIR)/reports/1_synth.time
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_DIR)/1_synth.v.part
 	cp $(FLOW_WORK)/reports/asap7/vhub/base/synth_stat.txt $(STAGE_DIR)/reports/1_synth_stat.txt
+	cp $(FLOW_WORK)/reports/asap7/vhub/base/synth_ungated.txt $(STAGE_DIR)/reports/1_synth_ungated.txt
 	python3 $(FLOW_SCRIPTS)/vt_share.py $(STAGE_DIR)/1_synth.v.part --max-slvt 28 | tee $(STAGE_DIR)/reports/1_synth_vt.rpt
 	mv $(STAGE_DIR)/1_synth.v.part $@
 

@@ -60,6 +60,35 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 
+# Banks whose enable crosses from another tree take no clock gate, except
+# bus banks with a core enable. A gate is clocked one leaf driver ahead of
+# its registers, so it sees the leaf delay on top of the offset between the
+# trees. The core trunk is padded to lead the bus tree, which narrows a
+# core-to-bus gate crossing and widens every bus-to-core one, and the link
+# tree sits on either side of the core tree with the mode. Ungated, the
+# enable goes through the registers' D input and is skewed and timed as a
+# register crossing. The cones are traced on a copy split into single bits,
+# since a selection takes whole wires, and clockgate skips a module that is
+# only partly selected, so these registers lose their enable pin ahead of it.
+design -save unsplit
+splitnets -ports
+foreach {tree mux} {core u_root_mux bus u_bus_mux link u_link_mux} {
+  select -set ${tree}_clock c:u_clocks.$mux.u_mux %x:+\[Y\] w:* %i
+  select -assert-count 1 @${tree}_clock
+  select -set ${tree}_outputs @${tree}_clock %co1:+\[C\] t:\$_*DFF* %i %x:+\[Q\] w:* %i
+}
+select -set core_outputs @core_outputs t:fakeram_* %x:+\[rd_out\] w:* %i %u
+select -set into_core @bus_outputs @link_outputs %u %coe* w:* %i %co1:+\[E\] \
+  @core_clock %co1:+\[C\] %i t:\$_*DFF* %i
+select -set into_link @core_outputs @bus_outputs %u %coe* w:* %i %co1:+\[E\] \
+  @link_clock %co1:+\[C\] %i t:\$_*DFF* %i
+select -set ungated @into_core @into_link %u
+tee -o $::env(REPORTS_DIR)/synth_ungated.txt select -list @ungated %x:+\[Q\] w:* %i
+select -write $::env(OBJECTS_DIR)/synth_ungated.sel @ungated
+design -load unsplit
+select -set ungated -read $::env(OBJECTS_DIR)/synth_ungated.sel
+dffunmap -ce-only @ungated
+
 # Clock gates on wide enabled banks. Yosys can only tie the test enable low:
 # the scan stage moves every SE onto scan_en.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \

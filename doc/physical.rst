@@ -19,10 +19,10 @@ value before the first load is undefined; the RTL keeps that value open, and run
 comparison found 6 next states and one output that read such bits unproved. Keeping them costs
 314 flip-flops (run 17). Clock gates are inferred on enabled banks of at least
 ``VHUB_GATE_MIN_WIDTH`` bits, and flops are renamed after the signal that they drive before
-they are mapped. A bank whose enable comes from another clock tree gets no gate, unless it is
-a ``clk_bus`` bank with a ``clk_core`` enable. Its enable stays a multiplexer at D, so it is
-timed and skewed as a register crossing (see Clock trees). Their registers are listed bit by
-bit in ``build/vhub/reports/1_synth_ungated.txt``.
+they are mapped. A ``clk_core`` bank whose enable comes from a ``clk_bus`` register, and a
+``clk_link`` bank whose enable comes from another tree, get no gate. Their enable stays a
+multiplexer at D, so it is timed and skewed as a register crossing (see Clock trees). Their
+registers are listed bit by bit in ``build/vhub/reports/1_synth_ungated.txt``.
 
 Floorplan
 ---------
@@ -359,14 +359,14 @@ driver that is balanced with the others. Ahead of their registers, their clock p
 at SS), and the 80 ps crossing limit then fails whatever the core lead. Level with the core
 registers, their core-launched inputs take their SRAM hold from hold repair.
 
-A clock gate captures its enable at its own clock pin, one leaf driver ahead of its
-registers, and the clock check holds gate enables to the crossing limit like register and
-SRAM captures. The gate's early clock adds to the skew wherever the capturing tree leads the
-launching one. That is always so from ``clk_bus`` into ``clk_core``, and between ``clk_core``
-and ``clk_link`` the sign changes with the mode, because the link root comes earlier in shift
-than in func and its trunk is padded for func. Synthesis therefore leaves those banks
-ungated. A ``clk_bus`` gate with a ``clk_core`` enable keeps its gate, since the bus tree lags
-the core tree and the early clock narrows that crossing.
+A clock gate captures its enable at its own clock pin, one leaf driver ahead of its registers,
+and the clock check holds gate enables to the crossing limit like register and SRAM captures.
+The gate's early clock widens a crossing whose capturing tree leads the launching one and
+narrows it the other way. The core tree leads the bus tree by its trunk padding, and the
+routed link tree leads the core tree in both modes, although the placement estimate puts it
+behind in func. Synthesis therefore gives no gate to core banks with a bus enable and to link
+banks with a core enable, and keeps the gates on bus banks with a core enable and on core
+banks with a link enable.
 
 Each forwarded clock pin has a BUFx12f driver beside it on the nearest bottom node of its tree,
 so it is a leaf of that tree, and the port registers of its interface are registers of the

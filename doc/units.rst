@@ -42,7 +42,7 @@ The rule for every core unit that faces a divided domain is the same:
 
 Static timing checks all of these paths at one core period and same-edge hold, with no
 exception. Their clock skew is held to the specification's 80 ps at every capture, clock gate
-enables included. A core register whose load enable comes from a divided domain, and a link
+enables included. A core register whose load enable comes from the bus domain, and a link
 register whose load enable comes from the core, therefore has no clock gate (physical design,
 Synthesis).
 

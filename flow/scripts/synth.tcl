@@ -60,16 +60,18 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 
-# Banks whose enable crosses from another tree take no clock gate, except
-# bus banks with a core enable. A gate is clocked one leaf driver ahead of
-# its registers, so it sees the leaf delay on top of the offset between the
-# trees. The core trunk is padded to lead the bus tree, which narrows a
-# core-to-bus gate crossing and widens every bus-to-core one, and the link
-# tree sits on either side of the core tree with the mode. Ungated, the
-# enable goes through the registers' D input and is skewed and timed as a
-# register crossing. The cones are traced on a copy split into single bits,
-# since a selection takes whole wires, and clockgate skips a module that is
-# only partly selected, so these registers lose their enable pin ahead of it.
+# Banks on the core tree with an enable from the bus tree, and banks on the
+# link tree with an enable from another tree, take no clock gate. A gate is
+# clocked one leaf driver ahead of its registers, so it adds the leaf delay
+# to a crossing whose capturing tree leads the launching one. The core trunk
+# is padded to lead the bus tree, and the routed link tree leads the core
+# tree in both modes (the placement estimate takes its quiet trunk nets as
+# slower). Gates on the lagging side stay, since their early clock narrows
+# the crossing. Ungated, the enable goes through the registers' D input and
+# is skewed and timed as a register crossing. The cones are traced on a copy
+# split into single bits, since a selection takes whole wires, and clockgate
+# skips a module that is only partly selected, so these registers lose their
+# enable pin ahead of it.
 design -save unsplit
 splitnets -ports
 foreach {tree mux} {core u_root_mux bus u_bus_mux link u_link_mux} {
@@ -78,7 +80,7 @@ foreach {tree mux} {core u_root_mux bus u_bus_mux link u_link_mux} {
   select -set ${tree}_outputs @${tree}_clock %co1:+\[C\] t:\$_*DFF* %i %x:+\[Q\] w:* %i
 }
 select -set core_outputs @core_outputs t:fakeram_* %x:+\[rd_out\] w:* %i %u
-select -set into_core @bus_outputs @link_outputs %u %coe* w:* %i %co1:+\[E\] \
+select -set into_core @bus_outputs %coe* w:* %i %co1:+\[E\] \
   @core_clock %co1:+\[C\] %i t:\$_*DFF* %i
 select -set into_link @core_outputs @bus_outputs %u %coe* w:* %i %co1:+\[E\] \
   @link_clock %co1:+\[C\] %i t:\$_*DFF* %i

@@ -129,7 +129,9 @@ Pin monitors
 
 Monitoring starts after the first reset has been released, so nothing is judged while the
 design may still hold a random state. In the run that starts from a random state, the
-design's own assertions are switched off until then as well.
+design's own assertions are switched off until then as well, and that run checks its
+power-up reset by checks of its own, sampled on every falling ``clk_core`` edge, because a
+port whose clock never starts gives the monitors below no edge (see the reset_all run).
 
 * Port handshakes closed during reset: ``link_rx_ready`` and ``link_tx_valid`` are 0 from
   the 4th link edge with ``rst_link_n`` low (6th with ``rst_core_n`` low) through the 2nd
@@ -308,9 +310,20 @@ Runs
        on the first edge on which its port is open, and the hub request is answered. The
        block is then configured again from scratch.
    * - ``+test=reset_all +verilator+rand+reset+2 +verilator+seed+7``
-     - starts from a random state with the reset pins high and the inputs idle, then the
-       three resets together at the core's minimum length, four times at the four phases,
-       with the checks of the core reset run.
+     - starts from the random power-up state with the inputs idle and ``rst_core_n`` low
+       from the first core edge for its minimum of 64 core cycles. ``+seed`` picks the
+       resets that are low with it, each for its own minimum (``rst_bus_n`` 64 core cycles,
+       ``rst_link_n`` 32): both for a seed of 1 modulo 4 (the default), neither for 2, the
+       bus reset for 3 and the link reset for 0. Counting the first core edge as edge 0,
+       ``clk_bus_out`` must toggle on every edge from 8 to 16, so the bus and link domains
+       get the edges that reset them, both divided clocks must be low from edge 39 to the
+       release (the hold set by edge 36), and every link, AXI and message handshake must be
+       closed from edge 39 to the end of the context clear. A power-up state that already
+       reads as a core reset in progress may set the hold a few edges before edge 36.
+       Then the three resets together at the core's minimum length, four times at the four
+       phases, with the checks of the core reset run. ``make -C tb reset-starts SEEDS=N``
+       runs it once for each seed S from 1 to N (``+verilator+seed+S +seed=S``) and fails
+       when any seed fails.
    * - ``+test=corners``
      - received lengths that differ from the header's (a header with length and no payload,
        words beyond the length, a last word too long, a payload word after a header of length

@@ -11,7 +11,7 @@ TESTS := workload latency errors review hub arbiter pool reset_link reset_bus re
 PERIOD ?= 1
 OPT ?= -O2
 
-.PHONY: build run disposition $(TESTS)
+.PHONY: build run reset-starts disposition $(TESTS)
 
 build: $(BUILD)/obj/Vvhub_tb
 
@@ -30,6 +30,25 @@ $(TESTS): build
 	  grep -E "FIGURE|BENCH" $(BUILD)/$@.log | tail -8
 
 run: $(TESTS)
+
+# The random-start run again from the power-up state of many seeds (+verilator+seed
+# and +seed both take the seed, so the seed also picks the resets that join the core
+# reset). Fails when any seed fails; each log stays in $(BUILD)/reset_starts/.
+SEEDS ?= 100
+
+reset-starts: build
+	@mkdir -p $(BUILD)/reset_starts; failed=""; \
+	for seed in $$(seq 1 $(SEEDS)); do \
+	  log=$(BUILD)/reset_starts/seed_$$seed.log; \
+	  (cd $(ROOT) && $(BUILD)/obj/Vvhub_tb +test=reset_all +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    +seed=$$seed +period_ns=$(PERIOD) > $$log 2>&1); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    failed="$$failed $$seed"; \
+	    echo "seed $$seed: $$(grep -m 1 -E 'BENCH FAIL|%Error' $$log)"; \
+	  fi; \
+	done; \
+	echo "reset starts: $(SEEDS) seeds run, $$(echo $$failed | wc -w) failed$${failed:+ (seeds$$failed)}"; \
+	test -z "$$failed"
 
 # Disposition latency: every run again with a probe bound into the packet engine. The
 # probe reaches inside the design, so it stays out of the sign-off bench. A failed design

@@ -928,20 +928,17 @@ module vhub_tb;
     // The design's own assertions judge a random state only once the first reset is over
     if (random_start) begin
       $assertoff(0, dut);
+      power_up_resets();
+    end else begin
+      rst_core_n = 0;
+      rst_bus_n = 0;
+      rst_link_n = 0;
+      repeat (100)
+        @(posedge clk_core);
       rst_core_n = 1;
       rst_bus_n = 1;
       rst_link_n = 1;
-      repeat (20 + $urandom_range(40))
-        @(posedge clk_core);
     end
-    rst_core_n = 0;
-    rst_bus_n = 0;
-    rst_link_n = 0;
-    repeat (100)
-      @(posedge clk_core);
-    rst_core_n = 1;
-    rst_bus_n = 1;
-    rst_link_n = 1;
     repeat (4) @(posedge clk_bus_out);
     host.checking = 1;
     memory.checking = 1;
@@ -1531,6 +1528,75 @@ module vhub_tb;
       enable_endpoint(out_keys[i], 1024);
     end
     fill_pool(out_keys, in_keys);
+  endtask
+
+  // Power-up reset of the random-start run. The resets are low from the first core edge,
+  // each is released at its minimum (rst_core_n and rst_bus_n after 64 core cycles,
+  // rst_link_n after 32), and the seed picks which of the bus and link resets join the
+  // core reset. The checks run on core edges, so a port whose clock never starts is seen
+  // as well: clk_bus_out toggles on every edge from 8 to 16, so the bus and link domains
+  // get the edges that reset them, both divided clocks are low from edge 39 to the
+  // release, and every handshake is closed from edge 39 to the end of the context clear.
+  // A power-up state that already reads as a reset in progress may set the hold a few
+  // edges before edge 36, which the specification allows.
+  bit power_up_watch = 0;
+  int power_up_edges = 0;
+  logic power_up_bus_clock = 0;
+  bit power_up_hold_reported = 0;
+  bit power_up_stop_reported = 0;
+  bit power_up_open_reported = 0;
+
+  always @(negedge clk_core)
+    if (power_up_watch) begin
+      int last_edge;
+      logic [8:0] open;
+      power_up_edges++;
+      last_edge = power_up_edges - 1;
+      open = {link_rx_ready, link_tx_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready, msg_in_ready,
+              msg_out_valid};
+      if (!rst_core_n && last_edge >= 8 && last_edge <= 16 && clk_bus_out === power_up_bus_clock &&
+          !power_up_hold_reported) begin
+        fail($sformatf("power-up reset: clk_bus_out did not toggle on core edge %0d, so the dividers stopped before the bus and link domains were reset",
+                       last_edge));
+        power_up_hold_reported = 1;
+      end
+      if (!rst_core_n && last_edge >= 39 && (clk_bus_out !== 0 || clk_link_out !== 0) && !power_up_stop_reported) begin
+        fail($sformatf("power-up reset: divided clocks still running on core edge %0d (clk_bus_out %b clk_link_out %b), cleared by edge 39 expected",
+                       last_edge, clk_bus_out, clk_link_out));
+        power_up_stop_reported = 1;
+      end
+      if (last_edge >= 39 && open !== '0 && !power_up_open_reported) begin
+        fail($sformatf("power-up reset: handshake open %s (link_rx_ready %b link_tx_valid %b awvalid %b wvalid %b arvalid %b rready %b bready %b msg_in_ready %b msg_out_valid %b)",
+                       rst_core_n ? $sformatf("%0d core cycles after rst_core_n rose", core_now - core_rise) :
+                       $sformatf("on core edge %0d of the reset", last_edge),
+                       open[8], open[7], open[6], open[5], open[4], open[3], open[2], open[1], open[0]));
+        power_up_open_reported = 1;
+      end
+      power_up_bus_clock = clk_bus_out;
+      if (rst_core_n && core_rise >= 0 && core_now - core_rise >= CLEAR_CYCLES)
+        power_up_watch = 0;
+    end
+
+  task automatic power_up_resets();
+    bit with_bus;
+    bit with_link;
+    with_bus = (seed % 4 == 1) || (seed % 4 == 3);
+    with_link = (seed % 4 == 1) || (seed % 4 == 0);
+    $display("power-up reset: rst_core_n%s%s from the first core edge", with_bus ? ", rst_bus_n" : "",
+             with_link ? ", rst_link_n" : "");
+    rst_core_n = 0;
+    rst_bus_n = !with_bus;
+    rst_link_n = !with_link;
+    power_up_watch = 1;
+    repeat (32)
+      @(posedge clk_core);
+    #(period_ns * 0.25);
+    rst_link_n = 1;
+    repeat (32)
+      @(posedge clk_core);
+    #(period_ns * 0.25);
+    rst_core_n = 1;
+    rst_bus_n = 1;
   endtask
 
   // Review cases: double grant, back-to-back OUT, unread IN endpoints

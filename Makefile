@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/vhub.toml
 THREADS ?= 8
 
-.PHONY: all model bench unit signoff own-checks ci ci-function ci-signoff early check xcheck handoff
+.PHONY: all model bench unit signoff own-checks ci ci-function ci-signoff early check xcheck xcheck-netlist handoff
 
 all: place
 
@@ -30,6 +30,13 @@ xcheck:
 	  > build/xcheck/build.log 2>&1 || (tail -20 build/xcheck/build.log; false)
 	vvp -n build/xcheck/xcheck.vvp > build/xcheck/run.log 2>&1; tail -3 build/xcheck/run.log; \
 	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/run.log)" = "PASS"
+
+# The same check on the synthesized netlist, whose gates are not X-optimistic as RTL
+# branches are. NETLIST=... checks another netlist (for example build/vhub/final.v).
+NETLIST ?= build/vhub/1_synth.v
+
+xcheck-netlist: $(NETLIST)
+	$(MAKE) -C tests/xcheck NETLIST=$(abspath $(NETLIST)) BUILD=$(abspath build/xcheck/netlist)
 
 # What CI runs on every landing. The bench checks and the flow share no files, so
 # they run side by side, with their cores pinned (6 for sign-off, THREADS for the flow).

@@ -218,6 +218,8 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | `make -C tests/swap_guard ODB=...` | runs the Vt swap stage on a routed database with one cell on the worst hold path forced faster, and passes only if the stage's hold check stops it |
 | `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
+| `make xcheck-netlist` | the same check on the synthesized netlist (`build/vhub/1_synth.v`, or `NETLIST=...`), with the kit's cells modelled from their Liberty functions at run time, where an unknown register is not hidden by X-optimistic RTL branches; release 1.1's netlist fails it |
+| `make -C tb reset-starts SEEDS=N` | the random-start run (`+test=reset_all`) from the power-up state of seeds 1 to N; fails if any seed fails |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |
 | `make bench` | `signoff run signoff/vhub.toml --only lock,design,bench` |
 | `make unit` | the unit benches |

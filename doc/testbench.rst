@@ -227,6 +227,11 @@ Runs
        one fails the run with its own message. Every packet sent on context 2 must be accepted exactly once,
        and the IN endpoints are then read out, the OUT endpoints disabled and enabled again,
        and the pool filled as in the pool run, so that a page lost on the way shows.
+             Right after the endpoints are enabled, two ACK TPs (``seq`` 0, ``nump`` 1) ask for
+       packet 0 of context 3 while ``link_tx_ready`` is 0, the first data packet alone is
+       let out, the host acknowledges packet 0, and new IN packets on contexts 3 and 5 are
+       queued before the second data packet leaves, which must still carry packet 0's
+       bytes.
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -293,7 +298,10 @@ Runs
        after each of the four core edges of a link cycle. A PING waits at the port through
        the reset and must move within 6 link edges of release. Delivered requests must have
        taken effect: the next sequence numbers, the DRAM contents and the IN data order
-       show it, and no word may be left at the port after the drain.
+       show it, and no word may be left at the port after the drain. Then an ACK TP for
+       packet 0 of context 67 waits behind ``link_tx_ready`` at 0 through a link reset,
+       the host asks again after it and acknowledges packet 0 before the data packet
+       leaves, and new IN packets on contexts 67 and 69 must not change its bytes.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
        an engine read and an engine write are under way. Doorbells are sent

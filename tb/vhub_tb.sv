@@ -1599,6 +1599,87 @@ module vhub_tb;
     rst_bus_n = 1;
   endtask
 
+  // Wait for a request to move at link_rx
+  task automatic wait_delivered(request r, string what);
+    longint limit;
+    limit = link_now + 1000;
+    while (!r.delivered && link_now < limit)
+      @(posedge clk_link_out);
+    if (!r.delivered)
+      fail($sformatf("bench: %s never left the host", what));
+  endtask
+
+  // Two requests for IN packet 0 wait behind a held link_tx_ready. The first DP goes out
+  // (or, with link_reset, a link reset drops it and the host asks again after the reset),
+  // then the host acknowledges packet 0 while the second DP still waits. New IN packets
+  // on this context and on another take the pages that the ACK may free, and the second
+  // DP must still carry packet 0's bytes.
+  task automatic request_again_before_ack(int key, int other, bit link_reset);
+    request first;
+    request again;
+    request ack;
+    int base;
+    int seq;
+    longint limit;
+    longint words;
+    if (!model.ep[key].configured)
+      enable_endpoint(key, 1024);
+    if (!model.ep[other].configured)
+      enable_endpoint(other, 1024);
+    base = model.completions_seen;
+    post_many(key, 1, 1024);
+    wait_completions(base + 1, 4000);
+    seq = model.ep[key].seq;
+    host.tx_ready_percent = 0;
+    first = ack_request(key, seq, 1, 0);
+    host.send(first);
+    wait_delivered(first, "first IN request");
+    if (link_reset) begin
+      wait_link(40);
+      apply_reset(0, 0, 1, 32.0 * period_ns, 0);
+      model.link_reset(0);
+      // ERDYs sent again after the reset go out before the held part
+      host.tx_ready_percent = 100;
+      wait_link(24);
+      host.tx_ready_percent = 0;
+      again = ack_request(key, seq, 1, 0);
+      host.send(again);
+      wait_delivered(again, "IN request after the link reset");
+    end else begin
+      again = ack_request(key, seq, 1, 0);
+      host.send(again);
+      wait_delivered(again, "second IN request");
+      wait_link(16);
+
+      // The first DP alone: 130 words
+      words = host.tx_words;
+      host.tx_ready_percent = 100;
+      limit = link_now + 1000;
+      while (host.tx_words - words < 130 && link_now < limit)
+        @(posedge clk_link_out);
+      host.tx_ready_percent = 0;
+      if (!first.answered || !first.answer_dp)
+        fail("bench: the first IN request got no data packet");
+    end
+    ack = ack_request(key, (seq + 1) % 32, 0, 0);
+    host.send(ack);
+    wait_delivered(ack, "ACK of packet 0");
+    base = model.completions_seen;
+    post_many(key, 1, 1024);
+    post_many(other, 1, 1024);
+    wait_completions(base + 2, 4000);
+    host.tx_ready_percent = 100;
+    limit = link_now + RESPONSE_BOUND;
+    while (!again.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(again, 0, 1, link_reset ? "IN request after a link reset, acknowledged before its data packet left" :
+                  "second IN request, acknowledged before its data packet left");
+    if (again.answered && again.answer_dp)
+      host_last_dp[key] = again.answer_seq;
+    drain_in(key);
+    drain_in(other);
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1627,6 +1708,7 @@ module vhub_tb;
     enable_endpoint(165, 1024);
     enable_endpoint(130, 1024);
     enable_endpoint(210, 1024);
+    request_again_before_ack(3, 5, 0);
 
     // Every engine held on an IN transfer while two OUT packets wait on one context.
     // The memory holds read data 600 extra cycles here to keep the engines busy.
@@ -3140,6 +3222,7 @@ module vhub_tb;
         start(0);
         reset_after_transaction_packets();
         run_resets(0, 0, 1);
+        request_again_before_ack(67, 69, 1);
       end
       "reset_bus": begin
         start(0);

@@ -227,11 +227,14 @@ Runs
        one fails the run with its own message. Every packet sent on context 2 must be accepted exactly once,
        and the IN endpoints are then read out, the OUT endpoints disabled and enabled again,
        and the pool filled as in the pool run, so that a page lost on the way shows.
-             Right after the endpoints are enabled, two ACK TPs (``seq`` 0, ``nump`` 1) ask for
+       Right after the endpoints are enabled, two ACK TPs (``seq`` 0, ``nump`` 1) ask for
        packet 0 of context 3 while ``link_tx_ready`` is 0, the first data packet alone is
        let out, the host acknowledges packet 0, and new IN packets on contexts 3 and 5 are
        queued before the second data packet leaves, which must still carry packet 0's
-       bytes.
+       bytes. Before the late dispositions,
+       EP_CONFIG enable 0 for context 8 moves between the header and the last word of a 1024-byte
+       OUT packet, which must get STALL, with each of its pages freed once (the pool's
+       assertion and the final fill show a page freed twice).
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the

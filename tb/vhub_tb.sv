@@ -1680,6 +1680,47 @@ module vhub_tb;
     drain_in(other);
   endtask
 
+  // EP_CONFIG enable 0 taken between the header and the end of an OUT packet that has
+  // its slot: STALL, and the packet's pages freed once. The design's pool assertion
+  // and the pool fill at the end of the run show a page freed twice.
+  task automatic disable_during_packet(int key);
+    request r;
+    message m;
+    bit message_first;
+    longint limit;
+    enable_endpoint(key, 1024);
+    r = out_request(key, model.ep[key].seq, 1024, host_serial[key], 0, 1);
+    host_serial[key]++;
+    host.send(r);
+    limit = link_now + 200;
+    while (!r.started && link_now < limit)
+      @(posedge clk_link_out);
+    wait_link(8);
+
+    // The model drops the endpoint now, so the message must move before the last word
+    void'(model.predict_ep_config(key, 0, int'(EP_BULK), 1024));
+    m = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'(key), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(key)});
+    m.expect_config = 1;
+    m.expect_index = key;
+    m.expect_accepted = 1;
+    mailbox.send(m);
+    message_first = 0;
+    limit = link_now + 400;
+    while (!r.delivered && link_now < limit) begin
+      @(negedge clk_core);
+      if (m.delivered && !r.delivered)
+        message_first = 1;
+    end
+    if (!message_first)
+      fail("bench: the EP_CONFIG did not move before the end of the OUT packet");
+    limit = link_now + RESPONSE_BOUND;
+    while (!r.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(r, TP_STALL, 0, "OUT packet whose endpoint was disabled between its header and its end");
+    wait_config_done();
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1841,6 +1882,7 @@ module vhub_tb;
     stream_stop_and_drain(2000);
     wait_out_drained(4000);
     firmware_on = 0;
+    disable_during_packet(8);
 
     late_dispositions({in_group[0], in_group[1], in_group[2], in_group[3], in_group[4], in_group[5], in_group[6],
                        in_group[7], 131, 133, 163, 165});

@@ -304,7 +304,16 @@ Runs
        show it, and no word may be left at the port after the drain. Then an ACK TP for
        packet 0 of context 67 waits behind ``link_tx_ready`` at 0 through a link reset,
        the host asks again after it and acknowledges packet 0 before the data packet
-       leaves, and new IN packets on contexts 67 and 69 must not change its bytes.
+       leaves, and new IN packets on contexts 67 and 69 must not change its bytes. Last,
+       ERDYs owed when a link reset begins: OUT endpoints of 1 byte on device 3 with both
+       slots full (the second ACK with ``nump = 0``) get one descriptor each, the link takes
+       the first word of the first ERDY and then holds ``link_tx_ready`` at 0, so the reset
+       cuts that ERDY and the TX path holds one more, ``rst_link_n`` is low for 40 core
+       cycles, and every endpoint must get an ERDY within 400 link cycles of the release.
+       This runs with nine OUT
+       endpoints (contexts 96 to 112, one more than the eight ERDYs kept for the replay),
+       then with all 16 OUT and 16 IN endpoints of the device, the IN ones owing an ERDY
+       after an NRDY.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
        an engine read and an engine write are under way. Doorbells are sent

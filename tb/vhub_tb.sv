@@ -1721,6 +1721,117 @@ module vhub_tb;
     wait_config_done();
   endtask
 
+  // ERDY due dates of the contexts listed here are held off while a case keeps
+  // link_tx_ready at 0
+  int erdy_quiet_keys[$];
+
+  always @(posedge clk_link_out)
+    if (model != null)
+      foreach (erdy_quiet_keys[i])
+        model.ep[erdy_quiet_keys[i]].erdy_due = 0;
+
+  // Fill both slots of 1-byte OUT endpoints (the second ACK with nump 0) and get NRDY on
+  // IN endpoints, so each owes an ERDY
+  task automatic owe_erdys(int out_keys[$], int in_keys[$]);
+    request r;
+    foreach (out_keys[i]) begin
+      int key;
+      key = out_keys[i];
+      if (!model.ep[key].configured)
+        enable_endpoint(key, 1);
+      for (int slot = 0; slot < 2; slot++) begin
+        r = out_request(key, model.ep[key].seq, 1, host_serial[key], 0, 1);
+        host_serial[key]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "1-byte OUT packet filling the queue");
+      end
+      if (!model.ep[key].erdy_owed)
+        fail($sformatf("bench: OUT context %0d owes no ERDY with both slots full", key));
+    end
+    foreach (in_keys[i]) begin
+      int key;
+      key = in_keys[i];
+      if (!model.ep[key].configured)
+        enable_endpoint(key, 1);
+      r = ack_request(key, model.ep[key].seq, 1, 0);
+      transact(r, 2);
+      expect_answer(r, TP_NRDY, 0, "IN request on an empty queue");
+    end
+  endtask
+
+  // One descriptor on each endpoint raises its ERDY. The link stops taking words after
+  // the first word of the first ERDY, so the TX path holds that ERDY's last word and one
+  // more ERDY besides the response queue's. Then rst_link_n is low for 40 core cycles,
+  // and every endpoint that owed an ERDY when the reset began must get one after it.
+  task automatic erdys_through_link_reset(int out_keys[$], int in_keys[$]);
+    int keys[$];
+    int counts[$];
+    int base;
+    int missing;
+    longint limit;
+    longint words;
+    keys = out_keys;
+    foreach (in_keys[i])
+      keys.push_back(in_keys[i]);
+    owe_erdys(out_keys, in_keys);
+
+    erdy_quiet_keys = keys;
+    base = model.completions_seen;
+    words = host.tx_words;
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    limit = link_now + 2000;
+    while (host.tx_words == words && link_now < limit)
+      @(posedge clk_link_out);
+    host.tx_ready_percent = 0;
+    if (host.tx_words != words + 1)
+      fail($sformatf("bench: %0d words moved at link_tx before the hold, 1 expected", host.tx_words - words));
+    wait_completions(base + keys.size(), 4000);
+    wait_link(20);
+    foreach (keys[i])
+      counts.push_back(model.ep[keys[i]].erdy_count);
+    apply_reset(0, 0, 1, 40.0 * period_ns, 0);
+    model.link_reset(0);
+    erdy_quiet_keys.delete();
+    host.tx_ready_percent = 100;
+
+    limit = link_now + ERDY_BOUND;
+    missing = keys.size();
+    while (missing > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      missing = 0;
+      foreach (keys[i])
+        if (model.ep[keys[i]].erdy_count == counts[i])
+          missing++;
+    end
+    foreach (keys[i])
+      if (model.ep[keys[i]].erdy_count == counts[i])
+        fail($sformatf("context %0d: the ERDY owed when the link reset began was not sent within %0d link cycles of the release (%0d of %0d endpoints without one)",
+                       keys[i], ERDY_BOUND, missing, keys.size()));
+
+    // The second OUT packets go to DRAM
+    foreach (out_keys[i])
+      post_many(out_keys[i], 1, 1);
+    wait_out_drained(4000);
+  endtask
+
+  // Nine OUT endpoints of device 3, the eight ERDYs kept for the replay and one more,
+  // then all 16 OUT and 16 IN endpoints of the device
+  task automatic erdys_lost_in_link_reset();
+    int out_keys[$];
+    int in_keys[$];
+    int none[$];
+    connect_device(3, 7'd15);
+    for (int number = 0; number < 9; number++)
+      out_keys.push_back(96 + 2 * number);
+    erdys_through_link_reset(out_keys, none);
+    for (int number = 9; number < 16; number++)
+      out_keys.push_back(96 + 2 * number);
+    for (int number = 0; number < 16; number++)
+      in_keys.push_back(97 + 2 * number);
+    erdys_through_link_reset(out_keys, in_keys);
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -3265,6 +3376,7 @@ module vhub_tb;
         reset_after_transaction_packets();
         run_resets(0, 0, 1);
         request_again_before_ack(67, 69, 1);
+        erdys_lost_in_link_reset();
       end
       "reset_bus": begin
         start(0);

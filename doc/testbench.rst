@@ -231,8 +231,12 @@ Runs
        packet 0 of context 3 while ``link_tx_ready`` is 0, the first data packet alone is
        let out, the host acknowledges packet 0, and new IN packets on contexts 3 and 5 are
        queued before the second data packet leaves, which must still carry packet 0's
-       bytes. Before the late dispositions,
-       EP_CONFIG enable 0 for context 8 moves between the header and the last word of a 1024-byte
+       bytes. Before the late dispositions, twenty OUT endpoints of 1 byte on devices 0
+       to 3 owe an ERDY, one slot of each is emptied while ``link_tx_ready`` is 0 for
+       2,000 link cycles, and the host sends PINGs to the twelve IN endpoints from 200
+       link cycles before the end of that hold for 1,500 link cycles, keeping 10 open.
+       Every ERDY must leave within 400 link cycles of the link opening. Then EP_CONFIG
+       enable 0 for context 8 moves between the header and the last word of a 1024-byte
        OUT packet, which must get STALL, with each of its pages freed once (the pool's
        assertion and the final fill show a page freed twice).
    * - ``+test=hub``
@@ -600,7 +604,7 @@ Figures
      - the longest latency of any response, from the edge on which the request's last word
        moved (0) to the first edge that samples the response's first word as valid
 
-The host keeps at most six requests open (ten in the arbiter run),
+The host keeps at most six requests open (ten in the arbiter run and in the review run's PINGs),
 sends OUT data only within the credits of the last ACK or ERDY (two after EP_CONFIG), and
 keeps one IN request open per endpoint.
 

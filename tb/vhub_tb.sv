@@ -1832,6 +1832,88 @@ module vhub_tb;
     erdys_through_link_reset(out_keys, in_keys);
   endtask
 
+  function automatic void drop_answered(ref request open[$]);
+    request kept[$];
+    foreach (open[i])
+      if (!open[i].answered)
+        kept.push_back(open[i]);
+    open = kept;
+  endfunction
+
+  // ERDYs behind responses: 20 OUT endpoints of 1 byte on four devices owe an ERDY, and
+  // firmware empties one slot of each while link_tx_ready is held at 0 for 2,000 link
+  // cycles. From 200 link cycles before the end of the hold the host sends PINGs to the
+  // IN endpoints for 1,500 link cycles, keeping 10 open. ERDYs may take 6 places of the
+  // response queue whatever the responses hold, so every ERDY must leave within 400 link
+  // cycles of the link opening.
+  task automatic erdys_behind_pings(int ping_keys[$]);
+    int keys[$];
+    int none[$];
+    request open[$];
+    longint hold_end;
+    longint ping_start;
+    longint ping_end;
+    longint check_at;
+    longint limit;
+    int next;
+    int late;
+    bit accepted;
+    for (int d = 0; d < 4; d++)
+      for (int endpoint_number = 5; endpoint_number < 10; endpoint_number++)
+        keys.push_back(32 * d + 2 * endpoint_number);
+    owe_erdys(keys, none);
+
+    host.tx_ready_percent = 0;
+    erdy_quiet_keys = keys;
+    hold_end = link_now + 2000;
+    ping_start = hold_end - 200;
+    ping_end = ping_start + 1500;
+    check_at = hold_end + ERDY_BOUND;
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    next = 0;
+    late = 0;
+    while (link_now < ping_end) begin
+      @(posedge clk_link_out);
+      if (link_now == hold_end)
+        host.tx_ready_percent = 100;
+      drop_answered(open);
+      if (link_now >= ping_start && open.size() < 10 && host.queued_words() < 3) begin
+        request r;
+        r = tp_request(ping_keys[next], REQ_PING, TP_PING, 0);
+        next = (next + 1) % ping_keys.size();
+        open.push_back(r);
+        host.send(r);
+      end
+      if (link_now == check_at) begin
+        foreach (keys[i])
+          if (model.ep[keys[i]].erdy_owed)
+            late++;
+        foreach (keys[i])
+          if (model.ep[keys[i]].erdy_owed)
+            fail($sformatf("context %0d: ERDY still owed %0d link cycles after link_tx_ready rose, with the host keeping 10 PINGs open (%0d of %0d ERDYs late)",
+                           keys[i], ERDY_BOUND, late, keys.size()));
+        erdy_quiet_keys.delete();
+      end
+    end
+    limit = link_now + RESPONSE_BOUND;
+    while (open.size() > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      drop_answered(open);
+    end
+    wait_link(400);
+    foreach (keys[i])
+      if (model.ep[keys[i]].erdy_owed)
+        fail($sformatf("context %0d: no ERDY after the PINGs stopped", keys[i]));
+
+    // The second packets go to DRAM and the endpoints return their share
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    wait_out_drained(4000);
+    foreach (keys[i])
+      configure(keys[i], 0, 1, accepted);
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1993,6 +2075,7 @@ module vhub_tb;
     stream_stop_and_drain(2000);
     wait_out_drained(4000);
     firmware_on = 0;
+    erdys_behind_pings({3, 5, 35, 37, 67, 69, 99, 101, 131, 133, 163, 165});
     disable_during_packet(8);
 
     late_dispositions({in_group[0], in_group[1], in_group[2], in_group[3], in_group[4], in_group[5], in_group[6],

@@ -829,7 +829,13 @@ one log per run there. A manual build from the project root is::
 All twelve runs together take about 5 s of CPU time on the RTL. The quiet link reset at the
 start of the link reset run adds about 0.6 us of simulated time. The pool run's engine waits
 add about 24 us of simulated time to that run, and the review run's late-disposition case 72
-us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s).
+us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s). The second IN
+request, disable and ERDY cases add about 22 us to the review run and 11 us to the link reset
+run, and the power-up reset leaves the random-start run at about 10 us.
+
+``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
+random-start run once per seed, printing a line for each failed seed and then ``reset
+starts: 100 seeds run, N failed``. With ``OPT=-O0`` it takes about 2 minutes.
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
 into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design

@@ -129,7 +129,9 @@ Pin monitors
 
 Monitoring starts after the first reset has been released, so nothing is judged while the
 design may still hold a random state. In the run that starts from a random state, the
-design's own assertions are switched off until then as well.
+design's own assertions are switched off until then as well, and that run checks its
+power-up reset by checks of its own, sampled on every falling ``clk_core`` edge, because a
+port whose clock never starts gives the monitors below no edge (see the reset_all run).
 
 * Port handshakes closed during reset: ``link_rx_ready`` and ``link_tx_valid`` are 0 from
   the 4th link edge with ``rst_link_n`` low (6th with ``rst_core_n`` low) through the 2nd
@@ -225,6 +227,18 @@ Runs
        one fails the run with its own message. Every packet sent on context 2 must be accepted exactly once,
        and the IN endpoints are then read out, the OUT endpoints disabled and enabled again,
        and the pool filled as in the pool run, so that a page lost on the way shows.
+       Right after the endpoints are enabled, two ACK TPs (``seq`` 0, ``nump`` 1) ask for
+       packet 0 of context 3 while ``link_tx_ready`` is 0, the first data packet alone is
+       let out, the host acknowledges packet 0, and new IN packets on contexts 3 and 5 are
+       queued before the second data packet leaves, which must still carry packet 0's
+       bytes. Before the late dispositions, twenty OUT endpoints of 1 byte on devices 0
+       to 3 owe an ERDY, one slot of each is emptied while ``link_tx_ready`` is 0 for
+       2,000 link cycles, and the host sends PINGs to the twelve IN endpoints from 200
+       link cycles before the end of that hold for 1,500 link cycles, keeping 10 open.
+       Every ERDY must leave within 400 link cycles of the link opening. Then EP_CONFIG
+       enable 0 for context 8 moves between the header and the last word of a 1024-byte
+       OUT packet, which must get STALL, with each of its pages freed once (the pool's
+       assertion and the final fill show a page freed twice).
    * - ``+test=hub``
      - GET_DESCRIPTOR (12 and 8 bytes), GET_STATUS of the hub and of ports (all port bits 0
        after reset), SET_FEATURE PORT_POWER and PORT_RESET (with its PORT_EVENT and the
@@ -291,7 +305,19 @@ Runs
        after each of the four core edges of a link cycle. A PING waits at the port through
        the reset and must move within 6 link edges of release. Delivered requests must have
        taken effect: the next sequence numbers, the DRAM contents and the IN data order
-       show it, and no word may be left at the port after the drain.
+       show it, and no word may be left at the port after the drain. Then an ACK TP for
+       packet 0 of context 67 waits behind ``link_tx_ready`` at 0 through a link reset,
+       the host asks again after it and acknowledges packet 0 before the data packet
+       leaves, and new IN packets on contexts 67 and 69 must not change its bytes. Last,
+       ERDYs owed when a link reset begins: OUT endpoints of 1 byte on device 3 with both
+       slots full (the second ACK with ``nump = 0``) get one descriptor each, the link takes
+       the first word of the first ERDY and then holds ``link_tx_ready`` at 0, so the reset
+       cuts that ERDY and the TX path holds one more, ``rst_link_n`` is low for 40 core
+       cycles, and every endpoint must get an ERDY within 400 link cycles of the release.
+       This runs with nine OUT
+       endpoints (contexts 96 to 112, one more than the eight ERDYs kept for the replay),
+       then with all 16 OUT and 16 IN endpoints of the device, the IN ones owing an ERDY
+       after an NRDY.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
        an engine read and an engine write are under way. Doorbells are sent
@@ -308,9 +334,20 @@ Runs
        on the first edge on which its port is open, and the hub request is answered. The
        block is then configured again from scratch.
    * - ``+test=reset_all +verilator+rand+reset+2 +verilator+seed+7``
-     - starts from a random state with the reset pins high and the inputs idle, then the
-       three resets together at the core's minimum length, four times at the four phases,
-       with the checks of the core reset run.
+     - starts from the random power-up state with the inputs idle and ``rst_core_n`` low
+       from the first core edge for its minimum of 64 core cycles. ``+seed`` picks the
+       resets that are low with it, each for its own minimum (``rst_bus_n`` 64 core cycles,
+       ``rst_link_n`` 32): both for a seed of 1 modulo 4 (the default), neither for 2, the
+       bus reset for 3 and the link reset for 0. Counting the first core edge as edge 0,
+       ``clk_bus_out`` must toggle on every edge from 8 to 16, so the bus and link domains
+       get the edges that reset them, both divided clocks must be low from edge 39 to the
+       release (the hold set by edge 36), and every link, AXI and message handshake must be
+       closed from edge 39 to the end of the context clear. A power-up state that already
+       reads as a core reset in progress may set the hold a few edges before edge 36.
+       Then the three resets together at the core's minimum length, four times at the four
+       phases, with the checks of the core reset run. ``make -C tb reset-starts SEEDS=N``
+       runs it once for each seed S from 1 to N (``+verilator+seed+S +seed=S``) and fails
+       when any seed fails.
    * - ``+test=corners``
      - received lengths that differ from the header's (a header with length and no payload,
        words beyond the length, a last word too long, a payload word after a header of length
@@ -567,7 +604,7 @@ Figures
      - the longest latency of any response, from the edge on which the request's last word
        moved (0) to the first edge that samples the response's first word as valid
 
-The host keeps at most six requests open (ten in the arbiter run),
+The host keeps at most six requests open (ten in the arbiter run and in the review run's PINGs),
 sends OUT data only within the credits of the last ACK or ERDY (two after EP_CONFIG), and
 keeps one IN request open per endpoint.
 
@@ -792,7 +829,13 @@ one log per run there. A manual build from the project root is::
 All twelve runs together take about 5 s of CPU time on the RTL. The quiet link reset at the
 start of the link reset run adds about 0.6 us of simulated time. The pool run's engine waits
 add about 24 us of simulated time to that run, and the review run's late-disposition case 72
-us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s).
+us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s). The second IN
+request, disable and ERDY cases add about 22 us to the review run and 11 us to the link reset
+run, and the power-up reset leaves the random-start run at about 10 us.
+
+``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
+random-start run once per seed, printing a line for each failed seed and then ``reset
+starts: 100 seeds run, N failed``. With ``OPT=-O0`` it takes about 2 minutes.
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
 into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design

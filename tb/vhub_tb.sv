@@ -928,20 +928,17 @@ module vhub_tb;
     // The design's own assertions judge a random state only once the first reset is over
     if (random_start) begin
       $assertoff(0, dut);
+      power_up_resets();
+    end else begin
+      rst_core_n = 0;
+      rst_bus_n = 0;
+      rst_link_n = 0;
+      repeat (100)
+        @(posedge clk_core);
       rst_core_n = 1;
       rst_bus_n = 1;
       rst_link_n = 1;
-      repeat (20 + $urandom_range(40))
-        @(posedge clk_core);
     end
-    rst_core_n = 0;
-    rst_bus_n = 0;
-    rst_link_n = 0;
-    repeat (100)
-      @(posedge clk_core);
-    rst_core_n = 1;
-    rst_bus_n = 1;
-    rst_link_n = 1;
     repeat (4) @(posedge clk_bus_out);
     host.checking = 1;
     memory.checking = 1;
@@ -1533,6 +1530,390 @@ module vhub_tb;
     fill_pool(out_keys, in_keys);
   endtask
 
+  // Power-up reset of the random-start run. The resets are low from the first core edge,
+  // each is released at its minimum (rst_core_n and rst_bus_n after 64 core cycles,
+  // rst_link_n after 32), and the seed picks which of the bus and link resets join the
+  // core reset. The checks run on core edges, so a port whose clock never starts is seen
+  // as well: clk_bus_out toggles on every edge from 8 to 16, so the bus and link domains
+  // get the edges that reset them, both divided clocks are low from edge 39 to the
+  // release, and every handshake is closed from edge 39 to the end of the context clear.
+  // A power-up state that already reads as a reset in progress may set the hold a few
+  // edges before edge 36, which the specification allows.
+  bit power_up_watch = 0;
+  int power_up_edges = 0;
+  logic power_up_bus_clock = 0;
+  bit power_up_hold_reported = 0;
+  bit power_up_stop_reported = 0;
+  bit power_up_open_reported = 0;
+
+  always @(negedge clk_core)
+    if (power_up_watch) begin
+      int last_edge;
+      logic [8:0] open;
+      power_up_edges++;
+      last_edge = power_up_edges - 1;
+      open = {link_rx_ready, link_tx_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready, msg_in_ready,
+              msg_out_valid};
+      if (!rst_core_n && last_edge >= 8 && last_edge <= 16 && clk_bus_out === power_up_bus_clock &&
+          !power_up_hold_reported) begin
+        fail($sformatf("power-up reset: clk_bus_out did not toggle on core edge %0d, so the dividers stopped before the bus and link domains were reset",
+                       last_edge));
+        power_up_hold_reported = 1;
+      end
+      if (!rst_core_n && last_edge >= 39 && (clk_bus_out !== 0 || clk_link_out !== 0) && !power_up_stop_reported) begin
+        fail($sformatf("power-up reset: divided clocks still running on core edge %0d (clk_bus_out %b clk_link_out %b), cleared by edge 39 expected",
+                       last_edge, clk_bus_out, clk_link_out));
+        power_up_stop_reported = 1;
+      end
+      if (last_edge >= 39 && open !== '0 && !power_up_open_reported) begin
+        fail($sformatf("power-up reset: handshake open %s (link_rx_ready %b link_tx_valid %b awvalid %b wvalid %b arvalid %b rready %b bready %b msg_in_ready %b msg_out_valid %b)",
+                       rst_core_n ? $sformatf("%0d core cycles after rst_core_n rose", core_now - core_rise) :
+                       $sformatf("on core edge %0d of the reset", last_edge),
+                       open[8], open[7], open[6], open[5], open[4], open[3], open[2], open[1], open[0]));
+        power_up_open_reported = 1;
+      end
+      power_up_bus_clock = clk_bus_out;
+      if (rst_core_n && core_rise >= 0 && core_now - core_rise >= CLEAR_CYCLES)
+        power_up_watch = 0;
+    end
+
+  task automatic power_up_resets();
+    bit with_bus;
+    bit with_link;
+    with_bus = (seed % 4 == 1) || (seed % 4 == 3);
+    with_link = (seed % 4 == 1) || (seed % 4 == 0);
+    $display("power-up reset: rst_core_n%s%s from the first core edge", with_bus ? ", rst_bus_n" : "",
+             with_link ? ", rst_link_n" : "");
+    rst_core_n = 0;
+    rst_bus_n = !with_bus;
+    rst_link_n = !with_link;
+    power_up_watch = 1;
+    repeat (32)
+      @(posedge clk_core);
+    #(period_ns * 0.25);
+    rst_link_n = 1;
+    repeat (32)
+      @(posedge clk_core);
+    #(period_ns * 0.25);
+    rst_core_n = 1;
+    rst_bus_n = 1;
+  endtask
+
+  // Wait for a request to move at link_rx
+  task automatic wait_delivered(request r, string what);
+    longint limit;
+    limit = link_now + 1000;
+    while (!r.delivered && link_now < limit)
+      @(posedge clk_link_out);
+    if (!r.delivered)
+      fail($sformatf("bench: %s never left the host", what));
+  endtask
+
+  // Two requests for IN packet 0 wait behind a held link_tx_ready. The first DP goes out
+  // (or, with link_reset, a link reset drops it and the host asks again after the reset),
+  // then the host acknowledges packet 0 while the second DP still waits. New IN packets
+  // on this context and on another take the pages that the ACK may free, and the second
+  // DP must still carry packet 0's bytes.
+  task automatic request_again_before_ack(int key, int other, bit link_reset);
+    request first;
+    request again;
+    request ack;
+    int base;
+    int seq;
+    longint limit;
+    longint words;
+    if (!model.ep[key].configured)
+      enable_endpoint(key, 1024);
+    if (!model.ep[other].configured)
+      enable_endpoint(other, 1024);
+    base = model.completions_seen;
+    post_many(key, 1, 1024);
+    wait_completions(base + 1, 4000);
+    seq = model.ep[key].seq;
+    host.tx_ready_percent = 0;
+    first = ack_request(key, seq, 1, 0);
+    host.send(first);
+    wait_delivered(first, "first IN request");
+    if (link_reset) begin
+      wait_link(40);
+      apply_reset(0, 0, 1, 32.0 * period_ns, 0);
+      model.link_reset(0);
+      // ERDYs sent again after the reset go out before the held part
+      host.tx_ready_percent = 100;
+      wait_link(24);
+      host.tx_ready_percent = 0;
+      again = ack_request(key, seq, 1, 0);
+      host.send(again);
+      wait_delivered(again, "IN request after the link reset");
+    end else begin
+      again = ack_request(key, seq, 1, 0);
+      host.send(again);
+      wait_delivered(again, "second IN request");
+      wait_link(16);
+
+      // The first DP alone: 130 words
+      words = host.tx_words;
+      host.tx_ready_percent = 100;
+      limit = link_now + 1000;
+      while (host.tx_words - words < 130 && link_now < limit)
+        @(posedge clk_link_out);
+      host.tx_ready_percent = 0;
+      if (!first.answered || !first.answer_dp)
+        fail("bench: the first IN request got no data packet");
+    end
+    ack = ack_request(key, (seq + 1) % 32, 0, 0);
+    host.send(ack);
+    wait_delivered(ack, "ACK of packet 0");
+    base = model.completions_seen;
+    post_many(key, 1, 1024);
+    post_many(other, 1, 1024);
+    wait_completions(base + 2, 4000);
+    host.tx_ready_percent = 100;
+    limit = link_now + RESPONSE_BOUND;
+    while (!again.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(again, 0, 1, link_reset ? "IN request after a link reset, acknowledged before its data packet left" :
+                  "second IN request, acknowledged before its data packet left");
+    if (again.answered && again.answer_dp)
+      host_last_dp[key] = again.answer_seq;
+    drain_in(key);
+    drain_in(other);
+  endtask
+
+  // EP_CONFIG enable 0 taken between the header and the end of an OUT packet that has
+  // its slot: STALL, and the packet's pages freed once. The design's pool assertion
+  // and the pool fill at the end of the run show a page freed twice.
+  task automatic disable_during_packet(int key);
+    request r;
+    message m;
+    bit message_first;
+    longint limit;
+    enable_endpoint(key, 1024);
+    r = out_request(key, model.ep[key].seq, 1024, host_serial[key], 0, 1);
+    host_serial[key]++;
+    host.send(r);
+    limit = link_now + 200;
+    while (!r.started && link_now < limit)
+      @(posedge clk_link_out);
+    wait_link(8);
+
+    // The model drops the endpoint now, so the message must move before the last word
+    void'(model.predict_ep_config(key, 0, int'(EP_BULK), 1024));
+    m = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'(key), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(key)});
+    m.expect_config = 1;
+    m.expect_index = key;
+    m.expect_accepted = 1;
+    mailbox.send(m);
+    message_first = 0;
+    limit = link_now + 400;
+    while (!r.delivered && link_now < limit) begin
+      @(negedge clk_core);
+      if (m.delivered && !r.delivered)
+        message_first = 1;
+    end
+    if (!message_first)
+      fail("bench: the EP_CONFIG did not move before the end of the OUT packet");
+    limit = link_now + RESPONSE_BOUND;
+    while (!r.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(r, TP_STALL, 0, "OUT packet whose endpoint was disabled between its header and its end");
+    wait_config_done();
+  endtask
+
+  // ERDY due dates of the contexts listed here are held off while a case keeps
+  // link_tx_ready at 0
+  int erdy_quiet_keys[$];
+
+  always @(posedge clk_link_out)
+    if (model != null)
+      foreach (erdy_quiet_keys[i])
+        model.ep[erdy_quiet_keys[i]].erdy_due = 0;
+
+  // Fill both slots of 1-byte OUT endpoints (the second ACK with nump 0) and get NRDY on
+  // IN endpoints, so each owes an ERDY
+  task automatic owe_erdys(int out_keys[$], int in_keys[$]);
+    request r;
+    foreach (out_keys[i]) begin
+      int key;
+      key = out_keys[i];
+      if (!model.ep[key].configured)
+        enable_endpoint(key, 1);
+      for (int slot = 0; slot < 2; slot++) begin
+        r = out_request(key, model.ep[key].seq, 1, host_serial[key], 0, 1);
+        host_serial[key]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, "1-byte OUT packet filling the queue");
+      end
+      if (!model.ep[key].erdy_owed)
+        fail($sformatf("bench: OUT context %0d owes no ERDY with both slots full", key));
+    end
+    foreach (in_keys[i]) begin
+      int key;
+      key = in_keys[i];
+      if (!model.ep[key].configured)
+        enable_endpoint(key, 1);
+      r = ack_request(key, model.ep[key].seq, 1, 0);
+      transact(r, 2);
+      expect_answer(r, TP_NRDY, 0, "IN request on an empty queue");
+    end
+  endtask
+
+  // One descriptor on each endpoint raises its ERDY. The link stops taking words after
+  // the first word of the first ERDY, so the TX path holds that ERDY's last word and one
+  // more ERDY besides the response queue's. Then rst_link_n is low for 40 core cycles,
+  // and every endpoint that owed an ERDY when the reset began must get one after it.
+  task automatic erdys_through_link_reset(int out_keys[$], int in_keys[$]);
+    int keys[$];
+    int counts[$];
+    int base;
+    int missing;
+    longint limit;
+    longint words;
+    keys = out_keys;
+    foreach (in_keys[i])
+      keys.push_back(in_keys[i]);
+    owe_erdys(out_keys, in_keys);
+
+    erdy_quiet_keys = keys;
+    base = model.completions_seen;
+    words = host.tx_words;
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    limit = link_now + 2000;
+    while (host.tx_words == words && link_now < limit)
+      @(posedge clk_link_out);
+    host.tx_ready_percent = 0;
+    if (host.tx_words != words + 1)
+      fail($sformatf("bench: %0d words moved at link_tx before the hold, 1 expected", host.tx_words - words));
+    wait_completions(base + keys.size(), 4000);
+    wait_link(20);
+    foreach (keys[i])
+      counts.push_back(model.ep[keys[i]].erdy_count);
+    apply_reset(0, 0, 1, 40.0 * period_ns, 0);
+    model.link_reset(0);
+    erdy_quiet_keys.delete();
+    host.tx_ready_percent = 100;
+
+    limit = link_now + ERDY_BOUND;
+    missing = keys.size();
+    while (missing > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      missing = 0;
+      foreach (keys[i])
+        if (model.ep[keys[i]].erdy_count == counts[i])
+          missing++;
+    end
+    foreach (keys[i])
+      if (model.ep[keys[i]].erdy_count == counts[i])
+        fail($sformatf("context %0d: the ERDY owed when the link reset began was not sent within %0d link cycles of the release (%0d of %0d endpoints without one)",
+                       keys[i], ERDY_BOUND, missing, keys.size()));
+
+    // The second OUT packets go to DRAM
+    foreach (out_keys[i])
+      post_many(out_keys[i], 1, 1);
+    wait_out_drained(4000);
+  endtask
+
+  // Nine OUT endpoints of device 3, the eight ERDYs kept for the replay and one more,
+  // then all 16 OUT and 16 IN endpoints of the device
+  task automatic erdys_lost_in_link_reset();
+    int out_keys[$];
+    int in_keys[$];
+    int none[$];
+    connect_device(3, 7'd15);
+    for (int number = 0; number < 9; number++)
+      out_keys.push_back(96 + 2 * number);
+    erdys_through_link_reset(out_keys, none);
+    for (int number = 9; number < 16; number++)
+      out_keys.push_back(96 + 2 * number);
+    for (int number = 0; number < 16; number++)
+      in_keys.push_back(97 + 2 * number);
+    erdys_through_link_reset(out_keys, in_keys);
+  endtask
+
+  function automatic void drop_answered(ref request open[$]);
+    request kept[$];
+    foreach (open[i])
+      if (!open[i].answered)
+        kept.push_back(open[i]);
+    open = kept;
+  endfunction
+
+  // ERDYs behind responses: 20 OUT endpoints of 1 byte on four devices owe an ERDY, and
+  // firmware empties one slot of each while link_tx_ready is held at 0 for 2,000 link
+  // cycles. From 200 link cycles before the end of the hold the host sends PINGs to the
+  // IN endpoints for 1,500 link cycles, keeping 10 open. ERDYs may take 6 places of the
+  // response queue whatever the responses hold, so every ERDY must leave within 400 link
+  // cycles of the link opening.
+  task automatic erdys_behind_pings(int ping_keys[$]);
+    int keys[$];
+    int none[$];
+    request open[$];
+    longint hold_end;
+    longint ping_start;
+    longint ping_end;
+    longint check_at;
+    longint limit;
+    int next;
+    int late;
+    bit accepted;
+    for (int d = 0; d < 4; d++)
+      for (int endpoint_number = 5; endpoint_number < 10; endpoint_number++)
+        keys.push_back(32 * d + 2 * endpoint_number);
+    owe_erdys(keys, none);
+
+    host.tx_ready_percent = 0;
+    erdy_quiet_keys = keys;
+    hold_end = link_now + 2000;
+    ping_start = hold_end - 200;
+    ping_end = ping_start + 1500;
+    check_at = hold_end + ERDY_BOUND;
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    next = 0;
+    late = 0;
+    while (link_now < ping_end) begin
+      @(posedge clk_link_out);
+      if (link_now == hold_end)
+        host.tx_ready_percent = 100;
+      drop_answered(open);
+      if (link_now >= ping_start && open.size() < 10 && host.queued_words() < 3) begin
+        request r;
+        r = tp_request(ping_keys[next], REQ_PING, TP_PING, 0);
+        next = (next + 1) % ping_keys.size();
+        open.push_back(r);
+        host.send(r);
+      end
+      if (link_now == check_at) begin
+        foreach (keys[i])
+          if (model.ep[keys[i]].erdy_owed)
+            late++;
+        foreach (keys[i])
+          if (model.ep[keys[i]].erdy_owed)
+            fail($sformatf("context %0d: ERDY still owed %0d link cycles after link_tx_ready rose, with the host keeping 10 PINGs open (%0d of %0d ERDYs late)",
+                           keys[i], ERDY_BOUND, late, keys.size()));
+        erdy_quiet_keys.delete();
+      end
+    end
+    limit = link_now + RESPONSE_BOUND;
+    while (open.size() > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      drop_answered(open);
+    end
+    wait_link(400);
+    foreach (keys[i])
+      if (model.ep[keys[i]].erdy_owed)
+        fail($sformatf("context %0d: no ERDY after the PINGs stopped", keys[i]));
+
+    // The second packets go to DRAM and the endpoints return their share
+    foreach (keys[i])
+      post_many(keys[i], 1, 1);
+    wait_out_drained(4000);
+    foreach (keys[i])
+      configure(keys[i], 0, 1, accepted);
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1561,6 +1942,7 @@ module vhub_tb;
     enable_endpoint(165, 1024);
     enable_endpoint(130, 1024);
     enable_endpoint(210, 1024);
+    request_again_before_ack(3, 5, 0);
 
     // Every engine held on an IN transfer while two OUT packets wait on one context.
     // The memory holds read data 600 extra cycles here to keep the engines busy.
@@ -1693,6 +2075,8 @@ module vhub_tb;
     stream_stop_and_drain(2000);
     wait_out_drained(4000);
     firmware_on = 0;
+    erdys_behind_pings({3, 5, 35, 37, 67, 69, 99, 101, 131, 133, 163, 165});
+    disable_during_packet(8);
 
     late_dispositions({in_group[0], in_group[1], in_group[2], in_group[3], in_group[4], in_group[5], in_group[6],
                        in_group[7], 131, 133, 163, 165});
@@ -3074,6 +3458,8 @@ module vhub_tb;
         start(0);
         reset_after_transaction_packets();
         run_resets(0, 0, 1);
+        request_again_before_ack(67, 69, 1);
+        erdys_lost_in_link_reset();
       end
       "reset_bus": begin
         start(0);

@@ -107,7 +107,8 @@ Models
        on a context. It can log the context of every engine write burst in AW order, keeps
        the IDs of the engines that issued reads and writes in each address region, and can
        add latency to the read data (``extra_latency``) or to the write responses
-       (``write_extra_latency``) of the bursts accepted while it is set. ``hold_reads`` and
+       (``write_extra_latency``) of the bursts accepted while it is set. ``fail_ring_read``
+       answers the ring read of one descriptor once with SLVERR or DECERR. ``hold_reads`` and
        ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
        next length of the list, in turn, before its ready rises (0 takes it at once), until
        ``release_holds``. While a list is set it replaces the random ready of that channel.
@@ -199,7 +200,10 @@ Runs
        ERDY on OUT and on IN; a HALT that lands between a packet's header and its end
        (STALL); packets to a wrong address, a disconnected device, an unconfigured
        endpoint (PING) and of an unknown type (no response); an unknown message (ERROR);
-       EP_CONFIG refused when a share is full and accepted after a release. AXI ready,
+       EP_CONFIG refused when a share is full and accepted after a release; ring reads
+       answered with SLVERR and DECERR among good descriptors under one DOORBELL, on IN and
+       on OUT with a packet waiting, each a COMPLETION with status 3 and length 0 while the
+       ring goes on and the packet waits for the next descriptor. AXI ready,
        ``link_tx_ready`` and ``msg_out_ready`` are random here.
    * - ``+test=review``
      - two OUT packets queued on one context while every engine waits on a held IN read

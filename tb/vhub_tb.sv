@@ -1448,6 +1448,7 @@ module vhub_tb;
       fail("bench: OUT endpoint did not fit after a release");
     configure(32 + 2 * 1 + 1, 0, 1024, accepted);
     configure(32 + 2 * 11 + 1, 1, 1024, accepted);
+    unreadable_descriptors();
 
     memory.ready_percent = 100;
     host.tx_ready_percent = 100;
@@ -2543,6 +2544,48 @@ module vhub_tb;
         wait_read(e, w, in_keys[0:2], in_keys[3], out_keys[0]);
         wait_write(e, w, out_keys[0:2], out_keys[3], in_keys[0]);
       end
+  endtask
+
+  // Ring reads answered with an error
+
+  // A descriptor whose ring read gets SLVERR or DECERR counts as bad: status 3, length 0
+  function automatic void post_unreadable(int index, int length, logic [1:0] resp);
+    descriptor d;
+    endpoint e;
+    e = model.ep[index];
+    d = post(index, length, REGION_BUFFER, 1, 0);
+    memory.fail_ring_read(index, d.ring_index, resp);
+    d.status = STATUS_BAD_DESCRIPTOR;
+    if (e.dir_in)
+      void'(e.in_queue.pop_back());
+  endfunction
+
+  // Unreadable descriptors among good ones under one DOORBELL: each completes as bad and the
+  // ring goes on. On OUT the packet waits for the next descriptor.
+  task automatic unreadable_descriptors();
+    request r;
+    int base;
+    int keys[$];
+    keys = {3};
+    base = model.completions_seen;
+    post_unreadable(3, 128, 2'b10);
+    void'(post(3, 128, REGION_BUFFER, 1, 0));
+    post_unreadable(3, 96, 2'b11);
+    void'(post(3, 96, REGION_BUFFER, 1, 0));
+    doorbell(3);
+    wait_completions(base + 4, 4000);
+    drain_in_all(keys, 4000);
+
+    r = out_request(2, model.ep[2].seq, 300, 60, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT queued before an unreadable descriptor");
+    base = model.completions_seen;
+    post_unreadable(2, 1024, 2'b11);
+    post_unreadable(2, 1024, 2'b10);
+    void'(post(2, 1024, REGION_BUFFER, 1, 0));
+    doorbell(2);
+    wait_completions(base + 3, 4000);
+    wait_out_drained(2000);
   endtask
 
   // After the bus resets the share counts start from zero, so every page that an

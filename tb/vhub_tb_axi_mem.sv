@@ -41,6 +41,7 @@ module vhub_tb_axi_mem
     logic [39:0] address;
     int          beats;
     longint      due;
+    logic [1:0]  resp;
   } burst_t;
 
   typedef struct {
@@ -69,6 +70,9 @@ module vhub_tb_axi_mem
   int ready_percent = 100;
   int extra_latency = 0;
   int write_extra_latency = 0;
+
+  // Ring reads to answer with an error once, by DRAM word
+  logic [1:0] ring_errors[bit [35:0]];
 
   // Address holds: while a channel has a list, each of its new valids is held for the
   // next length of the list, in turn, before ready rises. Channel 0 is AR, 1 is AW.
@@ -184,6 +188,12 @@ module vhub_tb_axi_mem
     end
   endfunction
 
+  function automatic void fail_ring_read(int context_index, int slot, logic [1:0] resp);
+    logic [39:0] address;
+    address = {ring_base_of(context_index), 12'h0} + 40'(16 * (slot % 256));
+    ring_errors[address[39:4]] = resp;
+  endfunction
+
   function automatic void hold_reads(int lengths[$]);
     ar_holds = lengths;
     hold_next[AR] = 0;
@@ -282,6 +292,7 @@ module vhub_tb_axi_mem
         burst.address = awaddr;
         burst.beats = int'(awlen) + 1;
         burst.due = 0;
+        burst.resp = region_response(awaddr);
         write_bursts.push_back(burst);
         if (awid != FETCH_ID)
           write_engines[awaddr[39:36]][awid] = 1'b1;
@@ -393,6 +404,11 @@ module vhub_tb_axi_mem
         burst.address = araddr;
         burst.beats = int'(arlen) + 1;
         burst.due = next_edge + READ_LATENCY + extra_latency;
+        burst.resp = region_response(araddr);
+        if (arid == FETCH_ID && ring_errors.exists(araddr[39:4])) begin
+          burst.resp = ring_errors[araddr[39:4]];
+          ring_errors.delete(araddr[39:4]);
+        end
         read_bursts.push_back(burst);
         if (int'(arid) < dma_engines && araddr[39:36] != REGION_RING)
           log_burst(0, arid, araddr, arlen);
@@ -429,8 +445,8 @@ module vhub_tb_axi_mem
         address = read_bursts[0].address + 40'(16 * read_beat_index);
         rvalid <= 1;
         rid <= read_bursts[0].id;
-        rdata <= (region_response(read_bursts[0].address) == 2'b00) ? dram_read(address[39:4]) : 128'h0;
-        rresp <= region_response(read_bursts[0].address);
+        rdata <= (read_bursts[0].resp == 2'b00) ? dram_read(address[39:4]) : 128'h0;
+        rresp <= read_bursts[0].resp;
         rlast <= (read_beat_index == read_bursts[0].beats - 1);
         r_fire = (rready === 1);
       end else begin

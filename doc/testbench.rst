@@ -322,8 +322,14 @@ Runs
        status-change bitmap asked again; HALT and DOORBELL on unconfigured contexts, EP_CONFIG
        on an enabled endpoint or with a maximum of 0 or 1025, an unknown message; events held
        at ``msg_out``; endpoints disabled with two packets queued; 16 ERDYs held back by
-       ``link_tx_ready``; HALT 16 to 63 bus cycles after a DOORBELL; a bus reset, after which
-       an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
+       ``link_tx_ready``; HALT 16 to 63 bus cycles after a DOORBELL; endpoints reconfigured
+       while a transfer runs (context 67 disabled 6 core cycles after the AR of a transfer
+       on a loan and enabled 3,000 core cycles later, after which four IN endpoints must
+       each queue a second packet on a loan, context 67 disabled and enabled while its read
+       data waits, and context 66 while its first packet is written), where the transfer
+       sends no event and the fresh endpoint has an empty queue, ``S = 0``, its ring at
+       index 0 and both OUT slots (two packets acknowledged, NRDY for a third); a bus
+       reset, after which an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
        at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
 

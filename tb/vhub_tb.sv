@@ -2588,6 +2588,151 @@ module vhub_tb;
     wait_out_drained(2000);
   endtask
 
+  // Endpoints disabled while a transfer runs
+
+  task automatic wait_erdy(int key);
+    for (int i = 0; i < ERDY_BOUND && model.ep[key].erdy_owed; i++)
+      wait_link(1);
+  endtask
+
+  // EP_CONFIG sent without waiting for its CONFIG_DONE
+  function automatic void send_ep_config(int index, bit enable, int max_packet);
+    message m;
+    logic [1:0] kind;
+    kind = ((index % 32) < 2) ? EP_CONTROL : EP_BULK;
+    m = make_message({34'h0, 11'(max_packet), kind, enable, 8'(index), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(index)});
+    m.expect_config = 1;
+    m.expect_index = index;
+    m.expect_accepted = model.predict_ep_config(index, enable, int'(kind), max_packet);
+    mailbox.send(m);
+  endfunction
+
+  // Returns on the clk_bus edge that takes the first engine burst of a context
+  task automatic wait_engine_burst(int index, bit write);
+    longint limit;
+    bit seen;
+    seen = 0;
+    limit = bus_now + 4000;
+    while (!seen && bus_now < limit) begin
+      @(posedge clk_bus_out);
+      foreach (engine_bursts[i])
+        if (engine_bursts[i].write == write && engine_bursts[i].context_index == index)
+          seen = 1;
+    end
+    if (!seen)
+      fail($sformatf("context %0d: no engine %s burst", index, write ? "write" : "read"));
+  endtask
+
+  // A transfer that ends without an event leaves its bursts unclaimed
+  function automatic void forget_bursts(int index);
+    burst_record kept[$];
+    foreach (engine_bursts[i])
+      if (engine_bursts[i].context_index != index)
+        kept.push_back(engine_bursts[i]);
+    engine_bursts = kept;
+  endfunction
+
+  // Context 67 holds its allotment packet and transfers a second one on a loan. Enable 0
+  // lands 6 core cycles after the AR and enable 1 3,000 core cycles later. The loan must be
+  // back, so four more endpoints each queue a second packet.
+  task automatic disable_during_loan_transfer();
+    int later[$];
+    int base;
+    bit accepted;
+    later = {69, 71, 73, 75};
+    configure(67, 0, 64, accepted);
+    enable_endpoint(67, 1024);
+    base = model.completions_seen;
+    post_many(67, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    post_many(67, 1, 1024);
+    wait_engine_burst(67, 0);
+    @(posedge clk_bus_out);
+    send_ep_config(67, 0, 1024);
+    wait_config_done();
+    wait_bus(1500);
+    forget_bursts(67);
+    enable_endpoint(67, 1024);
+    base = model.completions_seen;
+    foreach (later[i])
+      enable_endpoint(later[i], 1024);
+    foreach (later[i])
+      post_many(later[i], 2, 1024);
+    wait_completions(base + 8, 8000);
+    drain_in_all(later, 4000);
+    foreach (later[i])
+      configure(later[i], 0, 1024, accepted);
+  endtask
+
+  // Enable 0 and 1 on context 67 while its descriptor 1 waits for read data: no event, and
+  // the fresh endpoint has an empty queue and a ring at index 0
+  task automatic reconfigure_during_in_transfer();
+    request r;
+    int base;
+    bit accepted;
+    base = model.completions_seen;
+    post_many(67, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    memory.extra_latency = 100;
+    post_many(67, 1, 1024);
+    wait_engine_burst(67, 0);
+    memory.extra_latency = 0;
+    send_ep_config(67, 0, 1024);
+    send_ep_config(67, 1, 1024);
+    wait_config_done();
+    wait_bus(1000);
+    forget_bursts(67);
+    r = ack_request(67, 0, 1, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "IN on an endpoint configured again during its transfer");
+    base = model.completions_seen;
+    post_many(67, 1, 300);
+    wait_completions(base + 1, 4000);
+    wait_erdy(67);
+    r = ack_request(67, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN on an endpoint configured again during its transfer");
+    transact(ack_request(67, 1, 0, 0));
+    configure(67, 0, 1024, accepted);
+  endtask
+
+  // Enable 0 and 1 on context 66 while descriptor 0 writes the first of its two packets:
+  // the fresh endpoint takes two packets with ACK seq 1 and 2, and NRDY for a third
+  task automatic reconfigure_during_out_transfer();
+    request r;
+    int base;
+    bit accepted;
+    enable_endpoint(66, 1024);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(66, i, 512, i, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT queued before the reconfiguration");
+    end
+    memory.write_extra_latency = 300;
+    post_many(66, 1, 1024);
+    wait_engine_burst(66, 1);
+    send_ep_config(66, 0, 1024);
+    send_ep_config(66, 1, 1024);
+    wait_config_done();
+    wait_bus(800);
+    memory.write_extra_latency = 0;
+    forget_bursts(66);
+    for (int i = 0; i < 3; i++) begin
+      r = out_request(66, i, 256, 10 + i, 0, i < 2);
+      transact(r);
+      expect_answer(r, (i < 2) ? TP_ACK : TP_NRDY, 0, "OUT on an endpoint configured again during its transfer");
+    end
+    base = model.completions_seen;
+    post_many(66, 2, 1024);
+    wait_completions(base + 2, 4000);
+    wait_out_drained(2000);
+    wait_erdy(66);
+    configure(66, 0, 1024, accepted);
+  endtask
+
   // After the bus resets the share counts start from zero, so every page that an
   // interrupted transfer held must be back in the pool for it to fill whole
   task automatic refill_after_bus_reset();
@@ -3047,6 +3192,10 @@ module vhub_tb;
     wait_bus(200);
     if (model.completions_seen != base + 1)
       fail($sformatf("%0d completions for the last packet halted near its grant", model.completions_seen - base));
+
+    disable_during_loan_transfer();
+    reconfigure_during_in_transfer();
+    reconfigure_during_out_transfer();
 
     // After a bus reset the share counts start at zero, so disabling endpoints that were
     // configured before it returns nothing, and the shares then fill exactly

@@ -64,8 +64,7 @@ An ACK with ``nump = 0`` on an OUT endpoint, like an NRDY, makes the model owe a
 the ERDY is then due within 400 link cycles of the next COMPLETION on that context.
 
 The model keeps the pool share counts and predicts the CONFIG_DONE of every EP_CONFIG from
-them. A bus reset sets both counts to zero, and an endpoint that was configured before it no
-longer holds share, so disabling it afterwards returns nothing. EP_CONFIG on an enabled
+them. The counts, like the contexts, are kept through a bus reset. EP_CONFIG on an enabled
 endpoint, or with a maximum packet of 0 or above 1024, is predicted refused, and a HALT on an
 unconfigured context is refused and changes nothing.
 
@@ -298,13 +297,19 @@ Runs
        show it, and no word may be left at the port after the drain.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
-       an engine read and an engine write are under way. Doorbells are sent
-       again in the first bus cycle after release and must move within 6 bus edges.
-       Interrupted transfers run again: every accepted OUT packet reaches DRAM once in
-       order, and the IN data keeps its order with no packet lost. Then every share of the
-       pool is filled as in the pool run, on eight OUT and twelve IN endpoints configured
-       after the resets, so a page that a reset lost shows as an IN packet that never
-       completes.
+       an engine read and an engine write are under way. The recovery, a DOORBELL on every
+       configured endpoint, is sent in the first bus cycle after release and must move
+       within 6 bus edges. Interrupted transfers run again: every accepted OUT packet
+       reaches DRAM once in order, and the IN data keeps its order with no packet lost.
+       Then single bus resets of 64 core cycles. Two OUT packets on context 4 and an IN
+       packet on context 5 are queued through one: the OUT packets reach DRAM, the next
+       OUT packet is acknowledged with the next ``seq``, the IN packet is sent and the ring
+       goes on at index 1, and endpoints of 1024 and then of 256 bytes are configured
+       until each share refuses one, so every CONFIG_DONE shows whether the share counts
+       were kept. Then the
+       endpoints are disabled and every share of the pool is filled as in the pool run,
+       on eight OUT and twelve IN endpoints, so a page that a reset lost shows as an IN
+       packet that never completes.
    * - ``+test=reset_core``
      - ``rst_core_n`` alone for 64 core cycles, at the same four phases. The divided clocks
        stop low and restart in phase. A hub request waiting at the link port through the
@@ -329,7 +334,7 @@ Runs
        data waits, and context 66 while its first packet is written), where the transfer
        sends no event and the fresh endpoint has an empty queue, ``S = 0``, its ring at
        index 0 and both OUT slots (two packets acknowledged, NRDY for a third); a bus
-       reset, after which an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
+       reset, after which every endpoint is disabled and an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
        at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
 

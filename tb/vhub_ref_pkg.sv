@@ -324,7 +324,6 @@ package vhub_ref_pkg;
     int erdy_nump;
     bit reset_window;
     request waiting[$];
-    bit share_held;
     int posted;
     int completed;
     bit skip_allowed;
@@ -510,7 +509,7 @@ package vhub_ref_pkg;
       e = ep[index];
       pages = int'(pages_for(11'(max_packet)));
       if (!enable) begin
-        if (e.configured && e.share_held) begin
+        if (e.configured) begin
           if (e.dir_in)
             in_pages -= pages_for(11'(e.max_packet));
           else
@@ -535,7 +534,6 @@ package vhub_ref_pkg;
         out_pages += 2 * pages;
       end
       e.configured = 1;
-      e.share_held = 1;
       e.halted = 0;
       e.max_packet = max_packet;
       e.ep_type = ep_type;
@@ -1442,7 +1440,6 @@ package vhub_ref_pkg;
         endpoint e;
         e = ep[k];
         e.skip_allowed = 1;
-        e.share_held = 0;
         for (int i = 0; i < e.descriptors.size(); i++) begin
           descriptor d;
           d = e.descriptors[i];
@@ -1452,9 +1449,6 @@ package vhub_ref_pkg;
       end
       config_expect.delete();
       config_due.delete();
-      // The share counts restart at zero, and the endpoints keep their contexts
-      out_pages = 0;
-      in_pages = 0;
     endfunction
 
     // Open items at the end of a run

@@ -2733,14 +2733,99 @@ module vhub_tb;
     configure(66, 0, 1024, accepted);
   endtask
 
-  // After the bus resets the share counts start from zero, so every page that an
-  // interrupted transfer held must be back in the pool for it to fill whole
+  // Bus reset cases
+
+  // The recovery after a bus reset: a DOORBELL with the producer index on every configured
+  // endpoint
+  function automatic void ring_every_doorbell();
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured)
+        doorbell(k);
+  endfunction
+
+  // rst_bus_n low for 64 core cycles from now
+  task automatic bus_reset_pulse();
+    rst_bus_n = 0;
+    model.bus_reset();
+    #(64.0 * period_ns);
+    rst_bus_n = 1;
+  endtask
+
+  // Two OUT packets and an IN packet queued through a bus reset keep their place, the
+  // endpoints keep their sequence numbers and ring positions, and the share counts stay
+  // right, so every later EP_CONFIG is refused exactly when its share has no room
+  task automatic contexts_kept_through_bus_reset();
+    request r;
+    int base;
+    int extra[$];
+    bit accepted;
+    enable_endpoint(4, 256);
+    enable_endpoint(5, 256);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(4, i, 100 + 56 * i, i, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT queued before the bus reset");
+    end
+    base = model.completions_seen;
+    post_many(5, 1, 256);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+    bus_reset_pulse();
+    ring_every_doorbell();
+    wait_mailbox();
+
+    base = model.completions_seen;
+    post_many(4, 3, 256);
+    wait_completions(base + 2, 4000);
+    wait_erdy(4);
+    r = out_request(4, 2, 200, 2, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after the bus reset");
+    wait_out_drained(2000);
+
+    r = ack_request(5, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN packet queued before the bus reset");
+    transact(ack_request(5, 1, 0, 0));
+    base = model.completions_seen;
+    post_many(5, 1, 128);
+    wait_completions(base + 1, 4000);
+    r = ack_request(5, 1, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN packet posted after the bus reset");
+    transact(ack_request(5, 2, 0, 0));
+
+    // Endpoints of 1024 and then of 256 bytes until each share refuses one
+    for (int dir_in = 0; dir_in < 2; dir_in++)
+      for (int size = 1024; size >= 256; size -= 768) begin
+        accepted = 1;
+        for (int k = 32 + dir_in; k < 256 && accepted; k += 2)
+          if (k % 32 >= 2 && !model.ep[k].configured) begin
+            configure(k, 1, size, accepted);
+            if (accepted)
+              extra.push_back(k);
+          end
+      end
+    extra.push_back(4);
+    extra.push_back(5);
+    foreach (extra[i])
+      configure(extra[i], 0, model.ep[extra[i]].max_packet, accepted);
+  endtask
+
+  // The endpoints of the traffic are disabled after the bus resets and the pool is filled
+  // whole, so every page that an interrupted transfer held must be back
   task automatic refill_after_bus_reset();
     int out_keys[$];
     int in_keys[$];
     int streamed[$];
+    bit accepted;
     streamed = {3, 35};
     drain_in_all(streamed, 8000);
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured)
+        configure(k, 0, model.ep[k].max_packet, accepted);
     for (int d = 2; d < 8; d++)
       connect_device(d, 7'(14 + d));
     for (int d = 0; d < 8; d++) begin
@@ -2879,7 +2964,7 @@ module vhub_tb;
           mailbox.send(make_message({41'h0, 1'b1, 5'h0, 3'd0, MSG_PORT_CONNECT}));
         else
           for (int k = 0; k < 256; k++)
-            if (model.ep[k].configured && model.ep[k].pending_descriptors() > 0)
+            if (model.ep[k].configured)
               doorbell(k);
       end
       if (core || link) begin
@@ -3197,8 +3282,8 @@ module vhub_tb;
     reconfigure_during_in_transfer();
     reconfigure_during_out_transfer();
 
-    // After a bus reset the share counts start at zero, so disabling endpoints that were
-    // configured before it returns nothing, and the shares then fill exactly
+    // The share counts survive a bus reset, so disabling the endpoints configured before it
+    // returns their share, and the shares then fill exactly
     wait_mailbox();
     fork
       apply_reset(0, 1, 0, 64.0 * period_ns, 0);
@@ -3270,6 +3355,7 @@ module vhub_tb;
       "reset_bus": begin
         start(0);
         run_resets(0, 1, 0);
+        contexts_kept_through_bus_reset();
         refill_after_bus_reset();
       end
       "reset_core": begin

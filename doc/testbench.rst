@@ -79,7 +79,10 @@ address A must move ``ceil(N / 16)`` beats from A in one burst, or in two when i
 4 KB boundary, the first ending at the boundary, both with one ID. N is the descriptor's
 length for IN (a failed read too), the bytes moved for OUT, and 0 for a bad descriptor or a
 zero-length packet. A bus reset drops the logged bursts, since the interrupted transfers run
-again, and a burst still logged at the end of a run fails it. For example, a 48-byte OUT
+again, and a burst still logged at the end of a run fails it. Every descriptor completes exactly
+once and in ring order, through a bus reset as well, so a COMPLETION lost in a reset fails the
+run at the next COMPLETION of its context. An OUT buffer may be written twice after a bus
+reset, by a transfer that runs again. For example, a 48-byte OUT
 packet into a buffer that starts 16 bytes before a boundary must give an AW of one beat
 at A and an AW of two beats at the boundary.
 
@@ -306,7 +309,8 @@ Runs
        OUT packet is acknowledged with the next ``seq``, the IN packet is sent and the ring
        goes on at index 1, and endpoints of 1024 and then of 256 bytes are configured
        until each share refuses one, so every CONFIG_DONE shows whether the share counts
-       were kept. Then the
+       were kept. A COMPLETION held at ``msg_out`` for an OUT packet already in DRAM must
+       come once after a reset. Then the
        endpoints are disabled and every share of the pool is filled as in the pool run,
        on eight OUT and twelve IN endpoints, so a page that a reset lost shows as an IN
        packet that never completes.

@@ -326,7 +326,7 @@ package vhub_ref_pkg;
     request waiting[$];
     int posted;
     int completed;
-    bit skip_allowed;
+    bit rerun_allowed;
     descriptor descriptors[$];
     packet out_queue[$];
     packet in_queue[$];
@@ -442,7 +442,7 @@ package vhub_ref_pkg;
         ep[k].erdy_stale = 0;
         ep[k].beyond_accepted = 0;
         ep[k].clear();
-        ep[k].skip_allowed = 0;
+        ep[k].rerun_allowed = 0;
         ep[k].reset_window = 0;
       end
       for (int k = HUB_KEY; k < KEYS; k++)
@@ -1249,14 +1249,6 @@ package vhub_ref_pkg;
         fail($sformatf("COMPLETION %h on context %0d without a posted descriptor", word, index));
         return;
       end
-      while (e.skip_allowed && e.descriptors.size() > 1) begin
-        if (e.descriptors[0].ring_index == ring_index)
-          break;
-        d = e.descriptors.pop_front();
-        note($sformatf("completion of context %0d ring index %0d lost in a bus reset", index, d.ring_index));
-        if (!e.dir_in)
-          out_done(index, d, STATUS_DONE, 0, 0, 0);
-      end
       d = e.descriptors.pop_front();
       e.completed++;
       if (ring_index != d.ring_index) begin
@@ -1284,13 +1276,13 @@ package vhub_ref_pkg;
         if (e.erdy_owed && status == STATUS_DONE)
           e.erdy_due = link_now + ERDY_BOUND;
       end else begin
-        out_done(index, d, status, length, setup, 1);
+        out_done(index, d, status, length, setup);
         if (e.erdy_owed && d.status != STATUS_BAD_DESCRIPTOR)
           e.erdy_due = link_now + ERDY_BOUND;
       end
     endfunction
 
-    function void out_done(int index, descriptor d, logic [2:0] status, int length, bit setup, bit seen);
+    function void out_done(int index, descriptor d, logic [2:0] status, int length, bit setup);
       endpoint e;
       packet p;
       logic [2:0] expected;
@@ -1298,9 +1290,8 @@ package vhub_ref_pkg;
       e = ep[index];
       // A bad descriptor moves nothing and leaves the packet queued for the next one
       if (d.status == STATUS_BAD_DESCRIPTOR) begin
-        if (seen)
-          check_bursts(index, 1, d.address, 0, d.ring_index);
-        if (seen && (status != STATUS_BAD_DESCRIPTOR || length != 0))
+        check_bursts(index, 1, d.address, 0, d.ring_index);
+        if (status != STATUS_BAD_DESCRIPTOR || length != 0)
           fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d length %0d, expected %0d length 0", index,
                          d.ring_index, status, length, STATUS_BAD_DESCRIPTOR));
         return;
@@ -1328,24 +1319,22 @@ package vhub_ref_pkg;
       moved = (p.data.size() > d.length) ? d.length : p.data.size();
       if (expected == STATUS_DONE && p.data.size() > d.length)
         expected = STATUS_TRUNCATED;
-      if (seen) begin
-        if (status != expected)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d, expected %0d", index, d.ring_index,
-                         status, expected));
-        if (length != moved)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d length %0d, expected %0d", index, d.ring_index,
-                         length, moved));
-        if (setup != p.setup)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d setup bit %0d, expected %0d", index, d.ring_index,
-                         setup, p.setup));
-        if (d.timed)
-          check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
-        check_bursts(index, 1, d.address, moved, d.ring_index);
-        if (d.timed && index == tight_context)
-          check_tight(index, d, p.delivered_core);
-      end
+      if (status != expected)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d, expected %0d", index, d.ring_index,
+                       status, expected));
+      if (length != moved)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d length %0d, expected %0d", index, d.ring_index,
+                       length, moved));
+      if (setup != p.setup)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d setup bit %0d, expected %0d", index, d.ring_index,
+                       setup, p.setup));
+      if (d.timed)
+        check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
+      check_bursts(index, 1, d.address, moved, d.ring_index);
+      if (d.timed && index == tight_context)
+        check_tight(index, d, p.delivered_core);
       if (expected == STATUS_DONE || expected == STATUS_TRUNCATED)
-        check_buffer(index, d, p, moved, !seen || e.skip_allowed);
+        check_buffer(index, d, p, moved, e.rerun_allowed);
     endfunction
 
     // DRAM contents of a finished OUT transfer
@@ -1435,11 +1424,13 @@ package vhub_ref_pkg;
         end
     endfunction
 
+    // Contexts, share counts and owed events survive a bus reset. An interrupted OUT
+    // transfer runs again and may write its buffer a second time.
     function void bus_reset();
       for (int k = 0; k < KEYS; k++) begin
         endpoint e;
         e = ep[k];
-        e.skip_allowed = 1;
+        e.rerun_allowed = 1;
         for (int i = 0; i < e.descriptors.size(); i++) begin
           descriptor d;
           d = e.descriptors[i];

@@ -2814,6 +2814,40 @@ module vhub_tb;
       configure(extra[i], 0, model.ep[extra[i]].max_packet, accepted);
   endtask
 
+  // A COMPLETION held at msg_out when a bus reset begins: the OUT packet of context 6 is in
+  // DRAM and its write response taken, so the event must come once after the reset
+  task automatic completion_owed_through_bus_reset();
+    request r;
+    int base;
+    longint beats;
+    longint limit;
+    bit accepted;
+    enable_endpoint(6, 1024);
+    r = out_request(6, 0, 500, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT whose COMPLETION is held through the bus reset");
+    base = model.completions_seen;
+    beats = memory.total_write_beats;
+    mailbox.ready_percent = 0;
+    post_many(6, 1, 1024);
+    limit = bus_now + 2000;
+    while ((memory.total_write_beats < beats + 32 || memory.engine_write_open()) && bus_now < limit)
+      @(posedge clk_bus_out);
+    #(200.0 * period_ns + 0.25 * period_ns);
+    bus_reset_pulse();
+    mailbox.ready_percent = 100;
+    ring_every_doorbell();
+    wait_completions(base + 1, 2000);
+
+    r = out_request(6, 1, 300, 1, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after the held COMPLETION");
+    post_many(6, 1, 1024);
+    wait_completions(base + 2, 2000);
+    wait_out_drained(2000);
+    configure(6, 0, 1024, accepted);
+  endtask
+
   // The endpoints of the traffic are disabled after the bus resets and the pool is filled
   // whole, so every page that an interrupted transfer held must be back
   task automatic refill_after_bus_reset();
@@ -3356,6 +3390,7 @@ module vhub_tb;
         start(0);
         run_resets(0, 1, 0);
         contexts_kept_through_bus_reset();
+        completion_owed_through_bus_reset();
         refill_after_bus_reset();
       end
       "reset_core": begin

@@ -110,7 +110,8 @@ Models
        the IDs of the engines that issued reads and writes in each address region, and can
        add latency to the read data (``extra_latency``) or to the write responses
        (``write_extra_latency``) of the bursts accepted while it is set. ``fail_ring_read``
-       answers the ring read of one descriptor once with SLVERR or DECERR. ``hold_reads`` and
+       answers the ring read of one descriptor once with SLVERR or DECERR, and
+       ``first_read_core`` holds the core cycle of the first R beat since it was cleared. ``hold_reads`` and
        ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
        next length of the list, in turn, before its ready rises (0 takes it at once), until
        ``release_holds``. While a list is set it replaces the random ready of that channel.
@@ -310,7 +311,10 @@ Runs
        goes on at index 1, and endpoints of 1024 and then of 256 bytes are configured
        until each share refuses one, so every CONFIG_DONE shows whether the share counts
        were kept. A COMPLETION held at ``msg_out`` for an OUT packet already in DRAM must
-       come once after a reset. Then the
+       come once after a reset. A 437-byte IN transfer on context 11, with a read latency
+       of 2 bus cycles, is cut at each core cycle from 100 to 129 after the R beat of its
+       descriptor read, so one reset follows its final write-back, and the packet must
+       reach the host whole beside 1024-byte transfers on contexts 11 and 13. Then the
        endpoints are disabled and every share of the pool is filled as in the pool run,
        on eight OUT and twelve IN endpoints, so a page that a reset lost shows as an IN
        packet that never completes.

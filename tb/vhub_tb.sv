@@ -2848,6 +2848,47 @@ module vhub_tb;
     configure(6, 0, 1024, accepted);
   endtask
 
+  // A bus reset at every core cycle from 100 to 129 after the descriptor read of a 437-byte
+  // IN transfer on context 11, with a read latency of 2 bus cycles, so that one of them comes
+  // right after its final write-back. The packet must reach the host whole, and the 1024-byte
+  // transfers on contexts 11 and 13 after it must not take its pages.
+  task automatic bus_reset_after_final_write();
+    int base;
+    int keys[$];
+    longint start_core;
+    longint limit;
+    bit accepted;
+    keys = {11, 13};
+    enable_endpoint(11, 1024);
+    enable_endpoint(13, 1024);
+    for (int offset = 100; offset < 130; offset++) begin
+      base = model.completions_seen;
+      memory.extra_latency = 2 - READ_LATENCY;
+      memory.first_read_core = -1;
+      post_many(11, 1, 437);
+      limit = core_now + 4000;
+      while (memory.first_read_core < 0 && core_now < limit)
+        @(negedge clk_core);
+      if (memory.first_read_core < 0)
+        fail("context 11: no descriptor read for the 437-byte transfer");
+      start_core = memory.first_read_core;
+      while (core_now < start_core + offset - 1)
+        @(negedge clk_core);
+      #(0.75 * period_ns);
+      bus_reset_pulse();
+      memory.extra_latency = 0;
+      ring_every_doorbell();
+      wait_mailbox();
+      wait_completions(base + 1, 2000);
+      post_many(13, 1, 1024);
+      post_many(11, 1, 1024);
+      wait_completions(base + 3, 4000);
+      drain_in_all(keys, 4000);
+    end
+    foreach (keys[i])
+      configure(keys[i], 0, 1024, accepted);
+  endtask
+
   // The endpoints of the traffic are disabled after the bus resets and the pool is filled
   // whole, so every page that an interrupted transfer held must be back
   task automatic refill_after_bus_reset();
@@ -3391,6 +3432,7 @@ module vhub_tb;
         run_resets(0, 1, 0);
         contexts_kept_through_bus_reset();
         completion_owed_through_bus_reset();
+        bus_reset_after_final_write();
         refill_after_bus_reset();
       end
       "reset_core": begin

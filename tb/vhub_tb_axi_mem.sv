@@ -74,6 +74,9 @@ module vhub_tb_axi_mem
   // Ring reads to answer with an error once, by DRAM word
   logic [1:0] ring_errors[bit [35:0]];
 
+  // Core cycle of the first R beat since it was last set to -1
+  longint first_read_core = -1;
+
   // Address holds: while a channel has a list, each of its new valids is held for the
   // next length of the list, in turn, before ready rises. Channel 0 is AR, 1 is AW.
   localparam int AR = 0;
@@ -449,6 +452,9 @@ module vhub_tb_axi_mem
         rresp <= read_bursts[0].resp;
         rlast <= (read_beat_index == read_bursts[0].beats - 1);
         r_fire = (rready === 1);
+        // The beat moves on the next rising clk_bus edge, one core cycle on
+        if (r_fire && first_read_core < 0)
+          first_read_core = core_now + 1;
       end else begin
         rvalid <= 0;
         rlast <= 0;

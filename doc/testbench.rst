@@ -81,7 +81,8 @@ length for IN (a failed read too), the bytes moved for OUT, and 0 for a bad desc
 zero-length packet. A bus reset drops the logged bursts, since the interrupted transfers run
 again, and a burst still logged at the end of a run fails it. Every descriptor completes exactly
 once and in ring order, through a bus reset as well, so a COMPLETION lost in a reset fails the
-run at the next COMPLETION of its context. An OUT buffer may be written twice after a bus
+run at the next COMPLETION of its context, once, since the model then goes on from the
+descriptor that the event names. An OUT buffer may be written twice after a bus
 reset, by a transfer that runs again. For example, a 48-byte OUT
 packet into a buffer that starts 16 bytes before a boundary must give an AW of one beat
 at A and an AW of two beats at the boundary.
@@ -554,6 +555,8 @@ The model applies these rules, which the interface specification does not state:
 * The ERDYs that are sent again after a link reset are taken to be those of the last eight
   ERDYs seen before it, and those of endpoints that owed an ERDY or had a request waiting
   when it began. Any of them may arrive once more within 400 link cycles of the release.
+* An OUT endpoint disabled while it owes an ERDY may still send that ERDY, also after it is
+  enabled again (release 1.1 does so when the disable and the enable come together).
 * A retry with ``nump = 0`` is dropped whole, so it acknowledges nothing. The runs send it
   only with ``s = S``, where the two readings agree.
 * A failed OUT transfer reports the length of its packet, cut to the buffer.

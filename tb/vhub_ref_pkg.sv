@@ -515,7 +515,9 @@ package vhub_ref_pkg;
           else
             out_pages -= 2 * pages_for(11'(e.max_packet));
         end
-        // Queued packets are dropped with the endpoint
+        // Queued packets are dropped with the endpoint, which may send an ERDY that it owed
+        if (e.erdy_owed)
+          e.erdy_maybe = 1;
         e.configured = 0;
         e.out_queue.delete();
         e.in_queue.delete();
@@ -1249,12 +1251,30 @@ package vhub_ref_pkg;
         fail($sformatf("COMPLETION %h on context %0d without a posted descriptor", word, index));
         return;
       end
+      // A missing COMPLETION fails once: the model then goes on from the descriptor that the
+      // event names, whose predecessors were consumed with their OUT packets
+      if (ring_index != e.descriptors[0].ring_index) begin
+        bit named;
+        fail($sformatf("COMPLETION on context %0d for ring index %0d, expected %0d", index, ring_index,
+                       e.descriptors[0].ring_index));
+        named = 0;
+        foreach (e.descriptors[i])
+          if (e.descriptors[i].ring_index == ring_index)
+            named = 1;
+        if (!named) begin
+          void'(e.descriptors.pop_front());
+          e.completed++;
+          return;
+        end
+        while (e.descriptors[0].ring_index != ring_index) begin
+          d = e.descriptors.pop_front();
+          e.completed++;
+          if (!e.dir_in && d.status != STATUS_BAD_DESCRIPTOR && e.out_queue.size() > 0)
+            void'(e.out_queue.pop_front());
+        end
+      end
       d = e.descriptors.pop_front();
       e.completed++;
-      if (ring_index != d.ring_index) begin
-        fail($sformatf("COMPLETION on context %0d for ring index %0d, expected %0d", index, ring_index, d.ring_index));
-        return;
-      end
       if (e.dir_in) begin
         if (status != d.status)
           fail($sformatf("COMPLETION on IN context %0d index %0d status %0d, expected %0d", index, ring_index, status,

@@ -2649,6 +2649,7 @@ module vhub_tb;
     wait_mailbox();
     post_many(67, 1, 1024);
     wait_engine_burst(67, 0);
+    // Sent a bus cycle after the AR, its last word moves on the third bus edge after it
     @(posedge clk_bus_out);
     send_ep_config(67, 0, 1024);
     wait_config_done();

@@ -79,13 +79,14 @@ address A must move ``ceil(N / 16)`` beats from A in one burst, or in two when i
 4 KB boundary, the first ending at the boundary, both with one ID. N is the descriptor's
 length for IN (a failed read too), the bytes moved for OUT, and 0 for a bad descriptor or a
 zero-length packet. A bus reset drops the logged bursts, since the interrupted transfers run
-again, and a burst still logged at the end of a run fails it. Every descriptor completes exactly
-once and in ring order, through a bus reset as well, so a COMPLETION lost in a reset fails the
-run at the next COMPLETION of its context, once, since the model then goes on from the
-descriptor that the event names. An OUT buffer may be written twice after a bus
-reset, by a transfer that runs again. For example, a 48-byte OUT
+again, and a burst still logged at the end of a run fails it. For example, a 48-byte OUT
 packet into a buffer that starts 16 bytes before a boundary must give an AW of one beat
 at A and an AW of two beats at the boundary.
+
+Every descriptor completes exactly once and in ring order, through a bus reset as well. A
+COMPLETION lost in a reset fails the run at the next COMPLETION of its context, once, since
+the model then goes on from the descriptor that the event names. An OUT buffer may be written
+twice after a bus reset, by a transfer that runs again.
 
 Models
 ~~~~~~
@@ -112,8 +113,8 @@ Models
        add latency to the read data (``extra_latency``) or to the write responses
        (``write_extra_latency``) of the bursts accepted while it is set. ``fail_ring_read``
        answers the ring read of one descriptor once with SLVERR or DECERR, and
-       ``first_read_core`` holds the core cycle of the first R beat since it was cleared. ``hold_reads`` and
-       ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
+       ``first_read_core`` holds the core cycle of the first R beat since it was cleared.
+       ``hold_reads`` and ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
        next length of the list, in turn, before its ready rises (0 takes it at once), until
        ``release_holds``. While a list is set it replaces the random ready of that channel.
    * - mailbox
@@ -343,8 +344,8 @@ Runs
        data waits, and context 66 while its first packet is written), where the transfer
        sends no event and the fresh endpoint has an empty queue, ``S = 0``, its ring at
        index 0 and both OUT slots (two packets acknowledged, NRDY for a third); a bus
-       reset, after which every endpoint is disabled and an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
-       at the head once), and the shares and the pool are filled exactly, so that a lost or
+       reset, after which every endpoint is disabled and an OUT endpoint is disabled twice
+       with a zero-length and a 512-byte packet queued (each at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
@@ -556,7 +557,7 @@ The model applies these rules, which the interface specification does not state:
   ERDYs seen before it, and those of endpoints that owed an ERDY or had a request waiting
   when it began. Any of them may arrive once more within 400 link cycles of the release.
 * An OUT endpoint disabled while it owes an ERDY may still send that ERDY, also after it is
-  enabled again (release 1.1 does so when the disable and the enable come together).
+  enabled again (the design does so when the disable and the enable come together).
 * A retry with ``nump = 0`` is dropped whole, so it acknowledges nothing. The runs send it
   only with ``s = S``, where the two readings agree.
 * A failed OUT transfer reports the length of its packet, cut to the buffer.

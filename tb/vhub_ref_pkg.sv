@@ -122,8 +122,10 @@ package vhub_ref_pkg;
   // A transfer of N bytes at buffer address A moves ceil(N / 16) beats from A in one burst,
   // or in two when it crosses a 4 KB boundary, the first ending at the boundary. Both come
   // from one engine. The oldest bursts of the context are the transfer's own, because a
-  // context has one transfer at a time.
-  function automatic void check_bursts(int index, bit write, logic [39:0] address, int bytes, int ring_index);
+  // context has one transfer at a time. A transfer that ended before a bus reset and
+  // completes after it has no bursts left, because the reset drops them.
+  function automatic void check_bursts(int index, bit write, logic [39:0] address, int bytes, int ring_index,
+                                       bit reset_seen);
     int beats;
     int first;
     logic [39:0] expect_address[$];
@@ -150,6 +152,8 @@ package vhub_ref_pkg;
         i++;
       end
     end
+    if (reset_seen && seen.size() == 0)
+      return;
     if (beats > 0)
       transfers_checked++;
     wrong = (seen.size() != expect_address.size());
@@ -236,6 +240,7 @@ package vhub_ref_pkg;
     logic [2:0] status;
     longint posted_core;
     bit timed;
+    bit reset_seen;
   endclass
 
   class request;
@@ -604,6 +609,7 @@ package vhub_ref_pkg;
       d.status = descriptor_status(index, d);
       d.posted_core = core_now;
       d.timed = 1;
+      d.reset_seen = 0;
       e.posted++;
       e.descriptors.push_back(d);
       if (e.dir_in && d.status == STATUS_DONE) begin
@@ -1285,7 +1291,8 @@ package vhub_ref_pkg;
                          status, length, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length));
         if (setup)
           fail($sformatf("COMPLETION on IN context %0d with the setup bit", index));
-        check_bursts(index, 0, d.address, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length, d.ring_index);
+        check_bursts(index, 0, d.address, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length, d.ring_index,
+                     d.reset_seen);
         foreach (e.in_queue[i])
           if (e.in_queue[i].serial == d.serial)
             e.in_queue[i].seen = 1;
@@ -1310,7 +1317,7 @@ package vhub_ref_pkg;
       e = ep[index];
       // A bad descriptor moves nothing and leaves the packet queued for the next one
       if (d.status == STATUS_BAD_DESCRIPTOR) begin
-        check_bursts(index, 1, d.address, 0, d.ring_index);
+        check_bursts(index, 1, d.address, 0, d.ring_index, d.reset_seen);
         if (status != STATUS_BAD_DESCRIPTOR || length != 0)
           fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d length %0d, expected %0d length 0", index,
                          d.ring_index, status, length, STATUS_BAD_DESCRIPTOR));
@@ -1350,7 +1357,7 @@ package vhub_ref_pkg;
                        setup, p.setup));
       if (d.timed)
         check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
-      check_bursts(index, 1, d.address, moved, d.ring_index);
+      check_bursts(index, 1, d.address, moved, d.ring_index, d.reset_seen);
       if (d.timed && index == tight_context)
         check_tight(index, d, p.delivered_core);
       if (expected == STATUS_DONE || expected == STATUS_TRUNCATED)
@@ -1454,8 +1461,10 @@ package vhub_ref_pkg;
         for (int i = 0; i < e.descriptors.size(); i++) begin
           descriptor d;
           d = e.descriptors[i];
-          if (d != null)
+          if (d != null) begin
             d.timed = 0;
+            d.reset_seen = 1;
+          end
         end
       end
       config_expect.delete();

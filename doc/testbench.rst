@@ -114,9 +114,10 @@ Models
        (``write_extra_latency``) of the bursts accepted while it is set. ``fail_ring_read``
        answers the ring read of one descriptor once with SLVERR or DECERR, and
        ``first_read_core`` holds the core cycle of the first R beat since it was cleared.
-       ``hold_reads`` and ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
-       next length of the list, in turn, before its ready rises (0 takes it at once), until
-       ``release_holds``. While a list is set it replaces the random ready of that channel.
+       ``hold_reads`` and ``hold_writes`` take a list of lengths: each new AR (AW) valid is
+       then held for the next length of the list, in turn, before its ready rises (0 takes it
+       at once), until ``release_holds``. While a list is set it replaces the random ready of
+       that channel.
    * - mailbox
      - sends messages word by word and takes one-word events, with ``msg_out_ready`` at 1
        (70% in the error run).
@@ -816,10 +817,13 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All twelve runs together take about 5 s of CPU time on the RTL. The quiet link reset at the
-start of the link reset run adds about 0.6 us of simulated time. The pool run's engine waits
-add about 24 us of simulated time to that run, and the review run's late-disposition case 72
-us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s).
+All twelve runs together take about 7 s of CPU time on the RTL (6.6 s in sign-off's bench,
+660 us of simulated time). The quiet link reset at the start of the link reset run adds about
+0.6 us of simulated time. The pool run's engine waits add about 24 us of simulated time to that
+run, and the review run's late-disposition case 72 us (61 to 133 us), about 0.7 s at the speed
+of sign-off's build (103 us/s). The single bus resets of the reset_bus run add about 73 us,
+most of it the 30 resets near a final write-back, the reconfiguration cases of the corners run
+17 us and the unreadable descriptors of the errors run 1 us.
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
 into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design

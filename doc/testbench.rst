@@ -64,8 +64,7 @@ An ACK with ``nump = 0`` on an OUT endpoint, like an NRDY, makes the model owe a
 the ERDY is then due within 400 link cycles of the next COMPLETION on that context.
 
 The model keeps the pool share counts and predicts the CONFIG_DONE of every EP_CONFIG from
-them. A bus reset sets both counts to zero, and an endpoint that was configured before it no
-longer holds share, so disabling it afterwards returns nothing. EP_CONFIG on an enabled
+them. The counts, like the contexts, are kept through a bus reset. EP_CONFIG on an enabled
 endpoint, or with a maximum packet of 0 or above 1024, is predicted refused, and a HALT on an
 unconfigured context is refused and changes nothing.
 
@@ -83,6 +82,11 @@ zero-length packet. A bus reset drops the logged bursts, since the interrupted t
 again, and a burst still logged at the end of a run fails it. For example, a 48-byte OUT
 packet into a buffer that starts 16 bytes before a boundary must give an AW of one beat
 at A and an AW of two beats at the boundary.
+
+Every descriptor completes exactly once and in ring order, through a bus reset as well. A
+COMPLETION lost in a reset fails the run at the next COMPLETION of its context, once, since
+the model then goes on from the descriptor that the event names. An OUT buffer may be written
+twice after a bus reset, by a transfer that runs again.
 
 Models
 ~~~~~~
@@ -107,10 +111,13 @@ Models
        on a context. It can log the context of every engine write burst in AW order, keeps
        the IDs of the engines that issued reads and writes in each address region, and can
        add latency to the read data (``extra_latency``) or to the write responses
-       (``write_extra_latency``) of the bursts accepted while it is set. ``hold_reads`` and
-       ``hold_writes`` take a list of lengths: each new AR (AW) valid is then held for the
-       next length of the list, in turn, before its ready rises (0 takes it at once), until
-       ``release_holds``. While a list is set it replaces the random ready of that channel.
+       (``write_extra_latency``) of the bursts accepted while it is set. ``fail_ring_read``
+       answers the ring read of one descriptor once with SLVERR or DECERR, and
+       ``first_read_core`` holds the core cycle of the first R beat since it was cleared.
+       ``hold_reads`` and ``hold_writes`` take a list of lengths: each new AR (AW) valid is
+       then held for the next length of the list, in turn, before its ready rises (0 takes it
+       at once), until ``release_holds``. While a list is set it replaces the random ready of
+       that channel.
    * - mailbox
      - sends messages word by word and takes one-word events, with ``msg_out_ready`` at 1
        (70% in the error run).
@@ -201,7 +208,10 @@ Runs
        ERDY on OUT and on IN; a HALT that lands between a packet's header and its end
        (STALL); packets to a wrong address, a disconnected device, an unconfigured
        endpoint (PING) and of an unknown type (no response); an unknown message (ERROR);
-       EP_CONFIG refused when a share is full and accepted after a release. AXI ready,
+       EP_CONFIG refused when a share is full and accepted after a release; ring reads
+       answered with SLVERR and DECERR among good descriptors under one DOORBELL, on IN and
+       on OUT with a packet waiting, each a COMPLETION with status 3 and length 0 while the
+       ring goes on and the packet waits for the next descriptor. AXI ready,
        ``link_tx_ready`` and ``msg_out_ready`` are random here.
    * - ``+test=review``
      - two OUT packets queued on one context while every engine waits on a held IN read
@@ -320,13 +330,23 @@ Runs
        after an NRDY.
    * - ``+test=reset_bus``
      - ``rst_bus_n`` alone for 32 bus cycles, at the same four phases, each asserted while
-       an engine read and an engine write are under way. Doorbells are sent
-       again in the first bus cycle after release and must move within 6 bus edges.
-       Interrupted transfers run again: every accepted OUT packet reaches DRAM once in
-       order, and the IN data keeps its order with no packet lost. Then every share of the
-       pool is filled as in the pool run, on eight OUT and twelve IN endpoints configured
-       after the resets, so a page that a reset lost shows as an IN packet that never
-       completes.
+       an engine read and an engine write are under way. The recovery, a DOORBELL on every
+       configured endpoint, is sent in the first bus cycle after release and must move
+       within 6 bus edges. Interrupted transfers run again: every accepted OUT packet
+       reaches DRAM once in order, and the IN data keeps its order with no packet lost.
+       Then single bus resets of 64 core cycles. Two OUT packets on context 4 and an IN
+       packet on context 5 are queued through one: the OUT packets reach DRAM, the next
+       OUT packet is acknowledged with the next ``seq``, the IN packet is sent and the ring
+       goes on at index 1, and endpoints of 1024 and then of 256 bytes are configured
+       until each share refuses one, so every CONFIG_DONE shows whether the share counts
+       were kept. A COMPLETION held at ``msg_out`` for an OUT packet already in DRAM must
+       come once after a reset. A 437-byte IN transfer on context 11, with a read latency
+       of 2 bus cycles, is cut at each core cycle from 100 to 129 after the R beat of its
+       descriptor read, so one reset follows its final write-back, and the packet must
+       reach the host whole beside 1024-byte transfers on contexts 11 and 13. Then the
+       endpoints are disabled and every share of the pool is filled as in the pool run,
+       on eight OUT and twelve IN endpoints, so a page that a reset lost shows as an IN
+       packet that never completes.
    * - ``+test=reset_core``
      - ``rst_core_n`` alone for 64 core cycles, at the same four phases. The divided clocks
        stop low and restart in phase. A hub request waiting at the link port through the
@@ -355,9 +375,15 @@ Runs
        status-change bitmap asked again; HALT and DOORBELL on unconfigured contexts, EP_CONFIG
        on an enabled endpoint or with a maximum of 0 or 1025, an unknown message; events held
        at ``msg_out``; endpoints disabled with two packets queued; 16 ERDYs held back by
-       ``link_tx_ready``; HALT 16 to 63 bus cycles after a DOORBELL; a bus reset, after which
-       an OUT endpoint is disabled twice with a zero-length and a 512-byte packet queued (each
-       at the head once), and the shares and the pool are filled exactly, so that a lost or
+       ``link_tx_ready``; HALT 16 to 63 bus cycles after a DOORBELL; endpoints reconfigured
+       while a transfer runs (context 67 disabled 6 core cycles after the AR of a transfer
+       on a loan and enabled 3,000 core cycles later, after which four IN endpoints must
+       each queue a second packet on a loan, context 67 disabled and enabled while its read
+       data waits, and context 66 while its first packet is written), where the transfer
+       sends no event and the fresh endpoint has an empty queue, ``S = 0``, its ring at
+       index 0 and both OUT slots (two packets acknowledged, NRDY for a third); a bus
+       reset, after which every endpoint is disabled and an OUT endpoint is disabled twice
+       with a zero-length and a 512-byte packet queued (each at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
@@ -568,6 +594,8 @@ The model applies these rules, which the interface specification does not state:
 * The ERDYs that are sent again after a link reset are taken to be those of the last eight
   ERDYs seen before it, and those of endpoints that owed an ERDY or had a request waiting
   when it began. Any of them may arrive once more within 400 link cycles of the release.
+* An OUT endpoint disabled while it owes an ERDY may still send that ERDY, also after it is
+  enabled again (the design does so when the disable and the enable come together).
 * A retry with ``nump = 0`` is dropped whole, so it acknowledges nothing. The runs send it
   only with ``s = S``, where the two readings agree.
 * A failed OUT transfer reports the length of its packet, cut to the buffer.
@@ -826,12 +854,15 @@ one log per run there. A manual build from the project root is::
      tb/vhub_tb.sv
    build/tb/obj/Vvhub_tb +test=workload +period_ns=1
 
-All twelve runs together take about 5 s of CPU time on the RTL. The quiet link reset at the
+All twelve runs together take about 7 s of CPU time on the RTL. The quiet link reset at the
 start of the link reset run adds about 0.6 us of simulated time. The pool run's engine waits
 add about 24 us of simulated time to that run, and the review run's late-disposition case 72
 us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s). The second IN
 request, disable and ERDY cases add about 22 us to the review run and 11 us to the link reset
-run, and the power-up reset leaves the random-start run at about 10 us.
+run, and the power-up reset leaves the random-start run at about 10 us. The single bus resets
+of the reset_bus run add about 73 us, most of it the 30 resets near a final write-back, the
+reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
+run 1 us.
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

@@ -122,8 +122,10 @@ package vhub_ref_pkg;
   // A transfer of N bytes at buffer address A moves ceil(N / 16) beats from A in one burst,
   // or in two when it crosses a 4 KB boundary, the first ending at the boundary. Both come
   // from one engine. The oldest bursts of the context are the transfer's own, because a
-  // context has one transfer at a time.
-  function automatic void check_bursts(int index, bit write, logic [39:0] address, int bytes, int ring_index);
+  // context has one transfer at a time. A transfer that ended before a bus reset and
+  // completes after it has no bursts left, because the reset drops them.
+  function automatic void check_bursts(int index, bit write, logic [39:0] address, int bytes, int ring_index,
+                                       bit reset_seen);
     int beats;
     int first;
     logic [39:0] expect_address[$];
@@ -150,6 +152,8 @@ package vhub_ref_pkg;
         i++;
       end
     end
+    if (reset_seen && seen.size() == 0)
+      return;
     if (beats > 0)
       transfers_checked++;
     wrong = (seen.size() != expect_address.size());
@@ -236,6 +240,7 @@ package vhub_ref_pkg;
     logic [2:0] status;
     longint posted_core;
     bit timed;
+    bit reset_seen;
   endclass
 
   class request;
@@ -324,10 +329,9 @@ package vhub_ref_pkg;
     int erdy_nump;
     bit reset_window;
     request waiting[$];
-    bit share_held;
     int posted;
     int completed;
-    bit skip_allowed;
+    bit rerun_allowed;
     descriptor descriptors[$];
     packet out_queue[$];
     packet in_queue[$];
@@ -443,7 +447,7 @@ package vhub_ref_pkg;
         ep[k].erdy_stale = 0;
         ep[k].beyond_accepted = 0;
         ep[k].clear();
-        ep[k].skip_allowed = 0;
+        ep[k].rerun_allowed = 0;
         ep[k].reset_window = 0;
       end
       for (int k = HUB_KEY; k < KEYS; k++)
@@ -510,13 +514,15 @@ package vhub_ref_pkg;
       e = ep[index];
       pages = int'(pages_for(11'(max_packet)));
       if (!enable) begin
-        if (e.configured && e.share_held) begin
+        if (e.configured) begin
           if (e.dir_in)
             in_pages -= pages_for(11'(e.max_packet));
           else
             out_pages -= 2 * pages_for(11'(e.max_packet));
         end
-        // Queued packets are dropped with the endpoint
+        // Queued packets are dropped with the endpoint, which may send an ERDY that it owed
+        if (e.erdy_owed)
+          e.erdy_maybe = 1;
         e.configured = 0;
         e.out_queue.delete();
         e.in_queue.delete();
@@ -535,7 +541,6 @@ package vhub_ref_pkg;
         out_pages += 2 * pages;
       end
       e.configured = 1;
-      e.share_held = 1;
       e.halted = 0;
       e.max_packet = max_packet;
       e.ep_type = ep_type;
@@ -604,6 +609,7 @@ package vhub_ref_pkg;
       d.status = descriptor_status(index, d);
       d.posted_core = core_now;
       d.timed = 1;
+      d.reset_seen = 0;
       e.posted++;
       e.descriptors.push_back(d);
       if (e.dir_in && d.status == STATUS_DONE) begin
@@ -1251,20 +1257,30 @@ package vhub_ref_pkg;
         fail($sformatf("COMPLETION %h on context %0d without a posted descriptor", word, index));
         return;
       end
-      while (e.skip_allowed && e.descriptors.size() > 1) begin
-        if (e.descriptors[0].ring_index == ring_index)
-          break;
-        d = e.descriptors.pop_front();
-        note($sformatf("completion of context %0d ring index %0d lost in a bus reset", index, d.ring_index));
-        if (!e.dir_in)
-          out_done(index, d, STATUS_DONE, 0, 0, 0);
+      // A missing COMPLETION fails once: the model then goes on from the descriptor that the
+      // event names, whose predecessors were consumed with their OUT packets
+      if (ring_index != e.descriptors[0].ring_index) begin
+        bit named;
+        fail($sformatf("COMPLETION on context %0d for ring index %0d, expected %0d", index, ring_index,
+                       e.descriptors[0].ring_index));
+        named = 0;
+        foreach (e.descriptors[i])
+          if (e.descriptors[i].ring_index == ring_index)
+            named = 1;
+        if (!named) begin
+          void'(e.descriptors.pop_front());
+          e.completed++;
+          return;
+        end
+        while (e.descriptors[0].ring_index != ring_index) begin
+          d = e.descriptors.pop_front();
+          e.completed++;
+          if (!e.dir_in && d.status != STATUS_BAD_DESCRIPTOR && e.out_queue.size() > 0)
+            void'(e.out_queue.pop_front());
+        end
       end
       d = e.descriptors.pop_front();
       e.completed++;
-      if (ring_index != d.ring_index) begin
-        fail($sformatf("COMPLETION on context %0d for ring index %0d, expected %0d", index, ring_index, d.ring_index));
-        return;
-      end
       if (e.dir_in) begin
         if (status != d.status)
           fail($sformatf("COMPLETION on IN context %0d index %0d status %0d, expected %0d", index, ring_index, status,
@@ -1275,7 +1291,8 @@ package vhub_ref_pkg;
                          status, length, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length));
         if (setup)
           fail($sformatf("COMPLETION on IN context %0d with the setup bit", index));
-        check_bursts(index, 0, d.address, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length, d.ring_index);
+        check_bursts(index, 0, d.address, (d.status == STATUS_BAD_DESCRIPTOR) ? 0 : d.length, d.ring_index,
+                     d.reset_seen);
         foreach (e.in_queue[i])
           if (e.in_queue[i].serial == d.serial)
             e.in_queue[i].seen = 1;
@@ -1286,13 +1303,13 @@ package vhub_ref_pkg;
         if (e.erdy_owed && status == STATUS_DONE)
           e.erdy_due = link_now + ERDY_BOUND;
       end else begin
-        out_done(index, d, status, length, setup, 1);
+        out_done(index, d, status, length, setup);
         if (e.erdy_owed && d.status != STATUS_BAD_DESCRIPTOR)
           e.erdy_due = link_now + ERDY_BOUND;
       end
     endfunction
 
-    function void out_done(int index, descriptor d, logic [2:0] status, int length, bit setup, bit seen);
+    function void out_done(int index, descriptor d, logic [2:0] status, int length, bit setup);
       endpoint e;
       packet p;
       logic [2:0] expected;
@@ -1300,9 +1317,8 @@ package vhub_ref_pkg;
       e = ep[index];
       // A bad descriptor moves nothing and leaves the packet queued for the next one
       if (d.status == STATUS_BAD_DESCRIPTOR) begin
-        if (seen)
-          check_bursts(index, 1, d.address, 0, d.ring_index);
-        if (seen && (status != STATUS_BAD_DESCRIPTOR || length != 0))
+        check_bursts(index, 1, d.address, 0, d.ring_index, d.reset_seen);
+        if (status != STATUS_BAD_DESCRIPTOR || length != 0)
           fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d length %0d, expected %0d length 0", index,
                          d.ring_index, status, length, STATUS_BAD_DESCRIPTOR));
         return;
@@ -1330,24 +1346,22 @@ package vhub_ref_pkg;
       moved = (p.data.size() > d.length) ? d.length : p.data.size();
       if (expected == STATUS_DONE && p.data.size() > d.length)
         expected = STATUS_TRUNCATED;
-      if (seen) begin
-        if (status != expected)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d, expected %0d", index, d.ring_index,
-                         status, expected));
-        if (length != moved)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d length %0d, expected %0d", index, d.ring_index,
-                         length, moved));
-        if (setup != p.setup)
-          fail($sformatf("COMPLETION on OUT context %0d index %0d setup bit %0d, expected %0d", index, d.ring_index,
-                         setup, p.setup));
-        if (d.timed)
-          check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
-        check_bursts(index, 1, d.address, moved, d.ring_index);
-        if (d.timed && index == tight_context)
-          check_tight(index, d, p.delivered_core);
-      end
+      if (status != expected)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d status %0d, expected %0d", index, d.ring_index,
+                       status, expected));
+      if (length != moved)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d length %0d, expected %0d", index, d.ring_index,
+                       length, moved));
+      if (setup != p.setup)
+        fail($sformatf("COMPLETION on OUT context %0d index %0d setup bit %0d, expected %0d", index, d.ring_index,
+                       setup, p.setup));
+      if (d.timed)
+        check_bound(index, d, (p.delivered_core > d.posted_core) ? p.delivered_core : d.posted_core);
+      check_bursts(index, 1, d.address, moved, d.ring_index, d.reset_seen);
+      if (d.timed && index == tight_context)
+        check_tight(index, d, p.delivered_core);
       if (expected == STATUS_DONE || expected == STATUS_TRUNCATED)
-        check_buffer(index, d, p, moved, !seen || e.skip_allowed);
+        check_buffer(index, d, p, moved, e.rerun_allowed);
     endfunction
 
     // DRAM contents of a finished OUT transfer
@@ -1437,24 +1451,24 @@ package vhub_ref_pkg;
         end
     endfunction
 
+    // Contexts, share counts and owed events survive a bus reset. An interrupted OUT
+    // transfer runs again and may write its buffer a second time.
     function void bus_reset();
       for (int k = 0; k < KEYS; k++) begin
         endpoint e;
         e = ep[k];
-        e.skip_allowed = 1;
-        e.share_held = 0;
+        e.rerun_allowed = 1;
         for (int i = 0; i < e.descriptors.size(); i++) begin
           descriptor d;
           d = e.descriptors[i];
-          if (d != null)
+          if (d != null) begin
             d.timed = 0;
+            d.reset_seen = 1;
+          end
         end
       end
       config_expect.delete();
       config_due.delete();
-      // The share counts restart at zero, and the endpoints keep their contexts
-      out_pages = 0;
-      in_pages = 0;
     endfunction
 
     // Open items at the end of a run

@@ -1445,6 +1445,7 @@ module vhub_tb;
       fail("bench: OUT endpoint did not fit after a release");
     configure(32 + 2 * 1 + 1, 0, 1024, accepted);
     configure(32 + 2 * 11 + 1, 1, 1024, accepted);
+    unreadable_descriptors();
 
     memory.ready_percent = 100;
     host.tx_ready_percent = 100;
@@ -2929,14 +2930,362 @@ module vhub_tb;
       end
   endtask
 
-  // After the bus resets the share counts start from zero, so every page that an
-  // interrupted transfer held must be back in the pool for it to fill whole
+  // Ring reads answered with an error
+
+  // A descriptor whose ring read gets SLVERR or DECERR counts as bad: status 3, length 0
+  function automatic void post_unreadable(int index, int length, logic [1:0] resp);
+    descriptor d;
+    endpoint e;
+    e = model.ep[index];
+    d = post(index, length, REGION_BUFFER, 1, 0);
+    memory.fail_ring_read(index, d.ring_index, resp);
+    d.status = STATUS_BAD_DESCRIPTOR;
+    if (e.dir_in)
+      void'(e.in_queue.pop_back());
+  endfunction
+
+  // Unreadable descriptors among good ones under one DOORBELL: each completes as bad and the
+  // ring goes on. On OUT the packet waits for the next descriptor.
+  task automatic unreadable_descriptors();
+    request r;
+    int base;
+    int keys[$];
+    keys = {3};
+    base = model.completions_seen;
+    post_unreadable(3, 128, 2'b10);
+    void'(post(3, 128, REGION_BUFFER, 1, 0));
+    post_unreadable(3, 96, 2'b11);
+    void'(post(3, 96, REGION_BUFFER, 1, 0));
+    doorbell(3);
+    wait_completions(base + 4, 4000);
+    drain_in_all(keys, 4000);
+
+    r = out_request(2, model.ep[2].seq, 300, 60, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT queued before an unreadable descriptor");
+    base = model.completions_seen;
+    post_unreadable(2, 1024, 2'b11);
+    post_unreadable(2, 1024, 2'b10);
+    void'(post(2, 1024, REGION_BUFFER, 1, 0));
+    doorbell(2);
+    wait_completions(base + 3, 4000);
+    wait_out_drained(2000);
+  endtask
+
+  // Endpoints disabled while a transfer runs
+
+  task automatic wait_erdy(int key);
+    for (int i = 0; i < ERDY_BOUND && model.ep[key].erdy_owed; i++)
+      wait_link(1);
+  endtask
+
+  // EP_CONFIG sent without waiting for its CONFIG_DONE
+  function automatic void send_ep_config(int index, bit enable, int max_packet);
+    message m;
+    logic [1:0] kind;
+    kind = ((index % 32) < 2) ? EP_CONTROL : EP_BULK;
+    m = make_message({34'h0, 11'(max_packet), kind, enable, 8'(index), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(index)});
+    m.expect_config = 1;
+    m.expect_index = index;
+    m.expect_accepted = model.predict_ep_config(index, enable, int'(kind), max_packet);
+    mailbox.send(m);
+  endfunction
+
+  // Returns on the clk_bus edge that takes the first engine burst of a context
+  task automatic wait_engine_burst(int index, bit write);
+    longint limit;
+    bit seen;
+    seen = 0;
+    limit = bus_now + 4000;
+    while (!seen && bus_now < limit) begin
+      @(posedge clk_bus_out);
+      foreach (engine_bursts[i])
+        if (engine_bursts[i].write == write && engine_bursts[i].context_index == index)
+          seen = 1;
+    end
+    if (!seen)
+      fail($sformatf("context %0d: no engine %s burst", index, write ? "write" : "read"));
+  endtask
+
+  // A transfer that ends without an event leaves its bursts unclaimed
+  function automatic void forget_bursts(int index);
+    burst_record kept[$];
+    foreach (engine_bursts[i])
+      if (engine_bursts[i].context_index != index)
+        kept.push_back(engine_bursts[i]);
+    engine_bursts = kept;
+  endfunction
+
+  // Context 67 holds its allotment packet and transfers a second one on a loan. Enable 0
+  // lands 6 core cycles after the AR and enable 1 3,000 core cycles later. The loan must be
+  // back, so four more endpoints each queue a second packet.
+  task automatic disable_during_loan_transfer();
+    int later[$];
+    int base;
+    bit accepted;
+    later = {69, 71, 73, 75};
+    configure(67, 0, 64, accepted);
+    enable_endpoint(67, 1024);
+    base = model.completions_seen;
+    post_many(67, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    post_many(67, 1, 1024);
+    wait_engine_burst(67, 0);
+    // Sent a bus cycle after the AR, its last word moves on the third bus edge after it
+    @(posedge clk_bus_out);
+    send_ep_config(67, 0, 1024);
+    wait_config_done();
+    wait_bus(1500);
+    forget_bursts(67);
+    enable_endpoint(67, 1024);
+    base = model.completions_seen;
+    foreach (later[i])
+      enable_endpoint(later[i], 1024);
+    foreach (later[i])
+      post_many(later[i], 2, 1024);
+    wait_completions(base + 8, 8000);
+    drain_in_all(later, 4000);
+    foreach (later[i])
+      configure(later[i], 0, 1024, accepted);
+  endtask
+
+  // Enable 0 and 1 on context 67 while its descriptor 1 waits for read data: no event, and
+  // the fresh endpoint has an empty queue and a ring at index 0
+  task automatic reconfigure_during_in_transfer();
+    request r;
+    int base;
+    bit accepted;
+    base = model.completions_seen;
+    post_many(67, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    memory.extra_latency = 100;
+    post_many(67, 1, 1024);
+    wait_engine_burst(67, 0);
+    memory.extra_latency = 0;
+    send_ep_config(67, 0, 1024);
+    send_ep_config(67, 1, 1024);
+    wait_config_done();
+    wait_bus(1000);
+    forget_bursts(67);
+    r = ack_request(67, 0, 1, 0);
+    transact(r);
+    expect_answer(r, TP_NRDY, 0, "IN on an endpoint configured again during its transfer");
+    base = model.completions_seen;
+    post_many(67, 1, 300);
+    wait_completions(base + 1, 4000);
+    wait_erdy(67);
+    r = ack_request(67, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN on an endpoint configured again during its transfer");
+    transact(ack_request(67, 1, 0, 0));
+    configure(67, 0, 1024, accepted);
+  endtask
+
+  // Enable 0 and 1 on context 66 while descriptor 0 writes the first of its two packets:
+  // the fresh endpoint takes two packets with ACK seq 1 and 2, and NRDY for a third
+  task automatic reconfigure_during_out_transfer();
+    request r;
+    int base;
+    bit accepted;
+    enable_endpoint(66, 1024);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(66, i, 512, i, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT queued before the reconfiguration");
+    end
+    memory.write_extra_latency = 300;
+    post_many(66, 1, 1024);
+    wait_engine_burst(66, 1);
+    send_ep_config(66, 0, 1024);
+    send_ep_config(66, 1, 1024);
+    wait_config_done();
+    wait_bus(800);
+    memory.write_extra_latency = 0;
+    forget_bursts(66);
+    for (int i = 0; i < 3; i++) begin
+      r = out_request(66, i, 256, 10 + i, 0, i < 2);
+      transact(r);
+      expect_answer(r, (i < 2) ? TP_ACK : TP_NRDY, 0, "OUT on an endpoint configured again during its transfer");
+    end
+    base = model.completions_seen;
+    post_many(66, 2, 1024);
+    wait_completions(base + 2, 4000);
+    wait_out_drained(2000);
+    wait_erdy(66);
+    configure(66, 0, 1024, accepted);
+  endtask
+
+  // Bus reset cases
+
+  // The recovery after a bus reset: a DOORBELL with the producer index on every configured
+  // endpoint
+  function automatic void ring_every_doorbell();
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured)
+        doorbell(k);
+  endfunction
+
+  // rst_bus_n low for 64 core cycles from now
+  task automatic bus_reset_pulse();
+    rst_bus_n = 0;
+    model.bus_reset();
+    #(64.0 * period_ns);
+    rst_bus_n = 1;
+  endtask
+
+  // Two OUT packets and an IN packet queued through a bus reset keep their place, the
+  // endpoints keep their sequence numbers and ring positions, and the share counts stay
+  // right, so every later EP_CONFIG is refused exactly when its share has no room
+  task automatic contexts_kept_through_bus_reset();
+    request r;
+    int base;
+    int extra[$];
+    bit accepted;
+    enable_endpoint(4, 256);
+    enable_endpoint(5, 256);
+    for (int i = 0; i < 2; i++) begin
+      r = out_request(4, i, 100 + 56 * i, i, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT queued before the bus reset");
+    end
+    base = model.completions_seen;
+    post_many(5, 1, 256);
+    wait_completions(base + 1, 4000);
+    wait_mailbox();
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+    bus_reset_pulse();
+    ring_every_doorbell();
+    wait_mailbox();
+
+    base = model.completions_seen;
+    post_many(4, 3, 256);
+    wait_completions(base + 2, 4000);
+    wait_erdy(4);
+    r = out_request(4, 2, 200, 2, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after the bus reset");
+    wait_out_drained(2000);
+
+    r = ack_request(5, 0, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN packet queued before the bus reset");
+    transact(ack_request(5, 1, 0, 0));
+    base = model.completions_seen;
+    post_many(5, 1, 128);
+    wait_completions(base + 1, 4000);
+    r = ack_request(5, 1, 1, 0);
+    transact(r);
+    expect_answer(r, 0, 1, "IN packet posted after the bus reset");
+    transact(ack_request(5, 2, 0, 0));
+
+    // Endpoints of 1024 and then of 256 bytes until each share refuses one
+    for (int dir_in = 0; dir_in < 2; dir_in++)
+      for (int size = 1024; size >= 256; size -= 768) begin
+        accepted = 1;
+        for (int k = 32 + dir_in; k < 256 && accepted; k += 2)
+          if (k % 32 >= 2 && !model.ep[k].configured) begin
+            configure(k, 1, size, accepted);
+            if (accepted)
+              extra.push_back(k);
+          end
+      end
+    extra.push_back(4);
+    extra.push_back(5);
+    foreach (extra[i])
+      configure(extra[i], 0, model.ep[extra[i]].max_packet, accepted);
+  endtask
+
+  // A COMPLETION held at msg_out when a bus reset begins: the OUT packet of context 6 is in
+  // DRAM and its write response taken, so the event must come once after the reset
+  task automatic completion_owed_through_bus_reset();
+    request r;
+    int base;
+    longint beats;
+    longint limit;
+    bit accepted;
+    enable_endpoint(6, 1024);
+    r = out_request(6, 0, 500, 0, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT whose COMPLETION is held through the bus reset");
+    base = model.completions_seen;
+    beats = memory.total_write_beats;
+    mailbox.ready_percent = 0;
+    post_many(6, 1, 1024);
+    limit = bus_now + 2000;
+    while ((memory.total_write_beats < beats + 32 || memory.engine_write_open()) && bus_now < limit)
+      @(posedge clk_bus_out);
+    #(200.0 * period_ns + 0.25 * period_ns);
+    bus_reset_pulse();
+    mailbox.ready_percent = 100;
+    ring_every_doorbell();
+    wait_completions(base + 1, 2000);
+
+    r = out_request(6, 1, 300, 1, 0, 1);
+    transact(r);
+    expect_answer(r, TP_ACK, 0, "OUT after the held COMPLETION");
+    post_many(6, 1, 1024);
+    wait_completions(base + 2, 2000);
+    wait_out_drained(2000);
+    configure(6, 0, 1024, accepted);
+  endtask
+
+  // A bus reset at every core cycle from 100 to 129 after the descriptor read of a 437-byte
+  // IN transfer on context 11, with a read latency of 2 bus cycles, so that one of them comes
+  // right after its final write-back. The packet must reach the host whole, and the 1024-byte
+  // transfers on contexts 11 and 13 after it must not take its pages.
+  task automatic bus_reset_after_final_write();
+    int base;
+    int keys[$];
+    longint start_core;
+    longint limit;
+    bit accepted;
+    keys = {11, 13};
+    enable_endpoint(11, 1024);
+    enable_endpoint(13, 1024);
+    for (int offset = 100; offset < 130; offset++) begin
+      base = model.completions_seen;
+      memory.extra_latency = 2 - READ_LATENCY;
+      memory.first_read_core = -1;
+      post_many(11, 1, 437);
+      limit = core_now + 4000;
+      while (memory.first_read_core < 0 && core_now < limit)
+        @(negedge clk_core);
+      if (memory.first_read_core < 0)
+        fail("context 11: no descriptor read for the 437-byte transfer");
+      start_core = memory.first_read_core;
+      while (core_now < start_core + offset - 1)
+        @(negedge clk_core);
+      #(0.75 * period_ns);
+      bus_reset_pulse();
+      memory.extra_latency = 0;
+      ring_every_doorbell();
+      wait_mailbox();
+      wait_completions(base + 1, 2000);
+      post_many(13, 1, 1024);
+      post_many(11, 1, 1024);
+      wait_completions(base + 3, 4000);
+      drain_in_all(keys, 4000);
+    end
+    foreach (keys[i])
+      configure(keys[i], 0, 1024, accepted);
+  endtask
+
+  // The endpoints of the traffic are disabled after the bus resets and the pool is filled
+  // whole, so every page that an interrupted transfer held must be back
   task automatic refill_after_bus_reset();
     int out_keys[$];
     int in_keys[$];
     int streamed[$];
+    bit accepted;
     streamed = {3, 35};
     drain_in_all(streamed, 8000);
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured)
+        configure(k, 0, model.ep[k].max_packet, accepted);
     for (int d = 2; d < 8; d++)
       connect_device(d, 7'(14 + d));
     for (int d = 0; d < 8; d++) begin
@@ -3075,7 +3424,7 @@ module vhub_tb;
           mailbox.send(make_message({41'h0, 1'b1, 5'h0, 3'd0, MSG_PORT_CONNECT}));
         else
           for (int k = 0; k < 256; k++)
-            if (model.ep[k].configured && model.ep[k].pending_descriptors() > 0)
+            if (model.ep[k].configured)
               doorbell(k);
       end
       if (core || link) begin
@@ -3389,8 +3738,12 @@ module vhub_tb;
     if (model.completions_seen != base + 1)
       fail($sformatf("%0d completions for the last packet halted near its grant", model.completions_seen - base));
 
-    // After a bus reset the share counts start at zero, so disabling endpoints that were
-    // configured before it returns nothing, and the shares then fill exactly
+    disable_during_loan_transfer();
+    reconfigure_during_in_transfer();
+    reconfigure_during_out_transfer();
+
+    // The share counts survive a bus reset, so disabling the endpoints configured before it
+    // returns their share, and the shares then fill exactly
     wait_mailbox();
     fork
       apply_reset(0, 1, 0, 64.0 * period_ns, 0);
@@ -3464,6 +3817,9 @@ module vhub_tb;
       "reset_bus": begin
         start(0);
         run_resets(0, 1, 0);
+        contexts_kept_through_bus_reset();
+        completion_owed_through_bus_reset();
+        bus_reset_after_final_write();
         refill_after_bus_reset();
       end
       "reset_core": begin

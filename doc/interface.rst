@@ -472,9 +472,10 @@ the endpoint was disabled or halted since its grant ends without an event.
 
 EP_CONFIG with enable 1 on an endpoint that is already enabled, or with a maximum packet of 0
 or above 1024, is refused. HALT on a context that is not configured is refused. A DOORBELL on
-a context that is not configured is ignored. After a bus reset the OUT share and IN allotment
-counts restart at zero, so firmware configures every endpoint again (the contexts keep their
-state, and EP_CONFIG with enable 0 then 1 restores the counts).
+a context that is not configured is ignored. A bus reset leaves the contexts and the OUT share
+and IN allotment counts as they were. After it firmware sends a DOORBELL with its current
+producer index on each configured endpoint, because the descriptor fetcher forgets the rings
+that it was to read (*Specification of vhub*, Resets). No EP_CONFIG is needed.
 
 Descriptors and DMA
 -------------------

@@ -113,10 +113,15 @@ message port). The fabric's subordinate port and the mailbox must be held in res
 the bus domain is (see the integration notes), so no AXI beat or message crosses the reset.
 The core keeps running and sees the reset as ``bus_down``: it drops the context locks held by
 bus requesters, clears every busy bit, returns the loans and frees the pages of IN transfers
-that had not completed. Packets queued in contexts and prefetched descriptors stay, so the
-interrupted transfers run again after the reset. Descriptors that were being fetched are lost,
-and firmware sends each ring's doorbell again after a bus reset (it sees the reset because the
-mailbox is reset with us).
+that had not completed. The contexts keep their queued packets, ``S``, ring positions and
+prefetched descriptors, so the interrupted transfers run again after the reset. The message
+port's OUT share and IN allotment counts are cleared only by ``rst_core_n``, and each count
+changes on the edge that the context pipeline accepts the write-back of its EP_CONFIG, so the
+counts match the contexts through a bus reset. The descriptor fetcher's queue of doorbells and
+refills is cleared and the descriptors that were being fetched are lost, so a ring with posted
+descriptors would wait for ever. After a bus reset firmware therefore sends a DOORBELL with its
+producer index on each configured endpoint, and that is the whole recovery (it sees the reset
+because the mailbox is reset with us). EP_CONFIG is not part of it.
 
 ``rst_link_n`` alone resets the link port. The RX path drops the packet in progress (its pages
 are freed and its queue slot released, and the host sees no response to it), and the TX path

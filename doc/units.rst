@@ -675,6 +675,12 @@ Parses messages from ``msg_in``, applies them (configuration bus, context writes
 fetcher queue), keeps the OUT share and IN allotment counts, and merges events from the engines,
 the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
 
+The counts (``out_used``, ``in_used``) are reset by ``block_reset`` alone (the core reset and
+the context clear after it). An EP_CONFIG stages its new count with the context it writes, and
+the count is taken on the edge at which ``ctx_req_ready`` accepts that write, also when it is
+the first edge of a bus reset. A message whose write-back was not accepted leaves the counts
+unchanged.
+
 Clock unit (``vhub_clocks``, core)
 ----------------------------------
 

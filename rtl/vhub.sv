@@ -125,6 +125,13 @@ module vhub
     .link_down(link_down)
   );
 
+  // Block reset for the bus registers that a bus reset alone must keep. The context clear
+  // after a core reset is included because the divided clocks run through it, while a core
+  // reset stops them.
+  logic block_reset;
+
+  assign block_reset = core_reset | context_clearing;
+
   // Link port to RX and TX paths
   logic        rx_word_valid;
   logic [63:0] rx_word_data;
@@ -844,6 +851,7 @@ module vhub
     .DMA_ENGINES(DMA_ENGINES)
   ) u_msg_port (
     .clk(clk_bus),
+    .block_reset(block_reset),
     .reset(bus_reset),
     .quiesce(bus_quiesce),
     .msg_in_data(msg_in_data),

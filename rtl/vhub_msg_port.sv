@@ -11,6 +11,7 @@ module vhub_msg_port
   parameter int DMA_ENGINES = 8
 ) (
   input  logic                         clk,
+  input  logic                         block_reset,
   input  logic                         reset,
   input  logic                         quiesce,
 
@@ -182,6 +183,8 @@ module vhub_msg_port
   logic        update_loan_return;
   logic [6:0]  out_used_next;
   logic [5:0]  in_used_next;
+  logic [6:0]  out_used_staged;
+  logic [5:0]  in_used_staged;
 
   assign field_index = word0[15:8];
   assign field_dir_in = word0[8];
@@ -252,11 +255,10 @@ module vhub_msg_port
           update_loan_return = (context_q.packet_count != 2'd0) && context_q.dir_in && head_packet.flag;
           update_again = (context_q.packet_count > 2'd1);
           if (context_q.packet_count <= 2'd1) begin
-            // Counts restart from zero after a bus reset, so they are held at zero here
             if (context_q.dir_in)
-              in_used_next = (in_used > old_pages[5:0]) ? (in_used - old_pages[5:0]) : 6'd0;
+              in_used_next = in_used - old_pages[5:0];
             else
-              out_used_next = (out_used > old_pages[6:0]) ? (out_used - old_pages[6:0]) : 7'd0;
+              out_used_next = out_used - old_pages[6:0];
           end
         end
       end
@@ -284,8 +286,6 @@ module vhub_msg_port
       ctx_req_valid <= 1'b0;
       doorbell_valid <= 1'b0;
       own_valid <= 1'b0;
-      out_used <= 7'd0;
-      in_used <= 6'd0;
       accepted <= 1'b0;
       again <= 1'b0;
     end else begin
@@ -332,8 +332,6 @@ module vhub_msg_port
         APPLY: begin
           accepted <= update_accepted;
           again <= update_again;
-          out_used <= out_used_next;
-          in_used <= in_used_next;
           ctx_req_valid <= 1'b1;
           state <= WRITE;
         end
@@ -376,6 +374,19 @@ module vhub_msg_port
     end
   end
 
+  // The share counts describe the contexts, so they change with the accepted write-back and
+  // only the block reset clears them. A write-back accepted on the first edge of a bus reset
+  // is in the context, so its count is taken on that edge too.
+  always_ff @(posedge clk) begin
+    if (block_reset) begin
+      out_used <= 7'd0;
+      in_used <= 6'd0;
+    end else if ((state == WRITE) && ctx_req_ready) begin
+      out_used <= out_used_staged;
+      in_used <= in_used_staged;
+    end
+  end
+
   // Message words, requests and own events
   always_ff @(posedge clk) begin
     if (in_pop) begin
@@ -404,6 +415,8 @@ module vhub_msg_port
     if (state == APPLY) begin
       ctx_req_write <= 1'b1;
       context_q <= updated;
+      out_used_staged <= out_used_next;
+      in_used_staged <= in_used_next;
       ctx_req_free <= update_free;
       ctx_req_free_page <= head_packet.first_page;
       ctx_req_free_count <= pages_for(head_packet.length);

@@ -174,8 +174,6 @@ Known weaknesses, found by the models, the benches or by reasoning:
   transfers never run at once in the model.
 * The AXI and message port handshakes close through an AND gate after their register, fed
   by the bus quiesce register in the clock unit.
-* After a bus reset the OUT share and IN allotment counts restart at zero, so firmware must
-  configure its endpoints again.
 * The scan and divider simulations run without delays, so hold in shift and tree skew are
   left to static timing. The scan tests' netlist reader takes only the final netlist's
   one-space format; on Yosys's own output it fails rather than passes.

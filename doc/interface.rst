@@ -477,6 +477,30 @@ and IN allotment counts as they were. After it firmware sends a DOORBELL with it
 producer index on each configured endpoint, because the descriptor fetcher forgets the rings
 that it was to read (*Specification of vhub*, Resets). No EP_CONFIG is needed.
 
+A bus reset (``rst_bus_n`` alone) loses no event and no message that was taken whole:
+
+* ``msg_in_ready`` and ``msg_out_valid`` are 0 while the bus logic is in reset, so no word
+  moves on either stream then. Afterwards ``msg_in_ready`` opens as soon as the input FIFO has
+  room, which may be later when it still holds messages taken before the reset.
+* Every event owed when the reset begins is sent on ``msg_out`` after the reset ends, exactly
+  once. This covers the COMPLETION of every transfer that had ended, and the CONFIG_DONE,
+  ERROR and PORT_EVENT of messages and hub requests taken before the reset. The order between
+  sources stays free.
+* Every message whose last word was taken on ``msg_in`` before the reset is applied exactly
+  once, with its event, after the reset if it had to wait.
+* A message whose last word was not taken before the reset is dropped. It changes nothing
+  and gets no event, so firmware sees no CONFIG_DONE (or ERROR) for it and sends it again.
+  The first word taken after the reset starts a new message.
+* A transfer ends when its context is written back, a few bus cycles after its last R beat
+  (IN) or its last write response (OUT). One that had not ended when the reset began runs
+  again from its start after the reset, moving its data again, and has one COMPLETION. The
+  descriptor fetcher's queue is lost, which the DOORBELLs of the recovery above make good.
+
+For example, an OUT packet is written to DRAM and its write response received while firmware
+holds ``msg_out_ready`` at 0, and ``rst_bus_n`` then falls. After the reset and the DOORBELLs
+the COMPLETION of that descriptor arrives once, and the next descriptor used is the next ring
+index.
+
 Descriptors and DMA
 -------------------
 

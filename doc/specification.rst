@@ -108,9 +108,10 @@ their own edges later, so ``link_rx_ready``, ``msg_in_ready`` and the AXI handsh
 most 270 core cycles after ``rst_core_n`` rises. A bench or neighbor waits for ``ready``
 rather than counting cycles.
 
-``rst_bus_n`` alone resets the bus domain (DMA engines, descriptor fetcher, AXI manager,
-message port). The fabric's subordinate port and the mailbox must be held in reset whenever
-the bus domain is (see the integration notes), so no AXI beat or message crosses the reset.
+``rst_bus_n`` alone resets the bus domain's transfers: the DMA engines, the descriptor
+fetcher, the AXI manager and the message port's context requests. The fabric's subordinate
+port and the mailbox must be held in reset whenever the bus domain is (see the integration
+notes), so no AXI beat or message crosses the reset.
 The core keeps running and sees the reset as ``bus_down``: it drops the context locks held by
 bus requesters, clears every busy bit, returns the loans and frees the pages of IN transfers
 that had not completed. The contexts keep their queued packets, ``S``, ring positions and
@@ -122,6 +123,14 @@ refills is cleared and the descriptors that were being fetched are lost, so a ri
 descriptors would wait for ever. After a bus reset firmware therefore sends a DOORBELL with its
 producer index on each configured endpoint, and that is the whole recovery (it sees the reset
 because the mailbox is reset with us). EP_CONFIG is not part of it.
+
+What firmware has yet to learn is kept through a bus reset. The engines' completions, the
+message port's input FIFO, parser, event FIFO and ``msg_out`` register are reset by
+``rst_core_n`` alone, and quiesce holds ``msg_in_ready`` and ``msg_out_valid`` at 0 while the
+bus logic is in reset. So every event owed when the reset begins is sent once after it ends,
+and every message taken whole on ``msg_in`` before the reset is applied once. A message of
+which the reset cut off the last word is dropped. The interface specification (Management
+messages) gives the rules at the ports.
 
 ``rst_link_n`` alone resets the link port. The RX path drops the packet in progress (its pages
 are freed and its queue slot released, and the host sees no response to it), and the TX path

@@ -55,7 +55,13 @@ A core unit that has state shared with a divided domain clears or returns it whi
 1 (the rules are with each unit below).
 
 Every functional register uses a synchronous reset. Registers that hold only data (payload,
-addresses) need no reset.
+addresses) need no reset. In the bus domain the registers that hold what firmware has yet to
+learn keep running through a bus reset (see DMA engine and Message port). They are reset by
+``block_reset``, the OR of ``core_reset`` and the context pipeline's ``clearing``, so they are
+cleared by a core reset and the context clear after it. The clear is included because the
+divided clocks stop during a core reset but run through the clear. Like the bus synchronizer's
+reset request, this is a core-to-bus path from registers that change in any core cycle, timed
+at one core period, and it only acts while the bus domain is held in reset as well.
 
 Link port (``vhub_link_port``, link domain)
 -------------------------------------------
@@ -555,7 +561,9 @@ Grants go to the bus domain: ``grant_valid``, ``grant_engine[3:0]``, ``grant_ind
 ``engine_idle[DMA_ENGINES-1:0]`` is sampled at the end of phase 0, and the arbiter keeps its own
 table of engines in flight (context and loan flag), granting the lowest engine that was idle at
 the last sample and is not in flight. An engine's ``engine_idle`` falls at the bus edge that
-takes its grant and stays low until after its final write-back.
+takes its grant and stays low until after its final write-back. It is also low from the first
+edge of a bus reset until the engine has handed over the completion it holds, at the earliest
+one bus edge after the reset ends, while the arbiter ignores it under ``bus_down``.
 
 From the context pipeline: ``busy_clear_valid``, ``busy_clear_index``, ``loan_return_valid`` (only
 for loans held by queued packets or returned by a failed transfer's final write). With
@@ -634,6 +642,12 @@ One transfer at a time: one packet of at most 1024 bytes, in at most two bursts 
 5. Sends a COMPLETION event to the message port and pushes the context index to the
    descriptor fetcher's refill queue.
 
+``completion_valid`` is reset by ``block_reset`` alone, and it is raised on the edge at which
+``ctx_req_ready`` accepts the final write-back, also when that is the first edge of a bus reset.
+A bus reset ends the transfer and leaves the engine in step 5 with ``engine_idle`` at 0 and the
+refill dropped, so a completion that it holds goes to the message port before the engine takes
+another grant.
+
 Each engine has one burst request toward the AXI manager for both directions
 (``burst_valid``, ``burst_ready``, ``burst_write``, ``burst_address[39:0]``, ``burst_beats[6:0]``
 from 1 to 64, ``burst_first_beat[5:0]``, ``burst_last_bytes[3:0]`` with 0 meaning 16, and
@@ -680,6 +694,23 @@ the context clear after it). An EP_CONFIG stages its new count with the context 
 the count is taken on the edge at which ``ctx_req_ready`` accepts that write, also when it is
 the first edge of a bus reset. A message whose write-back was not accepted leaves the counts
 unchanged.
+
+The rest of the port is reset by ``block_reset`` alone too: the input register and FIFO, the
+parser, the own event slot, the hub event slot, the event merge and FIFO, and the ``msg_out``
+register. A bus reset does three things here:
+
+* A message cut by the reset is dropped. The port tracks whether the last word taken ended a
+  message. If not, on the first reset edge the newest FIFO word is marked as the end of a cut
+  message, which the parser then drops whole, or, when the parser already holds that word, the
+  parser forgets the words it gathered.
+* ``bus_down`` drops the port's context lock, so a read-modify-write whose write-back was not
+  accepted goes back to its read, with ``ctx_req_valid`` at 0 until the reset ends. A write-back
+  accepted on the first reset edge completes its message normally.
+* ``doorbell_valid`` is 0 while the fetcher is in reset, so a waiting doorbell is handed over
+  after the reset.
+
+The hub event slot and the engines' completions are taken during the reset as at any time, and
+``msg_out_valid`` is 0 from ``quiesce``.
 
 Clock unit (``vhub_clocks``, core)
 ----------------------------------

@@ -664,6 +664,7 @@ module vhub
       .ENGINE(engine)
     ) u_engine (
       .clk(clk_bus),
+      .block_reset(block_reset),
       .reset(bus_reset),
       .grant_valid(grant_valid),
       .grant_engine(grant_engine),

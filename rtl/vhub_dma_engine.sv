@@ -10,6 +10,7 @@ module vhub_dma_engine
   parameter int ENGINE = 0
 ) (
   input  logic         clk,
+  input  logic         block_reset,
   input  logic         reset,
 
   // Grant from the arbiter
@@ -212,14 +213,14 @@ module vhub_dma_engine
 
   assign final_write = done_phase || (outcome != RUN);
 
-  // Sequence
+  // Sequence. A bus reset leaves the engine in NOTIFY, not idle, so that a completion
+  // kept through the reset is taken before the next grant can overwrite it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= IDLE;
-      engine_idle <= 1'b1;
+      state <= NOTIFY;
+      engine_idle <= 1'b0;
       ctx_req_valid <= 1'b0;
       burst_valid <= 1'b0;
-      completion_valid <= 1'b0;
       refill_valid <= 1'b0;
       outstanding <= 2'd0;
       burst_write <= 1'b0;
@@ -287,7 +288,6 @@ module vhub_dma_engine
               engine_idle <= 1'b1;
               state <= IDLE;
             end else if (final_write) begin
-              completion_valid <= 1'b1;
               refill_valid <= 1'b1;
               state <= NOTIFY;
             end else if (bytes == 11'd0) begin
@@ -317,8 +317,6 @@ module vhub_dma_engine
         end
 
         NOTIFY: begin
-          if (completion_ready)
-            completion_valid <= 1'b0;
           if (refill_ready)
             refill_valid <= 1'b0;
           if ((!completion_valid || completion_ready) && (!refill_valid || refill_ready)) begin
@@ -424,7 +422,18 @@ module vhub_dma_engine
   assign ctx_req_desc_slot = 1'b0;
   assign ctx_req_descriptor = '0;
 
-  // Completion event
+  // Completion event. The final write-back has consumed the descriptor, so the event is
+  // cleared by the block reset alone. A write-back accepted on the first edge of a bus reset
+  // still raises it.
+  always_ff @(posedge clk) begin
+    if (block_reset)
+      completion_valid <= 1'b0;
+    else if ((state == WRITE) && ctx_req_ready && final_write && (outcome != ABORT))
+      completion_valid <= 1'b1;
+    else if (completion_ready)
+      completion_valid <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if ((state == WRITE) && ctx_req_ready && final_write) begin
       completion_data <= '0;

@@ -98,18 +98,36 @@ module vhub_msg_port
   logic         in_pop;
   logic [63:0]  head_data;
   logic         head_last;
+  logic         head_cut;
+  logic         in_fifo_cut [4];
+  logic [1:0]   in_fifo_newest;
+  logic         in_open;
+  logic         in_cut;
+  logic         cut_in_parser;
+  logic         cut_in_fifo;
 
   assign msg_in_ready = in_ready_q && !quiesce;
   assign in_valid_next = msg_in_valid && msg_in_ready;
   assign in_fifo_count_next = in_fifo_count + 3'(in_valid_q) - 3'(in_pop);
 
+  // A message cut by a bus reset is dropped. Every word taken is in the FIFO or the parser by
+  // the first reset edge, because msg_in_ready closed an edge earlier. The newest word is then
+  // marked as the end of a cut message, or, once the parser has taken it, the parser forgets
+  // the words it gathered.
+  assign in_cut = reset && in_open;
+  assign in_fifo_newest = in_fifo_write_pointer - 2'd1;
+  assign cut_in_parser = in_cut && ((in_fifo_count == 3'd0) || ((in_fifo_count == 3'd1) && in_pop));
+  assign cut_in_fifo = in_cut && !cut_in_parser;
+
+  // Input side, kept through a bus reset so that whole messages are still applied
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (block_reset) begin
       in_valid_q <= 1'b0;
       in_ready_q <= 1'b0;
       in_fifo_write_pointer <= 2'd0;
       in_fifo_read_pointer <= 2'd0;
       in_fifo_count <= 3'd0;
+      in_open <= 1'b0;
     end else begin
       in_valid_q <= in_valid_next;
       // Count a word as arriving whenever ready was high, so the pin does not
@@ -120,6 +138,10 @@ module vhub_msg_port
       if (in_pop)
         in_fifo_read_pointer <= in_fifo_read_pointer + 2'd1;
       in_fifo_count <= in_fifo_count_next;
+      if (in_valid_q)
+        in_open <= !in_last_q;
+      else if (in_cut)
+        in_open <= 1'b0;
     end
     in_data_q <= msg_in_data;
     in_last_q <= msg_in_last;
@@ -129,11 +151,17 @@ module vhub_msg_port
     if (in_valid_q) begin
       in_fifo_data[in_fifo_write_pointer] <= in_data_q;
       in_fifo_last[in_fifo_write_pointer] <= in_last_q;
+      in_fifo_cut[in_fifo_write_pointer] <= 1'b0;
+    end
+    if (cut_in_fifo) begin
+      in_fifo_last[in_fifo_newest] <= 1'b1;
+      in_fifo_cut[in_fifo_newest] <= 1'b1;
     end
   end
 
   assign head_data = in_fifo_data[in_fifo_read_pointer];
   assign head_last = in_fifo_last[in_fifo_read_pointer];
+  assign head_cut = in_fifo_cut[in_fifo_read_pointer];
 
   // Parser
   state_t      state;
@@ -151,6 +179,7 @@ module vhub_msg_port
   logic        own_valid;
   logic [63:0] own_data;
   logic        own_ready;
+  logic        doorbell_request;
 
   assign in_pop = (state == COLLECT) && (in_fifo_count != 3'd0);
   assign message_type = word0[7:0];
@@ -278,13 +307,14 @@ module vhub_msg_port
     endcase
   end
 
+  // Parser and own events, kept through a bus reset
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (block_reset) begin
       state <= COLLECT;
       word_count <= 2'd0;
       cfg_valid <= 1'b0;
       ctx_req_valid <= 1'b0;
-      doorbell_valid <= 1'b0;
+      doorbell_request <= 1'b0;
       own_valid <= 1'b0;
       accepted <= 1'b0;
       again <= 1'b0;
@@ -300,7 +330,7 @@ module vhub_msg_port
               word_count <= 2'd0;
             else if (word_count != 2'd3)
               word_count <= word_count + 2'd1;
-            if (head_last) begin
+            if (head_last && !head_cut) begin
               case (last_type)
                 MSG_SET_DEVICE_ADDRESS, MSG_PORT_CONNECT, MSG_HUB_DESCRIPTOR: begin
                   cfg_valid <= 1'b1;
@@ -342,7 +372,7 @@ module vhub_msg_port
             if (again) begin
               state <= READ;
             end else if (message_type == MSG_DOORBELL) begin
-              doorbell_valid <= accepted;
+              doorbell_request <= accepted;
               if (accepted)
                 state <= DOORBELL;
               else
@@ -355,7 +385,7 @@ module vhub_msg_port
 
         DOORBELL: begin
           if (doorbell_ready) begin
-            doorbell_valid <= 1'b0;
+            doorbell_request <= 1'b0;
             state <= COLLECT;
           end
         end
@@ -371,8 +401,22 @@ module vhub_msg_port
           state <= COLLECT;
         end
       endcase
+
+      // A bus reset drops our context lock, so a read-modify-write whose write-back was not
+      // accepted starts again from its read after the reset
+      if (reset) begin
+        ctx_req_valid <= 1'b0;
+        if ((state == READ) || (state == RESPONSE) || (state == APPLY) || ((state == WRITE) && !ctx_req_ready))
+          state <= READ;
+      end
+
+      if (cut_in_parser)
+        word_count <= 2'd0;
     end
   end
+
+  // The fetcher is reset with the bus domain, so a doorbell waits for it
+  assign doorbell_valid = doorbell_request && !reset;
 
   // The share counts describe the contexts, so they change with the accepted write-back and
   // only the block reset clears them. A write-back accepted on the first edge of a bus reset
@@ -458,7 +502,7 @@ module vhub_msg_port
   assign hub_take = hub_event_valid && hub_event_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (block_reset) begin
       hub_slot_valid <= 1'b0;
       hub_event_ready <= 1'b0;
     end else begin
@@ -492,7 +536,7 @@ module vhub_msg_port
     .N(SOURCES)
   ) u_event_pick (
     .clk(clk),
-    .reset(reset),
+    .reset(block_reset),
     .request(event_request),
     .advance(event_take),
     .grant(event_grant)
@@ -519,8 +563,10 @@ module vhub_msg_port
 
   assign out_pop = (out_fifo_count != 2'd0) && (!out_valid_q || out_fire);
 
+  // Events owed at a bus reset go out after it, because only the block reset clears the
+  // sources, the FIFO and the port register. Quiesce holds msg_out_valid low meanwhile.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (block_reset) begin
       out_fifo_write_pointer <= 1'b0;
       out_fifo_read_pointer <= 1'b0;
       out_fifo_count <= 2'd0;

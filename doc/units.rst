@@ -432,7 +432,7 @@ It uses:
   ``erdy_nump[4:0]``, ``erdy_ready``; it builds the ERDY TP from the context index and the
   device's route and address;
 * the response queue to the TX path (16 entries). An ERDY enters it only while fewer than 6
-  entries are queued, so 10 always stay free for responses to open requests.
+  ERDYs are queued, so 10 entries always stay free for responses to open requests.
 
 A header waits while an end-of-packet update of an earlier packet of its own context is owed,
 and headers for other contexts may go ahead of it. The context response on port P must come

@@ -98,6 +98,7 @@ module vhub_packet_engine
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = QUEUE_BITS + 1;
   localparam int HISTORY = 8;
+  localparam int ERDY_ENTRIES = QUEUE_DEPTH - OPEN_REQUESTS;
 
   // Route, address, endpoint and direction of a request, as its response carries them
   typedef struct packed {
@@ -151,6 +152,7 @@ module vhub_packet_engine
     logic [1:0]  source;
     logic [6:0]  first_page;
     logic [10:0] length;
+    logic        erdy;
   } entry_t;
 
   function automatic logic [52:0] tp_word(target_t target, logic [3:0] subtype, logic [4:0] seq,
@@ -791,7 +793,10 @@ module vhub_packet_engine
   assign erdy_push_nump = erdy_from_replay ? history_nump[replay_slot] : erdy_held_nump;
   assign reverse_device = erdy_push_index[7:5];
   assign erdy_target = {erdy_push_index[0], erdy_push_index[4:1], reverse_address, reverse_route};
-  assign erdy_entry = tp_entry(erdy_target, TP_ERDY, 5'd0, erdy_push_nump, 1'b0);
+  always_comb begin
+    erdy_entry = tp_entry(erdy_target, TP_ERDY, 5'd0, erdy_push_nump, 1'b0);
+    erdy_entry.erdy = 1'b1;
+  end
   // ERDYs use the cycles in which no context response can arrive
   assign erdy_push = ~link_down & (state != STATE_WAIT) & erdy_room
                    & (erdy_from_replay | (~replay & erdy_held));
@@ -847,9 +852,9 @@ module vhub_packet_engine
 
   // --------------------------------------------------------------------------
   // Response queue. Every request that the host holds open may still owe one
-  // response, so ERDYs enter only while OPEN_REQUESTS entries stay free behind
-  // them. A protocol response then finds the queue full only when the host
-  // keeps more requests open than that, and is dropped.
+  // response, so ERDYs take at most ERDY_ENTRIES entries and OPEN_REQUESTS stay
+  // free for responses. A protocol response then finds the queue full only when
+  // the host keeps more requests open than that, and is dropped.
   // --------------------------------------------------------------------------
   entry_t     queue [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write;
@@ -860,9 +865,10 @@ module vhub_packet_engine
   entry_t     queue_in;
   entry_t     queue_head;
   logic       quiet_now;
+  logic [2:0] erdy_queued;
 
   assign queue_room = (queue_count != COUNT_BITS'(QUEUE_DEPTH));
-  assign erdy_room = (queue_count < COUNT_BITS'(QUEUE_DEPTH - OPEN_REQUESTS));
+  assign erdy_room = queue_room & (erdy_queued != 3'(ERDY_ENTRIES));
   assign quiet_now = op_eop ? owed_now.quiet : header.stale;
   assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now) | erdy_push);
   assign queue_in = (state == STATE_WAIT) ? push_entry : erdy_entry;
@@ -879,12 +885,14 @@ module vhub_packet_engine
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
+      erdy_queued <= 3'd0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
+      erdy_queued <= erdy_queued + 3'(erdy_push) - 3'(queue_pop & queue_head.erdy);
     end
   end
 

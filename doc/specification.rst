@@ -123,8 +123,10 @@ are freed and its queue slot released, and the host sees no response to it), and
 drops the responses it holds, and so does the packet engine's response queue. IN packets stay
 queued in their contexts until the host acknowledges them. The packet engine keeps the context
 indices of the last eight ERDYs that it queued and queues them again when ``link_down`` falls,
-because an ERDY lost in the reset would leave its endpoint waiting for ever (a deadlock found by
-the protocol model). Its ERDY request queue is not emptied by the reset.
+ahead of any ERDY raised since, because an ERDY lost in the reset would leave its endpoint
+waiting for ever (a deadlock found by the protocol model). Eight cover every ERDY that can be
+queued and not yet sent when the reset begins: at most six in the response queue and two in the
+TX path and the link port. Its ERDY request queue is not emptied by the reset.
 
 Minimum lengths, chosen so that every pipeline, handshake and clean-up that a reset must clear
 has finished before release:

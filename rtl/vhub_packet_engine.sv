@@ -777,7 +777,6 @@ module vhub_packet_engine
   logic [2:0] history_next;
   logic       replay;
   logic [2:0] replay_slot;
-  logic       link_was_down;
   logic       erdy_push;
   logic       erdy_from_replay;
   logic [7:0] erdy_push_index;
@@ -818,20 +817,22 @@ module vhub_packet_engine
     end
   end
 
-  // ERDYs queued before a link reset are sent again after it
+  // ERDYs queued before a link reset are sent again after it. At most eight
+  // can be queued and not yet sent: six in the response queue and two whose
+  // words wait in the TX path's handoff and the link port's registers. Replay
+  // is set for the whole of link_down, so no new ERDY is pushed in the cycle in
+  // which it falls, where its history write would replace an entry still owed.
   always_ff @(posedge clk) begin
     if (reset) begin
-      link_was_down <= 1'b0;
       replay <= 1'b0;
       replay_slot <= 3'd0;
       history_next <= 3'd0;
       history_valid <= '0;
     end else begin
-      link_was_down <= link_down;
-      if (link_was_down & ~link_down) begin
+      if (link_down) begin
         replay <= 1'b1;
         replay_slot <= 3'd0;
-      end else if (replay & ~link_down & (~history_valid[replay_slot] | erdy_push)) begin
+      end else if (replay & (~history_valid[replay_slot] | erdy_push)) begin
         replay_slot <= replay_slot + 3'd1;
         if (replay_slot == 3'(HISTORY - 1))
           replay <= 1'b0;

@@ -130,8 +130,11 @@ In release 1.0 ``link_rx_ready`` is 1 whenever no reset closes the link port. Fr
 while payload waits for the packet engine's decision on its packet or the engine's header
 queue is full. One such hold lasts at most about 88 link cycles, from the bound on a late
 decision that the units document derives (Units and internal interfaces, Receive path), and
-with no other traffic the port is never held. The link neighbor keeps its word under the valid/ready rule, so
-``link_rx_valid`` and the word stay unchanged until the word moves, and nothing is lost.
+with no other traffic the port is never held. The one exception is an ACK that waits for a
+data packet of the packet that it acknowledges (Where requests meet), because that wait lasts
+as long as ``link_tx_ready`` holds the data packet back. The link neighbor keeps its word
+under the valid/ready rule, so ``link_rx_valid`` and the word stay unchanged until the word
+moves, and nothing is lost.
 
 Link packets
 ------------
@@ -528,6 +531,11 @@ Where requests meet
    * - an IN packet
      - the host's ACK for it and a retry
      - the ACK wins: the packet is freed and the retry sends the next one
+   * - an IN packet
+     - a data packet of it, asked for earlier and still queued or being sent, and the host's
+       ACK for it
+     - the ACK waits until that data packet's last word has been sent, then frees the packet,
+       so every data packet carries its own packet's bytes. Requests behind the ACK wait with it
    * - an OUT queue slot
      - two data packets for a free slot
      - the first on the link takes it, the second gets NRDY

@@ -400,6 +400,10 @@ Response entry (from the packet engine: ``resp_valid``, ``resp_ready``; from the
 * ``*_source[1:0]``: 0 header only, 1 payload from the pool, 2 short payload from the hub;
 * ``*_first_page[6:0]``, ``*_length[10:0]``: the payload (``length`` also sits in word 1).
 
+``pool_sending`` (to the packet engine) is 1 from the cycle after a pool entry of the packet
+engine is taken until its last payload word is sent, while the TX path may still read its
+pages.
+
 Short payload from the hub: ``hub_short_data[127:0]`` (at most 16 bytes), stable from
 ``hub_resp_valid`` until the entry is taken.
 
@@ -435,11 +439,19 @@ It uses:
   ERDYs are queued, so 10 entries always stay free for responses to open requests.
 
 A header waits while an end-of-packet update of an earlier packet of its own context is owed,
-and headers for other contexts may go ahead of it. The context response on port P must come
-straight from a register, because the rules are applied in the cycle it arrives. With port P
-answering at once, a header's response is queued 7 cycles after ``hdr_valid``, an end of
-packet's 5 cycles after ``eop_valid``, and the disposition comes 7 cycles after ``hdr_valid``
-(10 for back-to-back one-word OUT packets on one context).
+and headers for other contexts may go ahead of it. Each DP entry carries its context index,
+and an IN ACK whose acknowledged packet could be the one named by a DP entry still queued, or
+by the taken entry while ``pool_sending`` is 1 (same index, ``seq`` of the DP equal to the
+ACK's ``seq - 1``), waits for it. The match is registered, so it is ready when the context
+arrives. The ACK's context is then written back unchanged and the ACK is read again once the
+match clears, and no other header or update starts meanwhile. A link reset empties the queue
+and the TX path, so a waiting ACK then runs as a header cut by the reset.
+
+The context response on port P must come straight from a register, because the rules are
+applied in the cycle it arrives. With port P answering at once, a header's response is queued
+7 cycles after ``hdr_valid``, an end of packet's 5 cycles after ``eop_valid``, and the
+disposition comes 7 cycles after ``hdr_valid`` (10 for back-to-back one-word OUT packets on
+one context).
 
 Address demultiplexer (``vhub_addr_demux``, core)
 -------------------------------------------------

@@ -274,6 +274,7 @@ module vhub
   logic [7:0]   erdy_index;
   logic [4:0]   erdy_nump;
   logic         erdy_ready;
+  logic         pool_sending;
 
   vhub_packet_engine u_packet_engine (
     .clk(core_clk),
@@ -319,6 +320,7 @@ module vhub
     .erdy_index(erdy_index),
     .erdy_nump(erdy_nump),
     .erdy_ready(erdy_ready),
+    .pool_sending(pool_sending),
     .resp_valid(resp_valid),
     .resp_ready(resp_ready),
     .resp_word0(resp_word0),
@@ -425,6 +427,7 @@ module vhub
     .resp_source(resp_source),
     .resp_first_page(resp_first_page),
     .resp_length(resp_length),
+    .pool_sending(pool_sending),
     .hub_resp_valid(hub_resp_valid),
     .hub_resp_ready(hub_resp_ready),
     .hub_resp_word0(hub_resp_word0),

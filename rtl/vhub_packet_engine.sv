@@ -64,6 +64,7 @@ module vhub_packet_engine
   output logic         erdy_ready,
 
   // Response queue to the TX path
+  input  logic         pool_sending,
   output logic         resp_valid,
   input  logic         resp_ready,
   output logic [63:0]  resp_word0,
@@ -153,6 +154,7 @@ module vhub_packet_engine
     logic [6:0]  first_page;
     logic [10:0] length;
     logic        erdy;
+    logic [7:0]  index;
   } entry_t;
 
   function automatic logic [52:0] tp_word(target_t target, logic [3:0] subtype, logic [4:0] seq,
@@ -179,7 +181,8 @@ module vhub_packet_engine
     return e;
   endfunction
 
-  function automatic entry_t dph_entry(target_t target, logic [4:0] seq, packet_t packet);
+  function automatic entry_t dph_entry(target_t target, logic [4:0] seq, packet_t packet,
+                                       logic [7:0] index);
     header_t h;
     entry_t e;
     h = '0;
@@ -193,7 +196,15 @@ module vhub_packet_engine
     e.source = 2'd1;
     e.first_page = packet.first_page;
     e.length = packet.length;
+    e.erdy = 1'b0;
+    e.index = index;
     return e;
+  endfunction
+
+  function automatic logic [4:0] seq_of(logic [52:0] word0);
+    header_t h;
+    h = {11'd0, word0};
+    return h.seq;
   endfunction
 
   function automatic target_t target_of(logic [52:0] word0);
@@ -435,6 +446,9 @@ module vhub_packet_engine
   logic [6:0] free_page;
   logic [2:0] free_count;
   logic       loan_return;
+  logic       header_retry;
+  logic       retry_start;
+  logic       repeat_wait;
 
   assign start_slot = (state == STATE_IDLE) | ((state == STATE_WRITE) & p_req_ready);
   assign header_ready = lookup_valid & ~(lookup.disp_due & owed_full)
@@ -443,8 +457,9 @@ module vhub_packet_engine
   assign eop_arriving = eop_valid & eop_target_ok & (eop_target == owed_head);
   assign eop_ready = owed_valid[owed_head] & (owed_now.eop_seen | eop_arriving);
   assign eop_cut = owed_now.eop_seen ? owed_now.eop_aborted : eop_aborted;
-  assign take_header = start_slot & header_ready;
-  assign take_eop = start_slot & ~header_ready & eop_ready;
+  assign take_header = start_slot & ~header_retry & header_ready;
+  assign take_eop = start_slot & ~header_retry & ~header_ready & eop_ready;
+  assign retry_start = start_slot & header_retry & ~repeat_wait;
   assign eop_update = (owed_now.owe == OWE_POOL) | ((owed_now.owe != OWE_NONE) & ~eop_cut);
 
   always_ff @(posedge clk) begin
@@ -462,7 +477,10 @@ module vhub_packet_engine
             state <= STATE_WRITE;
         end
         default: begin
-          if (take_header & lookup.context_op & ~lookup.stale) begin
+          if (retry_start) begin
+            state <= STATE_READ;
+            op_eop <= 1'b0;
+          end else if (take_header & lookup.context_op & ~lookup.stale) begin
             state <= STATE_READ;
             op_eop <= 1'b0;
           end else if (take_eop & eop_update) begin
@@ -525,6 +543,7 @@ module vhub_packet_engine
   packet_t    slot_packet;
   logic       acknowledge;
   logic [1:0] count_after;
+  logic       hold_header;
 
   assign compute = (state == STATE_WAIT) & p_resp_valid;
   assign read = p_resp_context;
@@ -678,9 +697,9 @@ module vhub_packet_engine
                 next.erdy_pending = 1'b1;
                 push_entry = tp_entry(target, TP_NRDY, 5'd0, 5'd0, 1'b0);
               end else if (acknowledge) begin
-                push_entry = dph_entry(target, seq_next, other_packet);
+                push_entry = dph_entry(target, seq_next, other_packet, header.index);
               end else begin
-                push_entry = dph_entry(target, read.seq, head_packet);
+                push_entry = dph_entry(target, read.seq, head_packet, header.index);
               end
             end
           end
@@ -698,10 +717,15 @@ module vhub_packet_engine
     end
   end
 
+  // An IN ACK that may free a packet whose data packet is still queued or being
+  // sent writes its context back unchanged, sends nothing and runs again later.
+  // The hold comes from registers, so it only gates the results of the rules.
+  assign hold_header = repeat_wait & ~op_eop & ~header.stale;
+
   // Write-back and free registers
   always_ff @(posedge clk) begin
     if (compute) begin
-      context_value <= next;
+      context_value <= hold_header ? read : next;
       free_page <= next_free_page;
       free_count <= next_free_count;
     end
@@ -712,9 +736,18 @@ module vhub_packet_engine
       free_valid <= 1'b0;
       loan_return <= 1'b0;
     end else if (compute) begin
-      free_valid <= next_free_valid;
-      loan_return <= next_loan_return;
+      free_valid <= next_free_valid & ~hold_header;
+      loan_return <= next_loan_return & ~hold_header;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      header_retry <= 1'b0;
+    else if (compute & ~op_eop)
+      header_retry <= hold_header;
+    else if (retry_start)
+      header_retry <= 1'b0;
   end
 
   // Headers without a context, and reports without an update, are handled in the start slot
@@ -867,11 +900,15 @@ module vhub_packet_engine
   entry_t     queue_head;
   logic       quiet_now;
   logic [2:0] erdy_queued;
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [7:0] sent_index;
+  logic [4:0] sent_seq;
+  logic       repeat_match;
 
   assign queue_room = (queue_count != COUNT_BITS'(QUEUE_DEPTH));
   assign erdy_room = queue_room & (erdy_queued != 3'(ERDY_ENTRIES));
   assign quiet_now = op_eop ? owed_now.quiet : header.stale;
-  assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now) | erdy_push);
+  assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now & ~hold_header) | erdy_push);
   assign queue_in = (state == STATE_WAIT) ? push_entry : erdy_entry;
   assign queue_pop = resp_valid & resp_ready;
   assign queue_head = queue[queue_read];
@@ -895,6 +932,41 @@ module vhub_packet_engine
       queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
       erdy_queued <= erdy_queued + 3'(erdy_push) - 3'(queue_pop & queue_head.erdy);
     end
+  end
+
+  // Data packets queued or being sent. The TX path reads a payload from the pool
+  // until its last word is sent, so an ACK that would free the packet waits for it.
+  always_ff @(posedge clk) begin
+    if (reset | link_down) begin
+      queue_live <= '0;
+    end else begin
+      if (queue_pop)
+        queue_live[queue_read] <= 1'b0;
+      if (queue_push)
+        queue_live[queue_write] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      sent_index <= queue_head.index;
+      sent_seq <= seq_of(queue_head.word0);
+    end
+  end
+
+  always_comb begin
+    repeat_match = pool_sending & (sent_index == header.index) & (sent_seq == header.seq_prev);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (queue_live[i] & (queue[i].source == 2'd1) & (queue[i].index == header.index)
+          & (seq_of(queue[i].word0) == header.seq_prev))
+        repeat_match = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      repeat_wait <= 1'b0;
+    else
+      repeat_wait <= repeat_match & (header.kind == CLASS_IN_ACK);
   end
 
   assign resp_valid = (queue_count != '0);

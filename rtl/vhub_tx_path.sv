@@ -20,6 +20,7 @@ module vhub_tx_path (
   input  logic [1:0]   resp_source,
   input  logic [6:0]   resp_first_page,
   input  logic [10:0]  resp_length,
+  output logic         pool_sending,
 
   // Response queue of the hub
   input  logic         hub_resp_valid,
@@ -216,6 +217,9 @@ module vhub_tx_path (
       payload_count <= payload_count + {1'b0, pool_rd_data_valid} - {1'b0, payload_pop};
     end
   end
+
+  // The taken pool entry's payload is read until its last word is sent
+  assign pool_sending = (emit == EMIT_PAYLOAD) & (current_source == SOURCE_POOL);
 
   // Emitter, one word per link cycle into the handoff register
   assign slot = (link_phase == 2'd2) & tx_word_ready & ~link_down;

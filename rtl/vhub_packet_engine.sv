@@ -957,13 +957,20 @@ module vhub_packet_engine
     end
   end
 
-  always_comb begin
-    repeat_match = pool_sending & (sent_index == header.index) & (sent_seq == header.seq_prev);
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (queue_live[i] & (queue[i].source == 2'd1) & (queue[i].index == header.index)
-          & (seq_of(queue[i].word0) == header.seq_prev))
-        repeat_match = 1'b1;
+  // One compare per entry, through a copy of the entry (Icarus cannot elaborate a
+  // member select on an element of the struct array)
+  logic [QUEUE_DEPTH-1:0] entry_match;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry_match
+    entry_t entry;
+
+    assign entry = queue[i];
+    assign entry_match[i] = queue_live[i] & (entry.source == 2'd1) & (entry.index == header.index)
+                          & (seq_of(entry.word0) == header.seq_prev);
   end
+
+  assign repeat_match = (pool_sending & (sent_index == header.index) & (sent_seq == header.seq_prev))
+                      | (|entry_match);
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -349,15 +349,19 @@ registers arrive more than half a buffer delay ahead of the 95th percentile of t
 bottom nodes gets buffers at its input, and then every leaf driver likewise against the 90th
 percentile of the leaf drivers, twice.
 
-The SRAM clock pins take a buffer of their own on the nearest node one level above the
-bottom, so they see their clock about one leaf driver (20 to 40 ps) ahead of their registers,
-which gives their 50 ps of input hold room. The three SRAMs that the bus tree writes as well
-(both descriptor RAMs and the context RAM; the tree stage finds them as the SRAMs with a
-timing path from ``clk_bus``) take their buffer on the nearest bottom node instead, as a leaf
-driver that is balanced with the others. Ahead of their registers, their clock pins stood up to
-133.6 ps before the latest bus registers that write them (run 19, bus-to-core crossing skew
-at SS), and the 80 ps crossing limit then fails whatever the core lead. Level with the core
-registers, their core-launched inputs take their SRAM hold from hold repair.
+The SRAM clock pins take a buffer of their own on the nearest node one level above the bottom,
+so they see their clock about one leaf driver (20 to 40 ps) ahead of their registers, which
+gives their 50 ps of input hold room. The three SRAMs that the bus tree writes as well (both
+descriptor RAMs and the context RAM; the tree stage finds them as the SRAMs with a timing path
+from ``clk_bus``) take their buffer on the nearest bottom node instead, as a leaf driver that
+is balanced with the others. That buffer is a BUFx12f, which drives the SRAM's 25 fF clock pin
+in about the time a leaf driver takes (26 against 21 to 23 ps at SS, tree stage on the first
+placement of the RTL with the receive hold folded in). A BUFx8 there took 35 ps, and since
+balancing can only add delay, it left these SRAMs 13 to 15 ps after the registers of their
+node. Ahead of their registers, their clock pins stood up to 133.6 ps before the latest bus
+registers that write them (run 19, bus-to-core crossing skew at SS), and the 80 ps crossing
+limit then fails whatever the core lead. Level with the core registers, their core-launched
+inputs take their SRAM hold from hold repair.
 
 A clock gate captures its enable at its own clock pin, one leaf driver ahead of its registers,
 and the clock check holds gate enables to the crossing limit like register and SRAM captures.
@@ -379,10 +383,12 @@ delay cells take SLVT like the dividers, since in RVT they started the divided t
 later in shift than in func (run 17), and ``scan_clk`` drives the root mux without the port
 buffer that the placement stage gives it, which cost every tree 20 ps in shift. The
 core trunk is then padded until its mean register arrival is 10 ps ahead of the bus tree's,
-or until its latest sink reaches 335 ps on the placement estimate, whichever comes first (15
-ps under the 350 ps limit, for what routing adds), and the link trunk until it is 20 ps ahead
-of the bus tree. The core lead is a choice between the core's own insertion limit, crossing
-skew and the hold and setup of the crossings:
+or until one more buffer would take its latest sink, register or SRAM clock pin, past 335 ps
+on the placement estimate, whichever comes first (15 ps under the 350 ps limit, for what
+routing adds), and the link trunk until it is 20 ps ahead of the bus tree. The core takes its
+pad buffers one at a time and is timed after each, because a pad buffer costs 13 to 19 ps
+and a count worked out at 12 ps a buffer overshot the cap. The core lead is a choice between
+the core's own insertion limit, crossing skew and the hold and setup of the crossings:
 
 * Every core-to-bus path pays the lead in hold, since the bus register captures that much
   later (33.4 ps at FF with run 12's 60 ps lead; at FF the trees run at about 0.6 times their

@@ -18,6 +18,11 @@ set bottom_fanout 16
 set min_branch_levels 2
 set leaf_buffer BUFx3_ASAP7_75t_SL
 set sram_buffer BUFx8_ASAP7_75t_SL
+# The SRAM clock pin takes 25 fF. Into it a BUFx8 took 35 ps at SS against
+# the 21 to 23 ps of a leaf driver, and balancing only delays, so the
+# bus-written SRAMs, which sit at leaf level, came 13 to 15 ps after the
+# registers of their bottom node.
+set bus_sram_buffer BUFx12f_ASAP7_75t_SL
 set divider_load_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_step 13.0
@@ -36,8 +41,8 @@ set port_buffer BUFx12f_ASAP7_75t_SL
 set pad_delay 12.0
 set crossing_margin 20.0
 # The core tree is padded to within core_lead of the bus tree's mean, unless
-# that takes its latest sink past core_cap at the placement estimate (15 ps
-# under the 350 ps limit, for what routing adds)
+# that takes its latest sink, register or SRAM clock pin, past core_cap at
+# the placement estimate (15 ps under the 350 ps limit, for what routing adds)
 set core_lead 10.0
 set core_cap 335.0
 
@@ -532,7 +537,8 @@ foreach item [lsearch -all -inline -index 0 $held sram] {
     set node [nearest_node [dict get $tree_uppers clk_core] $x $y]
   }
   set name "[[$iterm getInst] getName]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $name]
+  set master [expr {[[$iterm getInst] getName] in $bus_facing_srams ? $bus_sram_buffer : $sram_buffer}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set branch [odb::dbNet_create $block $name]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$node findITerm Y] getNet]
@@ -629,6 +635,13 @@ proc balance_tree { clock nodes level percentile } {
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     dict set arrivals [plain_name [get_full_name $pin]] [expr {1e12 * [dict get $corners slow]}]
   }
+  # SRAM clock pins count as well, so that a buffer of a bus-written SRAM on a
+  # bottom node is balanced like the leaf drivers beside it
+  if { $clock eq "clk_core" } {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *u_ram] -filter "name == clk"] {
+      dict set arrivals [plain_name [get_full_name $pin]] [dict get [arrival_at $pin] slow]
+    }
+  }
   if { $level eq "node" } {
     set times [node_arrivals $clock $nodes $arrivals]
   } else {
@@ -686,7 +699,7 @@ proc mean_arrival { arrivals clock } {
 # crossing_margin. The core stays ahead where it must, because its own
 # insertion limit is 70 ps below the divided trees' limit. The dividers and
 # the shift-mode delay cells stay ahead of the padding.
-proc pad_trunk { net count } {
+proc pad_trunk { net count {first 0} } {
   global pad_buffer
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -699,7 +712,7 @@ proc pad_trunk { net count } {
   }
   set upstream $net
   for { set index 0 } { $index < $count } { incr index } {
-    set name "[$net getName]_pad$index"
+    set name "[$net getName]_pad[expr {$first + $index}]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] $name]
     set downstream [odb::dbNet_create $block $name]
     $downstream setSigType CLOCK
@@ -715,21 +728,59 @@ proc pad_trunk { net count } {
   }
 }
 
+proc remove_pad { inst } {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$downstream getITerms] {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbNet_destroy $downstream
+}
+
+# Latest core sink at the slow corner, registers and SRAM clock pins
+proc core_latest { arrivals } {
+  set latest [lindex [dict get $arrivals clk_core slow] 2]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *u_ram] -filter "name == clk"] {
+    set latest [expr {max($latest, [dict get [arrival_at $pin] slow])}]
+  }
+  return $latest
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [register_arrivals]
-foreach {clock net_name lead} [list clk_core [$root_net getName] $core_lead clk_link [$link_root_net getName] $crossing_margin] {
-  set target [expr {[mean_arrival $arrivals clk_bus] - $lead}]
-  if { $clock eq "clk_core" } {
-    lassign [dict get $arrivals clk_core slow] count low high mean
-    set target [expr {min($target, $core_cap - ($high - $mean))}]
+set bus_mean [mean_arrival $arrivals clk_bus]
+
+# The core trunk takes one buffer at a time and is timed after each, because
+# a pad buffer costs 13 to 19 ps, the most where it drives the trunk wire.
+# Counted at once in steps of pad_delay, three buffers put the core mean 12 ps
+# past its target and a descriptor RAM 17 ps past core_cap.
+set core_net $root_net
+set count 0
+while { $bus_mean - $core_lead - [mean_arrival $arrivals clk_core] > $pad_delay / 2 } {
+  pad_trunk $core_net 1 $count
+  estimate_parasitics -placement
+  set padded [register_arrivals]
+  if { [core_latest $padded] > $core_cap } {
+    remove_pad [$block findInst "[$core_net getName]_pad$count"]
+    break
   }
-  set count [expr {int(round(($target - [mean_arrival $arrivals $clock]) / $pad_delay))}]
-  puts "trunk padding $clock: [format %.1f [mean_arrival $arrivals $clock]] ps against [format %.1f $target] ps, $count buffers"
-  if { $count > 0 } {
-    pad_trunk [$block findNet $net_name] $count
-  }
+  set arrivals $padded
+  incr count
+}
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+puts [format "trunk padding clk_core: %d buffers, mean %.1f ps against %.1f ps, latest sink %.1f ps against %.1f ps" \
+  $count [mean_arrival $arrivals clk_core] [expr {$bus_mean - $core_lead}] [core_latest $arrivals] $core_cap]
+
+set target [expr {$bus_mean - $crossing_margin}]
+set count [expr {int(round(($target - [mean_arrival $arrivals clk_link]) / $pad_delay))}]
+puts "trunk padding clk_link: [format %.1f [mean_arrival $arrivals clk_link]] ps against [format %.1f $target] ps, $count buffers"
+if { $count > 0 } {
+  pad_trunk [$block findNet [$link_root_net getName]] $count
 }
 detailed_placement
 

@@ -54,6 +54,8 @@ Resets and quiesce
 release) and ``*_reset`` (synchronous reset of the domain's registers). Core units also get
 ``bus_down`` and ``link_down``: core-domain copies of the other domains' reset state, 1 from
 the first core cycle after that domain's ``reset`` rises until the core cycle after it falls.
+They are also 1 through a core reset and the context clear after it, which hold both domains
+in reset.
 A core unit that has state shared with a divided domain clears or returns it while the flag is
 1 (the rules are with each unit below).
 

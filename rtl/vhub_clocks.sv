@@ -156,9 +156,13 @@ module vhub_clocks (
 
   assign divider_stopped = divider_hold && (&hold_edges);
 
-  // Domain reset state, sampled in phase 0 of each divided clock
+  // Domain reset state, sampled in phase 0 of each divided clock. We hold it
+  // at 1 for the whole domain hold, which resets both domains anyway. In a
+  // four-state simulation the divided clocks are unknown and then stopped
+  // through a core reset, so the synchronizers are unknown until their second
+  // edge after it, and a copy taken from them would be unknown for a while.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (domain_hold) begin
       bus_down <= 1'b1;
       link_down <= 1'b1;
     end else begin

@@ -45,7 +45,7 @@ CI_SIGNOFF_CORES ?= 6
 ci:
 	@mkdir -p build; status=0; \
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) ci-flow early check || status=1; \
+	$(MAKE) ci-flow early check xcheck-netlist || status=1; \
 	wait $$function || status=1; \
 	cat build/ci-function.log; \
 	exit $$status

@@ -781,8 +781,8 @@ equivalent or order only (the packet engine's line 570 is line 572 in release 1.
      - caught by the pool run: engine 2 keeps its write request set after the first
        write-back of a zero-length OUT transfer, so its second context access is a write
        that gets no response, and the packet never completes beside the held engines
-   * - ``vhub_dma_engine.sv`` line 160, packet count bit 1 stuck at 1 in the OUT check of
-       engine 0
+   * - ``vhub_dma_engine.sv`` line 172 (line 160 before the endpoint disable repair), packet
+       count bit 1 stuck at 1 in the OUT check of engine 0
      - equivalent: every write that takes the last packet from an OUT context also clears
        the complete flag at its head (the engine's completion, the drain of a disable, the
        release of a slot whose packet failed), so with a count of 0 the head is never
@@ -809,6 +809,11 @@ equivalent or order only (the packet engine's line 570 is line 572 in release 1.
        between engines, which the interface leaves free as well. A copy of the RTL with the
        pointer loaded in every cycle passed all twelve runs, the pool run's engine waits
        included
+   * - ``vhub_msg_port.sv`` line 137, ``in_open`` reset to 1 instead of 0
+     - equivalent: the flag only decides whether a bus reset cuts a message. With no word
+       taken since the block reset, the FIFO is empty and the parser has gathered nothing,
+       so the cut only clears a word count that is already 0, and the first word taken sets
+       the flag from its ``last`` bit whatever it held
    * - ``vhub_packet_engine.sv`` line 570, ``~owed_now.eop_aborted`` stuck at 1
      - equivalent: the RX path reports a packet aborted only for a link reset, and the owed
        update of such a packet is then quiet (marked while ``link_down`` is 1, or stale when

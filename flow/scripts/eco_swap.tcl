@@ -180,13 +180,18 @@ if { [info exists ::env(VHUB_SWAP_FORCE)] } {
 # Swap along each failing path, slowest cell first, until the path meets the
 # margin; passes repeat while an endpoint fails and a swap was made
 for { set pass 0 } { $pass < $max_passes } { incr pass } {
-  set ends [failing_ends]
-  if { [llength $ends] == 0 } {
+  # A swap updates the timing graph and frees the path ends found before it, so
+  # keep the endpoint pins and find each path again
+  set endpoints {}
+  foreach path_end [failing_ends] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  if { [llength $endpoints] == 0 } {
     break
   }
   set progress 0
-  foreach path_end $ends {
-    set endpoint [get_property $path_end endpoint]
+  foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
     set delays {}
     set previous ""
     foreach point [get_property $path_end points] {

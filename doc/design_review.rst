@@ -4,8 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw only
 the requirements and the plan. Each finding below came with a failing case worked through
 the plan. The table gives the fix that went into the plan and the test or run that covers
-it. Rows S1 and S2 come from a second reading of the plan, and row E1 from a review of release
-1.1's receive hold by a reviewer who had no part in it.
+it. Rows S1 and S2 come from a second reading of the plan, row E1 from a review of release
+1.1's receive hold by a reviewer who had no part in it, and rows D1 to D11 from a review of
+release 1.2's repairs (the bus reset that keeps the contexts, endpoint disables against
+arriving packets and running transfers, the IN ACK that waits for its data packet, and the
+power-up reset), again by a reviewer who saw only the requirements and the documents. Rows
+marked open were found after the RTL of release 1.2's layout was frozen and are not repaired
+in it.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +178,93 @@ it. Rows S1 and S2 come from a second reading of the plan, and row E1 from a rev
        the database logic against the patched RTL found no fault.
      - review run and reset runs of the bench on release 1.1; sign-off's rtl and equiv checks of
        the ECO's netlist
+   * - D1
+     - Every share is in use and the pool has no free page. EP_CONFIG with enable 0 arrives
+       while an IN transfer of that endpoint runs on 4 pages; the allotment count is returned
+       at once, an enable 1 on another IN endpoint is accepted on it, and that endpoint's
+       transfer waits for pages at its start read. The dropped transfer's end needs a
+       context read, which the waiting allocation blocks, so the bus side stops.
+     - serious (open)
+     - Keep a dropped transfer's pages charged to the share until its final write, or hold
+       the CONFIG_DONE of the enable 0, and the next message, until every transfer that it
+       dropped has made its final write.
+     - none yet
+   * - D2
+     - An OUT transfer runs, enable 0 leaves its packet to it and returns the count, and
+       ``rst_bus_n`` falls before the transfer's final write. The clean-up frees only IN
+       allocations, the context no longer lists the packet, and its pages are lost until a
+       core reset.
+     - serious (open)
+     - Let the per-engine record also hold the OUT chain of a dropped transfer and free it
+       at ``bus_down``.
+     - none yet
+   * - D3
+     - An IN data packet waits behind ``link_tx_ready`` or is being sent when EP_CONFIG with
+       enable 0 frees its packet. The pages go to a new IN transfer, which writes them while
+       the TX path still reads them, and the host takes mixed bytes with a good CRC.
+     - serious
+     - Enable 0 waits while a data packet of the endpoint is queued or being sent, as the
+       IN ACK does.
+     - bench run ``test=review``, data packet held behind ``link_tx_ready`` at an endpoint
+       disable
+   * - D4
+     - A dropped OUT transfer keeps writing DRAM after the CONFIG_DONE of its enable 0, and
+       no event tells firmware when the old buffer is free again.
+     - serious (open)
+     - Hold the CONFIG_DONE of an enable 0 until every transfer that it dropped has made its
+       final write.
+     - none yet
+   * - D5
+     - A power-up state with the core synchronizer, ``core_reset`` and all 32 reset samples
+       at 1 sets the hold on edge 0, so no divided edge comes during the reset and the bus
+       and link handshakes keep their power-up values up to the first divided edge after
+       the release.
+     - moderate (open)
+     - Close the divided domains' handshakes without a divided edge, or require the
+       neighbors to stay in reset until the ports open. The specification states the case.
+     - bench run ``test=reset_all`` and ``make -C tb reset-starts`` cover random states, which
+       reach this one with a probability of about 2^-33
+   * - D6
+     - A grant issued before an enable 0 whose start read is served after the following
+       enable 1 reads the fresh context. ``transfer_dropped`` is pulsed only for transfers
+       past their start write, so nothing marks this one.
+     - moderate (open)
+     - Mark the grant from the grant edge, or carry a configuration generation in the
+       context.
+     - none yet
+   * - D7
+     - A DOORBELL queued in the fetcher behind other entries is reached after an enable 0.
+       The fetch of the old ring's index 0 is issued after the disable, so it is not marked
+       stale, and after an enable 1 it passes the position check of the fresh ring.
+     - moderate (open)
+     - Let the fetcher skip a context that is not configured, or mark every fetch of the
+       context in flight at an enable 1 stale.
+     - none yet
+   * - D8
+     - The documents do not say whether an enable 1 keeps an ERDY that the endpoint owed, so
+       a host waiting for it after an NRDY may wait for ever.
+     - moderate (open)
+     - State the rule and keep the owed ERDY through a disable and enable.
+     - none yet
+   * - D9
+     - A data packet refused at its header (no slot, ``s != S``, above the maximum) whose
+       endpoint is disabled and enabled again before its end is answered as decided at its
+       header, where the Protocol rules' sentence reads as STALL.
+     - minor
+     - The interface specification (Protocol rules) says that a packet refused at its header
+       keeps that answer, which is what the design does.
+     - no bench case
+   * - D10
+     - A HUB_DESCRIPTOR cut by a bus reset is dropped without an event, and the recovery's
+       DOORBELLs do not send it again. A message taken whole before the reset may be applied
+       long after it, and firmware cannot tell it from a cut one.
+     - moderate (open)
+     - Answer a cut message with an ERROR event, and mark the end of the messages taken
+       before the reset with an event.
+     - none yet
+   * - D11
+     - The documents do not give the outcome of EP_CONFIG with enable 0 on a context that is
+       not configured, nor say that the returned count is taken from the context.
+     - minor (open)
+     - State that the count comes from the context and that such a message changes nothing.
+     - none yet

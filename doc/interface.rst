@@ -292,7 +292,7 @@ A SETUP packet that finds no free slot gets NRDY. A data packet whose received l
 from the header's length is treated as a payload error. If firmware halts or disables the
 endpoint between a data packet's header and its end, the payload is dropped and the answer is
 STALL, even when the halt is cleared or the endpoint enabled again before the end. The
-packet's pages are freed at its end.
+packet's pages are freed at its end. A packet refused at its header keeps that answer.
 
 PING TP to any configured endpoint of a connected device is answered with PING_RESPONSE, and a
 PING to an unconfigured endpoint gets no response.

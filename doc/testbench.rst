@@ -241,10 +241,17 @@ Runs
        packet 0 of context 3 while ``link_tx_ready`` is 0, the first data packet alone is
        let out, the host acknowledges packet 0, and new IN packets on contexts 3 and 5 are
        queued before the second data packet leaves, which must still carry packet 0's
-       bytes. Before the late dispositions, twenty OUT endpoints of 1 byte on devices 0
-       to 3 owe an ERDY, one slot of each is emptied while ``link_tx_ready`` is 0 for
-       2,000 link cycles, and the host sends PINGs to the twelve IN endpoints from 200
-       link cycles before the end of that hold for 1,500 link cycles, keeping 10 open.
+       bytes. Then a data packet of packet 0 of context 3 waits behind ``link_tx_ready`` at
+       0, with none and then six of its words sent, when EP_CONFIG enable 0 for context 3
+       arrives. IN packets on contexts 5, 35, 37 and 67 are posted behind it, the link opens
+       once they are queued, and the data packet must carry packet 0's bytes. Context 3 is
+       enabled again after each. When CONFIG_DONE has not come 64 bus cycles after the
+       message, the link opens at once instead, so a disable that waits for the data packet
+       still meets the CONFIG_DONE bound. Before the late dispositions, twenty OUT
+       endpoints of 1 byte on devices 0 to 3 owe an ERDY, one slot of each is emptied
+       while ``link_tx_ready`` is 0 for 2,000 link cycles, and the host sends PINGs to the
+       twelve IN endpoints from 200 link cycles before the end of that hold for 1,500 link
+       cycles, keeping 10 open.
        Every ERDY must leave within 400 link cycles of the link opening. Then EP_CONFIG
        enable 0 for context 8 moves between the header and the last word of a 1024-byte
        OUT packet, which must get STALL, with each of its pages freed once (the pool's
@@ -859,8 +866,9 @@ start of the link reset run adds about 0.6 us of simulated time. The pool run's 
 add about 24 us of simulated time to that run, and the review run's late-disposition case 72
 us (61 to 133 us), about 0.7 s at the speed of sign-off's build (103 us/s). The second IN
 request, disable and ERDY cases add about 22 us to the review run and 11 us to the link reset
-run, and the power-up reset leaves the random-start run at about 10 us. The single bus resets
-of the reset_bus run add about 73 us, most of it the 30 resets near a final write-back, the
+run, the data packets that wait at a disable 8 us more to the review run, and the power-up
+reset leaves the random-start run at about 10 us. The single bus resets of the reset_bus run
+add about 73 us, most of it the 30 resets near a final write-back, the
 reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
 run 1 us.
 

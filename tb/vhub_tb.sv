@@ -1915,6 +1915,81 @@ module vhub_tb;
       configure(keys[i], 0, 1, accepted);
   endtask
 
+  // A data packet of IN packet 0 waits behind link_tx_ready at 0 when firmware disables
+  // the endpoint, first before any of its words has moved and then after six. New IN
+  // packets on other endpoints take the pages that the disable returns before the link
+  // opens again, and the data packet must still carry packet 0's bytes. The endpoint is
+  // enabled again after each case.
+  task automatic dp_waiting_at_disable(int key, int others[$]);
+    int sent[2] = '{0, 6};
+    foreach (sent[j]) begin
+      request ask;
+      message m;
+      int base;
+      longint limit;
+      longint words;
+      base = model.completions_seen;
+      post_many(key, 1, 1024);
+      wait_completions(base + 1, 4000);
+      host.tx_ready_percent = 0;
+      ask = ack_request(key, model.ep[key].seq, 1, 0);
+      host.send(ask);
+      wait_delivered(ask, "IN request before the disable");
+      wait_link(16);
+      if (sent[j] > 0) begin
+        words = host.tx_words;
+        host.tx_ready_percent = 100;
+        limit = link_now + 200;
+        while (host.tx_words - words < sent[j] && link_now < limit)
+          @(posedge clk_link_out);
+        host.tx_ready_percent = 0;
+        if (host.tx_words - words != sent[j])
+          fail($sformatf("bench: %0d words of the data packet moved before the disable, %0d expected",
+                         host.tx_words - words, sent[j]));
+      end
+
+      // The disable may wait for the data packet. Without CONFIG_DONE 64 bus cycles after
+      // the message the link opens at once, so the CONFIG_DONE can still meet its bound.
+      // Otherwise the link opens once the IN packets posted behind the message are queued.
+      void'(model.predict_ep_config(key, 0, int'(EP_BULK), 1024));
+      m = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'(key), MSG_EP_CONFIG});
+      m.words.push_back({36'h0, ring_base_of(key)});
+      m.expect_config = 1;
+      m.expect_index = key;
+      m.expect_accepted = 1;
+      mailbox.send(m);
+      base = model.completions_seen;
+      foreach (others[i])
+        post_many(others[i], 1, 1024);
+      limit = bus_now + 400;
+      while (!m.delivered && bus_now < limit)
+        @(posedge clk_bus_out);
+      limit = bus_now + 64;
+      while (m.delivered && model.config_expect.size() > 0 && bus_now < limit)
+        @(posedge clk_bus_out);
+      if (m.delivered && model.config_expect.size() == 0) begin
+        limit = bus_now + 2000;
+        while (model.completions_seen < base + others.size() && bus_now < limit)
+          @(posedge clk_bus_out);
+      end
+      note($sformatf("disable with a data packet waiting: CONFIG_DONE %0s, %0d of %0d IN packets queued when the link opened",
+                     (model.config_expect.size() == 0) ? "seen" : "not seen", model.completions_seen - base,
+                     others.size()));
+      host.tx_ready_percent = 100;
+      limit = link_now + RESPONSE_BOUND;
+      while (!ask.answered && link_now < limit)
+        @(posedge clk_link_out);
+      expect_answer(ask, 0, 1, $sformatf("IN request whose data packet waited at a disable (%0d words sent)",
+                                         sent[j]));
+      wait_config_done();
+      wait_completions(base + others.size(), 4000);
+      foreach (others[i])
+        drain_in(others[i]);
+      enable_endpoint(key, 1024);
+      host_last_dp[key] = -1;
+    end
+  endtask
+
   // Review cases: double grant, back-to-back OUT, unread IN endpoints
   task automatic run_review();
     int in_group[8];
@@ -1944,6 +2019,7 @@ module vhub_tb;
     enable_endpoint(130, 1024);
     enable_endpoint(210, 1024);
     request_again_before_ack(3, 5, 0);
+    dp_waiting_at_disable(3, {5, 35, 37, 67});
 
     // Every engine held on an IN transfer while two OUT packets wait on one context.
     // The memory holds read data 600 extra cycles here to keep the engines busy.

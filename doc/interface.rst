@@ -480,7 +480,10 @@ two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpo
 packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
 that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
 their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
-packet that a transfer is writing to DRAM, which that transfer frees. Reconfiguring an
+packet that a transfer is writing to DRAM, which that transfer frees. Enable 0 waits for a
+data packet of the endpoint that is already queued or being sent, which carries its packet's
+bytes, so its CONFIG_DONE can wait as long as ``link_tx_ready`` holds that data packet back.
+Reconfiguring an
 endpoint that is enabled must first disable it. Enable 1 gives a fresh endpoint: both OUT slots
 free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
 after the enable, whatever the old configuration still had in flight.

@@ -456,6 +456,16 @@ arrives. The ACK's context is then written back unchanged and the ACK is read ag
 match clears, and no other header or update starts meanwhile. A link reset empties the queue
 and the TX path, so a waiting ACK then runs as a header cut by the reset.
 
+``drain_sending`` (to the message port) is 1 while a DP entry of context ``drain_index`` (the
+message port's ``ctx_req_index``) is queued, or the taken entry of that index while
+``pool_sending`` is 1. It is a core register that loads on ``bus_step`` and follows the
+crossing rule, so the bus domain takes the value of phase 0 of its period. A DP is queued in
+the cycle its context arrives at port P, before port P writes the context back and releases
+its lock, so the report already shows it when the message port's read of the context is
+answered. While the
+message port holds the lock no DP of the context is queued, so the report can only fall, and a
+fall is seen at most one bus cycle late.
+
 The context response on port P must come straight from a register, because the rules are
 applied in the cycle it arrives. With port P answering at once, a header's response is queued
 7 cycles after ``hdr_valid``, an end of packet's 5 cycles after ``eop_valid``, and the
@@ -720,7 +730,10 @@ the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
 EP_CONFIG with enable 0 takes one read-modify-write for each complete packet that it frees, and
 the last one empties the queue. It compares the context index with the engines' running
 transfers while it holds the lock, so none starts or ends meanwhile. The head of an OUT queue
-that an engine is moving is left to that engine, and the last write pulses the
+that an engine is moving is left to that engine. Before it frees an IN packet it waits, holding
+the lock, while the packet engine's ``drain_sending`` reports a DP of the context queued or
+being sent, because the TX path reads that payload from the pool as it sends it. A bus reset
+during the wait sends the message back to its read. The last write pulses the
 ``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. An OUT packet
 whose header took a slot and whose end is still to come keeps its pages: the last write sets
 the context's ``arrival_stall`` flag, which enable 1 keeps and HALT 1 also sets. The packet

@@ -282,11 +282,14 @@ module vhub
   logic [4:0]   erdy_nump;
   logic         erdy_ready;
   logic         pool_sending;
+  logic [7:0]   drain_index;
+  logic         drain_sending;
 
   vhub_packet_engine u_packet_engine (
     .clk(core_clk),
     .reset(core_reset),
     .link_down(link_down),
+    .bus_step(bus_step),
     .hdr_valid(hdr_valid),
     .hdr_word0(hdr_word0),
     .hdr_word1(hdr_word1),
@@ -334,7 +337,9 @@ module vhub
     .resp_word1(resp_word1),
     .resp_source(resp_source),
     .resp_first_page(resp_first_page),
-    .resp_length(resp_length)
+    .resp_length(resp_length),
+    .drain_index(drain_index),
+    .drain_sending(drain_sending)
   );
 
   logic         cfg_valid;
@@ -498,6 +503,8 @@ module vhub
   logic [6:0]                   free_page;
   logic [6:0]                   next_query_ctx;
   logic [6:0]                   next_page_ctx;
+
+  assign drain_index = bus_req_index[MESSAGE_REQUESTER];
 
   vhub_context_pipe #(
     .DMA_ENGINES(DMA_ENGINES)
@@ -903,6 +910,7 @@ module vhub
     .bus_resp_descriptor(bus_resp_descriptor),
     .bus_resp_pages(bus_resp_pages),
     .bus_resp_alloc_ok(bus_resp_alloc_ok),
+    .drain_sending(drain_sending),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),

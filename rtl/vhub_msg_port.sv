@@ -55,6 +55,7 @@ module vhub_msg_port
   input  logic [127:0]                 bus_resp_descriptor,
   input  logic [27:0]                  bus_resp_pages,
   input  logic                         bus_resp_alloc_ok,
+  input  logic                         drain_sending,
 
   // Doorbells to the descriptor fetcher
   output logic                         doorbell_valid,
@@ -87,7 +88,8 @@ module vhub_msg_port
     APPLY,
     WRITE,
     DOORBELL,
-    EVENT
+    EVENT,
+    HOLD
   } state_t;
 
   // Input port register and FIFO
@@ -220,6 +222,8 @@ module vhub_msg_port
   logic        drop;
   logic        arriving;
   logic        drain_again;
+  logic        drain_wait;
+  logic        apply;
   logic        disabling;
   context_t    initial_context;
   context_t    drained;
@@ -260,6 +264,13 @@ module vhub_msg_port
   assign drop = head_droppable || other_droppable;
   assign drop_packet = head_droppable ? head_packet : other_packet;
   assign drain_again = head_droppable && (context_q.packet_count == 2'd2);
+
+  // An IN packet is freed only once no data packet of the context is queued or being
+  // sent, because the TX path reads the payload from the pool while it sends it. The
+  // context's lock is held while we wait, so the packet engine queues no new one.
+  assign drain_wait = (message_type == MSG_EP_CONFIG) && !field_flag && context_q.configured
+                   && context_q.dir_in && drop && drain_sending;
+  assign apply = (state == APPLY) && !drain_wait;
 
   always_comb begin
     initial_context = '0;
@@ -398,10 +409,19 @@ module vhub_msg_port
         end
 
         APPLY: begin
-          accepted <= update_accepted;
-          again <= update_again;
-          ctx_req_valid <= 1'b1;
-          state <= WRITE;
+          if (drain_wait) begin
+            state <= HOLD;
+          end else begin
+            accepted <= update_accepted;
+            again <= update_again;
+            ctx_req_valid <= 1'b1;
+            state <= WRITE;
+          end
+        end
+
+        HOLD: begin
+          if (!drain_sending)
+            state <= APPLY;
         end
 
         WRITE: begin
@@ -444,7 +464,8 @@ module vhub_msg_port
       // accepted starts again from its read after the reset
       if (reset) begin
         ctx_req_valid <= 1'b0;
-        if ((state == READ) || (state == RESPONSE) || (state == APPLY) || ((state == WRITE) && !ctx_req_ready))
+        if ((state == READ) || (state == RESPONSE) || (state == APPLY) || (state == HOLD)
+            || ((state == WRITE) && !ctx_req_ready))
           state <= READ;
       end
 
@@ -494,7 +515,7 @@ module vhub_msg_port
     if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER))
       context_q <= context_t'(bus_resp_context);
 
-    if (state == APPLY) begin
+    if (apply) begin
       ctx_req_write <= 1'b1;
       context_q <= updated;
       out_used_staged <= out_used_next;
@@ -533,7 +554,7 @@ module vhub_msg_port
 
   // Transfers running on the context, seen while its lock is held, so none starts or
   // ends meanwhile. The last write of a disable tells their engines and the fetcher.
-  assign disabling = (state == APPLY) && (message_type == MSG_EP_CONFIG) && !field_flag
+  assign disabling = apply && (message_type == MSG_EP_CONFIG) && !field_flag
                   && context_q.configured && !drain_again;
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module vhub_packet_engine
   input  logic         clk,
   input  logic         reset,
   input  logic         link_down,
+  input  logic         bus_step,
 
   // Headers, dispositions and end of packet reports (RX path)
   input  logic         hdr_valid,
@@ -71,7 +72,11 @@ module vhub_packet_engine
   output logic [63:0]  resp_word1,
   output logic [1:0]   resp_source,
   output logic [6:0]   resp_first_page,
-  output logic [10:0]  resp_length
+  output logic [10:0]  resp_length,
+
+  // Data packets of the context that the message port disables
+  input  logic [7:0]   drain_index,
+  output logic         drain_sending
 );
 
   // Header classes
@@ -960,6 +965,7 @@ module vhub_packet_engine
   // One compare per entry, through a copy of the entry (Icarus cannot elaborate a
   // member select on an element of the struct array)
   logic [QUEUE_DEPTH-1:0] entry_match;
+  logic [QUEUE_DEPTH-1:0] drain_match;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry_match
     entry_t entry;
@@ -967,6 +973,7 @@ module vhub_packet_engine
     assign entry = queue[i];
     assign entry_match[i] = queue_live[i] & (entry.source == 2'd1) & (entry.index == header.index)
                           & (seq_of(entry.word0) == header.seq_prev);
+    assign drain_match[i] = queue_live[i] & (entry.source == 2'd1) & (entry.index == drain_index);
   end
 
   assign repeat_match = (pool_sending & (sent_index == header.index) & (sent_seq == header.seq_prev))
@@ -977,6 +984,16 @@ module vhub_packet_engine
       repeat_wait <= 1'b0;
     else
       repeat_wait <= repeat_match & (header.kind == CLASS_IN_ACK);
+  end
+
+  // Any data packet of the context under an endpoint disable, to the bus domain. The
+  // message port holds the context's lock meanwhile, so no new one is queued and the
+  // report only falls.
+  always_ff @(posedge clk) begin
+    if (reset)
+      drain_sending <= 1'b0;
+    else if (bus_step)
+      drain_sending <= (pool_sending & (sent_index == drain_index)) | (|drain_match);
   end
 
   assign resp_valid = (queue_count != '0);

@@ -23,8 +23,11 @@ set setup_margin 10.0
 # the bus tree 15 ps further behind the core at FF than estimated, and its FF
 # stage stopped at 2% (1,638 buffers) with hold met but not by the margin.
 set hold_buffer_percent 5
-# The slew limit of the SDC and Liberty is met with this share to spare
-set slew_margin 10
+# The slew limit of the SDC and Liberty is met with this share to spare. Only
+# the first stage repairs slew, and the later stages' hold buffers and route
+# move it: with 10 ps, two SE pins of cloned clock gates on one scan_en branch
+# of 63 loads ended at 0.3204 ns against 0.32 in run 24
+set slew_margin 20
 
 source $script_dir/corner_gates.tcl
 

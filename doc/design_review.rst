@@ -184,11 +184,12 @@ in it.
        at once, an enable 1 on another IN endpoint is accepted on it, and that endpoint's
        transfer waits for pages at its start read. The dropped transfer's end needs a
        context read, which the waiting allocation blocks, so the bus side stops.
-     - serious (open)
-     - Keep a dropped transfer's pages charged to the share until its final write, or hold
-       the CONFIG_DONE of the enable 0, and the next message, until every transfer that it
-       dropped has made its final write.
-     - none yet
+     - serious
+     - The message port keeps one bit per engine, set with ``transfer_dropped`` and cleared
+       when that engine's ``transfer_running`` is 0, and holds the CONFIG_DONE of the enable
+       0, and with it every later message, while any bit is set. A bus reset ends the
+       transfers and so the wait, and the CONFIG_DONE is then sent once after it.
+     - bench run test=corners
    * - D2
      - An OUT transfer runs, enable 0 leaves its packet to it and returns the count, and
        ``rst_bus_n`` falls before the transfer's final write. The clean-up frees only IN
@@ -210,10 +211,10 @@ in it.
    * - D4
      - A dropped OUT transfer keeps writing DRAM after the CONFIG_DONE of its enable 0, and
        no event tells firmware when the old buffer is free again.
-     - serious (open)
-     - Hold the CONFIG_DONE of an enable 0 until every transfer that it dropped has made its
-       final write.
-     - none yet
+     - serious
+     - As D1: the CONFIG_DONE of the enable 0 waits until every transfer that it dropped has
+       made its final write, which comes after its last AXI write response.
+     - bench run test=corners
    * - D5
      - A power-up state with the core synchronizer, ``core_reset`` and all 32 reset samples
        at 1 sets the hold on edge 0, so no divided edge comes during the reset and the bus

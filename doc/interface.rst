@@ -405,8 +405,9 @@ Management messages
 -------------------
 
 A message is one or more 64-bit words ending with ``last``. Bits 7:0 of the first word give
-its type. Every message is taken without waiting on DMA or the link, with one exception: a
-doorbell may wait while the descriptor fetcher's queue is full.
+its type. Every message is taken without waiting on DMA or the link, with two exceptions: a
+doorbell may wait while the descriptor fetcher's queue is full, and an EP_CONFIG with enable 0
+may wait for the transfers that it ends (below).
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +482,9 @@ packet from the 48-page IN allotment share. Enable 0 returns them, drops the pac
 that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
 their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
 packet that a transfer is writing to DRAM, which that transfer frees. Reconfiguring an
-endpoint that is enabled must first disable it. Enable 1 gives a fresh endpoint: both OUT slots
+endpoint that is enabled must first disable it. The CONFIG_DONE of an enable 0 that finds a
+transfer of the endpoint running comes after that transfer's last AXI write response or read
+beat, and after its pages are freed. Messages behind it wait. Enable 1 gives a fresh endpoint: both OUT slots
 free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
 after the enable, whatever the old configuration still had in flight.
 

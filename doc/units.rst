@@ -723,7 +723,10 @@ EP_CONFIG with enable 0 takes one read-modify-write for each complete packet tha
 the last one empties the queue. It compares the context index with the engines' running
 transfers while it holds the lock, so none starts or ends meanwhile. The head of an OUT queue
 that an engine is moving is left to that engine, and the last write pulses the
-``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. An OUT packet
+``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. Each pulse
+sets a bit of ``dropped_running``, which clears when that engine's ``transfer_running`` is 0,
+and the port stays in its event state, taking no message, until every bit is clear. The wait
+holds no lock, and a bus reset ends it because it ends the transfers. An OUT packet
 whose header took a slot and whose end is still to come keeps its pages: the last write sets
 the context's ``arrival_stall`` flag, which enable 1 keeps and HALT 1 also sets. The packet
 engine's end of packet update then treats the packet as stalled whatever the context says,

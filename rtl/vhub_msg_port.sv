@@ -187,6 +187,8 @@ module vhub_msg_port
   logic [63:0] own_data;
   logic        own_ready;
   logic        doorbell_request;
+  logic [DMA_ENGINES-1:0] dropped_running;
+  logic        own_load;
 
   assign in_pop = (state == COLLECT) && (in_fifo_count != 3'd0);
   assign message_type = word0[7:0];
@@ -429,7 +431,7 @@ module vhub_msg_port
         end
 
         EVENT: begin
-          if (!own_valid || own_ready) begin
+          if (own_load) begin
             own_valid <= 1'b1;
             state <= COLLECT;
           end
@@ -508,7 +510,7 @@ module vhub_msg_port
     if (state == WRITE)
       doorbell_index <= field_index;
 
-    if ((state == EVENT) && (!own_valid || own_ready)) begin
+    if (own_load) begin
       own_data <= '0;
       if ((message_type == MSG_EP_CONFIG) || (message_type == MSG_HALT)) begin
         own_data[7:0] <= EVENT_CONFIG_DONE;
@@ -536,13 +538,19 @@ module vhub_msg_port
   assign disabling = (state == APPLY) && (message_type == MSG_EP_CONFIG) && !field_flag
                   && context_q.configured && !drain_again;
 
+  // The CONFIG_DONE of a disable, and every message behind it, waits until the transfers
+  // that it dropped have made their final write. A bus reset ends them, so the wait too.
+  assign own_load = (state == EVENT) && (!own_valid || own_ready) && (dropped_running == '0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       transfer_dropped <= '0;
       disable_valid <= 1'b0;
+      dropped_running <= '0;
     end else begin
       transfer_dropped <= disabling ? held_by : '0;
       disable_valid <= disabling;
+      dropped_running <= transfer_dropped | (dropped_running & transfer_running);
     end
     if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER)) begin
       for (int e = 0; e < DMA_ENGINES; e++)

@@ -736,7 +736,10 @@ that an engine is moving is left to that engine. Before it frees an IN packet it
 the lock, while the packet engine's ``drain_sending`` reports a DP of the context queued or
 being sent, because the TX path reads that payload from the pool as it sends it. A bus reset
 during the wait sends the message back to its read. The last write pulses the
-``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. An OUT packet
+``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. Each pulse
+sets a bit of ``dropped_running``, which clears when that engine's ``transfer_running`` is 0,
+and the port stays in its event state, taking no message, until every bit is clear. That wait
+holds no lock, and a bus reset ends it because it ends the transfers. An OUT packet
 whose header took a slot and whose end is still to come keeps its pages: the last write sets
 the context's ``arrival_stall`` flag, which enable 1 keeps and HALT 1 also sets. The packet
 engine's end of packet update then treats the packet as stalled whatever the context says,

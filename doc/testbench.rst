@@ -381,7 +381,10 @@ Runs
        each queue a second packet on a loan, context 67 disabled and enabled while its read
        data waits, and context 66 while its first packet is written), where the transfer
        sends no event and the fresh endpoint has an empty queue, ``S = 0``, its ring at
-       index 0 and both OUT slots (two packets acknowledged, NRDY for a third); a bus
+       index 0 and both OUT slots (two packets acknowledged, NRDY for a third); contexts 12
+       (OUT, B responses 40 bus cycles late) and 13 (IN, read latency 40 bus cycles late)
+       disabled while the W or R beats of a 1024-byte transfer run, where the CONFIG_DONE must
+       follow the last B response or R beat and no COMPLETION comes; a bus
        reset, after which every endpoint is disabled and an OUT endpoint is disabled twice
        with a zero-length and a 512-byte packet queued (each at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.

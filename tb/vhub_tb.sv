@@ -3274,6 +3274,109 @@ module vhub_tb;
       configure(keys[i], 0, 1024, accepted);
   endtask
 
+  // Enable 0 while a 1024-byte transfer moves its data, with the memory slowed so that
+  // the W beats (OUT) or R beats (IN) still run when the message is taken. The CONFIG_DONE
+  // must follow the transfer's last B response or last R beat, and no COMPLETION comes.
+  // The context of every beat and response is found from the addresses seen at the ports,
+  // W in AW order and B and R in the order of their ID.
+  task automatic disable_during_data(int index);
+    logic [39:0] write_order[$];
+    logic [39:0] write_addresses[16][$];
+    logic [39:0] read_addresses[16][$];
+    logic [39:0] address;
+    longint accepted_edge;
+    longint done_edge;
+    longint last_beat;
+    longint last_response;
+    longint limit;
+    bit write;
+    bit sent;
+    int base;
+    request r;
+
+    write = !model.ep[index].dir_in;
+    enable_endpoint(index, 1024);
+    if (write) begin
+      r = out_request(index, 0, 1024, 30, 0, 1);
+      transact(r);
+      expect_answer(r, TP_ACK, 0, "OUT queued before a disable during its transfer");
+      memory.write_extra_latency = 40;
+    end else begin
+      memory.extra_latency = 40;
+    end
+    wait_bus(50);
+
+    accepted_edge = -1;
+    done_edge = -1;
+    last_beat = -1;
+    last_response = -1;
+    sent = 0;
+    base = model.completions_seen;
+    post_many(index, 1, 1024);
+    limit = bus_now + 3000;
+    while (bus_now < limit && (done_edge < 0 || bus_now < done_edge + 300)) begin
+      @(posedge clk_bus_out);
+
+      // Data and responses of the context's buffer
+      if (axi_wvalid === 1 && axi_wready === 1 && write_order.size() > 0) begin
+        address = write_order[0];
+        if (address[39:36] == REGION_BUFFER && int'(address[35:28]) == index)
+          last_beat = bus_now;
+        if (axi_wlast === 1)
+          void'(write_order.pop_front());
+      end
+      if (axi_bvalid === 1 && axi_bready === 1 && write_addresses[axi_bid].size() > 0) begin
+        address = write_addresses[axi_bid].pop_front();
+        if (address[39:36] == REGION_BUFFER && int'(address[35:28]) == index)
+          last_response = bus_now;
+      end
+      if (axi_rvalid === 1 && axi_rready === 1 && read_addresses[axi_rid].size() > 0) begin
+        address = read_addresses[axi_rid][0];
+        if (address[39:36] == REGION_BUFFER && int'(address[35:28]) == index)
+          last_beat = bus_now;
+        if (axi_rlast === 1)
+          void'(read_addresses[axi_rid].pop_front());
+      end
+      if (axi_awvalid === 1 && axi_awready === 1) begin
+        write_order.push_back(axi_awaddr);
+        write_addresses[axi_awid].push_back(axi_awaddr);
+      end
+      if (axi_arvalid === 1 && axi_arready === 1)
+        read_addresses[axi_arid].push_back(axi_araddr);
+
+      // Messages and events
+      if (sent && accepted_edge < 0 && msg_in_valid === 1 && msg_in_ready === 1 && msg_in_last === 1)
+        accepted_edge = bus_now;
+      if (msg_out_valid === 1 && msg_out_ready === 1 && msg_out_data[7:0] == EVENT_CONFIG_DONE &&
+          int'(msg_out_data[15:8]) == index && sent && done_edge < 0)
+        done_edge = bus_now;
+
+      // Enable 0 once the transfer's first data beat has moved
+      if (!sent && last_beat >= 0) begin
+        send_ep_config(index, 0, 1024);
+        sent = 1;
+      end
+    end
+    memory.write_extra_latency = 0;
+    memory.extra_latency = 0;
+    wait_config_done();
+
+    if (accepted_edge < 0 || done_edge < 0)
+      fail($sformatf("context %0d: enable 0 taken at bus cycle %0d, CONFIG_DONE at %0d", index, accepted_edge, done_edge));
+    else if (last_beat <= accepted_edge)
+      fail($sformatf("bench: context %0d: the last %s beat at bus cycle %0d came before the enable 0 was taken at %0d",
+                     index, write ? "W" : "R", last_beat, accepted_edge));
+    else if (write && done_edge <= last_response)
+      fail($sformatf("context %0d: CONFIG_DONE of the enable 0 at bus cycle %0d, before the last write response of its OUT transfer at %0d (enable 0 taken at %0d)",
+                     index, done_edge, last_response, accepted_edge));
+    else if (!write && done_edge <= last_beat)
+      fail($sformatf("context %0d: CONFIG_DONE of the enable 0 at bus cycle %0d, before the last R beat of its IN transfer at %0d (enable 0 taken at %0d)",
+                     index, done_edge, last_beat, accepted_edge));
+    if (model.completions_seen != base)
+      fail($sformatf("context %0d: %0d COMPLETIONs for a transfer dropped by its enable 0", index, model.completions_seen - base));
+    forget_bursts(index);
+  endtask
+
   // The endpoints of the traffic are disabled after the bus resets and the pool is filled
   // whole, so every page that an interrupted transfer held must be back
   task automatic refill_after_bus_reset();
@@ -3741,6 +3844,8 @@ module vhub_tb;
     disable_during_loan_transfer();
     reconfigure_during_in_transfer();
     reconfigure_during_out_transfer();
+    disable_during_data(12);
+    disable_during_data(13);
 
     // The share counts survive a bus reset, so disabling the endpoints configured before it
     // returns their share, and the shares then fill exactly

@@ -250,3 +250,13 @@ macros from synthesis.
      - 0 (router)
      - 78,009 placed
      - 23,967
+   * - 24
+     - dfb425d (empty build folder; RTL of release 1.1 with the receive hold in ``rtl/``), swap stage of 94c257c copied in after its crash
+     - GDS, sign-off (SIGNOFF FAIL: 28 pass, electrical fails on 2 SE pins at 0.3204 ns against 0.32); own checks: 2 of 66 clock items fail (``clk_core`` insertion 352.0 ps)
+     - +12.6 core (SS, routed), bus and link met
+     - 0
+     - +3.6 (FF, shift)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 77,153 placed (65,643 synthesis)
+     - 23,967

@@ -196,10 +196,27 @@ foreach inst [$block getInsts] {
 # The dividers' other loads, the phase logic left where the placer put it,
 # take a buffer of their own beside the divider, so that the divider itself
 # drives a short net. Moved without it, the bus divider drove 22 fF at 60 ps.
+# The same holds for the clock inverters between a divider and its mux: in
+# run 25's first tree stage the bus divider's inverter also drove a phase
+# gate 170 um away, and clk_bus came out 45 ps later than in run 24.
+set clock_path_cells {}
 foreach inst [$block getInsts] {
-  if { ![string match $divider_pattern [$inst getName]] } {
-    continue
+  if { [string match $divider_pattern [$inst getName]] } {
+    lappend clock_path_cells $inst
+  } elseif { [string match INV* [[$inst getMaster] getName]] && [$inst getLocation] eq $root_location } {
+    set net [[$inst findITerm Y] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [string match u_clocks.u_*_mux.u_mux [[$iterm getInst] getName]] } {
+        lappend clock_path_cells $inst
+        break
+      }
+    }
   }
+}
+foreach inst $clock_path_cells {
   foreach output [$inst getITerms] {
     if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
       continue
@@ -208,7 +225,8 @@ foreach inst [$block getInsts] {
     set items {}
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
-      if { ![$iterm isInputSignal] || ([string match INV* [[$load getMaster] getName]] && [$load getLocation] eq $root_location) } {
+      if { ![$iterm isInputSignal] || ([string match INV* [[$load getMaster] getName]] && [$load getLocation] eq $root_location)
+           || [string match u_clocks.u_*_mux.u_mux [$load getName]] } {
         continue
       }
       lappend items [concat [pin_center $iterm] [list $iterm]]
@@ -696,9 +714,9 @@ proc mean_arrival { arrivals clock } {
 # so the core trunk gets buffers until its mean arrival at the slow corner is
 # within core_lead of the bus tree's or its latest sink reaches core_cap,
 # whichever comes first, and the link trunk until it is within
-# crossing_margin. The core stays ahead where it must, because its own
-# insertion limit is 70 ps below the divided trees' limit. The dividers and
-# the shift-mode delay cells stay ahead of the padding.
+# crossing_margin - core_lead of the padded core. The core stays ahead where
+# it must, because its own insertion limit is 70 ps below the divided trees'
+# limit. The dividers and the shift-mode delay cells stay ahead of the padding.
 proc pad_trunk { net count {first 0} } {
   global pad_buffer
   set block [ord::get_db_block]
@@ -776,7 +794,13 @@ set arrivals [register_arrivals]
 puts [format "trunk padding clk_core: %d buffers, mean %.1f ps against %.1f ps, latest sink %.1f ps against %.1f ps" \
   $count [mean_arrival $arrivals clk_core] [expr {$bus_mean - $core_lead}] [core_latest $arrivals] $core_cap]
 
-set target [expr {$bus_mean - $crossing_margin}]
+# Every crossing of the link tree is with the core, so the link follows the
+# padded core, crossing_margin - core_lead behind it. That is bus_mean -
+# crossing_margin when the core reaches its target. In run 25's first tree
+# stage the core stopped at its cap 55 ps ahead of the bus, and a link padded
+# to the bus put the link-to-core gate crossings at 78.8 ps.
+set target [expr {min($bus_mean - $crossing_margin,
+                      [mean_arrival $arrivals clk_core] + $core_lead - $crossing_margin)}]
 set count [expr {int(round(($target - [mean_arrival $arrivals clk_link]) / $pad_delay))}]
 puts "trunk padding clk_link: [format %.1f [mean_arrival $arrivals clk_link]] ps against [format %.1f $target] ps, $count buffers"
 if { $count > 0 } {

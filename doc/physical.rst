@@ -385,7 +385,12 @@ buffer that the placement stage gives it, which cost every tree 20 ps in shift. 
 core trunk is then padded until its mean register arrival is 10 ps ahead of the bus tree's,
 or until one more buffer would take its latest sink, register or SRAM clock pin, past 335 ps
 on the placement estimate, whichever comes first (15 ps under the 350 ps limit, for what
-routing adds), and the link trunk until it is 20 ps ahead of the bus tree. The core takes its
+routing adds), and the link trunk until it is 10 ps ahead of the padded core, which is 20 ps
+ahead of the bus tree when the core reaches its target. Every crossing of the link tree is with
+the core, so the link follows the core when the cap stops it. The dividers' phase logic, and
+any other load of the divider path besides the next cell of the clock, hangs on a buffer of
+its own at the root, because a phase gate 170 um away on the bus divider's inverter put
+``clk_bus`` 45 ps late in run 25's first tree stage. The core takes its
 pad buffers one at a time and is timed after each, because a pad buffer costs 13 to 19 ps
 and a count worked out at 12 ps a buffer overshot the cap. The core lead is a choice between
 the core's own insertion limit, crossing skew and the hold and setup of the crossings:

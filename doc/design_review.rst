@@ -189,7 +189,8 @@ in it.
        when that engine's ``transfer_running`` is 0, and holds the CONFIG_DONE of the enable
        0, and with it every later message, while any bit is set. A bus reset ends the
        transfers and so the wait, and the CONFIG_DONE is then sent once after it.
-     - bench run test=corners
+     - bench run ``test=corners`` holds the CONFIG_DONE to the end of an OUT and an IN
+       transfer; the full pool of the failing case itself has no bench case
    * - D2
      - An OUT transfer runs, enable 0 leaves its packet to it and returns the count, and
        ``rst_bus_n`` falls before the transfer's final write. The clean-up frees only IN
@@ -214,7 +215,8 @@ in it.
      - serious
      - As D1: the CONFIG_DONE of the enable 0 waits until every transfer that it dropped has
        made its final write, which comes after its last AXI write response.
-     - bench run test=corners
+     - bench run ``test=corners``, endpoint disables during delayed write responses and read
+       beats
    * - D5
      - A power-up state with the core synchronizer, ``core_reset`` and all 32 reset samples
        at 1 sets the hold on edge 0, so no divided edge comes during the reset and the bus

@@ -412,6 +412,8 @@ The units document (Receive path) traces the case. Release 1.1 holds ``link_rx_r
 0 instead, for 2 link cycles in this run, and all twelve runs pass on it, both with ``make
 eco-rtl`` followed by ``make -C tb run`` with ``RTL=`` set to the patched copy in
 ``build/eco/rtl/`` and in ``signoff run signoff/vhub_eco.toml --only lock,design,bench``.
+On release 1.2's RTL the case no longer fills the payload FIFO to its hold level (peak 5
+words), so the bench passes there without exercising the hold (see Running).
 
 Engine waits at the AXI manager
 -------------------------------
@@ -895,7 +897,8 @@ path's payload FIFO and the words it refused, the longest lock of each bus reque
 context pipeline, the waits of port P reads, the pool's free pages at the end, the dropped
 grants of context 138 (see Ready writes in the grant cycles; ``+grant_trace`` prints its
 writes, loads and every grant), the link cycles with ``link_rx_ready`` held at 0 outside
-resets (``grep "held low"``, 0 on release 1.0 and in every run of release 1.1 but review)
+resets (``grep "held low"``, 0 on release 1.0, in every run of release 1.1 but review, and in
+every run of release 1.2)
 and, at the end of each log, the histogram of engine burst waits at the AXI manager (``grep "burst waits"
 build/tb_probe/pool.log``). ``+hold_trace_from=N +hold_trace_to=M`` prints every context
 access and packet engine step in that window of core cycles. The probes reach inside the

@@ -241,7 +241,9 @@ assertion stops the run. When the run goes on past the assertion, the packet is 
 ACK with retry and the review run fails on that answer, because the interface specification
 gives a good packet in a free slot a plain ACK. On release 1.1 the same header is disposed 31
 core cycles after ``hdr_valid`` as before, the link is held for 2 link cycles with the eighth
-word waiting at the pin, and the packet gets a plain ACK.
+word waiting at the pin, and the packet gets a plain ACK. On release 1.2 (``make -C tb
+disposition`` on commit ``9643394``) the review run's dispositions take at most 35 core cycles,
+four of them later than 29, but the payload FIFO peaks at 5 words, so no run reaches the hold.
 
 ``make -C tb disposition`` runs the twelve bench runs with probes bound into the packet
 engine, the RX path, the allocator, the context pipeline and the link port, and lets each run

@@ -195,7 +195,12 @@ empty, or its last page goes to port A), which needs nearly every page of the po
 on its way back through the free queue. That queue holds at most 8 chains of up to 4 pages
 and the chain being freed, and it drains one page a core cycle because no walk can start
 during the allocation, so the wait is at most about 36 core cycles and ``L`` stays below 60
-in that case. No hold waits on a port that the outside controls.
+in that case. One hold waits on a port that the outside controls: an endpoint disable of an IN
+context holds its lock while a data packet of the context is queued or being sent (Message
+port), so for as long as ``link_tx_ready`` holds that packet back (638 core cycles in the
+review run's case of a data packet held at a disable). Only requests to that context wait on
+it, but the packet engine takes headers in order, so a header of that context stops the
+receive path and the link port's ``link_rx_ready`` falls with it.
 
 The payload FIFO keeps its last entry for a packet's end. Payload words arrive one per link
 cycle, the eighth of a packet 31 core cycles after ``hdr_valid``, so a disposition later than

@@ -245,6 +245,28 @@ if { ![file exists $drc_file] } {
   error "detailed route wrote no violation report"
 }
 set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_file]]
+
+# A violation that the router leaves takes the wires of its nets out, and
+# they are routed once more on the routed database (run 25: one M2 spacing
+# marker between an SRAM's pin and a net that the ECO had routed again)
+set fix 0
+while { $violations > 0 && $fix < 3 } {
+  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [exec cat $drc_file]] {set name}]]
+  if { [llength $nets] == 0 } {
+    break
+  }
+  puts $report "route_fix $fix nets $nets"
+  flush $report
+  file rename -force $build_dir/$eco_output.odb.part $build_dir/$eco_output.fix.odb
+  set ::env(VHUB_FIX_INPUT) $eco_output.fix.odb
+  set ::env(VHUB_FIX_OUTPUT) $eco_output.odb.part
+  set ::env(VHUB_FIX_DRC) ${eco_output}_drc.rpt
+  set ::env(VHUB_FIX_NETS) $nets
+  exec openroad -no_init -exit $script_dir/eco_route_fix.tcl > $build_dir/logs/${eco_output}_fix$fix.log 2>@1
+  file delete $build_dir/$eco_output.fix.odb
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_file]]
+  incr fix
+}
 puts $report "detailed_route_violations $violations"
 flush $report
 if { $violations > 0 } {

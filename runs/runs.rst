@@ -260,3 +260,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 77,153 placed (65,643 synthesis)
      - 23,967
+   * - 25
+     - 9643394 (empty build folder) through placement, 77a90c2 from the tree stage on; ECO database taken on by hand past one violation
+     - GDS, sign-off (SIGNOFF FAIL: 27 pass, routing fails on 1 M2 spacing marker at a pool SRAM); own checks: 4 of 78 clock items fail (bus and core crossings 89.2 / 85.9 ps), scan, divider and cells pass
+     - +10.3 core (SS, routed), bus and link met
+     - 0
+     - +4.4 (FF, func)
+     - 0
+     - 1 (router); sign-off drc passes
+     - 80,660 placed (68,116 synthesis)
+     - 24,294

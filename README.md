@@ -10,7 +10,7 @@ and link sides.
 
 ![Final layout of vhub, coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of run 20 without fill and taps (`make picture-final`,
+The picture is the final layout of run 25 without fill and taps (`make picture-final`,
 `flow/scripts/picture.py`): the 19 SRAMs in six columns across the middle, the pool's
 registers in the channels between them and in a block at the north-east corner, the context
 pipeline and the arbiter in the north-west, the link-side units along the west and
@@ -22,7 +22,7 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-**Release 1.2** is the RTL, bench and flow of this commit. It repairs ten functional faults of release 1.1 that simulation at the ports
+**Release 1.2** is not made: its layout misses two targets. It repairs ten functional faults of release 1.1 that simulation at the ports
 found against the specification, the interface specification and the integration notes, three
 more that a review of those repairs found (design review, rows D1, D3 and D4), and an unknown
 window of the core's copies of the domain resets that the four-state check on the synthesized
@@ -44,7 +44,7 @@ repairs give:
   context pipeline took before `bus_down` keeps its pages;
 * a descriptor read answered with SLVERR or DECERR completes as a bad descriptor.
 
-Release 1.2 is laid out anew from its RTL (run 25). That run had not finished when this commit was made, so release 1.2 is not signed off, and the table gives no layout figures of it yet.
+Release 1.2 is laid out anew from its RTL (run 25). Its sign-off gave SIGNOFF FAIL on one check, routing: one M2 spacing marker between a pool SRAM and a `scan_en` branch that the first ECO stage's slew repair laid across it (27 checks pass, recorded in `runs/signoff.csv`). The own checks pass but for the clock check, which fails 4 of 78 items: the crossings between `clk_bus` and `clk_core` reach 89.2 ps at SS against 80, because the core tree stops at its insertion cap 55 ps ahead of the bus tree's mean. Both misses stand in `signoff/pending` with their causes. The run also took a database on by hand past the ECO's route (run 25 record), so a `make signoff` of this commit is expected to stop at that route (not run). The layout picture above is run 25's.
 
 **Release 1.1** is commit `370463a`: release 1.0 with the receive hold as a functional ECO on
 1.0's final database. Its patch (`eco/rx_hold.patch`), hold logic, make rules
@@ -66,30 +66,30 @@ the 8:1 bank mux, SRAM input setup and hold).
 
 | target | limit | 1.2 (run 25) | check |
 |---|---|---|---|
-| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | not measured | sign-off |
-| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | not measured | sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | not measured | `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | not measured | `make check-clocks` |
-| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | not measured | `make check-clocks` |
-| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | not measured | `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | not measured | `make check-clocks` |
-| clock-pin slew at TT, port skew | <= 60 ps | not measured | sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | not measured | sign-off |
-| static IR drop per rail | <= 3% | not measured | sign-off |
-| routing DRC, LVS, DRC deck | clean | not measured | sign-off |
-| RTL to netlist, synthesis to final | pass | not measured | sign-off rtl and equiv |
-| scan shift through all 8 chains; divider phase with every reset combination | pass | not measured | own checks |
-| SLVT share of cells | <= 28% | not measured | `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); not measured | `make check-cells` |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 68,135 after synthesis (run 25) | sign-off |
-| line and branch coverage | >= 90% | 98.53% lines, 98.25% branches (RTL, sign-off coverage check on commit `9643394`) | sign-off |
-| duplex words per 1,000 link cycles | >= 1000 | 1000 (RTL bench) | sign-off, bench `test=workload` |
-| DMA beats per 1,000 bus cycles | >= 1000 | 1000 (RTL bench) | sign-off, bench `test=workload` |
-| response latency | <= 5 link cycles | 5 (RTL bench) | sign-off, bench `test=latency` |
-| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29 of 30, 16 of 20 (RTL, commit `9643394`) | sign-off |
-| gate-level simulation | pass | not measured | sign-off |
+| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +10.3 / +248.2 / +342.7 ps in func; shift +323.4 / +370.5 / +394.3 ps | sign-off |
+| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +25.2 / +12.2 / +4.4 ps in func, +25.2 / +12.2 / +5.7 ps in shift | sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 341.5 / 400.9 / 303.7 | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.0 / 395.2 / 300.0 | `make check-clocks` |
+| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 35.9 / 33.3 / 10.8 at SS, 31.8 / 28.9 / 9.6 at FF (func) | `make check-clocks` |
+| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | **miss:** bus to core 89.2 / 64.0, core to bus 85.9 / 61.8 (4 of 78 clock check items fail, in func and shift at SS); clock-gate enables at most 53.3 / 43.6 (core to bus); link pairs at most 38.1 (worst of func and shift) | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 371.2, clk_link_out 301.0 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 428.1 in the clock pin table | `make check-clocks` |
+| clock-pin slew at TT, port skew | <= 60 ps | 28.9 ps; sign-off clocks check passes | sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2724 ns at SS) | sign-off |
+| static IR drop per rail | <= 3% | VDD 1.14%, VSS 1.32% | sign-off |
+| routing DRC, LVS, DRC deck | clean | **miss:** 1 router violation, an M2 spacing marker at a pool SRAM's edge (sign-off routing fails); sign-off lvs and drc pass | sign-off |
+| RTL to netlist, synthesis to final | pass | pass (sign-off rtl and equiv) | sign-off rtl and equiv |
+| scan shift through all 8 chains; divider phase with every reset combination | pass | pass (8 chains; 0 of 4,424 divider cases fail) | own checks |
+| SLVT share of cells | <= 28% | 9.81% | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 57.03% final | `make check-cells` |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 68,116 (80,660 placed) | sign-off |
+| line and branch coverage | >= 90% | 98.53% lines, 98.25% branches | sign-off |
+| duplex words per 1,000 link cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
+| DMA beats per 1,000 bus cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
+| response latency | <= 5 link cycles | 5 | sign-off, bench `test=latency` |
+| mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 | sign-off |
+| gate-level simulation | pass | pass (24 of 24) | sign-off |
 | four-state reset check, RTL and synthesized netlist | no control output unknown | pass on both (`make xcheck`, `make xcheck-netlist`) | own checks |
-| power at TT, workload | none | not measured | sign-off |
+| power at TT, workload | none | 119.3 mW | sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there

@@ -247,8 +247,10 @@ if { ![file exists $drc_file] } {
 set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_file]]
 
 # A violation that the router leaves takes the wires of its nets out, and
-# they are routed once more on the routed database (run 25: one M2 spacing
-# marker between an SRAM's pin and a net that the ECO had routed again)
+# they are routed once more on the routed database, with a strip along an
+# SRAM's edges kept clear where the violation is against the SRAM (run 25:
+# one M2 spacing marker between an SRAM and a net that the ECO had routed
+# again)
 set fix 0
 while { $violations > 0 && $fix < 3 } {
   set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [exec cat $drc_file]] {set name}]]
@@ -258,6 +260,8 @@ while { $violations > 0 && $fix < 3 } {
   puts $report "route_fix $fix nets $nets"
   flush $report
   file rename -force $build_dir/$eco_output.odb.part $build_dir/$eco_output.fix.odb
+  file copy -force $drc_file [report_file ${eco_output}_drc$fix.rpt]
+  set ::env(VHUB_FIX_REPORT) [report_file ${eco_output}_drc$fix.rpt]
   set ::env(VHUB_FIX_INPUT) $eco_output.fix.odb
   set ::env(VHUB_FIX_OUTPUT) $eco_output.odb.part
   set ::env(VHUB_FIX_DRC) ${eco_output}_drc.rpt

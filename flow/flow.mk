@@ -130,7 +130,7 @@ $(eval $(call backend_stage,4_2_hold_shift,hold_shift.tcl,$(STAGE_DIR)/4_2_hold_
 $(eval $(call backend_stage,4_3_hold_typical,hold_typical.tcl,$(STAGE_DIR)/4_2_hold_shift.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,4_cts,hold_slow.tcl,$(STAGE_DIR)/4_3_hold_typical.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
 $(eval $(call backend_stage,5_route,route.tcl,$(STAGE_DIR)/4_cts.odb))
-ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/corner_gates.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_route_fix.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/corner_gates.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_route_fix.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SCRIPTS)/net_names.tcl
 $(eval $(call backend_stage,5_1_eco_slow,eco_slow.tcl,$(STAGE_DIR)/5_route.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_2_eco_fast,eco_fast.tcl,$(STAGE_DIR)/5_1_eco_slow.odb $(ECO_SCRIPTS)))
 $(eval $(call backend_stage,5_3_eco_shift,eco_shift.tcl,$(STAGE_DIR)/5_2_eco_fast.odb $(ECO_SCRIPTS)))

@@ -9,6 +9,7 @@ set script_dir [file dirname [info script]]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/net_names.tcl
+source [file dirname [info script]]/eco_clock.tcl
 
 # Main settings (ps)
 set clocks {clk_core clk_bus clk_link}
@@ -77,6 +78,20 @@ puts $report "corner $eco_corner mode $eco_mode"
 puts $report "before setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
 flush $report
 
+# The core tree's leaves that cross with the bus tree too early come later,
+# first by Vt (eco_clock.tcl), before the cells are listed, so that the swaps
+# count as no change: they need no placement and no routing. Delay buffers
+# for the leaves still early follow in the repairs, as new cells.
+if { "clock" in $eco_repairs } {
+  if { $eco_mode ne "func" || $eco_corner ne "slow" } {
+    error "the clock balance runs in func at the slow corner"
+  }
+  balance_core_clock $report
+  clock_report ${eco_output}_balanced
+  puts $report "after_clock setup_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+  flush $report
+}
+
 # Every cell as it stands: name, master, location
 set before {}
 foreach inst [$block getInsts] {
@@ -101,6 +116,9 @@ proc scan_enable_free { free } {
 global_route -start_incremental
 foreach repair $eco_repairs {
   switch $repair {
+    clock {
+      delay_core_leaves $report
+    }
     design {
       scan_enable_free 1
       repair_design -slew_margin $slew_margin

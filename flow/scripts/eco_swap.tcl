@@ -101,6 +101,11 @@ proc path_cells { path_end } {
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [[$inst getMaster] getName]
+    set output [$inst findITerm [get_property $pin lib_pin_name]]
+    # Clock cells keep their Vt: the ECO's clock balance set it
+    if { $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" } {
+      continue
+    }
     if { [string match hold* [$inst getName]]
          || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeram)} $master] } {
       continue

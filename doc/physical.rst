@@ -413,6 +413,36 @@ and 360.8 ps latest, ``clk_bus`` 396.7 and 414.6, ``clk_link`` 383.8 and 395.0, 
 33.2 / 15.6 ps, and the SRAM clock pins at 292.0 to 340.0 ps (``make check-clocks``, SS,
 func).
 
+Routed balance
+~~~~~~~~~~~~~~
+
+Detailed routing spreads each tree about twice as wide as the tree stage's estimate: in run 25
+the core registers went from 310.8-327.4 ps at the tree stage to 305.5-341.5 ps routed, and
+the bus registers from 362.2-382.1 to 367.6-400.9 ps (SS, func). The latest bus registers and
+the earliest core registers then crossed at 89.2 ps (bus to core) and 85.9 ps (core to bus)
+against the 80 ps limit, and the core could not start later as a whole, since its latest sink
+stood 8.5 ps under its own 350 ps limit. The first ECO stage therefore balances the core tree
+against the bus tree on the routed extraction (``flow/scripts/eco_clock.tcl``), before any
+other repair. It walks the data paths between the two trees as the clock check does: every
+core register or SRAM whose data inputs start at a bus register, or that starts a path into
+one, has the latest such bus partner, and must arrive no more than 70 ps before it (10 ps
+under the limit, for the later stages). A core leaf driver (leaf buffer, cloned gate or SRAM
+clock buffer) whose registers arrive earlier takes a slower Vt, SLVT to LVT and then to RVT,
+first itself and then the balance buffers that feed it alone, one step a round, with the
+arrivals timed again after each round. The flavors share footprint and pins, so these steps
+need no placement and no routing. A leaf still early once its steps are spent takes a BUFx4f
+delay buffer between itself and its registers, as a new cell whose two local nets the last
+stage routes; where the buffer alone takes the leaf past the cap, the leaf's own Vt steps are
+taken back first. No step takes a leaf's latest register past 344 ps (6 ps under the limit),
+or past the core's latest register if that is later, so the core's insertion does not grow.
+Raising every early core leaf instead, to the 90th percentile of the leaves, took run 25's
+setup slack at SS from +10.3 to -18.0 ps; the crossing registers alone took it to -3.8 ps.
+In run 26 the balance found 1,753 crossing pins on 343 leaf drivers, 157 of them early by up
+to 19.3 ps; 309 Vt steps and 54 delay buffers left the worst 2.8 ps short of the 70 ps aim,
+and setup went from -1.3 ps to -3.7 ps before the stage's own repair and to +10.6 ps after it
+(``reports/5_1_eco_slow.rpt``). The swap stage leaves the
+clock cells' Vt as the balance set it.
+
 Timing repair
 -------------
 
@@ -433,8 +463,8 @@ fills the rows, renames nets that the stages named like a cell (Verilog and the 
 take one name space for both), and writes the final database, DEF, netlist and SPEF.
 
 Five ECO stages (``make eco``, which ``make final`` and ``make signoff`` run ahead of the
-finish) repair the routed database on its own extraction: at SS in func (slew, setup, then
-hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in func again (slew,
+finish) repair the routed database on its own extraction: at SS in func (the core tree's
+balance against the bus tree, above, then slew, setup and hold), at FF in func (hold), at FF and at SS in shift (hold), and at SS in func again (slew,
 setup and hold), since hold buffers placed at FF are not timed at SS. Slew and hold are
 repaired with ``scan_en`` free, setup with it low and with a 10 ps margin, hold with a 10 ps
 margin, since the last detailed route moved hold in shift at FF by up to 8.2 ps from what the
@@ -446,7 +476,13 @@ access and first passes cover the whole die however few nets changed (about 20 m
 Those first passes skip every net that still has its wires, so the rest of the layout stays
 as it was routed (run 15: 71,647 of 74,957 routed nets kept their wires, ``make
 eco-wires``). A pin without an access point (DRT-1231, run 14) stops the router; the stage
-then takes the nets of every pin that the router named out as well and routes again. Each stage records its cells,
+then takes the nets of every pin that the router named out as well and routes again. A
+violation that the route leaves takes its nets' wires out, and they are routed again on the
+routed database, up to three times (``flow/scripts/eco_route_fix.tcl``); where the violation
+is against an SRAM, that layer is kept clear in a 0.2 um strip along the SRAM's edges for that
+route and the strip is taken out again before the database is written. Run 25's route left an
+M2 jog 11 nm from the east edge of ``u_bank4_low``; a route of the net alone put the same jog
+6 um further north, and with the strip it routed clean. Each stage records its cells,
 rerouted nets, violations and slack in ``reports/5_*eco*.rpt``. Hold repair in a stage may
 add buffers up to 5% of the cells. Run 20's FF stage stopped at the earlier 2% (1,638
 buffers) with hold met but short of the margin, once its routed trees had put the bus tree
@@ -473,7 +509,8 @@ stage reads every candidate's hold slack in func at TT and FF and in shift at SS
 each in an OpenROAD session of its own run side by side, and leaves alone a cell with less
 than 15 ps in any of them. Swaps go along each failing path, slowest cell first, until the
 path meets the margin. The same five sessions then read hold again on the swapped database,
-and the stage fails if a swapped cell misses. Hold buffers and registers are never swapped.
+and the stage fails if a swapped cell misses. Hold buffers, registers and the clock cells,
+whose Vt the clock balance sets, are never swapped.
 On run 16's routed database two swaps (an OA21x2 and a MAJx2 to LVT) took the one failing
 endpoint from -19.8 to +9.0 ps. The hold check after the swaps has been seen to stop the stage
 only on a forced swap: ``tests/swap_guard`` takes the slowest cell with a faster flavor on the

@@ -270,3 +270,13 @@ macros from synthesis.
      - 1 (router); sign-off drc passes
      - 80,660 placed (68,116 synthesis)
      - 24,294
+   * - 26
+     - 61f966b (empty build folder) through the route, 3a1ca45 from the ECO stages on; the same files through the route
+     - GDS, sign-off (SIGNOFF PASS with ``--release``, after the record run failed only on a pending row that nothing failed under); own checks pass (crossings 72.8 / 70.1 ps); hand-off views rebuilt and checked
+     - +9.8 core (SS, routed), bus and link met
+     - 0
+     - +4.1 (FF, shift)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 81,497 placed (68,116 synthesis)
+     - 24,294

@@ -2,19 +2,19 @@ name,figure,value
 vhub,bench_dma_beats_per_kcycle,1000
 vhub,bench_duplex_words_per_kcycle,1000
 vhub,bench_response_link_cycles,5
-vhub,cell_area_um2,11756.5
+vhub,cell_area_um2,11819.9
 vhub,core_area_um2,48172.8
 vhub,die_area_um2,50087.8
 vhub,excepted_endpoints,12
 vhub,exceptions,6
-vhub,hold_slack_ns,0.004436
+vhub,hold_slack_ns,0.004061
 vhub,max_delays_ns,0.5
 vhub,period_ns,1
-vhub,power_mw,119.299
-vhub,setup_slack_ns,0.010314
+vhub,power_mw,119.399
+vhub,setup_slack_ns,0.009796
 vhub,synth_cells,68116
 vhub,timed_endpoints,62672
-vhub,wire_length_um,720745
+vhub,wire_length_um,722268
 vhub_eco,bench_dma_beats_per_kcycle,1000
 vhub_eco,bench_duplex_words_per_kcycle,1000
 vhub_eco,bench_response_link_cycles,5

@@ -10,7 +10,7 @@ and link sides.
 
 ![Final layout of vhub, coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of run 25 without fill and taps (`make picture-final`,
+The picture is the final layout of run 26 without fill and taps (`make picture-final`,
 `flow/scripts/picture.py`): the 19 SRAMs in six columns across the middle, the pool's
 registers in the channels between them and in a block at the north-east corner, the context
 pipeline and the arbiter in the north-west, the link-side units along the west and
@@ -22,7 +22,7 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-**Release 1.2** is not made: its layout misses two targets. It repairs ten functional faults of release 1.1 that simulation at the ports
+**Release 1.2** is this commit's layout (run 26). It repairs ten functional faults of release 1.1 that simulation at the ports
 found against the specification, the interface specification and the integration notes, three
 more that a review of those repairs found (design review, rows D1, D3 and D4), and an unknown
 window of the core's copies of the domain resets that the four-state check on the synthesized
@@ -44,7 +44,20 @@ repairs give:
   context pipeline took before `bus_down` keeps its pages;
 * a descriptor read answered with SLVERR or DECERR completes as a bad descriptor.
 
-Release 1.2 is laid out anew from its RTL (run 25). Its sign-off gave SIGNOFF FAIL on one check, routing: one M2 spacing marker between a pool SRAM and a `scan_en` branch that the first ECO stage's slew repair laid across it (27 checks pass, recorded in `runs/signoff.csv`). The own checks pass but for the clock check, which fails 4 of 78 items: the crossings between `clk_bus` and `clk_core` reach 89.2 ps at SS against 80, because the core tree stops at its insertion cap 55 ps ahead of the bus tree's mean. Both misses stand in `signoff/pending` with their causes. The run also took a database on by hand past the ECO's route (run 25 record), so a `make signoff` of this commit is expected to stop at that route (not run). The layout picture above is run 25's.
+Release 1.2 is laid out anew from its RTL, from an empty build folder (run 26). Sign-off
+with the release bars (`signoff run signoff/vhub.toml --release`) gives SIGNOFF PASS, 29
+checks passing, and every own check passes; the hand-off views were written from this layout
+and pass their check. Run 25 had laid out the same RTL and missed two targets, which
+two flow changes closed:
+
+* the bus-to-core and core-to-bus register crossings (89.2 and 85.9 ps at SS against 80 in run
+  25; 72.8 and 70.1 ps now): detailed routing spreads the clock trees about twice as wide as
+  the tree stage's estimate, so the first ECO stage now balances the core leaves that exchange
+  data with the bus tree on the routed extraction, by slower Vt and, where that is not enough,
+  a delay buffer (*Physical design*, Routed balance);
+* one M2 spacing marker between a pool SRAM and a `scan_en` branch of the ECO's slew repair:
+  the ECO's fix route now keeps a strip along the SRAM's edge clear while it routes a
+  violation's nets again, and the marker that the ECO's route leaves there routed clean.
 
 **Release 1.1** is commit `370463a`: release 1.0 with the receive hold as a functional ECO on
 1.0's final database. Its patch (`eco/rx_hold.patch`), hold logic, make rules
@@ -58,30 +71,30 @@ Release 1.2 is laid out anew from its RTL (run 25). Its sign-off gave SIGNOFF FA
 limits hold as a goal). Every RTL change since then was made for a failing test or check; the
 run records and the commit messages give each.
 
-The table gives release 1.2's figures from run 25 (the last column names the check that
+The table gives release 1.2's figures from run 26 (the last column names the check that
 measured each). Every SS and FF figure of setup and hold is an estimate, because the SRAM
 macros have a typical view only (0.7 V, 25 C), which the constraints derate by 1.10 late and
 0.90 early at every corner, and these figures include the SRAM arcs (the pool read through
 the 8:1 bank mux, SRAM input setup and hold).
 
-| target | limit | 1.2 (run 25) | check |
+| target | limit | 1.2 (run 26) | check |
 |---|---|---|---|
-| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +10.3 / +248.2 / +342.7 ps in func; shift +323.4 / +370.5 / +394.3 ps | sign-off |
-| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +25.2 / +12.2 / +4.4 ps in func, +25.2 / +12.2 / +5.7 ps in shift | sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 341.5 / 400.9 / 303.7 | `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 340.0 / 395.2 / 300.0 | `make check-clocks` |
-| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 35.9 / 33.3 / 10.8 at SS, 31.8 / 28.9 / 9.6 at FF (func) | `make check-clocks` |
-| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | **miss:** bus to core 89.2 / 64.0, core to bus 85.9 / 61.8 (4 of 78 clock check items fail, in func and shift at SS); clock-gate enables at most 53.3 / 43.6 (core to bus); link pairs at most 38.1 (worst of func and shift) | `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | clk_bus_out 371.2, clk_link_out 301.0 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 428.1 in the clock pin table | `make check-clocks` |
-| clock-pin slew at TT, port skew | <= 60 ps | 28.9 ps; sign-off clocks check passes | sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2724 ns at SS) | sign-off |
+| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +9.8 / +261.4 / +339.3 ps in func; shift +323.4 / +370.5 / +394.3 ps | sign-off |
+| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +24.5 / +16.5 / +4.6 ps in func, +24.5 / +16.5 / +4.1 ps in shift | sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 346.6 / 400.8 / 303.7 (the core's latest sink is a descriptor RAM's clock pin, 3.4 ps under the limit) | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 345.1 / 395.1 / 300.0 | `make check-clocks` |
+| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 36.1 / 33.3 / 10.9 at SS, 31.9 / 28.9 / 9.7 at FF (func) | `make check-clocks` |
+| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | bus to core 72.8 / 56.4, core to bus 70.1 / 52.0 (func; shift 68.6 / 65.9 at SS); clock-gate enables at most 51.1 / 43.8 (core to bus); link pairs at most 41.1 (worst of func and shift) | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 371.3, clk_link_out 301.1 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 428.2 in the clock pin table | `make check-clocks` |
+| clock-pin slew at TT, port skew | <= 60 ps | 30.3 ps; sign-off clocks check passes | sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2772 ns at SS) | sign-off |
 | static IR drop per rail | <= 3% | VDD 1.14%, VSS 1.32% | sign-off |
-| routing DRC, LVS, DRC deck | clean | **miss:** 1 router violation, an M2 spacing marker at a pool SRAM's edge (sign-off routing fails); sign-off lvs and drc pass | sign-off |
+| routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | sign-off |
 | RTL to netlist, synthesis to final | pass | pass (sign-off rtl and equiv) | sign-off rtl and equiv |
 | scan shift through all 8 chains; divider phase with every reset combination | pass | pass (8 chains; 0 of 4,424 divider cases fail) | own checks |
-| SLVT share of cells | <= 28% | 9.81% | `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 57.03% final | `make check-cells` |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 68,116 (80,660 placed) | sign-off |
+| SLVT share of cells | <= 28% | 9.57% | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 56.61% final (sign-off's utilisation figure 57.16%) | `make check-cells` |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 68,116 (81,497 placed) | sign-off |
 | line and branch coverage | >= 90% | 98.53% lines, 98.25% branches | sign-off |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
@@ -89,7 +102,7 @@ the 8:1 bank mux, SRAM input setup and hold).
 | mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 | sign-off |
 | gate-level simulation | pass | pass (24 of 24) | sign-off |
 | four-state reset check, RTL and synthesized netlist | no control output unknown | pass on both (`make xcheck`, `make xcheck-netlist`) | own checks |
-| power at TT, workload | none | 119.3 mW | sign-off |
+| power at TT, workload | none | 119.4 mW | sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there
@@ -138,13 +151,28 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   late-disposition case, the pool run's engine waits and the arbiter run's dropped grants are
   lined up for one RTL timing, and a change can leave them passing without doing their job,
   which only those probes show.
+* The crossings between the bus and core trees are met by a balance on the routed
+  extraction, not by the trees as built: the tree stage's estimate puts them at 68.7 ps, and
+  routing alone took them to 89.2 ps (run 25). Of the 343 core leaf drivers whose 1,753 pins
+  cross with the bus tree, the balance made 157 later, by 309 Vt steps and 54 delay buffers
+  (run 26); the buffers' routed leaf nets took
+  the latest descriptor RAM clock pin to 346.6 ps, 2.6 ps past the balance's 344 ps aim and 3.4
+  ps under the core's insertion limit. The later core leaves asked for more hold buffers (3,891
+  at FF in func and 1,788 in shift, against 3,659 and 1,227 in run 25). The bus tree's late
+  registers themselves are not moved: its trunk of 205 um has no repeater (the tree stage's
+  count rounds down; one repeater was 1.4 ps slower on run 25's placement).
+* The ECO's slew repair still lays a `scan_en` branch across a pool SRAM (`net13374`, the
+  same in runs 25 and 26), and the ECO's detailed route leaves an M2 jog at the SRAM's edge;
+  only the fix route with a keep-out strip along the SRAM clears it. The strip is made only
+  for a violation against an SRAM, and for that SRAM's edges.
 * The ECO stages' reports count more cells added or changed (3,863 at FF in func in run 20)
   than the resizer's own count of inserted hold buffers (1,186); the difference was not
   looked into. With a cap of 2% of the cells, the FF stage of run 20 stopped (RSZ-0060); the
   cap is now 5%.
 * The ECO's detailed route stops on scan pins (SE, SI and D of flops) that have no access
   point, one to three times a run, each stop costing 2 to 15 minutes before the stage takes
-  the nets out and routes again (runs 17, 19, 20, 22 and 24; run 25 in its record). Why those
+  the nets out and routes again (runs 17, 19, 20, 22, 24, 25 and 26; run 26 stopped three times,
+  about 10 minutes each). Why those
   pins lose their access was not examined.
 * The Vt swap stage repairs setup only. Hold that the ECO's last route moves is not repaired
   after it, and a net's slew is not either. Its hold check has been seen failing only on a

@@ -434,13 +434,17 @@ need no placement and no routing. A leaf still early once its steps are spent ta
 delay buffer between itself and its registers, as a new cell whose two local nets the last
 stage routes; where the buffer alone takes the leaf past the cap, the leaf's own Vt steps are
 taken back first. No step takes a leaf's latest register past 344 ps (6 ps under the limit),
-or past the core's latest register if that is later, so the core's insertion does not grow.
+or past the core's latest register if that is later, so that the core stays under its
+insertion limit with room for what the delay buffers' routes add.
 Raising every early core leaf instead, to the 90th percentile of the leaves, took run 25's
 setup slack at SS from +10.3 to -18.0 ps; the crossing registers alone took it to -3.8 ps.
 In run 26 the balance found 1,753 crossing pins on 343 leaf drivers, 157 of them early by up
 to 19.3 ps; 309 Vt steps and 54 delay buffers left the worst 2.8 ps short of the 70 ps aim,
 and setup went from -1.3 ps to -3.7 ps before the stage's own repair and to +10.6 ps after it
-(``reports/5_1_eco_slow.rpt``). The swap stage leaves the
+(``reports/5_1_eco_slow.rpt``). The delay buffers' new nets are timed without wires in the
+stage, and their routes added the rest: the clock check of the final database put a descriptor
+RAM's clock pin, the core's latest sink, at 346.6 ps, 2.6 ps past the 344 ps aim, and the
+crossings at 72.8 ps (bus to core) and 70.1 ps (core to bus) at SS. The swap stage leaves the
 clock cells' Vt as the balance set it.
 
 Timing repair

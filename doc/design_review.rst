@@ -114,9 +114,10 @@ in it.
        the divider. The divided insertion is planned at 380 to 410 ps and the core at 330 to
        350 ps.
      - clock script ``make check-clocks``: insertion and skew per domain and on every
-       crossing, both modes, both corners, on the routed layout (in ``make signoff``). Run 20
-       (databases equal to run 21's) passes all 66 items: shift insertion 340.7 / 384.5 /
-       301.2 ps and shift crossings 71.8 / 75.2 ps at SS
+       crossing, clock-gate enables included, both modes, both corners, on the routed layout
+       (in ``make signoff``). Run 26, release 1.2's layout, passes all 78 items: shift
+       insertion 345.1 / 395.1 / 300.0 ps and shift crossings 68.6 / 65.9 ps (bus to core,
+       core to bus) at SS
    * - R11
      - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about
        1,023 ps at the slow corner, before skew.

@@ -466,10 +466,12 @@ proc tree_node { items depth name } {
 
 # One tree for each domain. The trunk runs from the root buffer at the clock
 # pin to the center node in segments of about trunk_span, a repeater between
-# each two. The count is rounded, because a segment of up to 1.5 trunk_span is
-# still faster than two with a repeater between them: with one more repeater
-# than that, run 15's 265 um bus trunk had two repeaters of 38 and 40 ps, and
-# the core and link trunks were padded after it.
+# each two. The count is the distance in whole spans, rounded down by the
+# integer division, less one, so a trunk of under two spans has no repeater:
+# with one more repeater than whole spans, run 15's 265 um bus trunk had two
+# repeaters of 38 and 40 ps, and the core and link trunks were padded after it.
+# Rounded to the nearest span instead, the 205 um (1.7 span) bus trunk of run
+# 25's placement took one repeater and its bottom nodes came out 1.4 ps later.
 proc build_tree { net } {
   global bottom_fanout trunk_buffer trunk_span
   set block [ord::get_db_block]

@@ -13,7 +13,10 @@ plus the ECO fixes below, on 8 threads pinned to cores 0 to 7:
 The stages through the route read the same files at ``61f966b`` and at ``3a1ca45`` (the ECO
 fixes change only the ECO stages' scripts and their list in ``flow/flow.mk``), and the ECO
 stages on ran at ``3a1ca45``, so a ``make signoff`` of that commit from an empty folder builds
-this layout. Synthesis (68,135 cells), the floorplan (53.22%), the tree stage's clock report
+this layout. Commit ``ce27e42`` then changed only a comment of the tree stage's script, so a
+``make`` in this run's folder at a later commit runs again from the tree stage (the stamps
+compare contents) and, the flow being deterministic, gives the same layout; that was not run.
+Synthesis (68,135 cells), the floorplan (53.22%), the tree stage's clock report
 and the route came out as run 25's: the flow is deterministic at a pinned thread count.
 
 The fixes

@@ -108,6 +108,18 @@ if {$vhub_mode eq "func"} {
         set_output_delay {*}$outside -min 0 $outputs
     }
 
+    # Port close, from the core into the handshake pins. The close changes a pin only
+    # while a reset holds the divided clocks, at least 2 core edges ahead of the next clk_bus
+    # edge and 4 ahead of the next clk_link edge (the close probe of the testbench asserts
+    # it), so each path gets one period of its port's clock from the close edge.
+    set bus_handshakes [get_ports {axi_awvalid axi_wvalid axi_bready axi_arvalid axi_rready
+        msg_in_ready msg_out_valid}]
+    set link_handshakes [get_ports {link_rx_ready link_tx_valid}]
+    set_multicycle_path 2 -setup -start -from [get_cells bus_close*] -to $bus_handshakes
+    set_multicycle_path 1 -hold -start -from [get_cells bus_close*] -to $bus_handshakes
+    set_multicycle_path 4 -setup -start -from [get_cells link_close*] -to $link_handshakes
+    set_multicycle_path 3 -hold -start -from [get_cells link_close*] -to $link_handshakes
+
     # Test ports, 40% of a period of the clock whose registers they reach.
     # scan_en and test_mode reach every tree and take clk_core, the shortest
     # window. Each scan chain stays inside one tree, and its scan_in and scan_out

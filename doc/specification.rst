@@ -117,10 +117,14 @@ A power-up state that already reads as a core reset in progress (a synchronizer 
 asserting, or samples at 1) sets the core's reset and the hold one edge earlier for each such
 stage or sample in a row. The bus handshakes close on the first ``clk_bus`` edge, and
 ``link_rx_ready`` and ``link_tx_valid`` on the first ``clk_link`` edge, after the core's reset
-rises, which is by edge 8, and they stay closed until the ports open after the release. Only a
-power-up state with 29 or more samples at 1 can set the hold before that ``clk_link`` edge, and
-the link handshakes then keep their power-up values until the clocks run again after the
-release.
+rises, which is by edge 8. A power-up state can also set the hold before either divided domain
+has had such an edge, and the domain's handshake registers would then keep their power-up
+values until the clocks run again. The clock unit therefore closes the handshakes from the
+core as well. On every core edge that clears the dividers it sets a close register for each
+divided domain, which forces that domain's handshake outputs to 0. A close is dropped only
+once the domain's own quiesce holds the handshakes at 0 while the domain hold is still set,
+so dropping it never opens a port. From any power-up state the handshakes are therefore 0 by
+edge 8 and stay 0 until the ports open after the release.
 
 ``rst_bus_n`` alone resets the bus domain's transfers: the DMA engines, the descriptor
 fetcher, the AXI manager and the message port's context requests. The fabric's subordinate

@@ -59,6 +59,20 @@ in reset.
 A core unit that has state shared with a divided domain clears or returns it while the flag is
 1 (the rules are with each unit below).
 
+The clock unit also drives ``bus_close`` and ``link_close``, core registers that force the bus
+and link handshake outputs to 0 (an AND at each pin, inside the link port for the link pins so
+that a closed ``link_tx_valid`` also stops the drain). Each is set on every core edge that
+clears the dividers. It is dropped once two core edges in a row have found the domain hold
+set, the first of them with the domain's ``quiesce`` set (for the link also with ``rx_ready``
+at 0). A close matters only for a power-up state that stops the dividers before the domain
+has seen the reset on an edge of its own. In every other case the domain's quiesce has closed
+the handshakes already when the close is set, and still holds them when it is dropped. The
+close therefore changes a pin only while the dividers are held, or on the core edge of a
+divided edge, which leaves a full period of the port's clock before the next edge. The
+constraints time the close to the pins over 2 core cycles (bus) and 4 (link), and the
+testbench's close probe asserts that no edge of the port's clock comes sooner after a close
+that changed a pin.
+
 Every functional register uses a synchronous reset. Registers that hold only data (payload,
 addresses) need no reset. In the bus domain the registers that hold what firmware has yet to
 learn keep running through a bus reset (see DMA engine and Message port). They are reset by
@@ -72,9 +86,10 @@ Link port (``vhub_link_port``, link domain)
 -------------------------------------------
 
 Port registers at the pins in both directions, quiesce gating of ``link_rx_ready`` and
-``link_tx_valid``, and a two-entry skid buffer on transmit. ``link_rx_ready`` is a register
-loaded from the link synchronizer's ``quiesce_next``, so it falls on the same edge as
-``quiesce`` and still sits at its pin.
+``link_tx_valid``, and a two-entry skid buffer on transmit. ``link_rx_ready`` comes from the
+ready register ``rx_ready``, loaded from the link synchronizer's ``quiesce_next``, so it falls
+on the same edge as ``quiesce``. The ready register and the transmit valid reach their pins
+through the core's ``link_close`` gate (see Resets and quiesce).
 
 To the RX path: ``rx_word_valid``, ``rx_word_data[63:0]``, ``rx_word_keep[7:0]``,
 ``rx_word_sop``, ``rx_word_eop``, ``rx_word_error``. These are the input port registers; a word

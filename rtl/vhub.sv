@@ -98,6 +98,9 @@ module vhub
   logic       bus_down;
   logic       link_down;
   logic       context_clearing;
+  logic       link_ready;
+  logic       bus_close;
+  logic       link_close;
 
   vhub_clocks u_clocks (
     .clk_core_pin(clk_core),
@@ -107,6 +110,7 @@ module vhub
     .rst_bus_n(rst_bus_n),
     .rst_link_n(rst_link_n),
     .hold_domains(context_clearing),
+    .link_ready(link_ready),
     .clk_core(core_clk),
     .clk_bus(clk_bus),
     .clk_link(clk_link),
@@ -122,7 +126,9 @@ module vhub
     .bus_step(bus_step),
     .link_phase(link_phase),
     .bus_down(bus_down),
-    .link_down(link_down)
+    .link_down(link_down),
+    .bus_close(bus_close),
+    .link_close(link_close)
   );
 
   // Block reset for the bus registers that a bus reset alone must keep. The context clear
@@ -152,6 +158,7 @@ module vhub
     .reset(link_reset),
     .quiesce_next(link_quiesce_next),
     .quiesce(link_quiesce),
+    .close(link_close),
     .rx_hold(rx_hold),
     .link_rx_data(link_rx_data),
     .link_rx_keep(link_rx_keep),
@@ -160,6 +167,7 @@ module vhub
     .link_rx_error(link_rx_error),
     .link_rx_valid(link_rx_valid),
     .link_rx_ready(link_rx_ready),
+    .rx_ready(link_ready),
     .link_tx_data(link_tx_data),
     .link_tx_keep(link_tx_keep),
     .link_tx_sop(link_tx_sop),
@@ -807,6 +815,24 @@ module vhub
     .fetch_r_resp(fetch_r_resp)
   );
 
+  // Bus handshakes, closed by the core while a reset stops clk_bus before the bus domain
+  // has seen it (see the clock unit)
+  logic bus_awvalid;
+  logic bus_wvalid;
+  logic bus_bready;
+  logic bus_arvalid;
+  logic bus_rready;
+  logic bus_msg_in_ready;
+  logic bus_msg_out_valid;
+
+  assign axi_awvalid = bus_awvalid & ~bus_close;
+  assign axi_wvalid = bus_wvalid & ~bus_close;
+  assign axi_bready = bus_bready & ~bus_close;
+  assign axi_arvalid = bus_arvalid & ~bus_close;
+  assign axi_rready = bus_rready & ~bus_close;
+  assign msg_in_ready = bus_msg_in_ready & ~bus_close;
+  assign msg_out_valid = bus_msg_out_valid & ~bus_close;
+
   // AXI4 manager
   vhub_axi_manager #(
     .DMA_ENGINES(DMA_ENGINES)
@@ -843,28 +869,28 @@ module vhub
     .axi_awid(axi_awid),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
-    .axi_awvalid(axi_awvalid),
+    .axi_awvalid(bus_awvalid),
     .axi_awready(axi_awready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
-    .axi_wvalid(axi_wvalid),
+    .axi_wvalid(bus_wvalid),
     .axi_wready(axi_wready),
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
+    .axi_bready(bus_bready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),
     .axi_arlen(axi_arlen),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(bus_arvalid),
     .axi_arready(axi_arready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready)
+    .axi_rready(bus_rready)
   );
 
   // Message port
@@ -878,10 +904,10 @@ module vhub
     .msg_in_data(msg_in_data),
     .msg_in_last(msg_in_last),
     .msg_in_valid(msg_in_valid),
-    .msg_in_ready(msg_in_ready),
+    .msg_in_ready(bus_msg_in_ready),
     .msg_out_data(msg_out_data),
     .msg_out_last(msg_out_last),
-    .msg_out_valid(msg_out_valid),
+    .msg_out_valid(bus_msg_out_valid),
     .msg_out_ready(msg_out_ready),
     .cfg_valid(cfg_valid),
     .cfg_type(cfg_type),

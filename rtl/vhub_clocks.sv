@@ -11,6 +11,7 @@ module vhub_clocks (
   input  logic       rst_bus_n,
   input  logic       rst_link_n,
   input  logic       hold_domains,
+  input  logic       link_ready,
   output logic       clk_core,
   output logic       clk_bus,
   output logic       clk_link,
@@ -26,7 +27,9 @@ module vhub_clocks (
   output logic       bus_step,
   output logic [1:0] link_phase,
   output logic       bus_down,
-  output logic       link_down
+  output logic       link_down,
+  output logic       bus_close,
+  output logic       link_close
 );
 
   logic        bus_divider;
@@ -35,6 +38,7 @@ module vhub_clocks (
   logic        root_delayed_link;
   logic [31:0] reset_samples;
   logic        divider_hold;
+  logic        divider_clear;
   logic [1:0]  hold_edges;
   logic        divider_stopped;
   logic        bus_phase;
@@ -52,8 +56,10 @@ module vhub_clocks (
   // with a clk_bus edge and no divided phase is cut short. Three edges into
   // the hold the dividers are low anyway, and from then on they are cleared
   // without reading their own state, which at power-up is unknown.
+  assign divider_clear = divider_hold && (!link_divider || divider_stopped);
+
   always_ff @(posedge clk_core) begin
-    if (divider_hold && (!link_divider || divider_stopped)) begin
+    if (divider_clear) begin
       bus_divider <= 1'b0;
       link_divider <= 1'b0;
     end else begin
@@ -155,6 +161,33 @@ module vhub_clocks (
     hold_edges <= {hold_edges[0], divider_hold};
 
   assign divider_stopped = divider_hold && (&hold_edges);
+
+  // Port close. A power-up state can set the hold before a divided domain has had an edge
+  // of its own in the reset, and its handshake registers then keep their power-up values
+  // until the clocks run again. We close the bus and link handshakes from the core while the
+  // dividers are cleared, and drop the close once the domain's own quiesce holds them closed
+  // under the domain hold, so that dropping it never opens a port. The constraints time the
+  // close to the pins over 2 clk_bus or 4 clk_link core cycles, because it changes a pin only
+  // while the dividers are held for the reset.
+  logic bus_closed;
+  logic link_closed;
+
+  always_ff @(posedge clk_core) begin
+    bus_closed <= domain_hold & bus_quiesce;
+    link_closed <= domain_hold & link_quiesce & ~link_ready;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (divider_clear) begin
+      bus_close <= 1'b1;
+      link_close <= 1'b1;
+    end else begin
+      if (domain_hold && bus_closed)
+        bus_close <= 1'b0;
+      if (domain_hold && link_closed)
+        link_close <= 1'b0;
+    end
+  end
 
   // Domain reset state, sampled in phase 0 of each divided clock. We hold it
   // at 1 for the whole domain hold, which resets both domains anyway. In a

@@ -9,6 +9,7 @@ module vhub_link_port (
   input  logic        reset,
   input  logic        quiesce_next,
   input  logic        quiesce,
+  input  logic        close,
   input  logic        rx_hold,
 
   // Link receive pins
@@ -19,6 +20,7 @@ module vhub_link_port (
   input  logic        link_rx_error,
   input  logic        link_rx_valid,
   output logic        link_rx_ready,
+  output logic        rx_ready,
 
   // Link transmit pins
   output logic [63:0] link_tx_data,
@@ -69,11 +71,14 @@ module vhub_link_port (
   // or 1 (a push), so the next edge sees it, and may fall in any core cycle. It
   // is timed at one core period like every crossing, and a fall seen late only
   // keeps the port closed for one more link cycle.
+  // The core's close gates both pins while a reset stops the clock before the port has
+  // seen it (see the clock unit).
   always_ff @(posedge clk) begin
-    link_rx_ready <= ~quiesce_next & ~rx_hold;
+    rx_ready <= ~quiesce_next & ~rx_hold;
   end
 
-  assign link_tx_valid = out_valid & ~quiesce;
+  assign link_rx_ready = rx_ready & ~close;
+  assign link_tx_valid = out_valid & ~quiesce & ~close;
 
   // Receive port registers
   always_ff @(posedge clk) begin

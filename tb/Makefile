@@ -61,6 +61,7 @@ PROBE += $(ROOT)/tb/vhub_tb_hold_probe.sv $(ROOT)/tb/vhub_tb_loss_probe.sv $(ROO
          $(ROOT)/tb/vhub_tb_hold_bind.sv
 PROBE += $(ROOT)/tb/vhub_tb_grant_probe.sv $(ROOT)/tb/vhub_tb_grant_bind.sv
 PROBE += $(ROOT)/tb/vhub_tb_ready_probe.sv $(ROOT)/tb/vhub_tb_ready_bind.sv
+PROBE += $(ROOT)/tb/vhub_tb_close_probe.sv $(ROOT)/tb/vhub_tb_close_bind.sv
 
 $(PROBE_BUILD)/obj/Vvhub_tb: $(BENCH) $(PROBE) $(RTL) $(ROOT)/rtl/vhub_pkg.sv
 	mkdir -p $(PROBE_BUILD)
@@ -73,4 +74,4 @@ disposition: $(PROBE_BUILD)/obj/Vvhub_tb
 	@cd $(ROOT) && $(foreach test,$(TESTS),\
 	  $(PROBE_BUILD)/obj/Vvhub_tb +test=$(test) $(ARGS_$(test)) +seed=1 +period_ns=$(PERIOD) +verilator+error+limit+100 \
 	    > $(PROBE_BUILD)/$(test).log 2>&1; \
-	  echo "$(test): $$(grep -E 'disposition latency|peak level|lock hold|read wait|words refused|free pages|late dispositions|grant probe|held low|%Error:|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)
+	  echo "$(test): $$(grep -E 'disposition latency|peak level|lock hold|read wait|words refused|free pages|late dispositions|grant probe|held low|close probe|%Error:|BENCH' $(PROBE_BUILD)/$(test).log | tr '\n' ' ')";)

@@ -131,9 +131,7 @@ In release 1.0 ``link_rx_ready`` is 1 whenever no reset closes the link port. Fr
 while payload waits for the packet engine's decision on its packet or the engine's header
 queue is full. One such hold lasts at most about 88 link cycles, from the bound on a late
 decision that the units document derives (Units and internal interfaces, Receive path), and
-with no other traffic the port is never held. The one exception is an ACK that waits for a
-data packet of the packet that it acknowledges (Where requests meet), because that wait lasts
-as long as ``link_tx_ready`` holds the data packet back. The link neighbor keeps its word
+with no other traffic the port is never held. The link neighbor keeps its word
 under the valid/ready rule, so ``link_rx_valid`` and the word stay unchanged until the word
 moves, and nothing is lost.
 
@@ -481,12 +479,12 @@ two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpo
 packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
 that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
 their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
-packet that a transfer is writing to DRAM, which that transfer frees. Enable 0 waits for a
-data packet of the endpoint that is already queued or being sent, which carries its packet's
-bytes, so its CONFIG_DONE can wait as long as ``link_tx_ready`` holds that data packet back.
-The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes after that
-transfer's last AXI write response or read beat, and after its pages are freed. Messages
-behind either wait. Reconfiguring an endpoint that is enabled must first disable it. Enable 1
+packet that a transfer is writing to DRAM, which that transfer frees. A data packet of the
+endpoint that is already queued or being sent still carries its packet's bytes, because a
+dropped packet keeps its pages and its loan until the last word of such a data packet has
+been sent. The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes
+after that transfer's last AXI write response or read beat, and after its pages are freed.
+Messages behind it wait. Reconfiguring an endpoint that is enabled must first disable it. Enable 1
 gives a fresh endpoint: both OUT slots
 free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
 after the enable, whatever the old configuration still had in flight.
@@ -590,8 +588,8 @@ Where requests meet
    * - an IN packet
      - a data packet of it, asked for earlier and still queued or being sent, and the host's
        ACK for it
-     - the ACK waits until that data packet's last word has been sent, then frees the packet,
-       so every data packet carries its own packet's bytes. Requests behind the ACK wait with it
+     - the ACK takes effect at once. The packet keeps its pages and its loan until that data
+       packet's last word has been sent, so every data packet carries its own packet's bytes
    * - an OUT queue slot
      - two data packets for a free slot
      - the first on the link takes it, the second gets NRDY

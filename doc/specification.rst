@@ -205,6 +205,10 @@ reserved, and a packet for an endpoint with no free slot is dropped with NRDY. F
 1.1 it may hold the link while its payload and header FIFOs wait for the packet engine. An IN
 context is ready for DMA only when its allotment is free or a loan may be taken for it, and
 the loan is taken in the grant cycle. No engine ever waits for pages after its grant.
+An IN packet that an ACK or an endpoint disable frees while a data packet of it is queued or
+being sent keeps its pages and its loan until the last word of that data packet has been sent,
+because the TX path reads the payload from the pool. The ACK and the disable take effect at
+once.
 
 Arbiter bound
 -------------

@@ -195,12 +195,7 @@ empty, or its last page goes to port A), which needs nearly every page of the po
 on its way back through the free queue. That queue holds at most 8 chains of up to 4 pages
 and the chain being freed, and it drains one page a core cycle because no walk can start
 during the allocation, so the wait is at most about 36 core cycles and ``L`` stays below 60
-in that case. One hold waits on a port that the outside controls: an endpoint disable of an IN
-context holds its lock while a data packet of the context is queued or being sent (Message
-port), so for as long as ``link_tx_ready`` holds that packet back (638 core cycles in the
-review run's case of a data packet held at a disable). Only requests to that context wait on
-it, but the packet engine takes headers in order, so a header of that context stops the
-receive path and the link port's ``link_rx_ready`` falls with it.
+in that case.
 
 The payload FIFO keeps its last entry for a packet's end. Payload words arrive one per link
 cycle, the eighth of a packet 31 core cycles after ``hdr_valid``, so a disposition later than
@@ -457,13 +452,25 @@ It uses:
   ERDYs are queued, so 10 entries always stay free for responses to open requests.
 
 A header waits while an end-of-packet update of an earlier packet of its own context is owed,
-and headers for other contexts may go ahead of it. Each DP entry carries its context index,
-and an IN ACK whose acknowledged packet could be the one named by a DP entry still queued, or
-by the taken entry while ``pool_sending`` is 1 (same index, ``seq`` of the DP equal to the
-ACK's ``seq - 1``), waits for it. The match is registered, so it is ready when the context
-arrives. The ACK's context is then written back unchanged and the ACK is read again once the
-match clears, and no other header or update starts meanwhile. A link reset empties the queue
-and the TX path, so a waiting ACK then runs as a header cut by the reset.
+and headers for other contexts may go ahead of it.
+
+An IN ACK is applied when its context arrives, also when the packet that it frees may still
+be read by a data packet. Each DP entry carries its context index, and the match is a DP
+entry still queued, or the taken entry while ``pool_sending`` is 1, with the same index and a
+``seq`` equal to the ACK's ``seq - 1``. It is registered, so it is ready when the context
+arrives. On a match the write-back carries no free and no loan return, and the packet (its
+first page, page count, loan flag and context index) goes to a 4-entry release queue a cycle
+later. Packets that an endpoint disable drops while ``drain_sending`` is 1 join the same
+queue from the message port (``release_valid``, ``release_index[7:0]``,
+``release_page[6:0]``, ``release_count[2:0]``, ``release_loan``), sampled on ``bus_step``.
+
+A packet in the release queue counts the entries that were in the response queue when it came
+and waits until all of them have been taken and then until ``pool_sending`` is 0, so no data
+packet can still read its pages. A link reset empties the response queue and the TX path, so
+it ends every such wait. The oldest packet whose wait has ended takes the next slot of port
+P ahead of any header or update: a read-modify-write of its context that writes the context
+back unchanged and carries the free and the loan return. An assertion reports a packet that
+finds the 4 entries full.
 
 ``drain_sending`` (to the message port) is 1 while a DP entry of context ``drain_index`` (the
 message port's ``ctx_req_index``) is queued, or the taken entry of that index while
@@ -739,10 +746,12 @@ the hub and its own CONFIG_DONE and ERROR onto ``msg_out``.
 EP_CONFIG with enable 0 takes one read-modify-write for each complete packet that it frees, and
 the last one empties the queue. It compares the context index with the engines' running
 transfers while it holds the lock, so none starts or ends meanwhile. The head of an OUT queue
-that an engine is moving is left to that engine. Before it frees an IN packet it waits, holding
-the lock, while the packet engine's ``drain_sending`` reports a DP of the context queued or
-being sent, because the TX path reads that payload from the pool as it sends it. A bus reset
-during the wait sends the message back to its read. The last write pulses the
+that an engine is moving is left to that engine. An IN packet dropped while the packet
+engine's ``drain_sending`` reports a DP of the context queued or being sent leaves the context
+at once, but the write-back carries neither its free nor its loan return. The port hands the
+packet to the packet engine's release queue instead, with ``release_valid`` for one bus cycle
+after the write-back is accepted (also on the first edge of a bus reset, whose write-back is
+then kept), because the TX path reads that payload from the pool as it sends it. The last write pulses the
 ``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. Each pulse
 sets a bit of ``dropped_running``, which clears when that engine's ``transfer_running`` is 0,
 and the port stays in its event state, taking no message, until every bit is clear. That wait

@@ -284,6 +284,11 @@ module vhub
   logic         pool_sending;
   logic [7:0]   drain_index;
   logic         drain_sending;
+  logic         release_valid;
+  logic [7:0]   release_index;
+  logic [6:0]   release_page;
+  logic [2:0]   release_count;
+  logic         release_loan;
 
   vhub_packet_engine u_packet_engine (
     .clk(core_clk),
@@ -339,7 +344,12 @@ module vhub
     .resp_first_page(resp_first_page),
     .resp_length(resp_length),
     .drain_index(drain_index),
-    .drain_sending(drain_sending)
+    .drain_sending(drain_sending),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .release_page(release_page),
+    .release_count(release_count),
+    .release_loan(release_loan)
   );
 
   logic         cfg_valid;
@@ -911,6 +921,11 @@ module vhub
     .bus_resp_pages(bus_resp_pages),
     .bus_resp_alloc_ok(bus_resp_alloc_ok),
     .drain_sending(drain_sending),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .release_page(release_page),
+    .release_count(release_count),
+    .release_loan(release_loan),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),

@@ -56,6 +56,11 @@ module vhub_msg_port
   input  logic [27:0]                  bus_resp_pages,
   input  logic                         bus_resp_alloc_ok,
   input  logic                         drain_sending,
+  output logic                         release_valid,
+  output logic [7:0]                   release_index,
+  output logic [6:0]                   release_page,
+  output logic [2:0]                   release_count,
+  output logic                         release_loan,
 
   // Doorbells to the descriptor fetcher
   output logic                         doorbell_valid,
@@ -88,8 +93,7 @@ module vhub_msg_port
     APPLY,
     WRITE,
     DOORBELL,
-    EVENT,
-    HOLD
+    EVENT
   } state_t;
 
   // Input port register and FIFO
@@ -224,7 +228,10 @@ module vhub_msg_port
   logic        drop;
   logic        arriving;
   logic        drain_again;
-  logic        drain_wait;
+  logic        hand_over;
+  logic        handed_over;
+  logic        handed_free;
+  logic        handed_loan;
   logic        apply;
   logic        disabling;
   context_t    initial_context;
@@ -267,12 +274,13 @@ module vhub_msg_port
   assign drop_packet = head_droppable ? head_packet : other_packet;
   assign drain_again = head_droppable && (context_q.packet_count == 2'd2);
 
-  // An IN packet is freed only once no data packet of the context is queued or being
-  // sent, because the TX path reads the payload from the pool while it sends it. The
-  // context's lock is held while we wait, so the packet engine queues no new one.
-  assign drain_wait = (message_type == MSG_EP_CONFIG) && !field_flag && context_q.configured
-                   && context_q.dir_in && drop && drain_sending;
-  assign apply = (state == APPLY) && !drain_wait;
+  // An IN packet dropped while a data packet of the context is queued or being sent
+  // leaves the context at once, but its pages and loan go to the packet engine, which
+  // frees them after that data packet, because the TX path reads the payload from the
+  // pool. The context's lock keeps the packet engine from queueing a new one.
+  assign hand_over = (message_type == MSG_EP_CONFIG) && !field_flag && context_q.configured
+                  && context_q.dir_in && drop && drain_sending;
+  assign apply = state == APPLY;
 
   always_comb begin
     initial_context = '0;
@@ -411,19 +419,10 @@ module vhub_msg_port
         end
 
         APPLY: begin
-          if (drain_wait) begin
-            state <= HOLD;
-          end else begin
-            accepted <= update_accepted;
-            again <= update_again;
-            ctx_req_valid <= 1'b1;
-            state <= WRITE;
-          end
-        end
-
-        HOLD: begin
-          if (!drain_sending)
-            state <= APPLY;
+          accepted <= update_accepted;
+          again <= update_again;
+          ctx_req_valid <= 1'b1;
+          state <= WRITE;
         end
 
         WRITE: begin
@@ -466,7 +465,7 @@ module vhub_msg_port
       // accepted starts again from its read after the reset
       if (reset) begin
         ctx_req_valid <= 1'b0;
-        if ((state == READ) || (state == RESPONSE) || (state == APPLY) || (state == HOLD)
+        if ((state == READ) || (state == RESPONSE) || (state == APPLY)
             || ((state == WRITE) && !ctx_req_ready))
           state <= READ;
       end
@@ -492,6 +491,22 @@ module vhub_msg_port
     end
   end
 
+  // A handed-over packet goes to the packet engine with the accepted write-back, also
+  // on the first edge of a bus reset, since the write that dropped it is then in the
+  // context and is not made again
+  always_ff @(posedge clk) begin
+    if (block_reset)
+      release_valid <= 1'b0;
+    else
+      release_valid <= (state == WRITE) && ctx_req_ready && handed_over;
+    if ((state == WRITE) && ctx_req_ready) begin
+      release_index <= field_index;
+      release_page <= ctx_req_free_page;
+      release_count <= handed_free ? ctx_req_free_count : 3'd0;
+      release_loan <= handed_loan;
+    end
+  end
+
   // Message words, requests and own events
   always_ff @(posedge clk) begin
     if (in_pop) begin
@@ -512,6 +527,7 @@ module vhub_msg_port
       ctx_req_index <= field_index;
       ctx_req_free <= 1'b0;
       ctx_req_loan_return <= 1'b0;
+      handed_over <= 1'b0;
     end
 
     if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER))
@@ -522,10 +538,13 @@ module vhub_msg_port
       context_q <= updated;
       out_used_staged <= out_used_next;
       in_used_staged <= in_used_next;
-      ctx_req_free <= update_free;
+      ctx_req_free <= update_free && !hand_over;
       ctx_req_free_page <= drop_packet.first_page;
       ctx_req_free_count <= pages_for(drop_packet.length);
-      ctx_req_loan_return <= update_loan_return;
+      ctx_req_loan_return <= update_loan_return && !hand_over;
+      handed_over <= hand_over;
+      handed_free <= update_free;
+      handed_loan <= update_loan_return;
     end
 
     if (state == WRITE)

@@ -74,9 +74,15 @@ module vhub_packet_engine
   output logic [6:0]   resp_first_page,
   output logic [10:0]  resp_length,
 
-  // Data packets of the context that the message port disables
+  // Data packets of the context that the message port disables, and the
+  // packets that it drops while one of them is queued or being sent
   input  logic [7:0]   drain_index,
-  output logic         drain_sending
+  output logic         drain_sending,
+  input  logic         release_valid,
+  input  logic [7:0]   release_index,
+  input  logic [6:0]   release_page,
+  input  logic [2:0]   release_count,
+  input  logic         release_loan
 );
 
   // Header classes
@@ -105,6 +111,8 @@ module vhub_packet_engine
   localparam int COUNT_BITS = QUEUE_BITS + 1;
   localparam int HISTORY = 8;
   localparam int ERDY_ENTRIES = QUEUE_DEPTH - OPEN_REQUESTS;
+  localparam int RELEASE_DEPTH = 4;
+  localparam int RELEASE_BITS = $clog2(RELEASE_DEPTH);
 
   // Route, address, endpoint and direction of a request, as its response carries them
   typedef struct packed {
@@ -152,6 +160,14 @@ module vhub_packet_engine
     logic        eop_error;
     logic        eop_aborted;
   } owed_t;
+
+  // Pages of a packet that no context holds, freed once its data packets are sent
+  typedef struct packed {
+    logic [7:0]  index;
+    logic [6:0]  page;
+    logic [2:0]  count;
+    logic        loan;
+  } release_t;
 
   typedef struct packed {
     logic [52:0] word0;
@@ -451,8 +467,11 @@ module vhub_packet_engine
   logic [6:0] free_page;
   logic [2:0] free_count;
   logic       loan_return;
-  logic       header_retry;
-  logic       retry_start;
+  logic       op_release;
+  logic       take_release;
+  logic       release_ready;
+  release_t   release_head;
+  release_t   release_op;
   logic       repeat_wait;
 
   assign start_slot = (state == STATE_IDLE) | ((state == STATE_WRITE) & p_req_ready);
@@ -462,15 +481,16 @@ module vhub_packet_engine
   assign eop_arriving = eop_valid & eop_target_ok & (eop_target == owed_head);
   assign eop_ready = owed_valid[owed_head] & (owed_now.eop_seen | eop_arriving);
   assign eop_cut = owed_now.eop_seen ? owed_now.eop_aborted : eop_aborted;
-  assign take_header = start_slot & ~header_retry & header_ready;
-  assign take_eop = start_slot & ~header_retry & ~header_ready & eop_ready;
-  assign retry_start = start_slot & header_retry & ~repeat_wait;
+  assign take_release = start_slot & release_ready;
+  assign take_header = start_slot & ~release_ready & header_ready;
+  assign take_eop = start_slot & ~release_ready & ~header_ready & eop_ready;
   assign eop_update = (owed_now.owe == OWE_POOL) | ((owed_now.owe != OWE_NONE) & ~eop_cut);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
       op_eop <= 1'b0;
+      op_release <= 1'b0;
     end else begin
       case (state)
         STATE_READ: begin
@@ -482,15 +502,18 @@ module vhub_packet_engine
             state <= STATE_WRITE;
         end
         default: begin
-          if (retry_start) begin
+          if (take_release) begin
             state <= STATE_READ;
             op_eop <= 1'b0;
+            op_release <= 1'b1;
           end else if (take_header & lookup.context_op & ~lookup.stale) begin
             state <= STATE_READ;
             op_eop <= 1'b0;
+            op_release <= 1'b0;
           end else if (take_eop & eop_update) begin
             state <= STATE_READ;
             op_eop <= 1'b1;
+            op_release <= 1'b0;
           end else if (start_slot) begin
             state <= STATE_IDLE;
           end
@@ -508,9 +531,16 @@ module vhub_packet_engine
     end else begin
       if (take_eop)
         request_index <= owed_now.index;
+      if (take_release)
+        request_index <= release_head.index;
       if (link_down)
         header.stale <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_release)
+      release_op <= release_head;
   end
 
   assign p_req_valid = (state == STATE_READ) | (state == STATE_WRITE);
@@ -548,7 +578,8 @@ module vhub_packet_engine
   packet_t    slot_packet;
   logic       acknowledge;
   logic [1:0] count_after;
-  logic       hold_header;
+  logic       defer_free;
+  logic       ack_release;
 
   assign compute = (state == STATE_WAIT) & p_resp_valid;
   assign read = p_resp_context;
@@ -582,7 +613,14 @@ module vhub_packet_engine
     next_free_count = pages_for(head_packet.length);
     next_loan_return = 1'b0;
     tail_packet = '0;
-    if (op_eop) begin
+    ack_release = 1'b0;
+    if (op_release) begin
+      // Pages of a dropped packet: the context is written back unchanged
+      next_free_valid = 1'b1;
+      next_free_page = release_op.page;
+      next_free_count = release_op.count;
+      next_loan_return = release_op.loan;
+    end else if (op_eop) begin
       // End of packet update
       if (owed_now.owe == OWE_POOL) begin
         // The endpoint may have been disabled and enabled again, or halted and released,
@@ -685,8 +723,9 @@ module vhub_packet_engine
             push = 1'b1;
           end else if ((request.seq == read.seq) | (header.seq_prev == read.seq)) begin
             if (acknowledge) begin
-              next_free_valid = 1'b1;
-              next_loan_return = head_packet.flag;
+              next_free_valid = ~defer_free;
+              next_loan_return = head_packet.flag & ~defer_free;
+              ack_release = defer_free;
               if (head_packet.flag)
                 next.loan_used = 1'b0;
               else
@@ -725,15 +764,16 @@ module vhub_packet_engine
     end
   end
 
-  // An IN ACK that may free a packet whose data packet is still queued or being
-  // sent writes its context back unchanged, sends nothing and runs again later.
-  // The hold comes from registers, so it only gates the results of the rules.
-  assign hold_header = repeat_wait & ~op_eop & ~header.stale;
+  // An IN ACK takes effect at once, but the packet that it frees keeps its pages
+  // and its loan while a data packet of it may still be queued or being sent,
+  // because the TX path reads the payload from the pool. The packet then waits
+  // in the release queue.
+  assign defer_free = repeat_wait;
 
   // Write-back and free registers
   always_ff @(posedge clk) begin
     if (compute) begin
-      context_value <= hold_header ? read : next;
+      context_value <= next;
       free_page <= next_free_page;
       free_count <= next_free_count;
     end
@@ -744,18 +784,29 @@ module vhub_packet_engine
       free_valid <= 1'b0;
       loan_return <= 1'b0;
     end else if (compute) begin
-      free_valid <= next_free_valid & ~hold_header;
-      loan_return <= next_loan_return & ~hold_header;
+      free_valid <= next_free_valid;
+      loan_return <= next_loan_return;
     end
   end
 
+  // Deferred frees of IN ACKs, one cycle after the rules
+  logic       ack_release_valid;
+  release_t   ack_release_entry;
+
   always_ff @(posedge clk) begin
     if (reset)
-      header_retry <= 1'b0;
-    else if (compute & ~op_eop)
-      header_retry <= hold_header;
-    else if (retry_start)
-      header_retry <= 1'b0;
+      ack_release_valid <= 1'b0;
+    else
+      ack_release_valid <= compute & ~op_release & ~op_eop & ~header.stale & ack_release;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute) begin
+      ack_release_entry.index <= header.index;
+      ack_release_entry.page <= head_packet.first_page;
+      ack_release_entry.count <= pages_for(head_packet.length);
+      ack_release_entry.loan <= head_packet.flag;
+    end
   end
 
   // Headers without a context, and reports without an update, are handled in the start slot
@@ -763,7 +814,7 @@ module vhub_packet_engine
     owed_push = 1'b0;
     owed_pop = 1'b0;
     if (compute) begin
-      owed_push = ~op_eop & disp_set;
+      owed_push = ~op_eop & ~op_release & disp_set;
       owed_pop = op_eop;
     end
     if (take_header & ~(lookup.context_op & ~lookup.stale))
@@ -787,7 +838,7 @@ module vhub_packet_engine
     end else begin
       disp_valid <= 1'b0;
       hub_pkt_valid <= 1'b0;
-      if (compute & ~op_eop & disp_set) begin
+      if (compute & ~op_eop & ~op_release & disp_set) begin
         disp_valid <= 1'b1;
         disp_kind <= disp_set_kind;
       end
@@ -916,7 +967,7 @@ module vhub_packet_engine
   assign queue_room = (queue_count != COUNT_BITS'(QUEUE_DEPTH));
   assign erdy_room = queue_room & (erdy_queued != 3'(ERDY_ENTRIES));
   assign quiet_now = op_eop ? owed_now.quiet : header.stale;
-  assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now & ~hold_header) | erdy_push);
+  assign queue_push = ~link_down & queue_room & ((compute & push & ~quiet_now) | erdy_push);
   assign queue_in = (state == STATE_WAIT) ? push_entry : erdy_entry;
   assign queue_pop = resp_valid & resp_ready;
   assign queue_head = queue[queue_read];
@@ -942,8 +993,7 @@ module vhub_packet_engine
     end
   end
 
-  // Data packets queued or being sent. The TX path reads a payload from the pool
-  // until its last word is sent, so an ACK that would free the packet waits for it.
+  // Data packets queued or being sent, which an ACK must not free
   always_ff @(posedge clk) begin
     if (reset | link_down) begin
       queue_live <= '0;
@@ -986,6 +1036,90 @@ module vhub_packet_engine
       repeat_wait <= repeat_match & (header.kind == CLASS_IN_ACK);
   end
 
+  // --------------------------------------------------------------------------
+  // Release queue. A packet that no context holds any more waits here until
+  // every entry that was in the response queue when it came has been taken and
+  // the TX path has sent the last word of its payload, so no data packet still
+  // reads its pages. A link reset empties the response queue and the TX path,
+  // which ends every wait. A release then frees the pages and returns the loan
+  // with a write-back of its context through port P, ahead of any header.
+  // --------------------------------------------------------------------------
+  release_t   release_entry [RELEASE_DEPTH];
+  logic [RELEASE_DEPTH-1:0] release_armed;
+  logic [COUNT_BITS-1:0] release_ahead [RELEASE_DEPTH];
+  logic [RELEASE_BITS-1:0] release_write;
+  logic [RELEASE_BITS-1:0] release_read;
+  logic [RELEASE_BITS:0]   release_count_q;
+  logic       message_release;
+  release_t   message_entry;
+  logic       release_push;
+  release_t   release_in;
+  logic [COUNT_BITS-1:0] ahead_in;
+
+  // Packets dropped by an endpoint disable, seen once in each bus cycle
+  always_ff @(posedge clk) begin
+    if (reset)
+      message_release <= 1'b0;
+    else if (bus_step & release_valid)
+      message_release <= 1'b1;
+    else if (~ack_release_valid)
+      message_release <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_step & release_valid) begin
+      message_entry.index <= release_index;
+      message_entry.page <= release_page;
+      message_entry.count <= release_count;
+      message_entry.loan <= release_loan;
+    end
+  end
+
+  assign release_push = ack_release_valid | message_release;
+  assign release_in = ack_release_valid ? ack_release_entry : message_entry;
+  assign ahead_in = link_down ? '0 : (queue_count - COUNT_BITS'(queue_pop));
+  assign release_head = release_entry[release_read];
+  assign release_ready = (release_count_q != '0) & release_armed[release_read];
+
+  always_ff @(posedge clk) begin
+    if (release_push)
+      release_entry[release_write] <= release_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_write <= '0;
+      release_read <= '0;
+      release_count_q <= '0;
+    end else begin
+      if (release_push)
+        release_write <= release_write + 1'b1;
+      if (take_release)
+        release_read <= release_read + 1'b1;
+      release_count_q <= release_count_q + (RELEASE_BITS+1)'(release_push)
+                       - (RELEASE_BITS+1)'(take_release);
+    end
+  end
+
+  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        release_armed[i] <= 1'b0;
+        release_ahead[i] <= '0;
+      end else if (release_push & (release_write == RELEASE_BITS'(i))) begin
+        release_armed[i] <= 1'b0;
+        release_ahead[i] <= ahead_in;
+      end else begin
+        if (link_down)
+          release_ahead[i] <= '0;
+        else if (queue_pop & (release_ahead[i] != '0))
+          release_ahead[i] <= release_ahead[i] - 1'b1;
+        if ((release_ahead[i] == '0) & ~pool_sending)
+          release_armed[i] <= 1'b1;
+      end
+    end
+  end
+
   // Any data packet of the context under an endpoint disable, to the bus domain. The
   // message port holds the context's lock meanwhile, so no new one is queued and the
   // report only falls.
@@ -1018,6 +1152,10 @@ module vhub_packet_engine
         else $error("packet engine: owed report pushed and popped together");
       assert (!(owed_push & owed_full))
         else $error("packet engine: owed report overflow");
+      assert (!(release_push & (release_count_q == (RELEASE_BITS+1)'(RELEASE_DEPTH))))
+        else $error("packet engine: release queue overflow");
+      assert (!(bus_step & release_valid & message_release & ack_release_valid))
+        else $error("packet engine: endpoint disable release lost");
     end
   end
 

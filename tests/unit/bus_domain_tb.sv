@@ -366,6 +366,12 @@ module bus_domain_tb;
     .bus_resp_descriptor(bus_resp_descriptor),
     .bus_resp_pages(bus_resp_pages),
     .bus_resp_alloc_ok(bus_resp_alloc_ok),
+    .drain_sending(drain_sending),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .release_page(release_page),
+    .release_count(release_count),
+    .release_loan(release_loan),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),
@@ -789,6 +795,24 @@ module bus_domain_tb;
 
   // Host model: acknowledges the oldest IN packet of one context per cycle
   logic host_acks = 1'b0;
+
+  // Packet engine model: a packet handed over by an endpoint disable is freed at once
+  logic       drain_sending = 1'b0;
+  logic       release_valid;
+  logic [7:0] release_index;
+  logic [6:0] release_page;
+  logic [2:0] release_count;
+  logic       release_loan;
+  int         releases = 0;
+
+  always @(posedge clk) begin
+    if (!reset && release_valid) begin
+      free_chain(release_page, int'(release_count));
+      if (release_loan)
+        loans_free++;
+      releases++;
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset && host_acks) begin
@@ -1261,6 +1285,32 @@ module bus_domain_tb;
       if ((free_page_count() != prior + 7) || (loans_free != loans_before + 1) || contexts[131].configured
           || (contexts[131].packet_count != 0)) begin
         $display("FAIL disable freed %0d pages and %0d loans", free_page_count() - prior, loans_free - loans_before);
+        errors++;
+      end
+    end
+
+    // Disabling an IN endpoint while a data packet of it is queued or being sent takes effect
+    // at once, and both packets go to the packet engine with the loan instead of being freed
+    begin
+      int prior;
+      int loans_before;
+      int handed;
+      ep_config(131, 1'b1, 1024, 28'h600, 1'b1);
+      queue_out_packet(131, 1024, 1'b0);
+      queue_out_packet(131, 700, 1'b1);
+      contexts[131].allot_used = 1'b1;
+      contexts[131].loan_used = 1'b1;
+      loans_free--;
+      prior = free_page_count();
+      loans_before = loans_free;
+      handed = releases;
+      drain_sending = 1'b1;
+      ep_config(131, 1'b0, 0, 28'h0, 1'b1);
+      drain_sending = 1'b0;
+      if ((free_page_count() != prior + 7) || (loans_free != loans_before + 1) || (releases != handed + 2)
+          || contexts[131].configured || (contexts[131].packet_count != 0)) begin
+        $display("FAIL disable with a data packet queued freed %0d pages and %0d loans, %0d handed over",
+                 free_page_count() - prior, loans_free - loans_before, releases - handed);
         errors++;
       end
     end

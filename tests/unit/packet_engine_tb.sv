@@ -56,6 +56,13 @@ module packet_engine_tb;
   logic         erdy_ready;
   logic         resp_valid;
   logic         resp_ready = 1'b1;
+  logic         pool_sending = 1'b0;
+  logic         bus_step = 1'b0;
+  logic         release_valid = 1'b0;
+  logic [7:0]   release_index = '0;
+  logic [6:0]   release_page = '0;
+  logic [2:0]   release_count = '0;
+  logic         release_loan = 1'b0;
   logic [63:0]  resp_word0;
   logic [63:0]  resp_word1;
   logic [1:0]   resp_source;
@@ -107,6 +114,14 @@ module packet_engine_tb;
     .erdy_ready(erdy_ready),
     .resp_valid(resp_valid),
     .resp_ready(resp_ready),
+    .pool_sending(pool_sending),
+    .bus_step(bus_step),
+    .drain_index(8'd0),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .release_page(release_page),
+    .release_count(release_count),
+    .release_loan(release_loan),
     .resp_word0(resp_word0),
     .resp_word1(resp_word1),
     .resp_source(resp_source),
@@ -2176,6 +2191,97 @@ module packet_engine_tb;
     end_test();
   endtask
 
+  // An ACK that frees a packet whose data packet is still queued takes effect at
+  // once. The packet keeps its pages and its loan until the data packet has been
+  // taken and the TX path has sent its payload.
+  task automatic model_p12();
+    packet_t first;
+    start_test("p12_in_ack_keeps_pages");
+    strict = 1'b0;
+    memory[IN1] = in_context(1024);
+    other(OTHER_IN_QUEUE, IN1, 3, 1024);
+    other(OTHER_IN_QUEUE, IN1, 3, 512);
+    settle();
+    first = slot_of(memory[IN1], memory[IN1].packet_head);
+    hold_tx(1'b1);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(40);
+    send(device_tp(0, 1, 1, TP_ACK, 1, 1, 0), 0);
+    cycles(40);
+    if (memory[IN1].seq != 5'd1 || memory[IN1].packet_count != 2'd1)
+      fail("ACK of a packet whose data packet is queued did not take effect");
+    send(device_tp(0, 1, 1, TP_ACK, 2, 0, 0), 0);
+    cycles(40);
+    if (memory[IN1].seq != 5'd2 || memory[IN1].packet_count != 2'd0)
+      fail("second ACK did not take effect while the TX path waits");
+    cycles(200);
+    if (pages_in_use() != 6 || loan_returns != 0)
+      fail($sformatf("%0d pages in use and %0d loan returns while the data packets are queued",
+                     pages_in_use(), loan_returns));
+    if (page_used[first.first_page] != 1'b1)
+      fail("pages of the first packet freed while its data packet is queued");
+    // the payload of the last data packet is still being sent
+    pool_sending <= 1'b1;
+    hold_tx(1'b0);
+    cycles(100);
+    if (pages_in_use() != 6 || loan_returns != 0)
+      fail($sformatf("%0d pages in use and %0d loan returns while a payload is being sent",
+                     pages_in_use(), loan_returns));
+    pool_sending <= 1'b0;
+    settle();
+    if (pages_in_use() != 0 || loan_returns != 1)
+      fail($sformatf("%0d pages in use and %0d loan returns after the data packets were sent",
+                     pages_in_use(), loan_returns));
+    expect_stream(IN1, "DP(0) DP(1)");
+    forget();
+    end_test();
+  endtask
+
+  // A packet that an endpoint disable drops while a data packet of it is queued is
+  // handed over and freed after that data packet
+  task automatic model_p13();
+    packet_t dropped;
+    context_t c;
+    start_test("p13_disable_hands_over");
+    strict = 1'b0;
+    memory[IN1] = in_context(1024);
+    other(OTHER_IN_QUEUE, IN1, 3, 700);
+    settle();
+    dropped = slot_of(memory[IN1], memory[IN1].packet_head);
+    hold_tx(1'b1);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(40);
+    c = memory[IN1];
+    c.packet0 = '0;
+    c.packet1 = '0;
+    c.packet_count = 2'd0;
+    c.configured = 1'b0;
+    c.allot_used = 1'b0;
+    other_write(IN1, c);
+    cycles(20);
+    @(negedge clk);
+    bus_step = 1'b1;
+    release_valid = 1'b1;
+    release_index = 8'(IN1);
+    release_page = dropped.first_page;
+    release_count = pages_for(dropped.length);
+    release_loan = 1'b0;
+    @(negedge clk);
+    bus_step = 1'b0;
+    release_valid = 1'b0;
+    cycles(200);
+    if (pages_in_use() != 3)
+      fail($sformatf("%0d pages in use while the data packet of the dropped packet is queued",
+                     pages_in_use()));
+    hold_tx(1'b0);
+    settle();
+    if (pages_in_use() != 0)
+      fail($sformatf("%0d pages in use after the data packet was sent", pages_in_use()));
+    expect_stream(IN1, "DP(0)");
+    forget();
+    end_test();
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -2213,6 +2319,8 @@ module packet_engine_tb;
       model_p9();
       model_p10();
       model_p11();
+      model_p12();
+      model_p13();
     end
     $display("tests: %0d passed, %0d failed", tests_passed, tests_failed);
     if (errors == 0 && tests_failed == 0 && tests_passed != 0)

@@ -35,9 +35,10 @@ repairs give:
   (specification, Resets), and the four-state check also runs on the synthesized netlist;
 * an endpoint disable inside an arriving OUT packet frees each of its pages once and answers
   STALL; a disable during a transfer leaves the fresh configuration alone, and its CONFIG_DONE
-  waits for the transfer's end; a disable waits for a data packet of the endpoint that is
-  queued or being sent;
-* an IN ACK waits while a data packet of the packet that it frees is queued or being sent;
+  waits for the transfer's end;
+* an IN ACK and an endpoint disable take effect when they arrive, and a packet that they free
+  while a data packet of it is queued or being sent keeps its pages and its loan until that
+  data packet has been sent;
 * no ERDY is lost in a link reset or held back by responses;
 * a bus reset keeps the contexts, the share counts, owed events and whole messages, and the
   recovery is a DOORBELL on each configured endpoint; a packet whose final write-back the
@@ -127,12 +128,7 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
   learns of a message cut by a bus reset, and the outcome of enable 0 on an unconfigured
   context. Each row gives the failing case and a fix.
-* An IN ACK whose packet has a data packet still queued or being sent, and an endpoint disable
-  of such a packet, wait for that data packet, which can wait as long as `link_tx_ready` holds
-  it. Behind the ACK every header waits, so `link_rx_ready` can then be held for longer than
-  the 88 link cycles derived for the receive hold, and behind the disable every message waits.
-  The disable's wait is per context, not per packet, so it can also wait for a data packet that
-  it does not free. The CONFIG_DONE of a disable that drops a transfer waits for that
+* The CONFIG_DONE of a disable that drops a transfer waits for that
   transfer's end, so a transfer whose AXI responses never come holds the message port until a
   bus reset.
 * The bench's model accepts an ERDY on an endpoint that owed one when it was disabled, a rule

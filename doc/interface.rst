@@ -588,8 +588,9 @@ Where requests meet
    * - an IN packet
      - a data packet of it, asked for earlier and still queued or being sent, and the host's
        ACK for it
-     - the ACK takes effect at once. The packet keeps its pages and its loan until that data
-       packet's last word has been sent, so every data packet carries its own packet's bytes
+     - the ACK takes effect at once. The packet keeps its pages and its allotment or loan
+       until that data packet's last word has been sent, so every data packet carries its own
+       packet's bytes. Meanwhile a new packet of the endpoint can only take a loan
    * - an OUT queue slot
      - two data packets for a free slot
      - the first on the link takes it, the second gets NRDY

@@ -458,9 +458,9 @@ An IN ACK is applied when its context arrives, also when the packet that it free
 be read by a data packet. Each DP entry carries its context index, and the match is a DP
 entry still queued, or the taken entry while ``pool_sending`` is 1, with the same index and a
 ``seq`` equal to the ACK's ``seq - 1``. It is registered, so it is ready when the context
-arrives. On a match the write-back carries no free and no loan return, and the packet (its
-first page, page count, loan flag and context index) goes to a 4-entry release queue a cycle
-later. Packets that an endpoint disable drops while ``drain_sending`` is 1 join the same
+arrives. On a match the write-back carries no free and no loan return and leaves the
+context's ``allot_used`` or ``loan_used`` set, and the packet (its first page, page count,
+loan flag and context index) goes to a 4-entry release queue a cycle later. Packets that an endpoint disable drops while ``drain_sending`` is 1 join the same
 queue from the message port (``release_valid``, ``release_index[7:0]``,
 ``release_page[6:0]``, ``release_count[2:0]``, ``release_loan``), sampled on ``bus_step``.
 
@@ -468,8 +468,10 @@ A packet in the release queue counts the entries that were in the response queue
 and waits until all of them have been taken and then until ``pool_sending`` is 0, so no data
 packet can still read its pages. A link reset empties the response queue and the TX path, so
 it ends every such wait. The oldest packet whose wait has ended takes the next slot of port
-P ahead of any header or update: a read-modify-write of its context that writes the context
-back unchanged and carries the free and the loan return. An assertion reports a packet that
+P ahead of any header or update: a read-modify-write of its context that carries the free
+and the loan return and clears the packet's ``allot_used`` or ``loan_used``, unless a packet
+in the context's queue now holds that flag (the endpoint was disabled and enabled again). The
+context is otherwise written back unchanged. An assertion reports a packet that
 finds the 4 entries full.
 
 ``drain_sending`` (to the message port) is 1 while a DP entry of context ``drain_index`` (the

@@ -580,6 +580,8 @@ module vhub_packet_engine
   logic [1:0] count_after;
   logic       defer_free;
   logic       ack_release;
+  logic       holds_loan;
+  logic       holds_allot;
 
   assign compute = (state == STATE_WAIT) & p_resp_valid;
   assign read = p_resp_context;
@@ -594,6 +596,10 @@ module vhub_packet_engine
   assign slot_packet = owed_now.slot ? read.packet1 : read.packet0;
   assign acknowledge = (header.seq_prev == read.seq) & (read.packet_count != 2'd0);
   assign count_after = read.packet_count - {1'b0, acknowledge};
+  assign holds_loan = ((read.packet_count != 2'd0) & head_packet.flag)
+                    | ((read.packet_count == 2'd2) & other_packet.flag);
+  assign holds_allot = ((read.packet_count != 2'd0) & ~head_packet.flag)
+                     | ((read.packet_count == 2'd2) & ~other_packet.flag);
 
   always_comb begin
     next = read;
@@ -615,11 +621,16 @@ module vhub_packet_engine
     tail_packet = '0;
     ack_release = 1'b0;
     if (op_release) begin
-      // Pages of a dropped packet: the context is written back unchanged
+      // Pages of a dropped packet. Its allotment or loan flag clears with them, unless a
+      // packet of the context now holds it (the endpoint was disabled and enabled again).
       next_free_valid = 1'b1;
       next_free_page = release_op.page;
       next_free_count = release_op.count;
       next_loan_return = release_op.loan;
+      if (release_op.loan)
+        next.loan_used = read.loan_used & holds_loan;
+      else
+        next.allot_used = read.allot_used & holds_allot;
     end else if (op_eop) begin
       // End of packet update
       if (owed_now.owe == OWE_POOL) begin
@@ -727,9 +738,9 @@ module vhub_packet_engine
               next_loan_return = head_packet.flag & ~defer_free;
               ack_release = defer_free;
               if (head_packet.flag)
-                next.loan_used = 1'b0;
+                next.loan_used = defer_free;
               else
-                next.allot_used = 1'b0;
+                next.allot_used = defer_free;
               if (read.packet_head)
                 next.packet1.complete = 1'b0;
               else
@@ -765,9 +776,9 @@ module vhub_packet_engine
   end
 
   // An IN ACK takes effect at once, but the packet that it frees keeps its pages
-  // and its loan while a data packet of it may still be queued or being sent,
-  // because the TX path reads the payload from the pool. The packet then waits
-  // in the release queue.
+  // and its allotment or loan while a data packet of it may still be queued or
+  // being sent, because the TX path reads the payload from the pool. The packet
+  // then waits in the release queue.
   assign defer_free = repeat_wait;
 
   // Write-back and free registers

@@ -2214,6 +2214,8 @@ module packet_engine_tb;
     cycles(40);
     if (memory[IN1].seq != 5'd2 || memory[IN1].packet_count != 2'd0)
       fail("second ACK did not take effect while the TX path waits");
+    if (!memory[IN1].allot_used || !memory[IN1].loan_used)
+      fail("allotment or loan of a packet whose data packet is queued given back");
     cycles(200);
     if (pages_in_use() != 6 || loan_returns != 0)
       fail($sformatf("%0d pages in use and %0d loan returns while the data packets are queued",
@@ -2232,6 +2234,8 @@ module packet_engine_tb;
     if (pages_in_use() != 0 || loan_returns != 1)
       fail($sformatf("%0d pages in use and %0d loan returns after the data packets were sent",
                      pages_in_use(), loan_returns));
+    if (memory[IN1].allot_used || memory[IN1].loan_used)
+      fail("allotment or loan still in use after the data packets were sent");
     expect_stream(IN1, "DP(0) DP(1)");
     forget();
     end_test();

@@ -128,6 +128,12 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
   learns of a message cut by a bus reset, and the outcome of enable 0 on an unconfigured
   context. Each row gives the failing case and a fix.
+* An endpoint disable returns the endpoint's allotment count at once, also while a packet of
+  the endpoint keeps its pages because its data packet is still queued or being sent (a packet
+  that the disable drops, or one that an ACK freed just before). With every share in use, an
+  IN endpoint enabled on that count can find the pool short at its transfer's start read and
+  wait there, and the context pipeline's bus side with it, until `link_tx_ready` lets the data
+  packet go.
 * The CONFIG_DONE of a disable that drops a transfer waits for that
   transfer's end, so a transfer whose AXI responses never come holds the message port until a
   bus reset.

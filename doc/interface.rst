@@ -481,7 +481,8 @@ two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpo
 packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
 that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
 their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
-packet that a transfer is writing to DRAM, which that transfer frees. Enable 0 waits for a
+packet that a transfer is writing to DRAM, which that transfer frees, or the bus reset when one
+ends the transfer. Enable 0 waits for a
 data packet of the endpoint that is already queued or being sent, which carries its packet's
 bytes, so its CONFIG_DONE can wait as long as ``link_tx_ready`` holds that data packet back.
 The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes after that
@@ -505,7 +506,9 @@ DRAM, and returns its loan. Its descriptor gets no COMPLETION.
 EP_CONFIG with enable 1 on an endpoint that is already enabled, or with a maximum packet of 0
 or above 1024, is refused. HALT on a context that is not configured is refused. A DOORBELL on
 a context that is not configured is ignored. A bus reset leaves the contexts and the OUT share
-and IN allotment counts as they were. After it firmware sends a DOORBELL with its current
+and IN allotment counts as they were. It returns the loans of the transfers that it ends and
+frees every page that they held and that no context lists, so every share can be used at once
+after it. After it firmware sends a DOORBELL with its current
 producer index on each configured endpoint, because the descriptor fetcher forgets the rings
 that it was to read (*Specification of vhub*, Resets). No EP_CONFIG is needed.
 

@@ -127,10 +127,16 @@ fetcher, the AXI manager and the message port's context requests. The fabric's s
 port and the mailbox must be held in reset whenever the bus domain is (see the integration
 notes), so no AXI beat or message crosses the reset.
 The core keeps running and sees the reset as ``bus_down``: it drops the context locks held by
-bus requesters, clears every busy bit, returns the loans and frees the pages of IN transfers
-that had not completed. An IN transfer whose final write-back the context pipeline took before
-``bus_down`` rose has completed, and its queued packet keeps its pages. The contexts keep their queued packets, ``S``, ring positions and
-prefetched descriptors, so the interrupted transfers run again after the reset. The message
+bus requesters, clears every busy bit and returns the loans. It also frees every page that a
+transfer it ends held and that no context lists. These are the pages allocated to an IN
+transfer that had not completed, which allocates again when it runs again, and the OUT packet
+of a transfer whose endpoint was disabled while it ran, because the disable took that packet
+out of the context and left it to the transfer. A transfer whose final write-back the context
+pipeline took before ``bus_down`` rose has ended by itself. Its IN packet is queued and keeps
+its pages, and the pages of its OUT packet are freed by that write-back. The contexts keep
+their queued packets, ``S``, ring positions and prefetched descriptors, so the interrupted
+transfers run again after the reset. An OUT packet that is still queued in its context is
+moved again by its new transfer and freed once, at that transfer's end. The message
 port's OUT share and IN allotment counts are cleared only by ``rst_core_n``, and each count
 changes on the edge that the context pipeline accepts the write-back of its EP_CONFIG, so the
 counts match the contexts through a bus reset. The descriptor fetcher's queue of doorbells and
@@ -199,6 +205,11 @@ The pool holds 128 pages of 256 bytes, in three shares that never borrow from ea
    * - IN shared region
      - 16
      - 4 loans of 4 pages; an IN endpoint whose allotment holds a packet may take one loan
+
+The shares add up to the pool, so all three can be in use at once, and this holds through
+every reset. A core reset empties the pool, a link reset frees the pages of the packet that it
+cuts, and a bus reset frees every page that a transfer it ends held and that no context lists
+(see Resets).
 
 The RX path never stalls the link for pages: an OUT packet is written only to a slot that was
 reserved, and a packet for an endpoint with no free slot is dropped with NRDY. From release

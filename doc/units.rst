@@ -568,11 +568,21 @@ On every write of a context the pipeline computes, from the written value:
   into a 256-entry deferred set instead, and the lowest deferred index is queued as soon as
   there is room, because the context may never be written again.
 
-With ``bus_down`` it drops the locks of the bus requesters, and frees the pages that it
-allocated for IN transfers that never wrote back (it keeps a record per engine). A final
-write-back clears its engine's record a cycle after the SRAM takes it, so it can arrive in the
-first ``bus_down`` cycle. The clean-up leaves out a record cleared in that cycle, because its
-packet is queued and keeps its pages.
+With ``bus_down`` it drops the locks of the bus requesters and frees every page that an ended
+transfer held and that no context lists. It keeps one record per engine, from the allocation
+or walk of the start read to the final write-back: the first page and page count of the IN
+pages that it allocated, or of the OUT packet that the walk found at the head of a queue, with
+that context's index. Every context write is registered and compared with the OUT records a cycle
+later, and an OUT record whose context is written without that packet at the head is marked as
+left to its engine. Only an endpoint disable does that while a transfer runs. ``bus_down``
+frees the chain of every IN record and of every marked OUT record, one page a cycle, and drops
+the other OUT records without a free, because their packets are still queued and the
+interrupted transfers move them again. The comparison also covers a write taken on the edge at
+which ``bus_down`` rises. A final write-back clears its engine's record a cycle after the SRAM
+takes it, so it can arrive in the first ``bus_down`` cycle. The clean-up leaves out a record
+cleared in that cycle, because its IN packet is queued and keeps its pages, or its OUT chain
+is in the free queue. An allocation or walk of an engine whose record is still being freed
+waits for that free.
 
 Allocator and pool ports used here: allocation port B (``alloc_b_*``, ``link_b_*``), the free
 port (``free_valid``, ``free_page[6:0]``, one page per cycle), and ``next_query_ctx`` /

@@ -1,8 +1,9 @@
 // Page work of the context pipeline. A bus read with alloc takes pages_for(length) pages for
 // its head descriptor through allocator port B and chains them, and a read with walk follows
 // the head packet's chain, both one page a cycle before the bus response goes out. Frees wait
-// in a queue and are walked to the free port, and each engine's allocation is recorded until
-// its final write so that bus_down can free what is left.
+// in a queue and are walked to the free port. Each engine's allocation, or the OUT packet that
+// it walked, is recorded until its final write so that bus_down can free the pages that no
+// context holds any more.
 module vhub_context_pages
   import vhub_pkg::*;
 #(
@@ -18,6 +19,7 @@ module vhub_context_pages
   input  logic        start_valid,
   input  logic        start_alloc,
   input  logic [3:0]  start_requester,
+  input  logic [7:0]  start_index,
   input  context_t    context_in,
   input  descriptor_t descriptor_in,
   output logic        reads_open,
@@ -32,6 +34,11 @@ module vhub_context_pages
   input  logic        final_valid,
   input  logic [3:0]  final_requester,
   output logic [3:0]  queue_count,
+
+  // Context writes
+  input  logic        write_valid,
+  input  logic [7:0]  write_index,
+  input  context_t    write_context,
 
   // Page allocator
   output logic        alloc_b_take,
@@ -59,6 +66,7 @@ module vhub_context_pages
   state_t      state;
   logic        mode_alloc;
   logic [3:0]  requester;
+  logic [7:0]  index;
   logic        engine;
   logic [2:0]  count;
   logic [2:0]  taken;
@@ -70,8 +78,13 @@ module vhub_context_pages
   logic [DMA_ENGINES-1:0]      record_valid;
   logic [DMA_ENGINES-1:0][6:0] record_page;
   logic [DMA_ENGINES-1:0][2:0] record_count;
+  logic [DMA_ENGINES-1:0]      record_out;
+  logic [DMA_ENGINES-1:0][7:0] record_index;
+  logic [DMA_ENGINES-1:0]      record_left;
+  logic [DMA_ENGINES-1:0]      left_now;
   logic [DMA_ENGINES-1:0]      scrub;
   logic                        scrub_wait;
+  logic                        walk_record;
 
   // Checks of the head descriptor and the head packet
   packet_t     head_packet;
@@ -88,6 +101,11 @@ module vhub_context_pages
                          && (context_in.desc_count != 2'd0);
   assign alloc_pages = pages_for(descriptor_in.length);
   assign walk_pages = (head_packet.length > 11'(MAX_PACKET)) ? 3'd4 : pages_for(head_packet.length);
+
+  // A walk of a queued packet that holds pages is recorded as the engine's OUT chain
+  assign walk_record = (state == CHECK) && !mode_alloc && engine && !scrub_wait && !bus_down
+                     && (context_in.packet_count != 2'd0) && head_packet.complete
+                     && (head_packet.length != 11'd0);
 
   assign engine = requester < 4'(DMA_ENGINES);
   assign scrub_wait = engine && scrub[requester[$clog2(DMA_ENGINES)-1:0]];
@@ -111,13 +129,13 @@ module vhub_context_pages
         CHECK: begin
           if (bus_down)
             state <= IDLE;
-          else if (mode_alloc && !scrub_wait && descriptor_good)
+          else if (scrub_wait)
+            state <= CHECK;
+          else if (mode_alloc && descriptor_good)
             state <= ALLOC;
-          else if (mode_alloc && !scrub_wait)
+          else if (mode_alloc || (walk_pages == 3'd1))
             state <= RESPOND;
-          else if (!mode_alloc && (walk_pages == 3'd1))
-            state <= RESPOND;
-          else if (!mode_alloc)
+          else
             state <= WALK;
         end
 
@@ -151,6 +169,7 @@ module vhub_context_pages
     if ((state == IDLE) && start_valid) begin
       mode_alloc <= start_alloc;
       requester <= start_requester;
+      index <= start_index;
     end
 
     if (state == CHECK) begin
@@ -275,9 +294,40 @@ module vhub_context_pages
     end
   end
 
+  // Context writes, registered before they are compared with the OUT records
+  logic       seen_valid;
+  logic [7:0] seen_index;
+  logic       seen_queued;
+  logic [6:0] seen_page;
+  packet_t    write_head;
+
+  assign write_head = write_context.packet_head ? write_context.packet1 : write_context.packet0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      seen_valid <= 1'b0;
+    else
+      seen_valid <= write_valid;
+    seen_index <= write_index;
+    seen_queued <= (write_context.packet_count != 2'd0) && write_head.complete;
+    seen_page <= write_head.first_page;
+  end
+
+  // An OUT chain is left to its engine once a write of the context no longer has it at the
+  // head. Only an endpoint disable does that while the engine runs, and its transfer will
+  // then not run again after a bus reset. Every other OUT record stays in its context and
+  // is dropped by bus_down without a free, because the interrupted transfer runs again.
+  always_comb begin
+    for (int e = 0; e < DMA_ENGINES; e++)
+      left_now[e] = record_left[e]
+                 || (seen_valid && (seen_index == record_index[e])
+                     && !(seen_queued && (seen_page == record_page[e])));
+  end
+
   // Records and their clean-up after a bus reset. A final write arrives here a cycle
   // after the SRAM took it, while its record still reads valid, so the scrub leaves out
-  // the record of a final write in that cycle: its packet is queued and keeps its pages.
+  // the record of a final write in that cycle: its packet is queued, or its chain is in
+  // the free queue.
   logic [DMA_ENGINES-1:0] final_engine;
 
   always_comb begin
@@ -291,17 +341,19 @@ module vhub_context_pages
       scrub <= '0;
     end else begin
       for (int e = 0; e < DMA_ENGINES; e++) begin
-        if (alloc_b_take && (requester == 4'(e)))
+        if ((alloc_b_take || walk_record) && (requester == 4'(e)))
           record_valid[e] <= 1'b1;
         else if (final_engine[e])
           record_valid[e] <= 1'b0;
         else if (chain_load && scrub_choice[e])
           record_valid[e] <= 1'b0;
+        else if (bus_down && record_out[e] && !left_now[e])
+          record_valid[e] <= 1'b0;
 
         if (chain_load && scrub_choice[e])
           scrub[e] <= 1'b0;
         else if (bus_down)
-          scrub[e] <= record_valid[e] && !final_engine[e];
+          scrub[e] <= record_valid[e] && !final_engine[e] && (!record_out[e] || left_now[e]);
       end
     end
   end
@@ -312,11 +364,29 @@ module vhub_context_pages
         if (taken == 3'd0)
           record_page[e] <= alloc_b_page;
         record_count[e] <= taken + 3'd1;
+        record_out[e] <= 1'b0;
       end
+
+      if (walk_record && (requester == 4'(e))) begin
+        record_page[e] <= head_packet.first_page;
+        record_count[e] <= walk_pages;
+        record_out[e] <= 1'b1;
+        record_index[e] <= index;
+      end
+
+      if ((alloc_b_take || walk_record) && (requester == 4'(e)))
+        record_left[e] <= 1'b0;
+      else if (record_valid[e])
+        record_left[e] <= left_now[e];
     end
   end
 
   // Checks
+  logic bus_down_held;
+
+  always_ff @(posedge clk)
+    bus_down_held <= bus_down;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (push_valid) begin
@@ -345,9 +415,12 @@ module vhub_context_pages
           assert ((next_page_ctx != chain_page) && (next_page_ctx != chain_first))
             else $error("context pages: chain from page %0d loops", chain_first);
       end
-      if ((state == CHECK) && mode_alloc && engine && !scrub_wait)
+      if ((state == CHECK) && engine && !scrub_wait && !bus_down)
         assert (!record_valid[requester[$clog2(DMA_ENGINES)-1:0]])
-          else $error("context pages: engine %0d allocates twice", requester);
+          else $error("context pages: engine %0d takes pages twice", requester);
+      if (bus_down_held && !bus_down)
+        assert ((record_valid == '0) && (scrub == '0))
+          else $error("context pages: bus reset ended before the engine records were freed");
     end
   end
 

@@ -663,6 +663,12 @@ module vhub_context_pipe
     final_requester <= pick_number;
   end
 
+  // Index of the read that starts an allocation or a walk
+  logic [7:0] loaded_index;
+
+  always_ff @(posedge clk)
+    loaded_index <= issued_index;
+
   // Page allocation, walks, frees and engine records
   vhub_context_pages #(
     .DMA_ENGINES(DMA_ENGINES),
@@ -675,6 +681,7 @@ module vhub_context_pipe
     .start_valid(side_start),
     .start_alloc(loaded_alloc),
     .start_requester(loaded_requester),
+    .start_index(loaded_index),
     .context_in(context_t'(bus_resp_context)),
     .descriptor_in(descriptor_t'(bus_resp_descriptor)),
     .reads_open(side_reads_open),
@@ -687,6 +694,9 @@ module vhub_context_pipe
     .final_valid(final_valid),
     .final_requester(final_requester),
     .queue_count(free_queue_count),
+    .write_valid(write_now),
+    .write_index(ctx_address),
+    .write_context(written),
     .alloc_b_take(alloc_b_take),
     .alloc_b_valid(alloc_b_valid),
     .alloc_b_page(alloc_b_page),

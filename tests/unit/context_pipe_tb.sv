@@ -1119,6 +1119,148 @@ module context_pipe_tb;
     bus_write_back(6, 110, response.value);
   endtask
 
+  // OUT packets held by engines through bus_down. A chain that a disable took out of its
+  // context is freed once by the clean-up, and one still queued in its context is left to
+  // the transfer that runs again, as is a chain whose final write meets bus_down.
+  function automatic context_t out_context(input int first_page, input int length);
+    context_t value;
+    value = make_context(1'b0, 1, 1);
+    value.packet0.first_page = 7'(first_page);
+    value.packet0.length = 11'(length);
+    return value;
+  endfunction
+
+  task automatic hold_chain(input int first_page, input int pages);
+    for (int i = 0; i < pages; i++) begin
+      if (!page_free[first_page + i])
+        fail($sformatf("out chain: page %0d is not free", first_page + i));
+      page_free[first_page + i] = 1'b0;
+      next_pointer[first_page + i] = 7'(first_page + i + 1);
+    end
+    pages_taken += pages;
+  endtask
+
+  function automatic int freed_count(input int from, input int first_page, input int pages);
+    freed_count = 0;
+    for (int i = from; i < freed_order.size(); i++)
+      if ((freed_order[i] >= first_page) && (freed_order[i] < first_page + pages))
+        freed_count++;
+  endfunction
+
+  task automatic test_bus_down_out();
+    context_t  value;
+    context_t  disabled;
+    response_t response;
+    int        freed_before;
+    int        taken_before;
+    $display("- bus_down with OUT packets held by engines");
+    taken_before = pages_taken;
+    freed_before = freed_order.size();
+    hold_chain(40, 3);
+    hold_chain(50, 2);
+    hold_chain(60, 4);
+    hold_chain(70, 2);
+    hold_chain(80, 4);
+    p_set(120, out_context(40, 700));
+    p_set(121, out_context(50, 400));
+    p_set(122, out_context(60, 1024));
+    p_set(123, out_context(70, 300));
+    p_set(124, out_context(80, 1000));
+    bus_tick();
+
+    // Engines 1 to 5 walk their packets and write the contexts back unchanged
+    for (int k = 1; k <= 5; k++) begin
+      bus_read(k, 119 + k, 1'b1, 1'b0, 1'b1, response);
+      bus_write_back(k, 119 + k, response.value);
+    end
+
+    // Disable of 120: its packet leaves the context and stays with engine 1
+    bus_read(MESSAGE, 120, 1'b0, 1'b0, 1'b0, response);
+    disabled = '0;
+    disabled.ring_base = response.value.ring_base;
+    bus_write_back(MESSAGE, 120, disabled);
+
+    // Disable of 122 read but not yet written when bus_down comes (from another slot,
+    // because a requester holds one lock at a time)
+    bus_read(9, 122, 1'b0, 1'b0, 1'b0, response);
+
+    // Disable of 124 written in the cycle before bus_down rises
+    bus_read(MESSAGE, 124, 1'b0, 1'b0, 1'b0, response);
+    bus_clear_fields(MESSAGE);
+    bus_req_valid[MESSAGE] <= 1'b1;
+    bus_req_write[MESSAGE] <= 1'b1;
+    bus_req_index[MESSAGE] <= 8'd124;
+    bus_req_context[MESSAGE] <= disabled;
+    while (!(dut.bus_issue && (dut.pick_number == 4'(MESSAGE))))
+      tick();
+    tick();
+    bus_down = 1'b1;
+    bus_req_valid <= '0;
+    bus_waiting = '0;
+    wait_core(60);
+    if (freed_count(freed_before, 40, 3) != 3)
+      fail("bus_down: chain of the disabled context 120 not freed");
+    if (freed_count(freed_before, 80, 4) != 4)
+      fail("bus_down: chain of context 124, disabled as bus_down rose, not freed");
+    if ((freed_count(freed_before, 50, 2) != 0) || (freed_count(freed_before, 60, 4) != 0)
+        || (freed_count(freed_before, 70, 2) != 0))
+      fail("bus_down: chain of a packet still in its context freed");
+    if (dut.u_pages.record_valid != '0)
+      fail("bus_down: an engine record is left");
+    bus_down = 1'b0;
+    wait_core(4);
+
+    // The disable of 122 starts again and frees its packet, which no engine holds now
+    bus_tick();
+    bus_read(MESSAGE, 122, 1'b0, 1'b0, 1'b0, response);
+    bus_write(MESSAGE, 122, disabled, 1'b1, 60, 4, 1'b0, 1'b0, 1'b0, 1'b0, '0);
+
+    // The transfer of 121 runs again and frees its chain at its final write
+    bus_read(2, 121, 1'b1, 1'b0, 1'b1, response);
+    if (response.pages[13:0] != {7'd51, 7'd50})
+      fail($sformatf("walk after bus_down: pages %h", response.pages));
+    bus_write_back(2, 121, response.value);
+    bus_read(2, 121, 1'b0, 1'b0, 1'b0, response);
+    value = response.value;
+    value.packet0.complete = 1'b0;
+    value.packet_count = 2'd0;
+    bus_write(2, 121, value, 1'b1, 50, 2, 1'b1, 1'b0, 1'b0, 1'b0, '0);
+    wait_core(20);
+    if ((freed_count(freed_before, 50, 2) != 2) || (freed_count(freed_before, 60, 4) != 4))
+      fail("after bus_down: chains of 121 and 122 not freed once");
+
+    // The transfer of 123 runs again, and its final write lands as the next bus_down rises
+    bus_read(4, 123, 1'b1, 1'b0, 1'b1, response);
+    bus_write_back(4, 123, response.value);
+    bus_read(4, 123, 1'b0, 1'b0, 1'b0, response);
+    value = response.value;
+    value.packet0.complete = 1'b0;
+    value.packet_count = 2'd0;
+    bus_clear_fields(4);
+    bus_req_valid[4] <= 1'b1;
+    bus_req_write[4] <= 1'b1;
+    bus_req_index[4] <= 8'd123;
+    bus_req_context[4] <= value;
+    bus_req_free[4] <= 1'b1;
+    bus_req_free_page[4] <= 7'd70;
+    bus_req_free_count[4] <= 3'd2;
+    bus_req_final[4] <= 1'b1;
+    while (!(dut.bus_issue && (dut.pick_number == 4'd4)))
+      tick();
+    tick();
+    bus_down = 1'b1;
+    bus_req_valid <= '0;
+    wait_core(60);
+    bus_down = 1'b0;
+    wait_core(4);
+    if (freed_count(freed_before, 70, 2) != 2)
+      fail("bus_down: chain of the final write on 123 not freed once");
+    if (pages_taken != taken_before)
+      fail($sformatf("bus_down: %0d OUT pages not returned", pages_taken - taken_before));
+    for (int index = 120; index <= 124; index++)
+      p_set(index, '0);
+  endtask
+
   // Engines run whole IN transfers (alloc, write-back, final with free) at once
   task automatic transfer(input int k, input int rounds);
     response_t response;
@@ -1292,6 +1434,8 @@ module context_pipe_tb;
       test_bus_down_alloc();
     if ((test == "all") || (test == "bus_down"))
       test_bus_down_response();
+    if ((test == "all") || (test == "bus_down"))
+      test_bus_down_out();
     if ((test == "all") || (test == "random"))
       test_random();
     if ((test == "all") || (test == "transfers"))

@@ -120,11 +120,9 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   domain sees an edge, and the handshakes then keep their power-up values up to the first
   divided edge after the release (design review, row D5; about 2^-33 of random states, not
   simulated).
-* Design review rows D2, D5, D6, D7, D8, D10 and D11 are open: a bus reset during a
-  transfer that an endpoint disable dropped loses that OUT packet's pages until a core reset;
-  a grant issued before an enable 0 and started after the enable 1 that follows it, and a
-  fetch issued after an enable 0 and answered after the enable 1, can reach the fresh
-  endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
+* Design review rows D5, D6, D7, D8, D10 and D11 are open: a grant issued before an
+  enable 0 and started after the enable 1 that follows it, and a fetch issued after an
+  enable 0 and answered after the enable 1, can reach the fresh endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
   learns of a message cut by a bus reset, and the outcome of enable 0 on an unconfigured
   context. Each row gives the failing case and a fix.
 * An IN ACK whose packet has a data packet still queued or being sent, and an endpoint disable

@@ -479,14 +479,13 @@ two packets of ``ceil(max / 256)`` pages from the 64-page OUT share, an IN endpo
 packet from the 48-page IN allotment share. Enable 0 returns them, drops the packets
 that are complete in the queue and frees their pages. It leaves two kinds of packet to end on
 their own: one still arriving, which is answered STALL at its end (Protocol rules), and an OUT
-packet that a transfer is writing to DRAM, which that transfer frees. A data packet of the
-endpoint that is already queued or being sent still carries its packet's bytes, because a
-dropped packet keeps its pages and its loan until the last word of such a data packet has
-been sent. The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes
+packet that a transfer is writing to DRAM, which that transfer frees, or the bus reset when one
+ends the transfer. A data packet of the endpoint that is already queued or being sent still
+carries its packet's bytes, because a dropped packet keeps its pages and its loan until the
+last word of such a data packet has been sent. The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes
 after that transfer's last AXI write response or read beat, and after its pages are freed.
-Messages behind it wait. Reconfiguring an endpoint that is enabled must first disable it. Enable 1
-gives a fresh endpoint: both OUT slots
-free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
+Messages behind it wait. Reconfiguring an endpoint that is enabled must first disable it.
+Enable 1 gives a fresh endpoint: both OUT slots free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted
 after the enable, whatever the old configuration still had in flight.
 
 Completion status: 0 done, 1 AXI SLVERR, 2 AXI DECERR, 3 bad descriptor, 4 packet longer
@@ -503,7 +502,9 @@ DRAM, and returns its loan. Its descriptor gets no COMPLETION.
 EP_CONFIG with enable 1 on an endpoint that is already enabled, or with a maximum packet of 0
 or above 1024, is refused. HALT on a context that is not configured is refused. A DOORBELL on
 a context that is not configured is ignored. A bus reset leaves the contexts and the OUT share
-and IN allotment counts as they were. After it firmware sends a DOORBELL with its current
+and IN allotment counts as they were. It returns the loans of the transfers that it ends and
+frees every page that they held and that no context lists, so every share can be used at once
+after it. After it firmware sends a DOORBELL with its current
 producer index on each configured endpoint, because the descriptor fetcher forgets the rings
 that it was to read (*Specification of vhub*, Resets). No EP_CONFIG is needed.
 

@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/vhub.toml
 THREADS ?= 8
 
-.PHONY: all model bench unit signoff own-checks ci ci-function ci-signoff early check xcheck xcheck-netlist handoff
+.PHONY: all model bench unit signoff own-checks ci ci-function ci-signoff early check xcheck xcheck-powerup xcheck-netlist handoff
 
 all: place
 
@@ -31,6 +31,19 @@ xcheck:
 	vvp -n build/xcheck/xcheck.vvp > build/xcheck/run.log 2>&1; tail -3 build/xcheck/run.log; \
 	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/run.log)" = "PASS"
 
+# The port handshakes through a core reset from power-up states that already read as a
+# core reset 32 edges old: state 1 as found in the link domain, state 2 with the bus
+# domain open as well
+xcheck-powerup:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/powerup.vvp $(RTL_FILES) sim/cells/*.v tests/xcheck/vhub_xcheck_powerup_tb.sv \
+	  > build/xcheck/powerup_build.log 2>&1 || (tail -20 build/xcheck/powerup_build.log; false)
+	@status=0; for state in 1 2; do \
+	  vvp -n build/xcheck/powerup.vvp +state=$$state > build/xcheck/powerup_$$state.log 2>&1; \
+	  grep -E "^(power-up|PASS|FAIL)" build/xcheck/powerup_$$state.log; \
+	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/powerup_$$state.log)" = "PASS" || status=1; \
+	done; exit $$status
+
 # The same check on the synthesized netlist, whose gates are not X-optimistic as RTL
 # branches are. NETLIST=... checks another netlist (for example build/vhub/final.v).
 NETLIST ?= build/vhub/1_synth.v
@@ -52,6 +65,7 @@ ci:
 
 ci-function: ci-signoff
 	$(MAKE) xcheck
+	$(MAKE) xcheck-powerup
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(CI_SIGNOFF_CORES) --only lock,design,bench,mutants,coverage

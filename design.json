@@ -82,7 +82,8 @@
       "+test=reset_bus",
       "+test=reset_core",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=corners"
+      "+test=corners",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

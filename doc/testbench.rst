@@ -243,11 +243,10 @@ Runs
        queued before the second data packet leaves, which must still carry packet 0's
        bytes. Then a data packet of packet 0 of context 3 waits behind ``link_tx_ready`` at
        0, with none and then six of its words sent, when EP_CONFIG enable 0 for context 3
-       arrives. IN packets on contexts 5, 35, 37 and 67 are posted behind it, the link opens
-       once they are queued, and the data packet must carry packet 0's bytes. Context 3 is
-       enabled again after each. When CONFIG_DONE has not come 64 bus cycles after the
-       message, the link opens at once instead, so a disable that waits for the data packet
-       still meets the CONFIG_DONE bound. Before the late dispositions, twenty OUT
+       arrives. IN packets on contexts 5, 35, 37 and 67 are posted behind it, and the link
+       stays closed until the CONFIG_DONE has come (within 400 bus cycles) and they are
+       queued (within 2,000). The data packet must then carry packet 0's bytes. Context 3 is
+       enabled again after each. Before the late dispositions, twenty OUT
        endpoints of 1 byte on devices 0 to 3 owe an ERDY, one slot of each is emptied
        while ``link_tx_ready`` is 0 for 2,000 link cycles, and the host sends PINGs to the
        twelve IN endpoints from 200 link cycles before the end of that hold for 1,500 link
@@ -395,6 +394,27 @@ Runs
        reset, after which every endpoint is disabled and an OUT endpoint is disabled twice
        with a zero-length and a 512-byte packet queued (each at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
+   * - ``+test=repairs``
+     - device 0 at address 5, IN endpoints 1 to 3 (contexts 3, 5, 7) of 1024 bytes with a
+       packet queued on each and OUT endpoints 4 to 7 of 64 bytes. With ``link_tx_ready`` at
+       1 the host sends ACK TPs (``seq`` 0, ``nump`` 1) to contexts 3, 5, 7 and 3 again, then,
+       as soon as the first data packet of context 3 is in, the ACK of packet 0 (``seq`` 1,
+       ``nump`` 0) and six PINGs to the OUT endpoints. ``link_rx_ready`` may be held for at
+       most 88 link cycles at a time, and every data packet must carry its own packet's
+       bytes. Then a data packet of context 3 waits behind ``link_tx_ready`` at 0 for 6,000
+       core cycles, and 400 core cycles after its request firmware sends EP_CONFIG enable 0
+       for context 3, a 64-byte IN descriptor on context 7 and eight DOORBELLs for it. Before
+       the link opens the messages must all be taken, the CONFIG_DONE must have come and the
+       transfer of context 7 must have completed. Last, devices 4 to 7 with eight OUT and
+       twelve IN endpoints of 1024 bytes, which fill the OUT and IN allotment shares. A
+       1024-byte OUT transfer on context 150 sends its W beats with the write response held,
+       EP_CONFIG enable 0 follows 100 core cycles later and ``rst_bus_n`` falls for 64 core
+       cycles 2,000 core cycles after that. After the DOORBELLs of the recovery, the
+       CONFIG_DONE and enable 1 for context 150, the host fills every OUT slot and firmware
+       posts two IN descriptors on each IN endpoint. Within 30,000 core cycles exactly 16 IN
+       packets must be queued, one on every IN endpoint (context 253 last) and four on loans,
+       and two OUT descriptors on context 150 posted then must both complete within the bound
+       of every descriptor (88,052 + 4,096 + 512 core cycles).
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
 600-byte packet on context 2 comes 31 core cycles after its header, the RX path's payload
@@ -414,6 +434,35 @@ eco-rtl`` followed by ``make -C tb run`` with ``RTL=`` set to the patched copy i
 ``build/eco/rtl/`` and in ``signoff run signoff/vhub_eco.toml --only lock,design,bench``.
 On release 1.2's RTL the case no longer fills the payload FIFO to its hold level (peak 5
 words), so the bench passes there without exercising the hold (see Running).
+
+Power-up handshakes
+-------------------
+
+``make xcheck-powerup`` runs a four-state simulation (Icarus) of the RTL from two power-up
+states that already read as a core reset 32 edges old, with ``rst_core_n``, ``rst_bus_n`` and
+``rst_link_n`` low from the first core edge for 64 core cycles. From 8 core cycles after that
+edge until the ports open after the context clear, ``link_rx_ready`` and ``link_tx_valid``,
+the AXI ``valid`` outputs, ``axi_bready``, ``axi_rready``, ``msg_in_ready`` and
+``msg_out_valid`` must be 0 (an unknown value fails), and ``link_rx_ready`` and
+``msg_in_ready`` must be 1 within 270 core cycles of the release. Every register that the
+table does not name starts unknown. The bus divider's step from unknown to 1 is a rising
+``clk_bus`` edge in the simulator, so the state is written again 1 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - registers written at power-up
+   * - 1
+     - both stages of the core reset synchronizer asserting, its quiesce and reset at 1, the 32
+       reset samples at 1, bus divider 1, link divider 0, the link port's ``link_rx_ready`` and
+       ``out_valid`` registers at 1, the link synchronizer's quiesce at 0, and the bus
+       synchronizer's quiesce and reset at 1, so that only the link side is open
+   * - 2
+     - as state 1, but with the divider hold and both hold edges at 1, the bus synchronizer's
+       quiesce at 0 and the AXI manager's AW valid register at 1
+
+The target prints a line and PASS or FAIL for each state and fails when either fails.
 
 Engine waits at the AXI manager
 -------------------------------
@@ -883,13 +932,16 @@ reset leaves the random-start run at about 10 us. The single bus resets of the r
 add about 73 us, most of it the 30 resets near a final write-back, the
 reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
 run 1 us.
+The repairs run, not counted in the 7 s, reaches 147 us of simulated time on release 1.2's
+RTL, where its last case waits out the descriptor bound, which takes 1.4 s with the default
+build and 12.3 s with ``OPT=-O0``.
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset
 starts: 100 seeds run, N failed``. With ``OPT=-O0`` it takes about 2 minutes.
 
 ``make -C tb disposition`` builds the bench again into ``build/tb_probe/`` with probes bound
-into the design and runs the twelve runs with ``+seed=1``, each going on past a failed design
+into the design and runs every run of ``make -C tb run`` with ``+seed=1``, each going on past a failed design
 assertion (``+verilator+error+limit+100``) so that the probes still report. The probes print
 the longest disposition latency of the packet engine (also for the headers that waited for an
 update of their own context) and the number later than 29 core cycles, the peak of the RX

@@ -1948,9 +1948,8 @@ module vhub_tb;
                          host.tx_words - words, sent[j]));
       end
 
-      // The disable may wait for the data packet. Without CONFIG_DONE 64 bus cycles after
-      // the message the link opens at once, so the CONFIG_DONE can still meet its bound.
-      // Otherwise the link opens once the IN packets posted behind the message are queued.
+      // The link stays closed until the CONFIG_DONE has come and the IN packets posted
+      // behind the message are queued
       void'(model.predict_ep_config(key, 0, int'(EP_BULK), 1024));
       m = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'(key), MSG_EP_CONFIG});
       m.words.push_back({36'h0, ring_base_of(key)});
@@ -1964,17 +1963,18 @@ module vhub_tb;
       limit = bus_now + 400;
       while (!m.delivered && bus_now < limit)
         @(posedge clk_bus_out);
-      limit = bus_now + 64;
-      while (m.delivered && model.config_expect.size() > 0 && bus_now < limit)
+      limit = bus_now + EVENT_BOUND;
+      while (model.config_expect.size() > 0 && bus_now < limit)
         @(posedge clk_bus_out);
-      if (m.delivered && model.config_expect.size() == 0) begin
-        limit = bus_now + 2000;
-        while (model.completions_seen < base + others.size() && bus_now < limit)
-          @(posedge clk_bus_out);
-      end
-      note($sformatf("disable with a data packet waiting: CONFIG_DONE %0s, %0d of %0d IN packets queued when the link opened",
-                     (model.config_expect.size() == 0) ? "seen" : "not seen", model.completions_seen - base,
-                     others.size()));
+      limit = bus_now + 2000;
+      while (model.completions_seen < base + others.size() && bus_now < limit)
+        @(posedge clk_bus_out);
+      if (!m.delivered || model.config_expect.size() > 0)
+        fail($sformatf("context %0d: no CONFIG_DONE for enable 0 while a data packet of the context waited behind link_tx_ready at 0 (%0d words sent), expected it without waiting on the link",
+                       key, sent[j]));
+      if (model.completions_seen < base + others.size())
+        fail($sformatf("context %0d: %0d of %0d IN packets posted behind enable 0 queued while a data packet of the context waited behind link_tx_ready at 0, expected all without waiting on the link",
+                       key, model.completions_seen - base, others.size()));
       host.tx_ready_percent = 100;
       limit = link_now + RESPONSE_BOUND;
       while (!ask.answered && link_now < limit)
@@ -3970,6 +3970,297 @@ module vhub_tb;
     fill_pool(out_keys, in_keys);
   endtask
 
+  // Receive holds at link_rx, counted in link cycles while a case watches them
+  localparam int RECEIVE_HOLD_BOUND = 88;
+  bit hold_watch = 0;
+  int hold_run = 0;
+  int hold_longest = 0;
+  longint hold_longest_end = 0;
+
+  always @(negedge clk_link_out)
+    if (hold_watch && !link_down_pins) begin
+      hold_run = (link_rx_ready === 1) ? 0 : hold_run + 1;
+      if (hold_run > hold_longest) begin
+        hold_longest = hold_run;
+        hold_longest_end = link_now;
+      end
+    end else
+      hold_run = 0;
+
+  // Device 0 at address 5 with IN endpoints 1 to 3 (contexts 3, 5 and 7) holding one
+  // 1024-byte packet each and OUT endpoints 4 to 7 of 64 bytes. Packet 0 of context 3 is
+  // asked for twice among the requests for contexts 5 and 7, and acknowledged as soon as
+  // its first data packet is in, followed by six PINGs. With link_tx_ready at 1 the
+  // receive hold must stay within the interface specification's bound.
+  task automatic ack_behind_repeated_request();
+    int in_keys[3] = '{3, 5, 7};
+    int out_keys[4] = '{8, 10, 12, 14};
+    request asks[$];
+    request pings[$];
+    request ack;
+    int base;
+    int open;
+    bit accepted;
+    longint limit;
+
+    connect_device(0, 7'd5);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+    foreach (out_keys[i])
+      enable_endpoint(out_keys[i], 64);
+    base = model.completions_seen;
+    foreach (in_keys[i])
+      post_many(in_keys[i], 1, 1024);
+    wait_completions(base + 3, 4000);
+    wait_link(16);
+
+    hold_longest = 0;
+    hold_watch = 1;
+    foreach (in_keys[i])
+      asks.push_back(ack_request(in_keys[i], 0, 1, 0));
+    asks.push_back(ack_request(3, 0, 1, 0));
+    foreach (asks[i])
+      host.send(asks[i]);
+    limit = link_now + RESPONSE_BOUND;
+    while (!asks[0].answered && link_now < limit)
+      @(posedge clk_link_out);
+    ack = ack_request(3, 1, 0, 0);
+    host.send(ack);
+    for (int i = 0; i < 6; i++) begin
+      pings.push_back(tp_request(out_keys[i % 4], REQ_PING, TP_PING, 0));
+      host.send(pings[i]);
+    end
+
+    limit = link_now + RESPONSE_BOUND;
+    open = 1;
+    while (open > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      open = ack.delivered ? 0 : 1;
+      foreach (asks[i])
+        if (!asks[i].answered)
+          open++;
+      foreach (pings[i])
+        if (!pings[i].answered)
+          open++;
+    end
+    wait_link(16);
+    hold_watch = 0;
+    if (hold_longest > RECEIVE_HOLD_BOUND)
+      fail($sformatf("link_rx_ready held at 0 for %0d link cycles (ending at link cycle %0d) with link_tx_ready at 1 while packet 0 of context 3 was asked for twice and then acknowledged, expected at most %0d",
+                     hold_longest, hold_longest_end, RECEIVE_HOLD_BOUND));
+    foreach (asks[i])
+      expect_answer(asks[i], 0, 1, $sformatf("IN request %0d of 4 (context %0d)", i + 1, asks[i].key));
+    foreach (pings[i])
+      expect_answer(pings[i], TP_PING_RESPONSE, 0, $sformatf("PING %0d of 6 behind the ACK (context %0d)", i + 1,
+                                                             pings[i].key));
+
+    foreach (in_keys[i])
+      configure(in_keys[i], 0, 1024, accepted);
+    foreach (out_keys[i])
+      configure(out_keys[i], 0, 64, accepted);
+  endtask
+
+  // A data packet of context 3 waits behind link_tx_ready at 0 for 6,000 core cycles.
+  // Enable 0 for context 3 comes 400 core cycles after its request, then a 64-byte IN
+  // descriptor and eight DOORBELLs for context 7. The messages must be taken and the
+  // transfer of context 7 must run before the link opens.
+  task automatic disable_behind_held_link();
+    message config_message;
+    message bells[$];
+    request ask;
+    int base;
+    int taken;
+    bit accepted;
+    longint hold_end;
+    longint limit;
+
+    enable_endpoint(3, 1024);
+    enable_endpoint(7, 1024);
+    base = model.completions_seen;
+    post_many(3, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_link(16);
+
+    host.tx_ready_percent = 0;
+    hold_end = core_now + 6000;
+    ask = ack_request(3, model.ep[3].seq, 1, 0);
+    host.send(ask);
+    wait_delivered(ask, "IN request on context 3");
+    repeat (400)
+      @(posedge clk_core);
+
+    void'(model.predict_ep_config(3, 0, int'(EP_BULK), 1024));
+    config_message = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'd3, MSG_EP_CONFIG});
+    config_message.words.push_back({36'h0, ring_base_of(3)});
+    config_message.expect_config = 1;
+    config_message.expect_index = 3;
+    config_message.expect_accepted = 1;
+    mailbox.send(config_message);
+    base = model.completions_seen;
+    void'(post(7, 64, REGION_BUFFER, 1, 0));
+    for (int i = 0; i < 8; i++) begin
+      bells.push_back(make_message({40'h0, 8'(model.ep[7].posted % 256), 8'd7, MSG_DOORBELL}));
+      mailbox.send(bells[i]);
+    end
+    while (core_now < hold_end)
+      @(posedge clk_core);
+
+    taken = 0;
+    foreach (bells[i])
+      if (bells[i].delivered)
+        taken++;
+    if (!config_message.delivered)
+      fail("context 3: EP_CONFIG enable 0 not taken at msg_in when link_tx_ready rose 6000 core cycles into its hold, expected it taken without waiting on the link");
+    else if (model.config_expect.size() > 0)
+      fail("context 3: no CONFIG_DONE for the enable 0 when link_tx_ready rose 6000 core cycles into its hold, expected it without waiting on the link");
+    if (taken != bells.size())
+      fail($sformatf("context 7: %0d of 8 DOORBELLs taken at msg_in when link_tx_ready rose, expected all 8 without waiting on the link",
+                     taken));
+    if (model.completions_seen == base)
+      fail("context 7: the 64-byte IN transfer had not completed on AXI when link_tx_ready rose, expected it to run while the data packet of context 3 waited");
+    host.tx_ready_percent = 100;
+
+    limit = link_now + RESPONSE_BOUND;
+    while (!ask.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(ask, 0, 1, "IN request of context 3 whose data packet waited through the enable 0");
+    wait_config_done();
+    wait_completions(base + 1, 4000);
+    configure(7, 0, 1024, accepted);
+  endtask
+
+  // Devices 4 to 7 with every share configured: eight OUT endpoints of 1024 bytes
+  // (context 150 among them) and twelve IN endpoints of 1024 bytes, the last context 253.
+  // An OUT transfer on context 150 has sent its W beats and waits for its write response
+  // when enable 0 comes, and a bus reset follows 2,000 core cycles later. After the
+  // recovery every share must be usable at once.
+  localparam int SHARE_FILL_CYCLES = 30000;
+
+  task automatic pages_after_disable_and_bus_reset();
+    int out_keys[8] = '{148, 150, 180, 182, 212, 214, 244, 246};
+    int in_keys[$];
+    message config_message;
+    request r;
+    int base;
+    int beats;
+    int errors_before;
+    int in_done;
+    longint limit;
+
+    errors_before = errors;
+    for (int d = 4; d < 8; d++) begin
+      connect_device(d, 7'(20 + d));
+      for (int number = 12; number < 15; number++)
+        in_keys.push_back(32 * d + 2 * number + 1);
+    end
+    foreach (out_keys[i])
+      enable_endpoint(out_keys[i], 1024);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+
+    r = out_request(150, model.ep[150].seq, 1024, host_serial[150], 0, 1);
+    host_serial[150]++;
+    transact(r, 2);
+    expect_answer(r, TP_ACK, 0, "OUT packet of context 150 before its disable");
+
+    // The fabric holds the write response
+    memory.write_extra_latency = 1000000;
+    post_many(150, 1, 1024);
+    beats = 0;
+    limit = bus_now + 4000;
+    while (beats < 64 && bus_now < limit) begin
+      @(negedge clk_bus_out);
+      if (axi_wvalid === 1 && axi_wready === 1)
+        beats++;
+    end
+    if (beats < 64)
+      fail($sformatf("bench: %0d of 64 W beats of context 150 before its disable", beats));
+    repeat (100)
+      @(posedge clk_core);
+
+    // Its CONFIG_DONE waits for the transfer, which only the bus reset ends. The bench
+    // lifts the event bound for it, and expects it again after the reset because the
+    // model drops owed CONFIG_DONEs in a bus reset.
+    void'(model.predict_ep_config(150, 0, int'(EP_BULK), 1024));
+    config_message = make_message({34'h0, 11'd1024, EP_BULK, 1'b0, 8'd150, MSG_EP_CONFIG});
+    config_message.words.push_back({36'h0, ring_base_of(150)});
+    config_message.expect_config = 1;
+    config_message.expect_index = 150;
+    config_message.expect_accepted = 1;
+    mailbox.send(config_message);
+    limit = bus_now + 400;
+    while (!config_message.delivered && bus_now < limit)
+      @(posedge clk_bus_out);
+    if (!config_message.delivered)
+      fail("context 150: EP_CONFIG enable 0 not taken at msg_in within 400 bus cycles");
+    foreach (model.config_due[i])
+      model.config_due[i] = bus_now + 1000000;
+    repeat (2000)
+      @(posedge clk_core);
+    memory.write_extra_latency = 0;
+    apply_reset(0, 1, 0, 64.0 * period_ns, 0);
+    forget_bursts(150);
+    if (config_message.delivered)
+      model.expect_config_done(MSG_EP_CONFIG, 150, 1);
+    wait_bus(8);
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured)
+        doorbell(k);
+    wait_config_done();
+    enable_endpoint(150, 1024);
+
+    foreach (out_keys[i])
+      for (int n = 0; n < 2; n++) begin
+        r = out_request(out_keys[i], model.ep[out_keys[i]].seq, 1024, host_serial[out_keys[i]], 0, 1);
+        host_serial[out_keys[i]]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, $sformatf("OUT packet %0d of context %0d after the bus reset", n + 1, out_keys[i]));
+      end
+
+    // Twelve allotment packets and four on loans take every IN page
+    base = model.completions_seen;
+    foreach (in_keys[i])
+      post_many(in_keys[i], 2, 1024);
+    limit = core_now + SHARE_FILL_CYCLES;
+    while (core_now < limit)
+      @(posedge clk_core);
+    in_done = model.completions_seen - base;
+    foreach (in_keys[i])
+      if (model.ep[in_keys[i]].completed == 0)
+        fail($sformatf("IN context %0d: no allotment packet %0d core cycles after its descriptors were posted, %0d IN packets queued, expected 16 (12 allotments and 4 loans)",
+                       in_keys[i], SHARE_FILL_CYCLES, in_done));
+    if (in_done != 16)
+      fail($sformatf("%0d IN packets queued with every allotment and loan free, expected 16", in_done));
+
+    // Context 150 drains its two packets, each within the descriptor bound
+    base = model.ep[150].completed;
+    post_many(150, 2, 1024);
+    limit = core_now + ARBITER_BOUND + FETCH_ALLOWANCE + TRANSFER_ALLOWANCE;
+    while (model.ep[150].completed < base + 2 && core_now < limit)
+      @(posedge clk_core);
+    if (model.ep[150].completed < base + 2)
+      fail($sformatf("context 150: %0d of 2 OUT descriptors completed %0d core cycles after they were posted, expected both within the bound",
+                     model.ep[150].completed - base, ARBITER_BOUND + FETCH_ALLOWANCE + TRANSFER_ALLOWANCE));
+
+    // The other packets and descriptors go through, unless the pool was already stuck
+    if (errors == errors_before) begin
+      drain_in_all(in_keys, 12000);
+      for (int i = 0; i < 8; i++)
+        if (out_keys[i] != 150)
+          post_many(out_keys[i], 2, 1024);
+      wait_out_drained(8000);
+    end
+  endtask
+
+  // Cases of the receive hold, the messages behind a held link and the pool after a
+  // disable and a bus reset
+  task automatic run_repairs();
+    start(0);
+    ack_behind_repeated_request();
+    disable_behind_held_link();
+    pages_after_disable_and_bus_reset();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -4012,6 +4303,7 @@ module vhub_tb;
         run_resets(1, 1, 1);
       end
       "corners": run_corners();
+      "repairs": run_repairs();
       default: begin
         model = new();
         fail($sformatf("unknown test %s", test_name));

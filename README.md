@@ -230,7 +230,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks and the four-state reset check on the RTL, beside the flow through placement with its tool checks, `signoff run --early` on the placed database, the floorplan and scan check and the four-state check on the synthesized netlist |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks and the four-state reset and power-up checks on the RTL, beside the flow through placement with its tool checks, `signoff run --early` on the placed database, the floorplan and scan check and the four-state check on the synthesized netlist |
 | `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This builds release 1.2 |
 | `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n`, `rst_bus_n` and `rst_link_n` alone and together at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
@@ -240,6 +240,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | `make -C tests/swap_guard ODB=...` | runs the Vt swap stage on a routed database with one cell on the worst hold path forced faster, and passes only if the stage's hold check stops it |
 | `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |
+| `make xcheck-powerup` | four-state simulation from two power-up states that already read as a core reset in progress (`tests/xcheck/`): every link, AXI and message handshake closed from 8 core cycles into the reset until its port opens (*Testbench of vhub*, Power-up handshakes) |
 | `make xcheck-netlist` | the same check on the synthesized netlist (`build/vhub/1_synth.v`, or `NETLIST=...`), with the kit's cells modelled from their Liberty functions at run time, where an unknown register is not hidden by X-optimistic RTL branches; release 1.1's netlist fails it |
 | `make -C tb reset-starts SEEDS=N` | the random-start run (`+test=reset_all`) from the power-up state of seeds 1 to N; fails if any seed fails |
 | `make place` | synthesis through placement, each stage rerun only when its inputs' content changed |

@@ -36,11 +36,11 @@ xcheck:
 # domain open as well
 xcheck-powerup:
 	mkdir -p build/xcheck
-	iverilog -g2012 -o build/xcheck/powerup.vvp $(RTL_FILES) sim/cells/*.v tests/xcheck/vhub_xcheck_powerup_tb.sv \
+	iverilog -g2012 -o build/xcheck/powerup.vvp $(RTL_FILES) sim/cells/*.v tb/vhub_tb_close_probe.sv tests/xcheck/vhub_xcheck_powerup_tb.sv \
 	  > build/xcheck/powerup_build.log 2>&1 || (tail -20 build/xcheck/powerup_build.log; false)
 	@status=0; for state in 1 2; do \
 	  vvp -n build/xcheck/powerup.vvp +state=$$state > build/xcheck/powerup_$$state.log 2>&1; \
-	  grep -E "^(power-up|PASS|FAIL)" build/xcheck/powerup_$$state.log; \
+	  grep -E "^(power-up|close probe|PASS|FAIL)" build/xcheck/powerup_$$state.log; \
 	  test "$$(grep -E '^(PASS|FAIL)' build/xcheck/powerup_$$state.log)" = "PASS" || status=1; \
 	done; exit $$status
 

@@ -110,6 +110,18 @@ module vhub_xcheck_powerup_tb;
     .msg_out_ready(1'b1)
   );
 
+  // The close timing that the constraints assume (Icarus has no bind)
+  vhub_tb_close_probe u_close_probe (
+    .clk_core  (dut.core_clk),
+    .clk_bus   (dut.clk_bus),
+    .clk_link  (dut.clk_link),
+    .bus_close (dut.bus_close),
+    .link_close(dut.link_close),
+    .bus_open  (dut.bus_awvalid | dut.bus_wvalid | dut.bus_bready | dut.bus_arvalid | dut.bus_rready |
+                dut.bus_msg_in_ready | dut.bus_msg_out_valid),
+    .link_open (dut.link_ready | (dut.u_link_port.out_valid & ~dut.link_quiesce))
+  );
+
   always #0.5 clk_core = ~clk_core;
   always #5.0 scan_clk = ~scan_clk;
 
@@ -128,7 +140,7 @@ module vhub_xcheck_powerup_tb;
     dut.u_clocks.reset_samples = '1;
     dut.u_clocks.bus_divider = 1'b1;
     dut.u_clocks.link_divider = 1'b0;
-    dut.u_link_port.link_rx_ready = 1'b1;
+    dut.u_link_port.rx_ready = 1'b1;
     dut.u_link_port.out_valid = 1'b1;
     dut.u_clocks.u_link_sync.quiesce = 1'b0;
     if (state == 1) begin
@@ -204,6 +216,7 @@ module vhub_xcheck_powerup_tb;
     end
     $display("power-up state %0d: %0d link and %0d bus samples not closed, ports open %0d and %0d core cycles after the release",
              state, link_reported, bus_reported, link_open_cycle - release_cycle, bus_open_cycle - release_cycle);
+    errors += u_close_probe.too_soon;
     if (errors == 0)
       $display("PASS");
     else

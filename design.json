@@ -82,8 +82,7 @@
       "+test=reset_bus",
       "+test=reset_core",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=corners",
-      "+test=repairs"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

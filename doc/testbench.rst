@@ -394,8 +394,8 @@ Runs
        reset, after which every endpoint is disabled and an OUT endpoint is disabled twice
        with a zero-length and a 512-byte packet queued (each at the head once), and the shares and the pool are filled exactly, so that a lost or
        twice-freed page or loan shows.
-   * - ``+test=repairs``
-     - device 0 at address 5, IN endpoints 1 to 3 (contexts 3, 5, 7) of 1024 bytes with a
+   * - ``+test=review``, second part
+     - after a core reset, device 0 at address 5, IN endpoints 1 to 3 (contexts 3, 5, 7) of 1024 bytes with a
        packet queued on each and OUT endpoints 4 to 7 of 64 bytes. With ``link_tx_ready`` at
        1 the host sends ACK TPs (``seq`` 0, ``nump`` 1) to contexts 3, 5, 7 and 3 again, then,
        as soon as the first data packet of context 3 is in, the ACK of packet 0 (``seq`` 1,
@@ -932,9 +932,8 @@ reset leaves the random-start run at about 10 us. The single bus resets of the r
 add about 73 us, most of it the 30 resets near a final write-back, the
 reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
 run 1 us.
-The repairs run, not counted in the 7 s, reaches 147 us of simulated time on release 1.2's
-RTL, where its last case waits out the descriptor bound, which takes 1.4 s with the default
-build and 12.3 s with ``OPT=-O0``.
+With its second part the review run reaches 233 us of simulated time on release 1.3's RTL
+(20 s with ``OPT=-O0``).
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

@@ -7,7 +7,7 @@ RTL ?= $(filter-out $(ROOT)/rtl/vhub_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 CELLS ?= $(wildcard $(ROOT)/sim/cells/*.v)
 BENCH := $(ROOT)/tb/vhub_ref_pkg.sv $(ROOT)/tb/vhub_tb_link.sv $(ROOT)/tb/vhub_tb_axi_mem.sv \
          $(ROOT)/tb/vhub_tb_mailbox.sv $(ROOT)/tb/vhub_tb.sv
-TESTS := workload latency errors review hub arbiter pool reset_link reset_bus reset_core reset_all corners repairs
+TESTS := workload latency errors review hub arbiter pool reset_link reset_bus reset_core reset_all corners
 PERIOD ?= 1
 OPT ?= -O2
 

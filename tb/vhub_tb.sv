@@ -4275,7 +4275,10 @@ module vhub_tb;
       "workload": run_workload();
       "latency": run_latency();
       "errors": run_errors();
-      "review": run_review();
+      "review": begin
+        run_review();
+        run_repairs();
+      end
       "hub": run_hub();
       "arbiter": run_arbiter();
       "pool": run_pool();
@@ -4303,7 +4306,6 @@ module vhub_tb;
         run_resets(1, 1, 1);
       end
       "corners": run_corners();
-      "repairs": run_repairs();
       default: begin
         model = new();
         fail($sformatf("unknown test %s", test_name));

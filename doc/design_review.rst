@@ -9,8 +9,7 @@ it. Rows S1 and S2 come from a second reading of the plan, row E1 from a review 
 release 1.2's repairs (the bus reset that keeps the contexts, endpoint disables against
 arriving packets and running transfers, the IN ACK that waits for its data packet, and the
 power-up reset), again by a reviewer who saw only the requirements and the documents. Rows
-marked open were found after the RTL of release 1.2's layout was frozen and are not repaired
-in it.
+marked open are not repaired in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +196,25 @@ in it.
        ``rst_bus_n`` falls before the transfer's final write. The clean-up frees only IN
        allocations, the context no longer lists the packet, and its pages are lost until a
        core reset.
-     - serious (open)
-     - Let the per-engine record also hold the OUT chain of a dropped transfer and free it
-       at ``bus_down``.
-     - none yet
+     - serious
+     - The per-engine record also holds the OUT chain that a transfer's start walk finds at
+       the head of its queue. A context write that no longer lists that packet marks the
+       record, and ``bus_down`` frees a marked chain, while an unmarked one is left to the
+       transfer that runs again.
+     - context pipeline unit bench (disable before, on and after the ``bus_down`` edge,
+       packet still queued, final write on the edge); bench run ``test=review``, second part
+       (pages after a disable and a bus reset, every share in use)
    * - D3
      - An IN data packet waits behind ``link_tx_ready`` or is being sent when EP_CONFIG with
        enable 0 frees its packet. The pages go to a new IN transfer, which writes them while
        the TX path still reads them, and the host takes mixed bytes with a good CRC.
      - serious
-     - Enable 0 waits while a data packet of the endpoint is queued or being sent, as the
-       IN ACK does.
+     - Enable 0 and the IN ACK take effect when they arrive. A packet that they free while a
+       data packet of it is queued or being sent goes to a release queue in the packet
+       engine, which gives its pages and its loan back once that data packet has been sent.
      - bench run ``test=review``, data packet held behind ``link_tx_ready`` at an endpoint
-       disable
+       disable, and its second part (ACK behind a repeated request, enable 0 and DOORBELLs
+       behind a held link); packet engine and bus unit benches
    * - D4
      - A dropped OUT transfer keeps writing DRAM after the CONFIG_DONE of its enable 0, and
        no event tells firmware when the old buffer is free again.
@@ -223,11 +228,12 @@ in it.
        at 1 sets the hold on edge 0, so no divided edge comes during the reset and the bus
        and link handshakes keep their power-up values up to the first divided edge after
        the release.
-     - moderate (open)
-     - Close the divided domains' handshakes without a divided edge, or require the
-       neighbors to stay in reset until the ports open. The specification states the case.
-     - bench run ``test=reset_all`` and ``make -C tb reset-starts`` cover random states, which
-       reach this one with a probability of about 2^-33
+     - moderate
+     - The clock unit's close registers force the bus and link handshake outputs to 0 from
+       every core edge that clears the dividers until the domain's own quiesce holds them.
+     - ``make xcheck-powerup``, four-state from this state and from one that opens the bus
+       side, with the close probe; bench run ``test=reset_all`` and ``make -C tb
+       reset-starts`` for random states
    * - D6
      - A grant issued before an enable 0 whose start read is served after the following
        enable 1 reads the fresh context. ``transfer_dropped`` is pulsed only for transfers

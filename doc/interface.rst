@@ -482,7 +482,9 @@ their own: one still arriving, which is answered STALL at its end (Protocol rule
 packet that a transfer is writing to DRAM, which that transfer frees, or the bus reset when one
 ends the transfer. A data packet of the endpoint that is already queued or being sent still
 carries its packet's bytes, because a dropped packet keeps its pages and its loan until the
-last word of such a data packet has been sent. The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes
+last word of such a data packet has been sent. The endpoint's IN allotment returns to the
+share only when those pages are freed, also for a packet that an ACK freed before the
+disable, so an enable 1 that needs that room is refused until then. The CONFIG_DONE of an enable 0 that finds a transfer of the endpoint running comes
 after that transfer's last AXI write response or read beat, and after its pages are freed.
 Messages behind it wait. Reconfiguring an endpoint that is enabled must first disable it.
 Enable 1 gives a fresh endpoint: both OUT slots free, ``S = 0``, an empty queue and its ring at index 0. It transfers only descriptors posted

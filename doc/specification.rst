@@ -222,8 +222,10 @@ context is ready for DMA only when its allotment is free or a loan may be taken 
 the loan is taken in the grant cycle. No engine ever waits for pages after its grant.
 An IN packet that an ACK or an endpoint disable frees while a data packet of it is queued or
 being sent keeps its pages and its loan until the last word of that data packet has been sent,
-because the TX path reads the payload from the pool. After an ACK its allotment stays in use
-as long. The ACK and the disable take effect at once.
+because the TX path reads the payload from the pool. Its allotment stays in use as long. After
+an ACK the endpoint can meanwhile take only a loan, and after a disable the IN allotment count
+keeps the endpoint's pages, so an enable 1 that needs them is refused. The ACK and the disable
+take effect at once.
 
 Arbiter bound
 -------------

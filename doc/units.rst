@@ -477,17 +477,28 @@ arrives. On a match the write-back carries no free and no loan return and leaves
 context's ``allot_used`` or ``loan_used`` set, and the packet (its first page, page count,
 loan flag and context index) goes to a 4-entry release queue a cycle later. Packets that an endpoint disable drops while ``drain_sending`` is 1 join the same
 queue from the message port (``release_valid``, ``release_index[7:0]``,
-``release_page[6:0]``, ``release_count[2:0]``, ``release_loan``), sampled on ``bus_step``.
+``release_page[6:0]``, ``release_count[2:0]``, ``release_loan``, ``release_allot[2:0]``),
+sampled on ``bus_step``. Such an entry may also carry no pages and only the allotment count
+that the disable kept (``release_allot``), and it then queues behind the ACK's packet that
+holds the allotment.
 
 A packet in the release queue counts the entries that were in the response queue when it came
 and waits until all of them have been taken and then until ``pool_sending`` is 0, so no data
 packet can still read its pages. A link reset empties the response queue and the TX path, so
 it ends every such wait. The oldest packet whose wait has ended takes the next slot of port
 P ahead of any header or update: a read-modify-write of its context that carries the free
-and the loan return and clears the packet's ``allot_used`` or ``loan_used``, unless a packet
-in the context's queue now holds that flag (the endpoint was disabled and enabled again). The
-context is otherwise written back unchanged. An assertion reports a packet that
-finds the 4 entries full.
+and the loan return and clears the packet's ``allot_used`` or ``loan_used``. It leaves both
+flags alone when the endpoint was disabled after the packet entered the queue, because the
+disable cleared them and they may now belong to a new setting. Every entry from the message
+port is marked so, and its arrival marks every queued entry of the same context. An unmarked
+entry also leaves a flag that a packet in the context's queue holds. The context is otherwise
+written back unchanged. An assertion reports a packet that finds the 4 entries full.
+
+The write-back of an entry with a ``release_allot`` count loads that count into
+``allot_return[2:0]`` (to the message port) on the next ``bus_step``. It is 0 in every other
+bus cycle, so the bus domain takes each count once. Releases are at least three core cycles
+apart, and an assertion reports a count that would overwrite one still waiting for its
+``bus_step``.
 
 ``drain_sending`` (to the message port) is 1 while a DP entry of context ``drain_index`` (the
 message port's ``ctx_req_index``) is queued, or the taken entry of that index while
@@ -778,7 +789,15 @@ engine's ``drain_sending`` reports a DP of the context queued or being sent leav
 at once, but the write-back carries neither its free nor its loan return. The port hands the
 packet to the packet engine's release queue instead, with ``release_valid`` for one bus cycle
 after the write-back is accepted (also on the first edge of a bus reset, whose write-back is
-then kept), because the TX path reads that payload from the pool as it sends it. The last write pulses the
+then kept), because the TX path reads that payload from the pool as it sends it.
+
+The last pass of an IN disable keeps the endpoint's allotment count in ``in_used`` when
+``allot_used`` is set and the allotment packet was not freed by this disable, which means that
+its pages wait in the release queue (handed over by this disable or an earlier pass of it, or
+queued there by an IN ACK). Its ``release_valid`` then carries the count in
+``release_allot[2:0]``, with no pages when the last pass hands over no packet, and
+``in_used`` falls by each ``allot_return`` on the bus edge that takes it. An enable 1 that
+needs the room meanwhile is refused. The last write pulses the
 ``transfer_dropped`` of every engine found and ``disable_valid`` to the fetcher. Each pulse
 sets a bit of ``dropped_running``, which clears when that engine's ``transfer_running`` is 0,
 and the port stays in its event state, taking no message, until every bit is clear. That wait
@@ -790,9 +809,10 @@ frees its pages, answers STALL and clears the flag.
 
 The counts (``out_used``, ``in_used``) are reset by ``block_reset`` alone (the core reset and
 the context clear after it). An EP_CONFIG stages its new count with the context it writes, and
-the count is taken on the edge at which ``ctx_req_ready`` accepts that write, also when it is
-the first edge of a bus reset. A message whose write-back was not accepted leaves the counts
-unchanged.
+the count change is taken on the edge at which ``ctx_req_ready`` accepts that write, also when
+it is the first edge of a bus reset. ``allot_return`` is taken on every edge, during a bus reset
+too, and adds to a change taken on the same edge. A message whose write-back was not accepted
+leaves the counts unchanged.
 
 The rest of the port is reset by ``block_reset`` alone too: the input register and FIFO, the
 parser, the own event slot, the hub event slot, the event merge and FIFO, and the ``msg_out``

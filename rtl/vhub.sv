@@ -297,6 +297,8 @@ module vhub
   logic [6:0]   release_page;
   logic [2:0]   release_count;
   logic         release_loan;
+  logic [2:0]   release_allot;
+  logic [2:0]   allot_return;
 
   vhub_packet_engine u_packet_engine (
     .clk(core_clk),
@@ -357,7 +359,9 @@ module vhub
     .release_index(release_index),
     .release_page(release_page),
     .release_count(release_count),
-    .release_loan(release_loan)
+    .release_loan(release_loan),
+    .release_allot(release_allot),
+    .allot_return(allot_return)
   );
 
   logic         cfg_valid;
@@ -952,6 +956,8 @@ module vhub
     .release_page(release_page),
     .release_count(release_count),
     .release_loan(release_loan),
+    .release_allot(release_allot),
+    .allot_return(allot_return),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),

@@ -61,6 +61,8 @@ module vhub_msg_port
   output logic [6:0]                   release_page,
   output logic [2:0]                   release_count,
   output logic                         release_loan,
+  output logic [2:0]                   release_allot,
+  input  logic [2:0]                   allot_return,
 
   // Doorbells to the descriptor fetcher
   output logic                         doorbell_valid,
@@ -232,6 +234,12 @@ module vhub_msg_port
   logic        handed_over;
   logic        handed_free;
   logic        handed_loan;
+  logic        allot_freed;
+  logic        allot_freed_q;
+  logic        allot_freed_staged;
+  logic        allot_held;
+  logic        allot_held_staged;
+  logic [2:0]  allot_held_pages;
   logic        apply;
   logic        disabling;
   context_t    initial_context;
@@ -244,7 +252,7 @@ module vhub_msg_port
   logic [6:0]  out_used_next;
   logic [5:0]  in_used_next;
   logic [6:0]  out_used_staged;
-  logic [5:0]  in_used_staged;
+  logic [5:0]  in_change_staged;
 
   assign field_index = word0[15:8];
   assign field_dir_in = word0[8];
@@ -281,6 +289,13 @@ module vhub_msg_port
   assign hand_over = (message_type == MSG_EP_CONFIG) && !field_flag && context_q.configured
                   && context_q.dir_in && drop && drain_sending;
   assign apply = state == APPLY;
+
+  // The last pass of an IN disable keeps the allotment count taken while the allotment packet
+  // still holds pages in the packet engine's release queue, handed over by this disable or
+  // left there by an ACK. The release entry of the last pass carries the count, and the
+  // packet engine gives it back after the packets ahead of it are freed.
+  assign allot_freed = drop && !drop_packet.flag && !hand_over;
+  assign allot_held = context_q.dir_in && context_q.allot_used && !allot_freed_q && !allot_freed;
 
   always_comb begin
     initial_context = '0;
@@ -342,7 +357,7 @@ module vhub_msg_port
           update_again = drain_again;
           if (!drain_again) begin
             if (context_q.dir_in)
-              in_used_next = in_used - old_pages[5:0];
+              in_used_next = in_used - (allot_held ? 6'd0 : old_pages[5:0]);
             else
               out_used_next = out_used - old_pages[6:0];
           end
@@ -478,32 +493,39 @@ module vhub_msg_port
   // The fetcher is reset with the bus domain, so a doorbell waits for it
   assign doorbell_valid = doorbell_request && !reset;
 
-  // The share counts describe the contexts, so they change with the accepted write-back and
-  // only the block reset clears them. A write-back accepted on the first edge of a bus reset
-  // is in the context, so its count is taken on that edge too.
+  // The share counts describe the contexts and the release queue, so they change with the
+  // accepted write-back and with the packet engine's allotment returns, also during a bus
+  // reset, and only the block reset clears them. A write-back accepted on the first edge of a
+  // bus reset is in the context, so its count is taken on that edge too.
   always_ff @(posedge clk) begin
     if (block_reset) begin
       out_used <= 7'd0;
       in_used <= 6'd0;
-    end else if ((state == WRITE) && ctx_req_ready) begin
-      out_used <= out_used_staged;
-      in_used <= in_used_staged;
+      allot_freed_q <= 1'b0;
+    end else begin
+      in_used <= in_used - {3'd0, allot_return};
+      if ((state == WRITE) && ctx_req_ready) begin
+        out_used <= out_used_staged;
+        in_used <= in_used + in_change_staged - {3'd0, allot_return};
+        allot_freed_q <= again && (allot_freed_q || allot_freed_staged);
+      end
     end
   end
 
-  // A handed-over packet goes to the packet engine with the accepted write-back, also
-  // on the first edge of a bus reset, since the write that dropped it is then in the
-  // context and is not made again
+  // A handed-over packet, or a kept allotment count, goes to the packet engine with the
+  // accepted write-back, also on the first edge of a bus reset, since the write that dropped
+  // it is then in the context and is not made again
   always_ff @(posedge clk) begin
     if (block_reset)
       release_valid <= 1'b0;
     else
-      release_valid <= (state == WRITE) && ctx_req_ready && handed_over;
+      release_valid <= (state == WRITE) && ctx_req_ready && (handed_over || allot_held_staged);
     if ((state == WRITE) && ctx_req_ready) begin
       release_index <= field_index;
       release_page <= ctx_req_free_page;
-      release_count <= handed_free ? ctx_req_free_count : 3'd0;
-      release_loan <= handed_loan;
+      release_count <= (handed_over && handed_free) ? ctx_req_free_count : 3'd0;
+      release_loan <= handed_over && handed_loan;
+      release_allot <= allot_held_staged ? allot_held_pages : 3'd0;
     end
   end
 
@@ -528,6 +550,7 @@ module vhub_msg_port
       ctx_req_free <= 1'b0;
       ctx_req_loan_return <= 1'b0;
       handed_over <= 1'b0;
+      allot_held_staged <= 1'b0;
     end
 
     if ((state == RESPONSE) && bus_resp_valid && (bus_resp_requester == REQUESTER))
@@ -537,7 +560,7 @@ module vhub_msg_port
       ctx_req_write <= 1'b1;
       context_q <= updated;
       out_used_staged <= out_used_next;
-      in_used_staged <= in_used_next;
+      in_change_staged <= in_used_next - in_used;
       ctx_req_free <= update_free && !hand_over;
       ctx_req_free_page <= drop_packet.first_page;
       ctx_req_free_count <= pages_for(drop_packet.length);
@@ -545,6 +568,9 @@ module vhub_msg_port
       handed_over <= hand_over;
       handed_free <= update_free;
       handed_loan <= update_loan_return;
+      allot_freed_staged <= allot_freed;
+      allot_held_staged <= disabling && allot_held;
+      allot_held_pages <= old_pages[2:0];
     end
 
     if (state == WRITE)

@@ -82,7 +82,9 @@ module vhub_packet_engine
   input  logic [7:0]   release_index,
   input  logic [6:0]   release_page,
   input  logic [2:0]   release_count,
-  input  logic         release_loan
+  input  logic         release_loan,
+  input  logic [2:0]   release_allot,
+  output logic [2:0]   allot_return
 );
 
   // Header classes
@@ -161,12 +163,14 @@ module vhub_packet_engine
     logic        eop_aborted;
   } owed_t;
 
-  // Pages of a packet that no context holds, freed once its data packets are sent
+  // Pages of a packet that no context holds, freed once its data packets are sent, and
+  // the allotment count that an endpoint disable kept for them
   typedef struct packed {
     logic [7:0]  index;
     logic [6:0]  page;
     logic [2:0]  count;
     logic        loan;
+    logic [2:0]  allot;
   } release_t;
 
   typedef struct packed {
@@ -472,6 +476,8 @@ module vhub_packet_engine
   logic       release_ready;
   release_t   release_head;
   release_t   release_op;
+  logic       release_head_disabled;
+  logic       release_op_disabled;
   logic       repeat_wait;
 
   assign start_slot = (state == STATE_IDLE) | ((state == STATE_WRITE) & p_req_ready);
@@ -539,8 +545,10 @@ module vhub_packet_engine
   end
 
   always_ff @(posedge clk) begin
-    if (take_release)
+    if (take_release) begin
       release_op <= release_head;
+      release_op_disabled <= release_head_disabled;
+    end
   end
 
   assign p_req_valid = (state == STATE_READ) | (state == STATE_WRITE);
@@ -621,16 +629,19 @@ module vhub_packet_engine
     tail_packet = '0;
     ack_release = 1'b0;
     if (op_release) begin
-      // Pages of a dropped packet. Its allotment or loan flag clears with them, unless a
-      // packet of the context now holds it (the endpoint was disabled and enabled again).
-      next_free_valid = 1'b1;
+      // Pages of a dropped packet. Its allotment or loan flag clears with them, unless the
+      // endpoint was disabled since, which cleared the flags, or a packet of the context now
+      // holds the flag (the endpoint was disabled and enabled again).
+      next_free_valid = (release_op.count != 3'd0);
       next_free_page = release_op.page;
       next_free_count = release_op.count;
       next_loan_return = release_op.loan;
-      if (release_op.loan)
-        next.loan_used = read.loan_used & holds_loan;
-      else
-        next.allot_used = read.allot_used & holds_allot;
+      if (!release_op_disabled) begin
+        if (release_op.loan)
+          next.loan_used = read.loan_used & holds_loan;
+        else
+          next.allot_used = read.allot_used & holds_allot;
+      end
     end else if (op_eop) begin
       // End of packet update
       if (owed_now.owe == OWE_POOL) begin
@@ -817,6 +828,7 @@ module vhub_packet_engine
       ack_release_entry.page <= head_packet.first_page;
       ack_release_entry.count <= pages_for(head_packet.length);
       ack_release_entry.loan <= head_packet.flag;
+      ack_release_entry.allot <= 3'd0;
     end
   end
 
@@ -1066,6 +1078,10 @@ module vhub_packet_engine
   logic       release_push;
   release_t   release_in;
   logic [COUNT_BITS-1:0] ahead_in;
+  logic [RELEASE_DEPTH-1:0] release_disabled;
+  logic       message_push;
+  logic [2:0] allot_done;
+  logic [2:0] allot_pending;
 
   // Packets dropped by an endpoint disable, seen once in each bus cycle
   always_ff @(posedge clk) begin
@@ -1083,13 +1099,16 @@ module vhub_packet_engine
       message_entry.page <= release_page;
       message_entry.count <= release_count;
       message_entry.loan <= release_loan;
+      message_entry.allot <= release_allot;
     end
   end
 
   assign release_push = ack_release_valid | message_release;
+  assign message_push = ~ack_release_valid & message_release;
   assign release_in = ack_release_valid ? ack_release_entry : message_entry;
   assign ahead_in = link_down ? '0 : (queue_count - COUNT_BITS'(queue_pop));
   assign release_head = release_entry[release_read];
+  assign release_head_disabled = release_disabled[release_read];
   assign release_ready = (release_count_q != '0) & release_armed[release_read];
 
   always_ff @(posedge clk) begin
@@ -1112,15 +1131,25 @@ module vhub_packet_engine
     end
   end
 
+  // An endpoint disable clears the context's allotment and loan flags, so every packet of
+  // that context already in the queue is marked and its release leaves the flags alone
   for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release
+    release_t slot;
+
+    assign slot = release_entry[i];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         release_armed[i] <= 1'b0;
         release_ahead[i] <= '0;
+        release_disabled[i] <= 1'b0;
       end else if (release_push & (release_write == RELEASE_BITS'(i))) begin
         release_armed[i] <= 1'b0;
         release_ahead[i] <= ahead_in;
+        release_disabled[i] <= message_push;
       end else begin
+        if (message_push & (slot.index == message_entry.index))
+          release_disabled[i] <= 1'b1;
         if (link_down)
           release_ahead[i] <= '0;
         else if (queue_pop & (release_ahead[i] != '0))
@@ -1128,6 +1157,23 @@ module vhub_packet_engine
         if ((release_ahead[i] == '0) & ~pool_sending)
           release_armed[i] <= 1'b1;
       end
+    end
+  end
+
+  // Allotment counts back to the message port with the release's write-back, which carries
+  // the free. The return is a core register loaded on bus_step, so the bus domain takes it
+  // once. Releases are at least three cycles apart, so one waits at most a cycle here.
+  assign allot_done = ((state == STATE_WRITE) & p_req_ready & op_release) ? release_op.allot : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allot_pending <= 3'd0;
+      allot_return <= 3'd0;
+    end else if (bus_step) begin
+      allot_pending <= 3'd0;
+      allot_return <= allot_pending | allot_done;
+    end else if (allot_done != 3'd0) begin
+      allot_pending <= allot_done;
     end
   end
 
@@ -1167,6 +1213,8 @@ module vhub_packet_engine
         else $error("packet engine: release queue overflow");
       assert (!(bus_step & release_valid & message_release & ack_release_valid))
         else $error("packet engine: endpoint disable release lost");
+      assert (!((allot_pending != 3'd0) & (allot_done != 3'd0)))
+        else $error("packet engine: allotment return lost");
     end
   end
 

@@ -372,6 +372,8 @@ module bus_domain_tb;
     .release_page(release_page),
     .release_count(release_count),
     .release_loan(release_loan),
+    .release_allot(release_allot),
+    .allot_return(allot_return),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),
@@ -803,15 +805,28 @@ module bus_domain_tb;
   logic [6:0] release_page;
   logic [2:0] release_count;
   logic       release_loan;
+  logic [2:0] release_allot;
   int         releases = 0;
+  logic [2:0] allot_return = 3'd0;
+  logic [2:0] allot_owed [$];
+  logic       allot_hold = 1'b0;
 
   always @(posedge clk) begin
     if (!reset && release_valid) begin
       free_chain(release_page, int'(release_count));
       if (release_loan)
         loans_free++;
+      if (release_allot != 3'd0)
+        allot_owed.push_back(release_allot);
       releases++;
     end
+  end
+
+  // Allotment counts come back one bus cycle after their release, or when the bench lets them
+  always @(posedge clk) begin
+    allot_return <= 3'd0;
+    if (!allot_hold && (allot_owed.size() != 0))
+      allot_return <= allot_owed.pop_front();
   end
 
   always @(posedge clk) begin
@@ -1311,6 +1326,53 @@ module bus_domain_tb;
           || contexts[131].configured || (contexts[131].packet_count != 0)) begin
         $display("FAIL disable with a data packet queued freed %0d pages and %0d loans, %0d handed over",
                  free_page_count() - prior, loans_free - loans_before, releases - handed);
+        errors++;
+      end
+    end
+
+    // The allotment count of a disabled IN endpoint stays taken while its packet waits in the
+    // packet engine's release queue, handed over by the disable or left there by an ACK, so
+    // an enable 1 that needs it is refused until the count comes back
+    begin
+      int prior;
+      int handed;
+      ep_config(131, 1'b1, 1024, 28'h600, 1'b1);
+      queue_out_packet(131, 1024, 1'b0);
+      contexts[131].allot_used = 1'b1;
+      prior = free_page_count();
+      handed = releases;
+      allot_hold = 1'b1;
+      drain_sending = 1'b1;
+      ep_config(131, 1'b0, 0, 28'h0, 1'b1);
+      drain_sending = 1'b0;
+      if ((releases != handed + 1) || (allot_owed.size() != 1) || (allot_owed[0] != 3'd4)
+          || (free_page_count() != prior + 4)) begin
+        $display("FAIL disable handed over %0d packets, %0d allotment counts", releases - handed, allot_owed.size());
+        errors++;
+      end
+      ep_config(161, 1'b1, 1024, 28'h600, 1'b0);
+      allot_hold = 1'b0;
+      repeat (4) @(posedge clk);
+      ep_config(161, 1'b1, 1024, 28'h600, 1'b1);
+
+      contexts[161].allot_used = 1'b1;
+      prior = free_page_count();
+      handed = releases;
+      allot_hold = 1'b1;
+      ep_config(161, 1'b0, 0, 28'h0, 1'b1);
+      if ((releases != handed + 1) || (allot_owed.size() != 1) || (free_page_count() != prior)
+          || contexts[161].allot_used) begin
+        $display("FAIL disable after an ACK sent %0d releases, %0d allotment counts, freed %0d pages",
+                 releases - handed, allot_owed.size(), free_page_count() - prior);
+        errors++;
+      end
+      ep_config(131, 1'b1, 1024, 28'h600, 1'b0);
+      allot_hold = 1'b0;
+      repeat (4) @(posedge clk);
+      ep_config(131, 1'b1, 1024, 28'h600, 1'b1);
+      ep_config(131, 1'b0, 0, 28'h0, 1'b1);
+      if ((releases != handed + 1) || (allot_owed.size() != 0)) begin
+        $display("FAIL disable without packets sent %0d releases", releases - handed - 1);
         errors++;
       end
     end

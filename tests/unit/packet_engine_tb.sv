@@ -63,6 +63,8 @@ module packet_engine_tb;
   logic [6:0]   release_page = '0;
   logic [2:0]   release_count = '0;
   logic         release_loan = 1'b0;
+  logic [2:0]   release_allot = '0;
+  logic [2:0]   allot_return;
   logic [63:0]  resp_word0;
   logic [63:0]  resp_word1;
   logic [1:0]   resp_source;
@@ -122,6 +124,8 @@ module packet_engine_tb;
     .release_page(release_page),
     .release_count(release_count),
     .release_loan(release_loan),
+    .release_allot(release_allot),
+    .allot_return(allot_return),
     .resp_word0(resp_word0),
     .resp_word1(resp_word1),
     .resp_source(resp_source),
@@ -2286,6 +2290,74 @@ module packet_engine_tb;
     end_test();
   endtask
 
+  // An endpoint disable after an ACK whose packet waits in the release queue keeps the
+  // allotment count, which comes back, once, only after that packet's pages are freed.
+  // The release leaves the flags of the context, enabled again meanwhile, alone.
+  bit stepping = 1'b0;
+  int allot_returned = 0;
+
+  always @(posedge clk) begin
+    if (stepping)
+      bus_step <= ~bus_step;
+    if (bus_step)
+      allot_returned += int'(allot_return);
+  end
+
+  task automatic model_p14();
+    context_t c;
+    start_test("p14_disable_keeps_allotment");
+    strict = 1'b0;
+    memory[IN1] = in_context(1024);
+    other(OTHER_IN_QUEUE, IN1, 3, 1024);
+    settle();
+    hold_tx(1'b1);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(40);
+    send(device_tp(0, 1, 1, TP_ACK, 1, 0, 0), 0);
+    cycles(40);
+    if (!memory[IN1].allot_used || memory[IN1].packet_count != 2'd0)
+      fail("ACK of a packet whose data packet is queued did not take effect");
+    c = memory[IN1];
+    c.configured = 1'b0;
+    c.allot_used = 1'b0;
+    other_write(IN1, c);
+    cycles(20);
+    allot_returned = 0;
+    stepping = 1'b1;
+    @(negedge clk);
+    release_valid = 1'b1;
+    release_index = 8'(IN1);
+    release_page = 7'd0;
+    release_count = 3'd0;
+    release_loan = 1'b0;
+    release_allot = 3'd4;
+    cycles(2);
+    @(negedge clk);
+    release_valid = 1'b0;
+    release_allot = 3'd0;
+    c = in_context(1024);
+    c.allot_used = 1'b1;
+    other_write(IN1, c);
+    cycles(200);
+    if (pages_in_use() != 4 || allot_returned != 0)
+      fail($sformatf("%0d pages in use and %0d allotment pages returned while the data packet is queued",
+                     pages_in_use(), allot_returned));
+    hold_tx(1'b0);
+    settle();
+    cycles(10);
+    stepping = 1'b0;
+    @(negedge clk);
+    bus_step = 1'b0;
+    if (pages_in_use() != 0 || allot_returned != 4)
+      fail($sformatf("%0d pages in use and %0d allotment pages returned after the data packet was sent",
+                     pages_in_use(), allot_returned));
+    if (!memory[IN1].allot_used)
+      fail("release of a disabled endpoint's packet cleared the allotment flag of its new setting");
+    expect_stream(IN1, "DP(0)");
+    forget();
+    end_test();
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -2325,6 +2397,7 @@ module packet_engine_tb;
       model_p11();
       model_p12();
       model_p13();
+      model_p14();
     end
     $display("tests: %0d passed, %0d failed", tests_passed, tests_failed);
     if (errors == 0 && tests_failed == 0 && tests_passed != 0)

@@ -13,6 +13,7 @@ module bus_domain_tb;
   logic clk = 1'b0;
   logic reset = 1'b1;
   logic quiesce = 1'b1;
+  logic block_reset = 1'b1;
   logic stall_enable = 1'b0;
   logic interleave_enable = 1'b0;
   logic context_stall = 1'b0;
@@ -87,6 +88,11 @@ module bus_domain_tb;
   logic [ENGINES-1:0]       refill_valid;
   logic [ENGINES-1:0]       refill_ready;
   logic [ENGINES-1:0][7:0]  refill_index;
+  logic [ENGINES-1:0]       transfer_running;
+  logic [ENGINES-1:0][7:0]  transfer_index;
+  logic [ENGINES-1:0]       transfer_dropped;
+  logic                     disable_valid;
+  logic [7:0]               disable_index;
 
   logic         fetch_ar_valid;
   logic         fetch_ar_ready;
@@ -157,11 +163,15 @@ module bus_domain_tb;
     ) u_engine (
       .clk(clk),
       .reset(reset),
+      .block_reset(block_reset),
       .grant_valid(grant_valid),
       .grant_engine(grant_engine),
       .grant_index(grant_index),
       .grant_loan(grant_loan),
       .engine_idle(engine_idle[e]),
+      .transfer_running(transfer_running[e]),
+      .transfer_index(transfer_index[e]),
+      .transfer_dropped(transfer_dropped[e]),
       .ctx_req_valid(req_valid[e]),
       .ctx_req_ready(req_ready[e]),
       .ctx_req_write(req_write[e]),
@@ -236,6 +246,8 @@ module bus_domain_tb;
     .refill_valid(refill_valid),
     .refill_index(refill_index),
     .refill_ready(refill_ready),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .ctx_req_valid(req_valid[FETCHER]),
     .ctx_req_ready(req_ready[FETCHER]),
     .ctx_req_write(req_write[FETCHER]),
@@ -330,6 +342,7 @@ module bus_domain_tb;
   ) u_msg (
     .clk(clk),
     .reset(reset),
+    .block_reset(block_reset),
     .quiesce(quiesce),
     .msg_in_data(msg_in_data),
     .msg_in_last(msg_in_last),
@@ -374,6 +387,11 @@ module bus_domain_tb;
     .release_loan(release_loan),
     .release_allot(release_allot),
     .allot_return(allot_return),
+    .transfer_running(transfer_running),
+    .transfer_index(transfer_index),
+    .transfer_dropped(transfer_dropped),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(doorbell_index),
     .doorbell_ready(doorbell_ready),
@@ -1524,8 +1542,10 @@ module bus_domain_tb;
     if ($test$plusargs("interleave") || (test == "split") || (test == "errors"))
       interleave_enable = 1'b1;
 
+    // Power-up is a core reset, which also resets what a bus reset keeps
     repeat (4) @(posedge clk);
     reset <= 1'b0;
+    block_reset <= 1'b0;
     @(posedge clk);
     quiesce <= 1'b0;
     @(posedge clk);

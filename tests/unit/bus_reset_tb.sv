@@ -8,6 +8,7 @@ module bus_reset_tb;
   logic clk = 1'b0;
   logic reset = 1'bx;
   logic quiesce = 1'bx;
+  logic block_reset = 1'bx;
   int   errors = 0;
 
   always #1 clk = ~clk;
@@ -28,6 +29,9 @@ module bus_reset_tb;
   logic [ENGINES-1:0] burst_write;
   logic [ENGINES-1:0] completion_valid;
   logic [ENGINES-1:0] refill_valid;
+  logic [ENGINES-1:0] transfer_running;
+  logic [ENGINES-1:0][7:0] transfer_index;
+  logic [ENGINES-1:0] transfer_dropped;
 
   for (genvar e = 0; e < ENGINES; e++) begin : engines
     vhub_dma_engine #(
@@ -35,11 +39,15 @@ module bus_reset_tb;
     ) u_engine (
       .clk(clk),
       .reset(reset),
+      .block_reset(block_reset),
       .grant_valid(1'b0),
       .grant_engine(unknown_4),
       .grant_index(unknown_8),
       .grant_loan(1'bx),
       .engine_idle(engine_idle[e]),
+      .transfer_running(transfer_running[e]),
+      .transfer_index(transfer_index[e]),
+      .transfer_dropped(transfer_dropped[e]),
       .ctx_req_valid(engine_req_valid[e]),
       .ctx_req_ready(1'b0),
       .ctx_req_write(),
@@ -90,6 +98,8 @@ module bus_reset_tb;
   logic [ENGINES-1:0] refill_ready;
   logic               fetch_req_valid;
   logic               fetch_ar_valid;
+  logic               disable_valid;
+  logic [7:0]         disable_index;
 
   vhub_desc_fetch #(
     .DMA_ENGINES(ENGINES)
@@ -102,6 +112,8 @@ module bus_reset_tb;
     .refill_valid('0),
     .refill_index({ENGINES{unknown_8}}),
     .refill_ready(refill_ready),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .ctx_req_valid(fetch_req_valid),
     .ctx_req_ready(1'b0),
     .ctx_req_write(),
@@ -214,12 +226,14 @@ module bus_reset_tb;
   logic               doorbell_valid;
   logic [ENGINES-1:0] completion_ready;
   logic               hub_event_ready;
+  logic               release_valid;
 
   vhub_msg_port #(
     .DMA_ENGINES(ENGINES)
   ) u_msg (
     .clk(clk),
     .reset(reset),
+    .block_reset(block_reset),
     .quiesce(quiesce),
     .msg_in_data(unknown_64),
     .msg_in_last(1'bx),
@@ -256,6 +270,19 @@ module bus_reset_tb;
     .bus_resp_descriptor(unknown_128),
     .bus_resp_pages(unknown_28),
     .bus_resp_alloc_ok(1'bx),
+    .drain_sending(1'b0),
+    .release_valid(release_valid),
+    .release_index(),
+    .release_page(),
+    .release_count(),
+    .release_loan(),
+    .release_allot(),
+    .allot_return(3'd0),
+    .transfer_running(transfer_running),
+    .transfer_index(transfer_index),
+    .transfer_dropped(transfer_dropped),
+    .disable_valid(disable_valid),
+    .disable_index(disable_index),
     .doorbell_valid(doorbell_valid),
     .doorbell_index(),
     .doorbell_ready(1'b0),
@@ -267,21 +294,25 @@ module bus_reset_tb;
     .hub_event_ready(hub_event_ready)
   );
 
-  logic [31:0] controls;
+  logic [36:0] controls;
 
   assign controls = {engine_idle[0], engine_req_valid[0], burst_valid[0], burst_write[0], completion_valid[0],
                      refill_valid[0], doorbell_ready, refill_ready[0], fetch_req_valid, fetch_ar_valid,
                      burst_ready[0], rd_done_valid, wr_done_valid, fetch_ar_ready, fetch_r_valid, axi_rd_valid,
                      axi_wr_valid, axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready,
                      msg_in_ready, msg_out_valid, msg_out_last, cfg_valid, msg_req_valid, doorbell_valid,
-                     completion_ready[0], hub_event_ready, ^engine_idle, ^burst_valid};
+                     completion_ready[0], hub_event_ready, ^engine_idle, ^burst_valid,
+                     transfer_running[0], ^transfer_running, ^transfer_dropped, disable_valid, release_valid};
 
   initial begin
+    // A power-up reset is a core reset, so block_reset follows the bus reset
     repeat (2) @(negedge clk);
     reset = 1'b1;
     quiesce = 1'b1;
+    block_reset = 1'b1;
     repeat (4) @(negedge clk);
     reset = 1'b0;
+    block_reset = 1'b0;
     @(negedge clk);
     quiesce = 1'b0;
     repeat (20) begin

@@ -16,6 +16,7 @@ module link_reset_tb;
 
   // Link port
   logic         link_rx_ready;
+  logic         rx_ready;
   logic [63:0]  link_tx_data;
   logic [7:0]   link_tx_keep;
   logic         link_tx_sop;
@@ -39,6 +40,7 @@ module link_reset_tb;
   logic         hdr_valid;
   logic [63:0]  hdr_word0;
   logic [63:0]  hdr_word1;
+  logic         rx_hold;
   logic         eop_valid;
   logic [6:0]   eop_first_page;
   logic [2:0]   eop_page_count;
@@ -58,6 +60,7 @@ module link_reset_tb;
   // TX path
   logic         resp_ready;
   logic         hub_resp_ready;
+  logic         pool_sending;
   logic         pool_rd_valid;
   logic [10:0]  pool_rd_addr;
   logic [6:0]   next_query_tx;
@@ -87,6 +90,8 @@ module link_reset_tb;
     .reset(link_reset),
     .quiesce_next(link_quiesce),
     .quiesce(link_quiesce),
+    .close(1'b0),
+    .rx_hold(rx_hold),
     .link_rx_data(64'bx),
     .link_rx_keep(8'bx),
     .link_rx_sop(1'bx),
@@ -94,6 +99,7 @@ module link_reset_tb;
     .link_rx_error(1'bx),
     .link_rx_valid(1'b0),
     .link_rx_ready(link_rx_ready),
+    .rx_ready(rx_ready),
     .link_tx_data(link_tx_data),
     .link_tx_keep(link_tx_keep),
     .link_tx_sop(link_tx_sop),
@@ -129,6 +135,8 @@ module link_reset_tb;
     .hdr_valid(hdr_valid),
     .hdr_word0(hdr_word0),
     .hdr_word1(hdr_word1),
+    .header_full(1'b0),
+    .rx_hold(rx_hold),
     .disp_valid(1'b0),
     .disp_kind(2'bx),
     .eop_valid(eop_valid),
@@ -171,6 +179,7 @@ module link_reset_tb;
     .hub_resp_first_page(hub_resp_first_page),
     .hub_resp_length(hub_resp_length),
     .hub_short_data(hub_short_data),
+    .pool_sending(pool_sending),
     .pool_rd_valid(pool_rd_valid),
     .pool_rd_addr(pool_rd_addr),
     .pool_rd_ready(1'b1),
@@ -269,17 +278,17 @@ module link_reset_tb;
   always @(negedge clk) begin
     cycles++;
     if (cycles > 4) begin
-      if (unknown({link_rx_ready, link_tx_valid, link_tx_sop, link_tx_eop, link_tx_error, rx_word_valid,
+      if (unknown({link_rx_ready, rx_ready, link_tx_valid, link_tx_sop, link_tx_eop, link_tx_error, rx_word_valid,
                       tx_word_ready})) begin
         errors++;
         $display("ERROR: link port control output unknown");
       end
       if (unknown({hdr_valid, eop_valid, eop_aborted, hub_setup_valid, pool_wr_valid, alloc_a_take,
-                      link_a_valid})) begin
+                      link_a_valid, rx_hold})) begin
         errors++;
         $display("ERROR: RX path control output unknown");
       end
-      if (unknown({resp_ready, hub_resp_ready, pool_rd_valid, tx_word_valid, tx_word_sop,
+      if (unknown({resp_ready, hub_resp_ready, pool_sending, pool_rd_valid, tx_word_valid, tx_word_sop,
                       tx_word_eop})) begin
         errors++;
         $display("ERROR: TX path control output unknown");

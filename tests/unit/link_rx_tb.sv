@@ -1,6 +1,6 @@
 // Unit testbench of the RX path: back-to-back packets at line rate, random
-// dispositions, pool writes with page chaining, framing and CRC errors, and
-// link resets in mid packet
+// dispositions, pool writes with page chaining, framing and CRC errors, the
+// receive hold under late dispositions, and link resets in mid packet
 module link_rx_tb;
   import vhub_pkg::*;
 
@@ -17,6 +17,8 @@ module link_rx_tb;
   logic         hdr_valid;
   logic [63:0]  hdr_word0;
   logic [63:0]  hdr_word1;
+  logic         header_full = 1'b0;
+  logic         rx_hold;
   logic         disp_valid = 1'b0;
   logic [1:0]   disp_kind;
   logic         eop_valid;
@@ -91,6 +93,12 @@ module link_rx_tb;
   int           line_gap_pct = 0;
   int           excess_pct = 0;
   bit           sending = 1'b0;
+  int           disp_delay_max = 12;
+  int           header_full_pct = 0;
+  bit           hold_at_edge = 1'b0;
+  bit           port_ready = 1'b1;
+  int           held_link_cycles = 0;
+  int           late_dispositions = 0;
 
   int packets_sent = 0;
   int headers_seen = 0;
@@ -156,7 +164,9 @@ module link_rx_tb;
           for (int i = 2; i < p.words.size(); i++)
             for (int b = 0; b < 8; b++)
               e.payload.push_back(p.words[i][8*b +: 8]);
-          delay = $urandom_range(12, 1);
+          delay = $urandom_range(disp_delay_max, 1);
+          if (delay > 29)
+            late_dispositions++;
           e.disposition_time = (cycle + delay > last_disposition + 1) ? cycle + delay : last_disposition + 1;
           last_disposition = e.disposition_time;
           disposition_times.push_back(e.disposition_time);
@@ -250,8 +260,23 @@ module link_rx_tb;
       hub_data_expected.delete();
     end
 
-    if ($isunknown({hdr_valid, eop_valid, hub_setup_valid, pool_wr_valid, alloc_a_take, link_a_valid}) && !reset)
+    if ($isunknown({hdr_valid, eop_valid, hub_setup_valid, pool_wr_valid, alloc_a_take, link_a_valid, rx_hold}) && !reset)
       fail("control output unknown");
+
+    // Receive hold: 6 or more payload words queued, or the header FIFO full
+    if (!reset && rx_hold !== ((dut.fifo_count >= 4'd6) | header_full))
+      fail($sformatf("rx_hold %b with %0d payload words queued and header_full %b", rx_hold, dut.fifo_count, header_full));
+
+    // Value that the link port's ready register takes at the coming link edge
+    if (link_phase == 2'd3)
+      hold_at_edge = rx_hold;
+  end
+
+  // Header FIFO of the packet engine, full now and then
+  always @(posedge clk) begin
+    #0.1;
+    if (link_phase == 2'd1)
+      header_full = ($urandom_range(99) < header_full_pct);
   end
 
   // Dispositions, driven after the edge
@@ -265,7 +290,9 @@ module link_rx_tb;
     end
   end
 
-  // Link port model: one word per link cycle, held for the whole link cycle
+  // Link port model: one word per link cycle, held for the whole link cycle.
+  // A word moves only while the port's ready register is 1, which loads
+  // ~rx_hold at every link edge, so one word still follows a hold.
   packet_t current;
   int      word_position = -1;
   bit      cut_packet = 0;
@@ -349,7 +376,9 @@ module link_rx_tb;
     if (link_phase == 2'd3) begin
       #0.1;
       rx_word_valid = 1'b0;
-      if ((sending | (word_position >= 0)) & ~link_down & ($urandom_range(99) >= line_gap_pct)) begin
+      if (!port_ready && !link_down)
+        held_link_cycles++;
+      if (port_ready & (sending | (word_position >= 0)) & ~link_down & ($urandom_range(99) >= line_gap_pct)) begin
         if (word_position < 0) begin
           current = make_packet();
           word_position = 0;
@@ -369,6 +398,7 @@ module link_rx_tb;
         if (word_position == current.words.size())
           word_position = -1;
       end
+      port_ready = ~hold_at_edge;
     end
   end
 
@@ -402,6 +432,17 @@ module link_rx_tb;
     pool_ready_pct = 50;
     repeat (8000) @(posedge clk);
 
+    // Late dispositions and a full header FIFO now and then: the hold keeps
+    // every word, so packets are reported as sent
+    line_gap_pct = 0;
+    pool_ready_pct = 80;
+    disp_delay_max = 80;
+    header_full_pct = 10;
+    repeat (8000) @(posedge clk);
+    disp_delay_max = 12;
+    header_full_pct = 0;
+    repeat (1000) @(posedge clk);
+
     // Link resets in mid traffic
     line_gap_pct = 0;
     pool_ready_pct = 80;
@@ -431,7 +472,9 @@ module link_rx_tb;
     $display("packets %0d, headers %0d, reports %0d (%0d aborted, %0d with error), pool packets %0d, setups %0d",
              packets_sent, headers_seen, reports, reports_aborted, reports_error, pool_packets, hub_setups);
     $display("reports of payload after a length of 0: %0d", excess_reports);
-    if (errors == 0 && reports_aborted > 5 && pool_packets > 250 && hub_setups > 15 && excess_reports > 20)
+    $display("link cycles held %0d, dispositions later than 29 cycles %0d", held_link_cycles, late_dispositions);
+    if (errors == 0 && reports_aborted > 5 && pool_packets > 250 && hub_setups > 15 && excess_reports > 20
+        && held_link_cycles > 100)
       $display("PASS");
     else
       $display("FAIL");
@@ -439,7 +482,7 @@ module link_rx_tb;
   end
 
   initial begin
-    #100000;
+    #120000;
     $display("watchdog expired");
     $display("FAIL");
     $finish;

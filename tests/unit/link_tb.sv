@@ -1,5 +1,6 @@
 // Unit testbench of the link port: receive and transmit streams under random
-// link_tx_ready stalls, line rate, and quiesce and reset in mid traffic
+// link_tx_ready stalls, line rate, receive hold, close, and quiesce and reset
+// in mid traffic
 module link_tb;
 
   logic        clk = 1'b0;
@@ -7,6 +8,9 @@ module link_tb;
   logic        quiesce;
   logic        quiesce_next;
   logic        reset;
+  logic        close = 1'b0;
+  logic        rx_hold = 1'b0;
+  logic        rx_ready;
 
   logic [63:0] link_rx_data;
   logic [7:0]  link_rx_keep;
@@ -54,6 +58,11 @@ module link_tb;
   int tx_idle_pct = 0;
   bit hold_style = 0;
   bit live = 0;
+  int hold_pct = 0;
+  int holds_seen = 0;
+  int held_moves = 0;
+  int close_cycles = 0;
+  logic ready_expect = 1'bx;
 
   // Expected words
   logic [75:0] rx_expect [$];
@@ -130,8 +139,28 @@ module link_tb;
     if (quiesce === 1'b1 && (link_rx_ready !== 1'b0 || link_tx_valid !== 1'b0))
       fail("pin handshake open while quiesced");
 
-    // Transmit valid and data stable while stalled
-    if (last_stalled & ~quiesce & (({link_tx_valid, link_tx_data, link_tx_keep, link_tx_sop, link_tx_eop}) !== last_tx))
+    // Ready register from the previous edge's quiesce_next and rx_hold, through the close gate
+    if (ready_expect !== 1'bx) begin
+      if (rx_ready !== ready_expect)
+        fail($sformatf("rx_ready %b, expected %b from the last edge's quiesce_next and rx_hold",
+                       rx_ready, ready_expect));
+      if (link_rx_ready !== (ready_expect & ~close))
+        fail("link_rx_ready is not rx_ready gated by close");
+    end
+    ready_expect = ~quiesce_next & ~rx_hold;
+    if (rx_hold & rx_move)
+      held_moves++;
+
+    // Close forces both pin handshakes to 0
+    if (close === 1'b1) begin
+      close_cycles++;
+      if (link_rx_ready !== 1'b0 || link_tx_valid !== 1'b0)
+        fail("pin handshake open while closed");
+    end
+
+    // Transmit valid and data stable while stalled; a close drops the valid
+    // but leaves the output register as it is
+    if (last_stalled & ~quiesce & ~close & (({link_tx_valid, link_tx_data, link_tx_keep, link_tx_sop, link_tx_eop}) !== last_tx))
       fail("link_tx changed while stalled");
     last_stalled = link_tx_valid & ~link_tx_ready;
     last_tx = {link_tx_valid, link_tx_data, link_tx_keep, link_tx_sop, link_tx_eop};
@@ -171,6 +200,11 @@ module link_tb;
     end
 
     link_tx_ready = ($urandom_range(99) >= tx_stall_pct);
+
+    // Receive hold from the core counters, changed just after the edge
+    rx_hold = ($urandom_range(99) < hold_pct);
+    if (rx_hold)
+      holds_seen++;
   end
 
   task automatic run_reset();
@@ -225,7 +259,7 @@ module link_tb;
     live = 1;
 
     // Four-state check of the outputs after reset
-    if ($isunknown({link_rx_ready, link_tx_valid, link_tx_sop, link_tx_eop, link_tx_error,
+    if ($isunknown({link_rx_ready, rx_ready, link_tx_valid, link_tx_sop, link_tx_eop, link_tx_error,
                     rx_word_valid, tx_word_ready}))
       fail("control output unknown after reset");
 
@@ -269,6 +303,29 @@ module link_tb;
     tx_stall_pct = 0;
     repeat (10) @(posedge clk);
 
+    // Receive hold in mid traffic: the ready register falls at the next edge,
+    // and the word that moves on that edge still comes in
+    rx_stall_pct = 20;
+    tx_stall_pct = 30;
+    tx_idle_pct = 10;
+    hold_pct = 40;
+    repeat (2000) @(posedge clk);
+    hold_pct = 0;
+    repeat (10) @(posedge clk);
+    if (holds_seen < 500 || held_moves < 100)
+      fail($sformatf("receive hold: %0d cycles held, %0d words moved behind a hold", holds_seen, held_moves));
+
+    // Close in mid traffic: both pins closed, no word lost on either side
+    for (int i = 0; i < 20; i++) begin
+      repeat ($urandom_range(40, 5)) @(posedge clk);
+      #0.3 close = 1'b1;
+      repeat ($urandom_range(6, 1)) @(posedge clk);
+      #0.3 close = 1'b0;
+    end
+    repeat (20) @(posedge clk);
+    if (close_cycles < 20)
+      fail($sformatf("close: %0d cycles closed", close_cycles));
+
     // Reset in mid traffic, then again under stalls
     rx_stall_pct = 20;
     tx_stall_pct = 30;
@@ -291,6 +348,7 @@ module link_tb;
 
     $display("rx words moved %0d seen %0d, tx words taken %0d sent %0d, dropped by reset rx %0d tx %0d",
              rx_moved, rx_seen, tx_moved, tx_sent, rx_dropped_by_reset, tx_dropped_by_reset);
+    $display("cycles held %0d with %0d words moved, cycles closed %0d", holds_seen, held_moves, close_cycles);
     if (errors == 0 && rx_seen > 5000 && tx_sent > 5000)
       $display("PASS");
     else

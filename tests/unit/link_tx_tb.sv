@@ -1,7 +1,7 @@
 // Unit testbench of the TX path behind the link port: entries from both
 // queues, pool payloads read with the pool's latency, back-to-back packets
-// without idle link cycles, keep and eop rules, handoff latency and link
-// resets in mid packet
+// without idle link cycles, keep and eop rules, pool_sending, handoff latency
+// and link resets in mid packet
 module link_tx_tb;
   import vhub_pkg::*;
 
@@ -29,6 +29,7 @@ module link_tx_tb;
   logic [6:0]   hub_resp_first_page;
   logic [10:0]  hub_resp_length;
   logic [127:0] hub_short_data;
+  logic         pool_sending;
   logic         pool_rd_valid;
   logic [10:0]  pool_rd_addr;
   logic         pool_rd_ready = 1'b0;
@@ -50,6 +51,7 @@ module link_tx_tb;
   logic         link_rx_error = 1'b0;
   logic         link_rx_valid = 1'b0;
   logic         link_rx_ready;
+  logic         rx_ready;
   logic [63:0]  link_tx_data;
   logic [7:0]   link_tx_keep;
   logic         link_tx_sop;
@@ -71,6 +73,8 @@ module link_tx_tb;
     .reset(link_reset),
     .quiesce_next(link_request | link_reset),
     .quiesce(link_quiesce),
+    .close(1'b0),
+    .rx_hold(1'b0),
     .*
   );
 
@@ -154,6 +158,8 @@ module link_tx_tb;
   int     max_handoff = 0;
   bit     measure_latency = 0;
   int     latency_start = -1;
+  bit     pool_owed = 0;
+  int     pool_sending_cycles = 0;
 
   function automatic entry_t make_entry(input bit hub);
     entry_t e;
@@ -266,10 +272,26 @@ module link_tx_tb;
   always @(negedge clk) begin
     cycle++;
 
+    // pool_sending: 1 from the cycle after a pool entry with payload is taken
+    // until its last word enters the handoff register, which shows at the
+    // next edge
+    if (pool_owed && link_phase == 2'd3 && tx_word_valid && tx_word_eop)
+      pool_owed = 0;
+    if (link_down) begin
+      pool_owed = 0;
+    end else if (!reset) begin
+      if (pool_sending !== pool_owed)
+        fail($sformatf("pool_sending %b, expected %b", pool_sending, pool_owed));
+      if (pool_sending === 1'b1)
+        pool_sending_cycles++;
+    end
+
     // Queues
     if (resp_valid & resp_ready) begin
       if (!link_down)
         pe_expect.push_back(pe_queue[0]);
+      if (!link_down && pe_queue[0].source == 2'd1 && pe_queue[0].length != 0)
+        pool_owed = 1;
       else
         foreach (pe_queue[0].pages[p]) free_pages.push_back(pe_queue[0].pages[p]);
       void'(pe_queue.pop_front());
@@ -311,7 +333,7 @@ module link_tx_tb;
         fail("link_tx_error is not 0");
     end
 
-    if (!reset && $isunknown({resp_ready, hub_resp_ready, pool_rd_valid, tx_word_valid}))
+    if (!reset && $isunknown({resp_ready, hub_resp_ready, pool_rd_valid, tx_word_valid, pool_sending}))
       fail("control output unknown");
   end
 
@@ -456,9 +478,9 @@ module link_tx_tb;
     if (free_pages.size() != 128)
       fail($sformatf("%0d pages not returned", 128 - free_pages.size()));
 
-    $display("words %0d, packets %0d (pool %0d, short %0d, hub %0d)",
-             words_sent, packets_done, pool_packets, short_packets, hub_packets);
-    if (errors == 0 && pool_packets > 200 && short_packets > 20)
+    $display("words %0d, packets %0d (pool %0d, short %0d, hub %0d), cycles with pool_sending %0d",
+             words_sent, packets_done, pool_packets, short_packets, hub_packets, pool_sending_cycles);
+    if (errors == 0 && pool_packets > 200 && short_packets > 20 && pool_sending_cycles > 10000)
       $display("PASS");
     else
       $display("FAIL");

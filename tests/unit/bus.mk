@@ -16,7 +16,7 @@ BUS_BENCH := \
 	$(BUS_ROOT)/tests/unit/bus_axi_memory.sv \
 	$(BUS_ROOT)/tests/unit/bus_domain_tb.sv
 
-BUS_TESTS := in_stream out_stream split errors messages reset
+BUS_TESTS := in_stream out_stream split errors messages reset drop
 BUS_ENGINE_COUNTS := 4 8 12
 
 .PHONY: bus-unit bus-reset bus-synth

@@ -1474,6 +1474,39 @@ module bus_domain_tb;
     end
   endtask
 
+  // An endpoint disable while a transfer of it runs drops that transfer: its final write
+  // frees the IN pages, no COMPLETION follows, and CONFIG_DONE comes after the final write
+  task automatic test_drop();
+    int pages_before;
+    ring_base_of[5] = 28'h10005;
+    ep_config(5, 1'b1, 1024, ring_base_of[5], 1'b1);
+    post_descriptor(5, 40'h06_0002_0000, 1024, 1'b1, STATUS_DONE, 1024, 1'b0);
+    doorbell(5, ring_producer[5]);
+    wait_prefetch(5, 1);
+    pages_before = free_page_count();
+    grant_enable = 1'b1;
+    while (!(axi_rvalid && axi_rready))
+      @(posedge clk);
+    grant_enable = 1'b0;
+    if (transfer_running == '0) begin
+      $display("FAIL no transfer running at the disable");
+      errors++;
+    end
+    void'(expected[5].pop_back());
+    expected_total--;
+    ep_config(5, 1'b0, 0, 28'h0, 1'b1);
+    if (transfer_running != '0) begin
+      $display("FAIL CONFIG_DONE of the disable before the dropped transfer's final write");
+      errors++;
+    end
+    repeat (200) @(posedge clk);
+    if ((free_page_count() != pages_before) || (engine_idle != '1)) begin
+      $display("FAIL dropped transfer left %0d pages taken, engines idle %b",
+               pages_before - free_page_count(), engine_idle);
+      errors++;
+    end
+  endtask
+
   // Quiesce closes every handshake in the cycle it rises, and the domain works posted its reset
   task automatic test_reset();
     ring_base_of[1] = 28'h10001;
@@ -1557,6 +1590,7 @@ module bus_domain_tb;
       "errors": test_errors();
       "messages": test_messages();
       "reset": test_reset();
+      "drop": test_drop();
       default: begin
         $display("FAIL unknown test %s", test);
         errors++;

@@ -1,6 +1,7 @@
 // Port close probe attachment
 bind vhub vhub_tb_close_probe u_close_probe (
   .clk_core  (core_clk),
+  .rst_core_n(rst_core_n),
   .clk_bus   (clk_bus),
   .clk_link  (clk_link),
   .bus_close (bus_close),

@@ -1,8 +1,10 @@
 // Port close timing: the constraints time the close to the pins over 2 core cycles for the
 // bus handshakes and 4 for the link handshakes, so a change of the close that changes a pin
-// must come at least that many core edges before the next edge of the port's clock
+// must come at least that many core edges before the next edge of the port's clock. The
+// handshakes have no meaning before 8 core edges into the first reset, so judging starts there.
 module vhub_tb_close_probe (
   input logic clk_core,
+  input logic rst_core_n,
   input logic clk_bus,
   input logic clk_link,
   input logic bus_close,
@@ -15,14 +17,26 @@ module vhub_tb_close_probe (
   logic link_close_seen;
   logic bus_open_seen;
   logic link_open_seen;
+  int   reset_edges = 0;
   int   bus_window = 0;
   int   link_window = 0;
   int   bus_changes = 0;
   int   link_changes = 0;
   int   too_soon = 0;
 
+  // Core edges since the first one that samples the reset
+  always @(posedge clk_core)
+    if (reset_edges > 0 || rst_core_n === 1'b0)
+      reset_edges++;
+
   // Sampled between core edges, so a change seen here was made by the last core edge
   always @(negedge clk_core) begin
+    if (reset_edges < 8) begin
+      bus_close_seen = bus_close;
+      link_close_seen = link_close;
+      bus_open_seen = bus_open;
+      link_open_seen = link_open;
+    end
     if (bus_close !== bus_close_seen && (bus_open === 1'b1 || bus_open_seen === 1'b1)) begin
       bus_changes++;
       bus_window = 2;

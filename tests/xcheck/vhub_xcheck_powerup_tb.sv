@@ -113,6 +113,7 @@ module vhub_xcheck_powerup_tb;
   // The close timing that the constraints assume (Icarus has no bind)
   vhub_tb_close_probe u_close_probe (
     .clk_core  (dut.core_clk),
+    .rst_core_n(rst_core_n),
     .clk_bus   (dut.clk_bus),
     .clk_link  (dut.clk_link),
     .bus_close (dut.bus_close),

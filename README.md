@@ -117,21 +117,30 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   old, and no register logic can tell the two apart, so such a state sets the hold k edges
   early. The random-start run therefore
   holds the divided clocks to toggling on edges 8 to 16 only, and the specification states the
-  rule. A state with 29 or more of the 32 reset samples at 1 can stop the clocks before the link
-  domain sees an edge, and the handshakes then keep their power-up values up to the first
-  divided edge after the release (design review, row D5; about 2^-33 of random states, not
-  simulated).
-* Design review rows D5, D6, D7, D8, D10 and D11 are open: a grant issued before an
+  rule.
+* Design review rows D6, D7, D8, D10 and D11 are open: a grant issued before an
   enable 0 and started after the enable 1 that follows it, and a fetch issued after an
   enable 0 and answered after the enable 1, can reach the fresh endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
   learns of a message cut by a bus reset, and the outcome of enable 0 on an unconfigured
   context. Each row gives the failing case and a fix.
-* An endpoint disable returns the endpoint's allotment count at once, also while a packet of
-  the endpoint keeps its pages because its data packet is still queued or being sent (a packet
-  that the disable drops, or one that an ACK freed just before). With every share in use, an
-  IN endpoint enabled on that count can find the pool short at its transfer's start read and
-  wait there, and the context pipeline's bus side with it, until `link_tx_ready` lets the data
-  packet go.
+* The packet engine's release queue has 4 entries, and no proof or count shows that 4 are
+  enough; an assertion reports an overflow, and no bench run has hit it. A packet in the queue
+  waits for every response queued ahead of it, not only its own data packets, so its pages
+  come back somewhat later than they must, and each release takes a port P slot ahead of the
+  headers (a few core cycles).
+* A disable that finds only a loan packet left in the release queue by an ACK sends no entry
+  of its own, so that endpoint's loan flag follows the ACK's entry. The global loan count
+  stays exact.
+* The port close changes a pin only while the dividers are held, and the multicycle paths of
+  the constraints (2 core cycles to the bus pins, 4 to the link pins) rely on the hold lasting
+  that long after such a change. The close probe asserts it in `make xcheck-powerup` and in the
+  probe runs of `make -C tb disposition`, from 8 core cycles into the first reset, where the
+  handshakes get their meaning. Only a power-up state that stops the dividers before a divided
+  edge makes the close change a pin, and then within those first 8 core cycles, so no run has
+  a change that the probe judges.
+* In a bus reset the bench's model drops every CONFIG_DONE that it still waits for, so a
+  CONFIG_DONE lost in a bus reset would go unseen there. The case of pages after a disable and
+  a bus reset expects the disable's CONFIG_DONE again after the reset.
 * The CONFIG_DONE of a disable that drops a transfer waits for that
   transfer's end, so a transfer whose AXI responses never come holds the message port until a
   bus reset.
@@ -231,7 +240,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks and the four-state reset and power-up checks on the RTL, beside the flow through placement with its tool checks, `signoff run --early` on the placed database, the floorplan and scan check and the four-state check on the synthesized netlist |
-| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This builds release 1.2 |
+| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This builds release 1.3 |
 | `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n`, `rst_bus_n` and `rst_link_n` alone and together at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |

@@ -120,8 +120,8 @@ stage or sample in a row. The bus handshakes close on the first ``clk_bus`` edge
 rises, which is by edge 8. A power-up state can also set the hold before either divided domain
 has had such an edge, and the domain's handshake registers would then keep their power-up
 values until the clocks run again. The clock unit therefore closes the handshakes from the
-core as well. On every core edge that clears the dividers it sets a close register for each
-divided domain, which forces that domain's handshake outputs to 0. A close is dropped only
+core as well. While the divider hold is set it sets a close register for each divided
+domain, which forces that domain's handshake outputs to 0. A close is dropped only
 once the domain's own quiesce holds the handshakes at 0 while the domain hold is still set,
 so dropping it never opens a port. From any power-up state the handshakes are therefore 0 by
 edge 8 and stay 0 until the ports open after the release.

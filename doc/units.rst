@@ -62,16 +62,17 @@ A core unit that has state shared with a divided domain clears or returns it whi
 The clock unit also drives ``bus_close`` and ``link_close``, core registers that force the bus
 and link handshake outputs to 0 (an AND at each pin, inside the link port for the link pins so
 that a closed ``link_tx_valid`` also stops the drain). Each is set on every core edge that
-clears the dividers. It is dropped once two core edges in a row have found the domain hold
-set, the first of them with the domain's ``quiesce`` set (for the link also with ``rx_ready``
-at 0). A close matters only for a power-up state that stops the dividers before the domain
-has seen the reset on an edge of its own. In every other case the domain's quiesce has closed
-the handshakes already when the close is set, and still holds them when it is dropped. The
-close therefore changes a pin only while the dividers are held, or on the core edge of a
-divided edge, which leaves a full period of the port's clock before the next edge. The
-constraints time the close to the pins over 2 core cycles (bus) and 4 (link), and the
-testbench's close probe asserts that no edge of the port's clock comes sooner after a close
-that changed a pin.
+finds the divider hold set. It is dropped once two core edges in a row have found the domain
+hold set, the first of them with the domain's ``quiesce`` set (for the link also with
+``rx_ready`` at 0). A close matters only for a power-up state that stops the dividers before
+the domain has seen the reset on an edge of its own. In every other case the domain's quiesce
+has closed the handshakes already when the close is set, and still holds them when it is
+dropped. The close therefore changes a pin only early in a power-up reset, while the hold
+stops the divided clocks, and the constraints time it to the pins over 2 core cycles (bus) and
+4 (link). The testbench's close probe asserts that no edge of the port's clock comes sooner
+after a close that changed a pin. The close reads the hold rather than the divider registers,
+because those drive the divided clocks and a data load on them takes hold buffers into the
+clock path.
 
 Every functional register uses a synchronous reset. Registers that hold only data (payload,
 addresses) need no reset. In the bus domain the registers that hold what firmware has yet to

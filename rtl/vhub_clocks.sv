@@ -165,10 +165,12 @@ module vhub_clocks (
   // Port close. A power-up state can set the hold before a divided domain has had an edge
   // of its own in the reset, and its handshake registers then keep their power-up values
   // until the clocks run again. We close the bus and link handshakes from the core while the
-  // dividers are cleared, and drop the close once the domain's own quiesce holds them closed
-  // under the domain hold, so that dropping it never opens a port. The constraints time the
-  // close to the pins over 2 clk_bus or 4 clk_link core cycles, because it changes a pin only
-  // while the dividers are held for the reset.
+  // hold is set, and drop the close once the domain's own quiesce holds them closed under
+  // the domain hold, so that dropping it never opens a port. The constraints time the close
+  // to the pins over 2 clk_bus or 4 clk_link core cycles, because it changes a pin only while
+  // the dividers are held for the reset. The close reads the hold and not the divider
+  // registers, whose outputs are clock sources: a data path from them to a leaf register
+  // took hold buffers in front of the link mux (run 28).
   logic bus_closed;
   logic link_closed;
 
@@ -178,7 +180,7 @@ module vhub_clocks (
   end
 
   always_ff @(posedge clk_core) begin
-    if (divider_clear) begin
+    if (divider_hold) begin
       bus_close <= 1'b1;
       link_close <= 1'b1;
     end else begin

@@ -455,14 +455,27 @@ table does not name starts unknown. The bus divider's step from unknown to 1 is 
      - registers written at power-up
    * - 1
      - both stages of the core reset synchronizer asserting, its quiesce and reset at 1, the 32
-       reset samples at 1, bus divider 1, link divider 0, the link port's ``link_rx_ready`` and
-       ``out_valid`` registers at 1, the link synchronizer's quiesce at 0, and the bus
+       reset samples at 1, bus divider 1, link divider 0, the link port's ready register
+       (``rx_ready``) and ``out_valid`` at 1, the link synchronizer's quiesce at 0, and the bus
        synchronizer's quiesce and reset at 1, so that only the link side is open
    * - 2
      - as state 1, but with the divider hold and both hold edges at 1, the bus synchronizer's
        quiesce at 0 and the AXI manager's AW valid register at 1
 
-The target prints a line and PASS or FAIL for each state and fails when either fails.
+The target prints a line and PASS or FAIL for each state and fails when either fails. On
+release 1.2's RTL state 1 fails with ``link_rx_ready`` and ``link_tx_valid`` at 1 from core
+cycle 8 until 4 core cycles after the release (60 link samples open), and state 2 with the
+bus handshakes open as well (60 link and 60 bus samples).
+
+The same simulation carries the close probe (``tb/vhub_tb_close_probe.sv``), which ``make -C
+tb disposition`` also binds into every bench run. The constraints time the core's port close
+to the handshake pins over 2 core cycles for the bus and 4 for the link, and the probe asserts
+that no ``clk_bus`` or ``clk_link`` edge comes sooner after a change of the close that changed
+a pin. It judges from 8 core cycles into the first reset, when the handshakes get their
+meaning. A divided edge too soon counts as an error of the power-up check and as an assertion
+failure in the bench runs. With the close made to follow the domain hold on every core edge, a
+second core reset from a running state gives ``clk_link edge 3 core edges after a close that
+changed a link pin``.
 
 Engine waits at the AXI manager
 -------------------------------

@@ -414,7 +414,16 @@ Runs
        posts two IN descriptors on each IN endpoint. Within 30,000 core cycles exactly 16 IN
        packets must be queued, one on every IN endpoint (context 253 last) and four on loans,
        and two OUT descriptors on context 150 posted then must both complete within the bound
-       of every descriptor (88,052 + 4,096 + 512 core cycles).
+       of every descriptor (88,052 + 4,096 + 512 core cycles). Then the IN endpoints are
+       disabled and context 3 and ten of them are enabled again. With ``link_tx_ready`` at 0
+       the host asks for packet 0 of context 3 and acknowledges it, firmware sends EP_CONFIG
+       enable 0 and enable 1 for context 3, and the new packet of context 3, ten allotment
+       packets and four loan packets are queued. The host asks for and acknowledges the new
+       packet too, and a second descriptor is posted on context 3. While the link sends the
+       first data packet and then stops for 3,000 core cycles inside the second, context 3
+       must queue no packet, because its allotment and every loan are in use. After the
+       second data packet, that descriptor and the allotment packet of a twelfth IN endpoint
+       (context 251) must complete within the bound.
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
 600-byte packet on context 2 comes 31 core cycles after its header, the RX path's payload
@@ -932,8 +941,8 @@ reset leaves the random-start run at about 10 us. The single bus resets of the r
 add about 73 us, most of it the 30 resets near a final write-back, the
 reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
 run 1 us.
-With its second part the review run reaches 233 us of simulated time on release 1.3's RTL
-(20 s with ``OPT=-O0``).
+With its second part the review run reaches 252 us of simulated time on release 1.3's RTL
+(22 s with ``OPT=-O0``).
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

@@ -4252,13 +4252,128 @@ module vhub_tb;
     end
   endtask
 
-  // Cases of the receive hold, the messages behind a held link and the pool after a
-  // disable and a bus reset
+  // Context 3 is acknowledged while its data packet waits behind link_tx_ready at 0, then
+  // disabled and enabled again. Its new allotment packet is asked for and acknowledged
+  // behind the first, so both releases wait, and ten other IN endpoints hold the rest of the
+  // IN allotment share and every loan. The link then sends the first data packet and stops
+  // inside the second. Context 3 must take no packet until that second one is sent, and
+  // with the first one's count back a twelfth endpoint fills the share exactly.
+  localparam int DP_WORDS_1024 = 130;
+
+  task automatic allotment_after_disable_behind_held_link();
+    int others[10] = '{153, 155, 157, 185, 187, 189, 217, 219, 221, 249};
+    int last = 251;
+    int keys[$];
+    request first_ask;
+    request first_ack;
+    request second_ask;
+    request second_ack;
+    int base;
+    longint words;
+    longint limit;
+    bit accepted;
+
+    // Room in the IN allotment share
+    for (int k = 0; k < 256; k++)
+      if (model.ep[k].configured && model.ep[k].dir_in)
+        configure(k, 0, model.ep[k].max_packet, accepted);
+
+    enable_endpoint(3, 1024);
+    foreach (others[i])
+      enable_endpoint(others[i], 1024);
+    base = model.completions_seen;
+    post_many(3, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_link(16);
+
+    // Packet 0 asked for and acknowledged behind the held link, then the endpoint renewed
+    host.tx_ready_percent = 0;
+    first_ask = ack_request(3, model.ep[3].seq, 1, 0);
+    host.send(first_ask);
+    wait_delivered(first_ask, "IN request of packet 0 on context 3");
+    wait_link(16);
+    first_ack = ack_request(3, (model.ep[3].seq + 1) % 32, 0, 0);
+    host.send(first_ack);
+    wait_delivered(first_ack, "ACK of packet 0 on context 3");
+    wait_link(16);
+    configure(3, 0, 1024, accepted);
+    enable_endpoint(3, 1024);
+    host_last_dp[3] = -1;
+
+    // Ten allotments, four loans and the new allotment of context 3
+    base = model.completions_seen;
+    for (int i = 0; i < 4; i++)
+      post_many(others[i], 2, 1024);
+    for (int i = 4; i < 10; i++)
+      post_many(others[i], 1, 1024);
+    post_many(3, 1, 1024);
+    wait_completions(base + 15, 8000);
+
+    second_ask = ack_request(3, model.ep[3].seq, 1, 0);
+    host.send(second_ask);
+    wait_delivered(second_ask, "IN request of the new allotment packet on context 3");
+    wait_link(16);
+    second_ack = ack_request(3, (model.ep[3].seq + 1) % 32, 0, 0);
+    host.send(second_ack);
+    wait_delivered(second_ack, "ACK of the new allotment packet on context 3");
+    wait_link(16);
+    post_many(3, 1, 1024);
+    wait_bus(500);
+
+    // The first data packet and the start of the second
+    words = host.tx_words;
+    host.tx_ready_percent = 100;
+    limit = link_now + 1000;
+    while (host.tx_words - words < DP_WORDS_1024 + 8 && link_now < limit)
+      @(posedge clk_link_out);
+    host.tx_ready_percent = 0;
+    if (host.tx_words - words < DP_WORDS_1024 + 8 || host.tx_words - words >= 2 * DP_WORDS_1024)
+      fail($sformatf("bench: %0d words moved at link_tx, expected the first data packet and part of the second",
+                     host.tx_words - words));
+    expect_answer(first_ask, 0, 1, "IN request of packet 0 on context 3, acknowledged before its data packet was sent");
+    repeat (3000)
+      @(posedge clk_core);
+    if (model.ep[3].completed != 1)
+      fail($sformatf("context 3: %0d IN packets queued since enable 1 while its acknowledged allotment packet still held pages behind link_tx_ready at 0 and every loan was in use, expected 1",
+                     model.ep[3].completed));
+
+    // The second data packet ends, and its allotment goes to the waiting descriptor
+    host.tx_ready_percent = 100;
+    limit = link_now + RESPONSE_BOUND;
+    while (!second_ask.answered && link_now < limit)
+      @(posedge clk_link_out);
+    expect_answer(second_ask, 0, 1, "IN request of the new allotment packet on context 3");
+    limit = core_now + ARBITER_BOUND + FETCH_ALLOWANCE + TRANSFER_ALLOWANCE;
+    while (model.ep[3].completed < 2 && core_now < limit)
+      @(posedge clk_core);
+    if (model.ep[3].completed != 2)
+      fail($sformatf("context 3: %0d of 2 IN descriptors completed since enable 1 within the bound after its allotment packet was sent, expected 2",
+                     model.ep[3].completed));
+
+    // The twelfth endpoint fits once the first packet's count is back
+    enable_endpoint(last, 1024);
+    post_many(last, 1, 1024);
+    limit = core_now + ARBITER_BOUND + FETCH_ALLOWANCE + TRANSFER_ALLOWANCE;
+    while (model.ep[last].completed == 0 && core_now < limit)
+      @(posedge clk_core);
+    keys = {3, last};
+    foreach (others[i])
+      keys.push_back(others[i]);
+    foreach (keys[i])
+      if (model.ep[keys[i]].completed == 0)
+        fail($sformatf("IN context %0d: no allotment packet with the IN allotment share and every loan in use exactly",
+                       keys[i]));
+    drain_in_all(keys, 12000);
+  endtask
+
+  // Cases of the receive hold, the messages behind a held link, the pool after a disable
+  // and a bus reset, and the allotment after a disable behind a held link
   task automatic run_repairs();
     start(0);
     ack_behind_repeated_request();
     disable_behind_held_link();
     pages_after_disable_and_bus_reset();
+    allotment_after_disable_behind_held_link();
   endtask
 
   initial begin

@@ -80,14 +80,29 @@ proc clocks_of { inst } {
   return [dict get $instance_clocks $key]
 }
 
+# Registers that the constraints time to the pins over more than one period
+# of their clock (the port close), with the number of periods
+set multicycle_starts {bus_close* 2 link_close* 4}
+proc periods_of { inst } {
+  global multicycle_starts
+  foreach {pattern count} $multicycle_starts {
+    if { [string match $pattern [get_full_name $inst]] } {
+      return $count
+    }
+  }
+  return 1
+}
+
 # The setup window between the related clock's edge and the capture (or from
-# the launch), for one internal domain. All clocks share clk_core's edges.
+# the launch), for one internal domain, a clock and a number of its periods.
+# All clocks share clk_core's edges.
 proc window { port_name domains } {
   global related
   set reference [dict get $related $port_name]
   set windows {}
   foreach domain $domains {
-    lappend windows [expr {min([period $reference], [period $domain])}]
+    lassign $domain clock count
+    lappend windows [expr {min([period $reference], $count * [period $clock])}]
   }
   set windows [lsort -unique -real $windows]
   if { [llength $windows] != 1 } {
@@ -104,7 +119,9 @@ foreach port_name [dict keys $related] {
   if { [get_property $port direction] eq "input" } {
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
       if { ![$pin is_top_level_port] } {
-        lappend domains {*}[clocks_of [$pin instance]]
+        foreach clock [clocks_of [$pin instance]] {
+          lappend domains [list $clock 1]
+        }
       }
     }
   } else {
@@ -115,7 +132,9 @@ foreach port_name [dict keys $related] {
         }
         error "$port_name is driven through logic from the input [get_full_name $pin]"
       }
-      lappend domains {*}[clocks_of [$pin instance]]
+      foreach clock [clocks_of [$pin instance]] {
+        lappend domains [list $clock [periods_of [$pin instance]]]
+      }
     }
   }
   set domains [lsort -unique $domains]

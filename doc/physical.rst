@@ -492,6 +492,14 @@ add buffers up to 5% of the cells. Run 20's FF stage stopped at the earlier 2% (
 buffers) with hold met but short of the margin, once its routed trees had put the bus tree
 15 ps further behind the core than the estimate had.
 
+After the Vt swaps a sixth stage repairs hold at FF in shift once more and routes the nets
+that it touched (``flow/scripts/eco_hold_shift.tcl``). The port budgets count from the mean
+clock arrival at the registers, which the constraints take when they are read, and the other
+stages read them before the extraction. In run 29 that set the message port's input budgets
+in shift 28 ps apart from sign-off's, which reads the constraints after its own extraction,
+and sign-off found 212 hold misses at FF in shift (-16.1 ps at ``msg_in_data[2]``) and 50 at
+TT. The sixth stage reads the constraints again after every SPEF that it reads.
+
 Nets that an earlier stage left without wires read the placement estimate in the stages
 after the first, and the extraction replaces it on every routed net. ``repair_design`` runs
 only in the first stage, on the routed database, because under the estimate it estimated

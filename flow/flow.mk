@@ -105,7 +105,7 @@ picture-final: $(STAGE_DIR)/final.def
 .PHONY: cts route eco finish gds final
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
-eco: $(STAGE_DIR)/5_5_eco_swap.odb
+eco: $(STAGE_DIR)/5_6_eco_hold.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/final.gds
 final: $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.gds
@@ -138,7 +138,8 @@ $(eval $(call backend_stage,5_4_eco_shift_slow,eco_shift_slow.tcl,$(STAGE_DIR)/5
 $(eval $(call backend_stage,5_eco,eco_setup.tcl,$(STAGE_DIR)/5_4_eco_shift_slow.odb $(ECO_SCRIPTS)))
 SWAP_SCRIPTS := $(FLOW_SCRIPTS)/eco_swap_hold.tcl $(FLOW_SCRIPTS)/corner_gates.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/net_names.tcl
 $(eval $(call backend_stage,5_5_eco_swap,eco_swap.tcl,$(STAGE_DIR)/5_eco.odb $(SWAP_SCRIPTS)))
-$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_5_eco_swap.odb $(FLOW_SCRIPTS)/net_names.tcl))
+$(eval $(call backend_stage,5_6_eco_hold,eco_hold_shift.tcl,$(STAGE_DIR)/5_5_eco_swap.odb $(ECO_SCRIPTS)))
+$(eval $(call backend_stage,6_final,finish.tcl,$(STAGE_DIR)/5_6_eco_hold.odb $(FLOW_SCRIPTS)/net_names.tcl))
 
 # Nets whose wires the ECO stages changed, against the routed database
 .PHONY: eco-wires

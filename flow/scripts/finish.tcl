@@ -10,7 +10,7 @@ foreach tag $vt_tags {
 }
 
 set ::clock_tree_built 1
-load_stage 5_5_eco_swap.odb
+load_stage 5_6_eco_hold.odb
 set block [ord::get_db_block]
 
 # Fill cells of every Vt flavor, and no decap cells, which can break spacing

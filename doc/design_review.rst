@@ -114,8 +114,8 @@ marked open are not repaired in release 1.3.
        350 ps.
      - clock script ``make check-clocks``: insertion and skew per domain and on every
        crossing, clock-gate enables included, both modes, both corners, on the routed layout
-       (in ``make signoff``). Run 26, release 1.2's layout, passes all 78 items: shift
-       insertion 345.1 / 395.1 / 300.0 ps and shift crossings 68.6 / 65.9 ps (bus to core,
+       (in ``make signoff``). Run 29, release 1.3's layout, passes all 78 items: shift
+       insertion 341.9 / 391.4 / 300.5 ps and shift crossings 67.9 / 67.1 ps (bus to core,
        core to bus) at SS
    * - R11
      - Arbiter stage two at 800 ps plus clearing the granted bit in the same cycle needs about

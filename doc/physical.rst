@@ -444,8 +444,11 @@ and setup went from -1.3 ps to -3.7 ps before the stage's own repair and to +10.
 (``reports/5_1_eco_slow.rpt``). The delay buffers' new nets are timed without wires in the
 stage, and their routes added the rest: the clock check of the final database put a descriptor
 RAM's clock pin, the core's latest sink, at 346.6 ps, 2.6 ps past the 344 ps aim, and the
-crossings at 72.8 ps (bus to core) and 70.1 ps (core to bus) at SS. The swap stage leaves the
-clock cells' Vt as the balance set it.
+crossings at 72.8 ps (bus to core) and 70.1 ps (core to bus) at SS. In run 29 the balance
+found 1,796 crossing pins on 342 leaf drivers, 173 of them early by up to 18.0 ps, and took 306
+Vt steps and 32 delay buffers. The final database's latest core sink read 343.6 ps and the
+crossings 71.2 ps and 70.4 ps at SS. The swap stage leaves the clock cells' Vt as the balance
+set it.
 
 Timing repair
 -------------

@@ -835,6 +835,14 @@ lock,design,bench,coverage,mutants``) every run passes, coverage is 98.53% of li
 98.25% of branches, and the check caught 29 of 30 mutants (16 of 20 control). Its five
 survivors are the rows below for the DMA engine's line 172, the context pipeline's line 658,
 the hub's line 442, the message port's line 133 and the round robin's line 25.
+On release 1.3's RTL (run 29's sign-off) coverage is 98.39% of lines and 98.26% of branches,
+and the check caught 29 of 30 mutants (16 of 20 control). The DMA engine's line 172 is no
+longer drawn. The survivors are the same four control rows (the message port's line is now
+139) and the packet engine's line 1151, the mark that an endpoint disable sets on a queued
+entry of the release queue, stuck at 0. The review run's case of an endpoint disabled and
+enabled behind a held link fails when that mark is off for every entry (``context 3: 2 IN
+packets queued since enable 1 ...``), but not with sign-off's mutant, and no test catches it
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +979,9 @@ context pipeline, the waits of port P reads, the pool's free pages at the end, t
 grants of context 138 (see Ready writes in the grant cycles; ``+grant_trace`` prints its
 writes, loads and every grant), the link cycles with ``link_rx_ready`` held at 0 outside
 resets (``grep "held low"``, 0 on release 1.0, in every run of release 1.1 but review, and in
-every run of release 1.2)
+every run of releases 1.2 and 1.3, the latter at commit ``57d50cd``), the close probe's count
+(``grep "close probe"``, 0 pin changes and 0 divided edges too soon in every run at that
+commit)
 and, at the end of each log, the histogram of engine burst waits at the AXI manager (``grep "burst waits"
 build/tb_probe/pool.log``). ``+hold_trace_from=N +hold_trace_to=M`` prints every context
 access and packet engine step in that window of core cycles. The probes reach inside the

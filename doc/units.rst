@@ -260,6 +260,7 @@ core cycles after ``hdr_valid`` as before, the link is held for 2 link cycles wi
 word waiting at the pin, and the packet gets a plain ACK. On release 1.2 (``make -C tb
 disposition`` on commit ``9643394``) the review run's dispositions take at most 35 core cycles,
 four of them later than 29, but the payload FIFO peaks at 5 words, so no run reaches the hold.
+The probe runs on release 1.3's RTL (commit ``57d50cd``) give the same peak and 35 core cycles.
 
 ``make -C tb disposition`` runs the twelve bench runs with probes bound into the packet
 engine, the RX path, the allocator, the context pipeline and the link port, and lets each run

@@ -280,3 +280,33 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 81,497 placed (68,116 synthesis)
      - 24,294
+   * - 27
+     - 124b908 (release 1.3's RTL before the allotment count mend)
+     - the route stage; stopped when the allotment count mend landed, so its figures are not used
+     -
+     -
+     -
+     -
+     -
+     - 69,655 synthesis
+     -
+   * - 28
+     - b81163e (release 1.3's RTL with the port close set by the divider clear)
+     - the route stage; stopped after the hold stages put three hold buffers in front of the link clock mux (``clk_link`` 403.8 to 415.2 ps at SS), run 29 record
+     - +20.1 core (SS, tree stage), bus and link met
+     - 0
+     - +18.6 (SS, tree stage)
+     -
+     -
+     - 70,031 synthesis
+     -
+   * - 29
+     - ee791ac (empty build folder) through the Vt swaps, 4699ade for the sixth ECO stage and the finish
+     - GDS, sign-off (a record run SIGNOFF PASS, 28 checks, then SIGNOFF PASS with ``--release``, 29 checks); own checks pass (crossings 71.2 / 70.4 ps); hand-off views rebuilt and checked
+     - +7.3 core (SS, routed), bus and link met
+     - 0
+     - +7.1 (FF, shift)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 81,632 placed (69,906 synthesis)
+     - 24,510

@@ -10,9 +10,9 @@ and link sides.
 
 ![Final layout of vhub, coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of run 26 without fill and taps (`make picture-final`,
+The picture is the final layout of run 29 without fill and taps (`make picture-final`,
 `flow/scripts/picture.py`): the 19 SRAMs in six columns across the middle, the pool's
-registers in the channels between them and in a block at the north-east corner, the context
+registers in the channels between them and in a block on the north edge, the context
 pipeline and the arbiter in the north-west, the link-side units along the west and
 south-west edges and the bus-side units to the east and along the south edge. Colours: pool
 blue, context pipeline orange, arbiter red, packet engine dark green, RX path light green, TX
@@ -22,43 +22,44 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-**Release 1.2** is this commit's layout (run 26). It repairs ten functional faults of release 1.1 that simulation at the ports
-found against the specification, the interface specification and the integration notes, three
-more that a review of those repairs found (design review, rows D1, D3 and D4), and an unknown
-window of the core's copies of the domain resets that the four-state check on the synthesized
-netlist showed, and it holds clock-gate enables that cross domains to the 80 ps crossing
-target. Each repair has a bench case that fails on release
-1.1 and passes on 1.2 (testbench document), and the documents state the behaviour that the
-repairs give:
+**Release 1.3** is this commit's layout (run 29). It repairs three faults that simulation of
+release 1.2 at its ports found against the specification, the interface specification and
+the integration notes, each where it occurs:
 
-* a power-up reset from any register state sets the divider hold on edge 36 at the latest
-  (specification, Resets), and the four-state check also runs on the synthesized netlist;
-* an endpoint disable inside an arriving OUT packet frees each of its pages once and answers
-  STALL; a disable during a transfer leaves the fresh configuration alone, and its CONFIG_DONE
-  waits for the transfer's end;
-* an IN ACK and an endpoint disable take effect when they arrive, and a packet that they free
-  while a data packet of it is queued or being sent keeps its pages and its loan until that
-  data packet has been sent;
-* no ERDY is lost in a link reset or held back by responses;
-* a bus reset keeps the contexts, the share counts, owed events and whole messages, and the
-  recovery is a DOORBELL on each configured endpoint; a packet whose final write-back the
-  context pipeline took before `bus_down` keeps its pages;
-* a descriptor read answered with SLVERR or DECERR completes as a bad descriptor.
+* an IN ACK and an endpoint disable take effect when they arrive, so neither the receive hold
+  nor the message port waits on the link. A packet that they free while a data packet of it
+  is queued or being sent goes to a release queue in the packet engine and gives back its
+  pages, its loan and its allotment count once that data packet has been sent (design review,
+  row D3);
+* a bus reset that ends a transfer that an endpoint disable dropped frees that OUT packet's
+  pages, while a transfer whose packet is still queued runs again and frees it once (row D2);
+* from any power-up state the bus and link handshakes are 0 within 8 core cycles of the first
+  edge that samples `rst_core_n` low and stay 0 until the ports open, because the clock unit
+  closes them from the core while the divider hold is set (row D5).
 
-Release 1.2 is laid out anew from its RTL, from an empty build folder (run 26). Sign-off
-with the release bars (`signoff run signoff/vhub.toml --release`) gives SIGNOFF PASS, 29
-checks passing, and every own check passes; the hand-off views were written from this layout
-and pass their check. Run 25 had laid out the same RTL and missed two targets, which
-two flow changes closed:
+Each repair has a test that fails on release 1.2 and passes on 1.3: the second part of the
+bench's review run (the receive hold behind a repeated request, enable 0 and DOORBELLs behind
+a held link, the pages after a disable and a bus reset), `make xcheck-powerup` (four-state
+from two power-up states) and cases in the unit benches of the packet engine, the bus domain
+and the context pipeline (*Testbench of vhub*). The review run also holds the allotment count
+of an endpoint that is disabled and enabled again while its data packet waits, and every unit
+bench (`make unit`) builds and passes on the units' current ports.
 
-* the bus-to-core and core-to-bus register crossings (89.2 and 85.9 ps at SS against 80 in run
-  25; 72.8 and 70.1 ps now): detailed routing spreads the clock trees about twice as wide as
-  the tree stage's estimate, so the first ECO stage now balances the core leaves that exchange
-  data with the bus tree on the routed extraction, by slower Vt and, where that is not enough,
-  a delay buffer (*Physical design*, Routed balance);
-* one M2 spacing marker between a pool SRAM and a `scan_en` branch of the ECO's slew repair:
-  the ECO's fix route now keeps a strip along the SRAM's edge clear while it routes a
-  violation's nets again, and the marker that the ECO's route leaves there routed clean.
+Release 1.3 is laid out anew from its RTL, from an empty build folder (run 29), with the
+flow of release 1.2 and one more ECO stage. The layout's first sign-off found hold misses in
+shift at the message port's inputs, because the ECO stages read the port budgets before the
+routed extraction, and a sixth stage now repairs hold at FF in shift with the budgets read on
+it (*Physical design*, Timing repair). Sign-off with the release bars (`signoff run
+signoff/vhub.toml --release`) then gives SIGNOFF PASS, 29 checks passing (frozen,
+antenna, rebuilt, levels and faults not applicable), and every own check passes; the
+hand-off views were written from this layout and pass their check, and the clock pin tables
+of the integration notes and the layout picture are this layout's.
+
+**Release 1.2** is commit `ff8058f` (run 26). It repaired ten functional faults of release
+1.1 that simulation at the ports found and three more that a review of those repairs found
+(design review, rows D1, D3 and D4), and it holds the bus-to-core and core-to-bus register
+crossings to the 80 ps target by a balance of the core leaves on the routed extraction
+(*Physical design*, Routed balance).
 
 **Release 1.1** is commit `370463a`: release 1.0 with the receive hold as a functional ECO on
 1.0's final database. Its patch (`eco/rx_hold.patch`), hold logic, make rules
@@ -72,38 +73,38 @@ two flow changes closed:
 limits hold as a goal). Every RTL change since then was made for a failing test or check; the
 run records and the commit messages give each.
 
-The table gives release 1.2's figures from run 26 (the last column names the check that
+The table gives release 1.3's figures from run 29 (the last column names the check that
 measured each). Every SS and FF figure of setup and hold is an estimate, because the SRAM
 macros have a typical view only (0.7 V, 25 C), which the constraints derate by 1.10 late and
 0.90 early at every corner, and these figures include the SRAM arcs (the pool read through
 the 8:1 bank mux, SRAM input setup and hold).
 
-| target | limit | 1.2 (run 26) | check |
+| target | limit | 1.3 (run 29) | check |
 |---|---|---|---|
-| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +9.8 / +261.4 / +339.3 ps in func; shift +323.4 / +370.5 / +394.3 ps | sign-off |
-| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +24.5 / +16.5 / +4.6 ps in func, +24.5 / +16.5 / +4.1 ps in shift | sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 346.6 / 400.8 / 303.7 (the core's latest sink is a descriptor RAM's clock pin, 3.4 ps under the limit) | `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 345.1 / 395.1 / 300.0 | `make check-clocks` |
-| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 36.1 / 33.3 / 10.9 at SS, 31.9 / 28.9 / 9.7 at FF (func) | `make check-clocks` |
-| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | bus to core 72.8 / 56.4, core to bus 70.1 / 52.0 (func; shift 68.6 / 65.9 at SS); clock-gate enables at most 51.1 / 43.8 (core to bus); link pairs at most 41.1 (worst of func and shift) | `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | clk_bus_out 371.3, clk_link_out 301.1 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 428.2 in the clock pin table | `make check-clocks` |
-| clock-pin slew at TT, port skew | <= 60 ps | 30.3 ps; sign-off clocks check passes | sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2772 ns at SS) | sign-off |
-| static IR drop per rail | <= 3% | VDD 1.14%, VSS 1.32% | sign-off |
+| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +7.3 / +254.3 / +337.2 ps in func; shift +325.2 / +375.4 / +404.1 ps | sign-off |
+| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +26.6 / +16.5 / +7.8 ps in func, +26.6 / +16.5 / +7.1 ps in shift | sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 343.6 / 396.4 / 303.8 (the core's latest sink 6.4 ps under the limit) | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 341.9 / 391.4 / 300.5 | `make check-clocks` |
+| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 28.6 / 31.2 / 12.8 at SS, 20.1 / 25.4 / 9.3 at FF (func) | `make check-clocks` |
+| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | bus to core 71.2 / 52.2, core to bus 70.4 / 52.6 (func; shift 67.9 / 67.1 at SS); clock-gate enables at most 55.6 / 43.1 (core to bus); link pairs at most 38.0 (worst of func and shift) | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 357.0, clk_link_out 294.6 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 411.7 in the clock pin table | `make clock-pins` |
+| clock-pin slew at TT, port skew | <= 60 ps | 29.8 ps; sign-off clocks check passes | sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2732 ns at SS) | sign-off |
+| static IR drop per rail | <= 3% | VDD 1.16%, VSS 1.28% | sign-off |
 | routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | sign-off |
 | RTL to netlist, synthesis to final | pass | pass (sign-off rtl and equiv) | sign-off rtl and equiv |
 | scan shift through all 8 chains; divider phase with every reset combination | pass | pass (8 chains; 0 of 4,424 divider cases fail) | own checks |
-| SLVT share of cells | <= 28% | 9.57% | `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 56.61% final (sign-off's utilisation figure 57.16%) | `make check-cells` |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 68,116 (81,497 placed) | sign-off |
-| line and branch coverage | >= 90% | 98.53% lines, 98.25% branches | sign-off |
+| SLVT share of cells | <= 28% | 8.95% | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 56.88% final (sign-off's utilisation figure 57.43%) | `make check-cells` |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 69,906 (81,632 placed) | sign-off |
+| line and branch coverage | >= 90% | 98.39% lines, 98.26% branches | sign-off |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | sign-off, bench `test=latency` |
 | mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 | sign-off |
 | gate-level simulation | pass | pass (24 of 24) | sign-off |
-| four-state reset check, RTL and synthesized netlist | no control output unknown | pass on both (`make xcheck`, `make xcheck-netlist`) | own checks |
-| power at TT, workload | none | 119.4 mW | sign-off |
+| four-state reset and power-up checks, RTL and synthesized netlist | no control output unknown; handshakes closed from 8 core cycles into a power-up reset | pass (`make xcheck`, `make xcheck-netlist`, `make xcheck-powerup`) | own checks |
+| power at TT, workload | none | 118.9 mW | sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there
@@ -154,7 +155,9 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   change in any core cycle. They are timed at one core period, a second exception to the rule
   that a core register driving a divided domain loads two core cycles before its edge (the
   first is the hold term of `link_rx_ready`).
-* No bench run reaches the receive hold on release 1.2's RTL: the review run's late
+* No bench run reaches the receive hold on release 1.3's RTL (probe runs of `make -C tb
+  disposition` at commit `57d50cd`, whose RTL differs from the release only in what sets the
+  port close): the review run's late
   dispositions (at most 35 core cycles) leave the payload FIFO at a peak of 5 words, one short
   of the hold (`make -C tb disposition`). The hold is covered on release 1.1 only; the
   late-disposition case, the pool run's engine waits and the arbiter run's dropped grants are
@@ -162,27 +165,44 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   which only those probes show.
 * The crossings between the bus and core trees are met by a balance on the routed
   extraction, not by the trees as built: the tree stage's estimate puts them at 68.7 ps, and
-  routing alone took them to 89.2 ps (run 25). Of the 343 core leaf drivers whose 1,753 pins
-  cross with the bus tree, the balance made 157 later, by 309 Vt steps and 54 delay buffers
-  (run 26); the buffers' routed leaf nets took
-  the latest descriptor RAM clock pin to 346.6 ps, 2.6 ps past the balance's 344 ps aim and 3.4
-  ps under the core's insertion limit. The later core leaves asked for more hold buffers (3,891
-  at FF in func and 1,788 in shift, against 3,659 and 1,227 in run 25). The bus tree's late
-  registers themselves are not moved: its trunk of 205 um has no repeater (the tree stage's
-  count rounds down; one repeater was 1.4 ps slower on run 25's placement).
-* The ECO's slew repair still lays a `scan_en` branch across a pool SRAM (`net13374`, the
-  same in runs 25 and 26), and the ECO's detailed route leaves an M2 jog at the SRAM's edge;
+  routing alone took them to 89.2 ps (run 25). Of the 342 core leaf drivers whose 1,796 pins
+  cross with the bus tree, the balance made 173 later, by 306 Vt steps and 32 delay buffers
+  (run 29), and the latest core sink reads 343.5 ps, 6.5 ps under the core's insertion limit
+  (run 26: 346.6 ps). The later core leaves ask for more hold buffers (3,197 at FF in func and
+  1,037 in shift in run 29, 3,891 and 1,788 in run 26, against 3,659 and 1,227 in run 25
+  before the balance). The bus tree's late registers themselves are not moved: its trunk has
+  no repeater (the tree stage's count rounds down; one repeater was 1.4 ps slower on run 25's
+  placement). Run 28's placement put the bus registers that feed the descriptor RAM in the
+  north-west, on a branch that runs from the root on the north edge to the tree's center in
+  the south-east and back, and its tree stage read 401.3 ps for the latest bus register
+  against 385.6 ps in run 29.
+* The ECO's slew repair laid a `scan_en` branch across a pool SRAM (`net13374`, the
+  same in runs 25 and 26), and the ECO's detailed route left an M2 jog at the SRAM's edge;
   only the fix route with a keep-out strip along the SRAM clears it. The strip is made only
-  for a violation against an SRAM, and for that SRAM's edges.
+  for a violation against an SRAM, and for that SRAM's edges. Run 29's ECO route left no
+  violation, so its fix route did not run, and whether its slew repair laid such a branch was
+  not looked into.
 * The ECO stages' reports count more cells added or changed (3,863 at FF in func in run 20)
   than the resizer's own count of inserted hold buffers (1,186); the difference was not
   looked into. With a cap of 2% of the cells, the FF stage of run 20 stopped (RSZ-0060); the
   cap is now 5%.
 * The ECO's detailed route stops on scan pins (SE, SI and D of flops) that have no access
   point, one to three times a run, each stop costing 2 to 15 minutes before the stage takes
-  the nets out and routes again (runs 17, 19, 20, 22, 24, 25 and 26; run 26 stopped three times,
-  about 10 minutes each). Why those
+  the nets out and routes again (runs 17, 19, 20, 22, 24, 25, 26 and 29; run 29 stopped once,
+  about 16 minutes). Why those
   pins lose their access was not examined.
+* Sign-off's mutant check leaves one survivor in release 1.3's own logic: the mark that an
+  endpoint disable sets on a queued entry of the packet engine's release queue, stuck at 0
+  (`vhub_packet_engine.sv` line 1151). The review run's case of an endpoint disabled and
+  enabled behind a held link fails with that mark off for every entry, which is how the case
+  was shown failing, but not with sign-off's mutant; a better test was not written in this
+  release. The other four survivors are the control mutants of release 1.2 (*Testbench of
+  vhub*, Mutants).
+* The first five ECO stages read the constraints, and with them the port budgets that count
+  from the mean clock arrival, before the routed extraction, so their view of port paths is
+  off from sign-off's (28 ps on the message port's inputs at FF in shift, run 29). Only the
+  sixth stage, hold at FF in shift, reads them again on the extraction; setup on port paths
+  and hold in func rest on the margins of the earlier stages.
 * The Vt swap stage repairs setup only. Hold that the ECO's last route moves is not repaired
   after it, and a net's slew is not either. Its hold check has been seen failing only on a
   forced swap (`tests/swap_guard`, on run 19's database, not part of CI). Its own hold views
@@ -245,7 +265,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |
 | `make clock-pins` | writes the forwarded clock pins' tables into the integration notes from a finished stage folder |
-| `make eco` | the five ECO stages on the routed database (SS func, FF func, FF shift, SS shift, SS func again), one detailed route for all, then setup by Vt swaps alone; `make eco-wires` counts the nets whose wires they changed |
+| `make eco` | the five ECO stages on the routed database (SS func, FF func, FF shift, SS shift, SS func again), one detailed route for all, then setup by Vt swaps alone, then hold at FF in shift once more with the port budgets read on the routed extraction and a route of the nets it touched; `make eco-wires` counts the nets whose wires the first five changed |
 | `make -C tests/swap_guard ODB=...` | runs the Vt swap stage on a routed database with one cell on the worst hold path forced faster, and passes only if the stage's hold check stops it |
 | `make pad-sources` | writes sign-off's landing-pad feed points (`signoff/vhub_power.toml`, generated) from the power grid |
 | `make xcheck` | four-state reset simulation in Icarus (`tests/xcheck/`): no control output unknown after reset; `+skip_resets` is the bad input it must fail on |

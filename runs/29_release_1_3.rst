@@ -175,6 +175,7 @@ database. The hand-off model first stopped on the port close's two windows at th
 (``link_rx_ready reaches domains clk_core clk_link with different windows``), and now counts
 the periods that the constraints give each register (commit ``b5f021c``).
 
-Not run: ``make ci`` from an empty build folder on the landed commit; its parts ran in this
-session (sign-off's bench, mutants and coverage, ``make xcheck``, ``make xcheck-powerup``,
-``make check early xcheck-netlist`` on this run's placement).
+``make ci`` from an empty build folder on a clean worktree of ``dd60c28`` passed in about 15
+minutes on cores 0 to 14 (the flow through placement, ``check``, ``early`` and
+``xcheck-netlist`` beside sign-off's lock, design, bench, coverage and mutants checks, ``make
+xcheck`` and ``make xcheck-powerup``).

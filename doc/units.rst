@@ -471,36 +471,78 @@ It uses:
 A header waits while an end-of-packet update of an earlier packet of its own context is owed,
 and headers for other contexts may go ahead of it.
 
+The context response on port P must come straight from a register, because the rules are
+applied in the cycle it arrives. With port P answering at once, a header's response is queued
+7 cycles after ``hdr_valid``, an end of packet's 5 cycles after ``eop_valid``, and the
+disposition comes 7 cycles after ``hdr_valid`` (10 for back-to-back one-word OUT packets on
+one context).
+
+
+Release of dropped packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 An IN ACK is applied when its context arrives, also when the packet that it frees may still
 be read by a data packet. Each DP entry carries its context index, and the match is a DP
 entry still queued, or the taken entry while ``pool_sending`` is 1, with the same index and a
 ``seq`` equal to the ACK's ``seq - 1``. It is registered, so it is ready when the context
 arrives. On a match the write-back carries no free and no loan return and leaves the
 context's ``allot_used`` or ``loan_used`` set, and the packet (its first page, page count,
-loan flag and context index) goes to a 4-entry release queue a cycle later. Packets that an endpoint disable drops while ``drain_sending`` is 1 join the same
-queue from the message port (``release_valid``, ``release_index[7:0]``,
-``release_page[6:0]``, ``release_count[2:0]``, ``release_loan``, ``release_allot[2:0]``),
-sampled on ``bus_step``. Such an entry may also carry no pages and only the allotment count
-that the disable kept (``release_allot``), and it then queues behind the ACK's packet that
-holds the allotment.
+loan flag and context index) goes to the 24-entry release table a cycle later. Packets that
+an endpoint disable drops while ``drain_sending`` is 1 join the same table from the message
+port (``release_valid``, ``release_index[7:0]``, ``release_page[6:0]``,
+``release_count[2:0]``, ``release_loan``, ``release_allot[2:0]``), sampled on ``bus_step``.
 
-A packet in the release queue counts the entries that were in the response queue when it came
-and waits until all of them have been taken and then until ``pool_sending`` is 0, so no data
-packet can still read its pages. A link reset empties the response queue and the TX path, so
-it ends every such wait. The oldest packet whose wait has ended takes the next slot of port
-P ahead of any header or update: a read-modify-write of its context that carries the free
-and the loan return and clears the packet's ``allot_used`` or ``loan_used``. It leaves both
-flags alone when the endpoint was disabled after the packet entered the queue, because the
-disable cleared them and they may now belong to a new setting. Every entry from the message
-port is marked so, and its arrival marks every queued entry of the same context. An unmarked
-entry also leaves a flag that a packet in the context's queue holds. The context is otherwise
-written back unchanged. An assertion reports a packet that finds the 4 entries full.
+Such an entry may also carry only the allotment count that the disable kept
+(``release_allot``). The count belongs to the packet that holds the endpoint's allotment,
+which an ACK or an earlier pass of the same disable has left in the table. That entry is
+marked open, and it is the only open entry of its context, so the count joins it and comes
+back with its release. A count that finds no open entry (the allotment packet was released a
+moment before, or it is still arriving from DRAM) takes an entry of its own.
+
+An entry counts the DP entries of its own first page that are in the response queue when it
+comes, and the count falls as each of them is taken. Its wait ends when the count is 0 and
+the TX path is not sending a payload from that page (``pool_sending`` with the first page of
+the last taken entry), so no data packet can still read its pages. An entry without pages
+waits for nothing, and a link reset, which empties the response queue and the TX path, ends
+every wait. Waits end in any order, so a packet does not wait for data packets of other
+packets.
+
+Any entry whose wait has ended takes the next slot of port P ahead of any header or update,
+the lowest-numbered first: a read-modify-write of its context that carries the free and the
+loan return and clears the packet's ``allot_used`` or ``loan_used``. It leaves both flags
+alone when the endpoint was disabled after the packet entered the table, because the disable
+cleared them and they may now belong to a new setting. Every entry from the message port is
+marked so, and its arrival marks every held entry of the same context. An unmarked entry
+also leaves a flag that a packet in the context's queue holds. The context is otherwise
+written back unchanged.
 
 The write-back of an entry with a ``release_allot`` count loads that count into
 ``allot_return[2:0]`` (to the message port) on the next ``bus_step``. It is 0 in every other
 bus cycle, so the bus domain takes each count once. Releases are at least three core cycles
 apart, and an assertion reports a count that would overwrite one still waiting for its
 ``bus_step``.
+
+We size the table for the most entries that legal input can hold at once. An entry with
+pages is made only while a DP of its context is queued or being sent (for an ACK, a DP of
+the packet itself), and the host keeps at most 10 requests open (*Interface of vhub*,
+Response latency), so at most 10 DPs are queued and one more is being sent. Pages belong to
+one packet, so at most 11 entries wait for a DP of their own. A disable also hands over the
+other packets of the context, which have no DP. A context has one allotment, and a packet
+that an ACK left in the table keeps it, so every packet beyond the first of a context is a
+loan, in the context or in the table. The block has four loans, so at most four packets
+without a DP are handed over, and the entries are at most 15 when every packet that the
+contexts held while the DPs were queued has been dropped.
+
+A further entry needs a new packet in a context whose DP is still waiting: an enable 1, a
+DOORBELL, a descriptor fetch and a DMA transfer, each with its own context read-modify-write
+and the last two with an AXI read, before the disable can hand it over. Such a packet has no
+DP, so its wait ends at once. An entry whose wait has ended waits only for port P, where
+releases go ahead of headers and each takes at most ``7 + L`` = 29 core cycles (6 cycles of
+port P, the bus issue cycle and a lock of at most ``L``, see Receive path), so it is gone
+long before the next such packet can come. Entries without pages are taken the same way.
+The table's 24 entries cover the 15 and leave 9 for entries that wait only for port P. The
+assertion "packet engine: release table overflow" reports an entry that finds the table
+full, and it is active in every bench run.
 
 ``drain_sending`` (to the message port) is 1 while a DP entry of context ``drain_index`` (the
 message port's ``ctx_req_index``) is queued, or the taken entry of that index while
@@ -511,12 +553,6 @@ its lock, so the report already shows it when the message port's read of the con
 answered. While the
 message port holds the lock no DP of the context is queued, so the report can only fall, and a
 fall is seen at most one bus cycle late.
-
-The context response on port P must come straight from a register, because the rules are
-applied in the cycle it arrives. With port P answering at once, a header's response is queued
-7 cycles after ``hdr_valid``, an end of packet's 5 cycles after ``eop_valid``, and the
-disposition comes 7 cycles after ``hdr_valid`` (10 for back-to-back one-word OUT packets on
-one context).
 
 Address demultiplexer (``vhub_addr_demux``, core)
 -------------------------------------------------

@@ -291,9 +291,9 @@ module vhub_msg_port
   assign apply = state == APPLY;
 
   // The last pass of an IN disable keeps the allotment count taken while the allotment packet
-  // still holds pages in the packet engine's release queue, handed over by this disable or
+  // still holds pages in the packet engine's release table, handed over by this disable or
   // left there by an ACK. The release entry of the last pass carries the count, and the
-  // packet engine gives it back after the packets ahead of it are freed.
+  // packet engine gives it back once that packet's pages are freed.
   assign allot_freed = drop && !drop_packet.flag && !hand_over;
   assign allot_held = context_q.dir_in && context_q.allot_used && !allot_freed_q && !allot_freed;
 
@@ -493,7 +493,7 @@ module vhub_msg_port
   // The fetcher is reset with the bus domain, so a doorbell waits for it
   assign doorbell_valid = doorbell_request && !reset;
 
-  // The share counts describe the contexts and the release queue, so they change with the
+  // The share counts describe the contexts and the release table, so they change with the
   // accepted write-back and with the packet engine's allotment returns, also during a bus
   // reset, and only the block reset clears them. A write-back accepted on the first edge of a
   // bus reset is in the context, so its count is taken on that edge too.

@@ -113,7 +113,7 @@ module vhub_packet_engine
   localparam int COUNT_BITS = QUEUE_BITS + 1;
   localparam int HISTORY = 8;
   localparam int ERDY_ENTRIES = QUEUE_DEPTH - OPEN_REQUESTS;
-  localparam int RELEASE_DEPTH = 4;
+  localparam int RELEASE_DEPTH = 24;
   localparam int RELEASE_BITS = $clog2(RELEASE_DEPTH);
 
   // Route, address, endpoint and direction of a request, as its response carries them
@@ -789,7 +789,7 @@ module vhub_packet_engine
   // An IN ACK takes effect at once, but the packet that it frees keeps its pages
   // and its allotment or loan while a data packet of it may still be queued or
   // being sent, because the TX path reads the payload from the pool. The packet
-  // then waits in the release queue.
+  // then waits in the release table.
   assign defer_free = repeat_wait;
 
   // Write-back and free registers
@@ -1060,28 +1060,53 @@ module vhub_packet_engine
   end
 
   // --------------------------------------------------------------------------
-  // Release queue. A packet that no context holds any more waits here until
-  // every entry that was in the response queue when it came has been taken and
-  // the TX path has sent the last word of its payload, so no data packet still
-  // reads its pages. A link reset empties the response queue and the TX path,
-  // which ends every wait. A release then frees the pages and returns the loan
-  // with a write-back of its context through port P, ahead of any header.
+  // Release table. A packet that no context holds any more waits here until no
+  // data packet of it is left in the response queue and the TX path no longer
+  // sends its payload, so nothing still reads its pages. An entry counts the data
+  // packets of its own first page that were queued when it came, and a link reset,
+  // which empties the response queue and the TX path, ends every wait. Any entry
+  // whose wait has ended takes the next slot of port P ahead of any header: a
+  // read-modify-write of its context that frees the pages and returns the loan.
+  // The table holds the most entries that legal input can give (units document,
+  // Release of dropped packets).
   // --------------------------------------------------------------------------
   release_t   release_entry [RELEASE_DEPTH];
+  logic [RELEASE_DEPTH-1:0] release_held;
   logic [RELEASE_DEPTH-1:0] release_armed;
+  logic [RELEASE_DEPTH-1:0] release_open;
+  logic [RELEASE_DEPTH-1:0] release_disabled;
   logic [COUNT_BITS-1:0] release_ahead [RELEASE_DEPTH];
-  logic [RELEASE_BITS-1:0] release_write;
-  logic [RELEASE_BITS-1:0] release_read;
-  logic [RELEASE_BITS:0]   release_count_q;
+  logic [RELEASE_DEPTH-1:0] release_free_one;
+  logic [RELEASE_DEPTH-1:0] release_take_one;
+  logic [RELEASE_DEPTH-1:0] release_joins;
+  logic [RELEASE_DEPTH-1:0] open_match;
+  logic [RELEASE_BITS-1:0] release_take;
   logic       message_release;
   release_t   message_entry;
+  logic       message_take;
+  logic       allot_join;
   logic       release_push;
   release_t   release_in;
+  logic       in_open;
+  logic [QUEUE_DEPTH-1:0] page_queued;
+  logic       head_page_pop;
   logic [COUNT_BITS-1:0] ahead_in;
-  logic [RELEASE_DEPTH-1:0] release_disabled;
-  logic       message_push;
+  logic [6:0] sent_page;
   logic [2:0] allot_done;
   logic [2:0] allot_pending;
+
+  function automatic logic [RELEASE_DEPTH-1:0] lowest_set(logic [RELEASE_DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [RELEASE_BITS-1:0] slot_of_bit(logic [RELEASE_DEPTH-1:0] onehot);
+    logic [RELEASE_BITS-1:0] slot;
+    slot = '0;
+    for (int i = 0; i < RELEASE_DEPTH; i++)
+      if (onehot[i])
+        slot = slot | RELEASE_BITS'(i);
+    return slot;
+  endfunction
 
   // Packets dropped by an endpoint disable, seen once in each bus cycle
   always_ff @(posedge clk) begin
@@ -1103,58 +1128,112 @@ module vhub_packet_engine
     end
   end
 
-  assign release_push = ack_release_valid | message_release;
-  assign message_push = ~ack_release_valid & message_release;
-  assign release_in = ack_release_valid ? ack_release_entry : message_entry;
-  assign ahead_in = link_down ? '0 : (queue_count - COUNT_BITS'(queue_pop));
-  assign release_head = release_entry[release_read];
-  assign release_head_disabled = release_disabled[release_read];
-  assign release_ready = (release_count_q != '0) & release_armed[release_read];
-
   always_ff @(posedge clk) begin
-    if (release_push)
-      release_entry[release_write] <= release_in;
+    if (queue_pop)
+      sent_page <= queue_head.first_page;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      release_write <= '0;
-      release_read <= '0;
-      release_count_q <= '0;
-    end else begin
-      if (release_push)
-        release_write <= release_write + 1'b1;
-      if (take_release)
-        release_read <= release_read + 1'b1;
-      release_count_q <= release_count_q + (RELEASE_BITS+1)'(release_push)
-                       - (RELEASE_BITS+1)'(take_release);
-    end
-  end
-
-  // An endpoint disable clears the context's allotment and loan flags, so every packet of
-  // that context already in the queue is marked and its release leaves the flags alone
-  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release
+  // An allotment count joins the entry of the packet that holds the allotment, which
+  // is then the only open entry of the context. A count on its own with no such entry
+  // waits for nothing.
+  assign message_take = ~ack_release_valid & message_release;
+  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_open_match
     release_t slot;
 
     assign slot = release_entry[i];
+    assign open_match[i] = release_held[i] & release_open[i] & ~release_take_one[i]
+                         & (slot.index == message_entry.index);
+  end
+  assign allot_join = message_take & (message_entry.allot != 3'd0) & (open_match != '0);
+  assign release_joins = allot_join ? lowest_set(open_match) : '0;
+
+  always_comb begin
+    release_in = ack_release_valid ? ack_release_entry : message_entry;
+    if (allot_join)
+      release_in.allot = 3'd0;
+  end
+  assign release_push = ack_release_valid
+                      | (message_take & ~(allot_join & (message_entry.count == 3'd0) & ~message_entry.loan));
+
+  // An allotment packet that an ACK frees, or that a disable hands over before its
+  // last pass, is open for the count that the disable's last pass sends
+  assign in_open = ack_release_valid ? ~ack_release_entry.loan
+                                     : (~message_entry.loan & (message_entry.allot == 3'd0));
+
+  // Data packets of the new entry's pages still queued
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_page_queued
+    entry_t entry;
+
+    assign entry = queue[i];
+    assign page_queued[i] = queue_live[i] & (entry.source == 2'd1) & (entry.first_page == release_in.page);
+  end
+  assign head_page_pop = queue_pop & (queue_head.source == 2'd1) & (queue_head.first_page == release_in.page);
+
+  always_comb begin
+    ahead_in = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      ahead_in = ahead_in + COUNT_BITS'(page_queued[i]);
+    ahead_in = ahead_in - COUNT_BITS'(head_page_pop);
+    if (link_down | (release_in.count == 3'd0))
+      ahead_in = '0;
+  end
+
+  assign release_free_one = lowest_set(~release_held);
+  assign release_take_one = take_release ? lowest_set(release_held & release_armed) : '0;
+  assign release_take = slot_of_bit(lowest_set(release_held & release_armed));
+  assign release_head = release_entry[release_take];
+  assign release_head_disabled = release_disabled[release_take];
+  assign release_ready = (release_held & release_armed) != '0;
+
+  // An endpoint disable clears the context's allotment and loan flags, so every packet of
+  // that context already in the table is marked and its release leaves the flags alone
+  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release
+    release_t slot;
+    release_t joined;
+    logic     page_pop;
+    logic     page_sending;
+
+    assign slot = release_entry[i];
+
+    always_comb begin
+      joined = slot;
+      joined.allot = message_entry.allot;
+    end
+    assign page_pop = queue_pop & (queue_head.source == 2'd1) & (queue_head.first_page == slot.page);
+    assign page_sending = pool_sending & (sent_page == slot.page) & (slot.count != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (release_push & release_free_one[i])
+        release_entry[i] <= release_in;
+      else if (release_joins[i])
+        release_entry[i] <= joined;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        release_held[i] <= 1'b0;
         release_armed[i] <= 1'b0;
+        release_open[i] <= 1'b0;
         release_ahead[i] <= '0;
         release_disabled[i] <= 1'b0;
-      end else if (release_push & (release_write == RELEASE_BITS'(i))) begin
+      end else if (release_push & release_free_one[i]) begin
+        release_held[i] <= 1'b1;
         release_armed[i] <= 1'b0;
+        release_open[i] <= in_open;
         release_ahead[i] <= ahead_in;
-        release_disabled[i] <= message_push;
+        release_disabled[i] <= ~ack_release_valid;
       end else begin
-        if (message_push & (slot.index == message_entry.index))
+        if (release_take_one[i])
+          release_held[i] <= 1'b0;
+        if (release_joins[i])
+          release_open[i] <= 1'b0;
+        if (message_take & (slot.index == message_entry.index))
           release_disabled[i] <= 1'b1;
         if (link_down)
           release_ahead[i] <= '0;
-        else if (queue_pop & (release_ahead[i] != '0))
+        else if (page_pop & (release_ahead[i] != '0))
           release_ahead[i] <= release_ahead[i] - 1'b1;
-        if ((release_ahead[i] == '0) & ~pool_sending)
+        if ((release_ahead[i] == '0) & ~page_sending)
           release_armed[i] <= 1'b1;
       end
     end
@@ -1209,8 +1288,8 @@ module vhub_packet_engine
         else $error("packet engine: owed report pushed and popped together");
       assert (!(owed_push & owed_full))
         else $error("packet engine: owed report overflow");
-      assert (!(release_push & (release_count_q == (RELEASE_BITS+1)'(RELEASE_DEPTH))))
-        else $error("packet engine: release queue overflow");
+      assert (!(release_push & (release_held == '1)))
+        else $error("packet engine: release table overflow");
       assert (!(bus_step & release_valid & message_release & ack_release_valid))
         else $error("packet engine: endpoint disable release lost");
       assert (!((allot_pending != 3'd0) & (allot_done != 3'd0)))

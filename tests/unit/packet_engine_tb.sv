@@ -2226,13 +2226,16 @@ module packet_engine_tb;
                      pages_in_use(), loan_returns));
     if (page_used[first.first_page] != 1'b1)
       fail("pages of the first packet freed while its data packet is queued");
-    // the payload of the last data packet is still being sent
+    // the payload of the last data packet is still being sent, so only the first
+    // packet's pages come back
     pool_sending <= 1'b1;
     hold_tx(1'b0);
     cycles(100);
-    if (pages_in_use() != 6 || loan_returns != 0)
-      fail($sformatf("%0d pages in use and %0d loan returns while a payload is being sent",
+    if (pages_in_use() != 2 || loan_returns != 0)
+      fail($sformatf("%0d pages in use and %0d loan returns while the second payload is being sent",
                      pages_in_use(), loan_returns));
+    if (page_used[first.first_page] != 1'b0)
+      fail("pages of the first packet kept after its data packet was sent");
     pool_sending <= 1'b0;
     settle();
     if (pages_in_use() != 0 || loan_returns != 1)

@@ -423,7 +423,24 @@ Runs
        first data packet and then stops for 3,000 core cycles inside the second, context 3
        must queue no packet, because its allotment and every loan are in use. After the
        second data packet, that descriptor and the allotment packet of a twelfth IN endpoint
-       (context 251) must complete within the bound.
+       (context 251) must complete within the bound. Two cases of IN packets freed while
+       their data packets wait follow, each after a core reset. In the first, device 0 at
+       address 5 has IN endpoints 1 to 6 (contexts 3 to 13) of 1024 bytes with a packet
+       queued on each, and device 1 is at address 6. ``link_tx_ready`` is held at 0 for
+       20,000 core cycles while the host asks for the six packets, and 400 core cycles after
+       the requests firmware disables the six endpoints one by one, each after the
+       CONFIG_DONE of the one before. Every CONFIG_DONE must come within 400 bus cycles, and
+       when the link opens every data packet must carry its own packet's bytes. The response
+       bound is timed from the release here. In the second, with ``link_tx_ready`` at 1, the
+       host asks twice for the packet of each of IN endpoints 1 to 5 (ten requests open) and
+       acknowledges each packet (``seq`` 1, ``nump`` 0) as soon as its first data packet is
+       in, and both data packets must carry its bytes. Both cases end with every share in
+       use: twelve IN endpoints of device 0 up to context 25 (those of the case enabled
+       again) and OUT endpoints 1 to 8 of device 1 must all be accepted, the host sends two
+       1024-byte packets to each OUT endpoint, and firmware posts two 1024-byte descriptors
+       on each IN endpoint. With the OUT share full exactly 16 IN packets must be queued (the
+       twelve allotments and four loans), and every packet must then reach the host or DRAM
+       with its own bytes.
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
 600-byte packet on context 2 comes 31 core cycles after its header, the RX path's payload
@@ -443,6 +460,20 @@ eco-rtl`` followed by ``make -C tb run`` with ``RTL=`` set to the patched copy i
 ``build/eco/rtl/`` and in ``signoff run signoff/vhub_eco.toml --only lock,design,bench``.
 On release 1.2's RTL the case no longer fills the payload FIFO to its hold level (peak 5
 words), so the bench passes there without exercising the hold (see Running).
+
+Release 1.3 fails the review run in its last two cases. Its packet engine keeps a packet
+that is freed while a data packet of it waits in a release queue of four entries, which the
+fifth such packet overflows, and the design's assertion stops the run at 253.8 us::
+
+   [253818000] %Error: vhub_packet_engine.sv:1213: Assertion failed in vhub_tb.dut.u_packet_engine: packet engine: release queue overflow
+
+Run past the assertions, the pool allocator reports frees of pages that are already free
+(``pool: free of page 111, which is free``), later IN data packets and OUT packets written
+to DRAM carry other bytes, and after the ACKs only 15 IN packets are queued where the shares
+hold 16 (7 failures in all)::
+
+   BENCH FAIL at 300755.5 ns: key 21, request 000041a10a000024: data packet byte 768 is 20, expected 30
+   BENCH FAIL at 338715.5 ns: five ACKs behind repeated requests: 15 IN packets queued with the OUT share full and every IN allotment and loan free, expected 16 (12 allotments and 4 loans)
 
 Power-up handshakes
 -------------------
@@ -962,8 +993,10 @@ reset leaves the random-start run at about 10 us. The single bus resets of the r
 add about 73 us, most of it the 30 resets near a final write-back, the
 reconfiguration cases of the corners run 17 us and the unreadable descriptors of the errors
 run 1 us.
-With its second part the review run reaches 252 us of simulated time on release 1.3's RTL
-(22 s with ``OPT=-O0``).
+With its second part up to the allotment case the review run reaches 252 us of simulated
+time on release 1.3's RTL (22 s with ``OPT=-O0``). The two cases of packets freed behind
+their data packets add about 90 us, which leaves the run about 60 us inside the bench's
+watchdog of 400 us.
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

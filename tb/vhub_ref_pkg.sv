@@ -415,6 +415,11 @@ package vhub_ref_pkg;
 
     longint last_link_reset;
     longint link_reset_start;
+
+    // The response bound holds only with link_tx_ready at 1. While a case holds it at 0
+    // for longer than the bound, the requests are timed from the release instead.
+    bit responses_held = 0;
+    longint responses_released = 0;
     int erdy_recent[$];
     longint erdy_repeat_until;
 
@@ -1497,7 +1502,8 @@ package vhub_ref_pkg;
         if (ep[k].waiting.size() > 0) begin
           request r;
           r = ep[k].waiting[0];
-          if (!r.optional && link_now - r.delivered_edge > RESPONSE_BOUND) begin
+          if (!r.optional && !responses_held && link_now - r.delivered_edge > RESPONSE_BOUND &&
+              link_now - responses_released > RESPONSE_BOUND) begin
             fail($sformatf("no response within %0d link cycles to %h on key %0d", RESPONSE_BOUND, r.word0, k));
             r.optional = 1;
           end

@@ -4366,14 +4366,259 @@ module vhub_tb;
     drain_in_all(keys, 12000);
   endtask
 
+  // EP_CONFIG enable 0, whose CONFIG_DONE must come within the event bound
+  task automatic disable_promptly(int index, string what);
+    message m;
+    longint limit;
+    void'(model.predict_ep_config(index, 0, int'(EP_BULK), model.ep[index].max_packet));
+    m = make_message({34'h0, 11'(model.ep[index].max_packet), EP_BULK, 1'b0, 8'(index), MSG_EP_CONFIG});
+    m.words.push_back({36'h0, ring_base_of(index)});
+    m.expect_config = 1;
+    m.expect_index = index;
+    m.expect_accepted = 1;
+    mailbox.send(m);
+    limit = bus_now + 400;
+    while (!m.delivered && bus_now < limit)
+      @(posedge clk_bus_out);
+    limit = bus_now + EVENT_BOUND;
+    while (model.config_expect.size() > 0 && bus_now < limit)
+      @(posedge clk_bus_out);
+    if (!m.delivered)
+      fail($sformatf("%s: EP_CONFIG enable 0 for context %0d not taken at msg_in within 400 bus cycles, expected it taken without waiting on the link",
+                     what, index));
+    else if (model.config_expect.size() > 0)
+      fail($sformatf("%s: no CONFIG_DONE for enable 0 of context %0d within %0d bus cycles, expected it without waiting on the link",
+                     what, index, EVENT_BOUND));
+  endtask
+
+  // Every share in use at once: two 1024-byte packets on each of eight OUT endpoints (64
+  // pages), then two 1024-byte IN descriptors on each of twelve IN endpoints, of which the
+  // twelve allotments and four loans (64 pages) must be queued together. The IN endpoints
+  // are then read and the OUT packets written to DRAM, each with its own bytes.
+  task automatic every_share_at_once(string what, int in_keys[$], int out_keys[$]);
+    request r;
+    int delivered[$];
+    int errors_before;
+    int base;
+    int queued;
+    longint limit;
+
+    foreach (in_keys[i])
+      if (!model.ep[in_keys[i]].configured) begin
+        errors_before = errors;
+        enable_endpoint(in_keys[i], 1024);
+        if (errors != errors_before)
+          fail($sformatf("%s: EP_CONFIG enable 1 for IN context %0d not accepted, expected room in the IN allotment share",
+                         what, in_keys[i]));
+      end
+    foreach (out_keys[i])
+      if (!model.ep[out_keys[i]].configured) begin
+        errors_before = errors;
+        enable_endpoint(out_keys[i], 1024);
+        if (errors != errors_before)
+          fail($sformatf("%s: EP_CONFIG enable 1 for OUT context %0d not accepted, expected room in the OUT share",
+                         what, out_keys[i]));
+      end
+
+    foreach (out_keys[i])
+      for (int n = 0; n < 2; n++) begin
+        r = out_request(out_keys[i], model.ep[out_keys[i]].seq, 1024, host_serial[out_keys[i]], 0, 1);
+        host_serial[out_keys[i]]++;
+        transact(r, 2);
+        expect_answer(r, TP_ACK, 0, $sformatf("%s: OUT packet %0d of context %0d", what, n + 1, out_keys[i]));
+      end
+
+    // Allotments and loans
+    base = model.completions_seen;
+    foreach (in_keys[i]) begin
+      host_last_dp[in_keys[i]] = -1;
+      delivered.push_back(model.ep[in_keys[i]].in_delivered);
+      post_many(in_keys[i], 2, 1024);
+    end
+    limit = bus_now + 8000;
+    while (model.completions_seen < base + 16 && bus_now < limit)
+      @(posedge clk_bus_out);
+    wait_bus(400);
+    queued = model.completions_seen - base;
+    if (queued != 16)
+      fail($sformatf("%s: %0d IN packets queued with the OUT share full and every IN allotment and loan free, expected 16 (12 allotments and 4 loans)",
+                     what, queued));
+    foreach (in_keys[i])
+      if (model.ep[in_keys[i]].completed == 0)
+        fail($sformatf("%s: IN context %0d has no packet queued with its allotment free", what, in_keys[i]));
+
+    drain_in_all(in_keys, 20000);
+    foreach (in_keys[i])
+      if (model.ep[in_keys[i]].in_delivered - delivered[i] != 2)
+        fail($sformatf("%s: IN context %0d sent %0d of its 2 packets", what, in_keys[i],
+                       model.ep[in_keys[i]].in_delivered - delivered[i]));
+
+    foreach (out_keys[i])
+      post_many(out_keys[i], 2, 1024);
+    wait_out_drained(8000);
+    foreach (out_keys[i])
+      if (model.ep[out_keys[i]].completed != 2)
+        fail($sformatf("%s: OUT context %0d wrote %0d of its 2 packets to DRAM", what, out_keys[i],
+                       model.ep[out_keys[i]].completed));
+  endtask
+
+  // Device 0 at address 5 with IN endpoints 1 to 6 (contexts 3 to 13) holding a 1024-byte
+  // packet each, device 1 at address 6. With link_tx_ready at 0 for 20,000 core cycles
+  // the host asks for the six packets and firmware then disables the six endpoints one
+  // after the other. Each CONFIG_DONE must come without waiting on the link, each data
+  // packet must carry its own bytes once the link opens, and the six endpoints enabled
+  // again, six more IN endpoints and eight OUT endpoints of device 1 must then use every
+  // share at once.
+  localparam int HELD_DISABLE_CYCLES = 20000;
+
+  task automatic disables_behind_held_link();
+    string what = "six disables behind a held link";
+    int in_keys[$] = '{3, 5, 7, 9, 11, 13};
+    int more_keys[$] = '{15, 17, 19, 21, 23, 25};
+    int out_keys[$] = '{34, 36, 38, 40, 42, 44, 46, 48};
+    request asks[$];
+    int base;
+    int open;
+    longint hold_end;
+    longint limit;
+
+    start(0);
+    connect_device(0, 7'd5);
+    connect_device(1, 7'd6);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+    base = model.completions_seen;
+    foreach (in_keys[i])
+      post_many(in_keys[i], 1, 1024);
+    limit = bus_now + 4000;
+    while (model.completions_seen < base + 6 && bus_now < limit)
+      @(posedge clk_bus_out);
+    if (model.completions_seen < base + 6)
+      fail($sformatf("%s: %0d of 6 IN packets queued before the requests", what, model.completions_seen - base));
+    wait_link(16);
+
+    // Six data packets wait behind the link
+    host.tx_ready_percent = 0;
+    model.responses_held = 1;
+    hold_end = core_now + HELD_DISABLE_CYCLES;
+    foreach (in_keys[i]) begin
+      asks.push_back(ack_request(in_keys[i], 0, 1, 0));
+      host.send(asks[i]);
+    end
+    foreach (asks[i])
+      wait_delivered(asks[i], $sformatf("IN request of context %0d", in_keys[i]));
+    repeat (400)
+      @(posedge clk_core);
+
+    foreach (in_keys[i])
+      disable_promptly(in_keys[i], what);
+    if (core_now >= hold_end)
+      fail($sformatf("bench: %s: the disables ran past the hold of link_tx_ready", what));
+    while (core_now < hold_end)
+      @(posedge clk_core);
+
+    host.tx_ready_percent = 100;
+    model.responses_held = 0;
+    model.responses_released = link_now;
+    limit = link_now + RESPONSE_BOUND;
+    open = asks.size();
+    while (open > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      open = 0;
+      foreach (asks[i])
+        if (!asks[i].answered)
+          open++;
+    end
+    foreach (asks[i])
+      expect_answer(asks[i], 0, 1, $sformatf("%s: IN request of context %0d, whose data packet waited through its disable",
+                                             what, in_keys[i]));
+    wait_link(16);
+
+    foreach (more_keys[i])
+      in_keys.push_back(more_keys[i]);
+    every_share_at_once(what, in_keys, out_keys);
+  endtask
+
+  // Device 0 at address 5 with IN endpoints 1 to 5 (contexts 3 to 11) holding a 1024-byte
+  // packet each. With link_tx_ready at 1 every packet is asked for twice (ten requests
+  // open), and each is acknowledged as soon as its first data packet is in, while the
+  // second still waits. Both data packets must carry the packet's bytes, and the shares
+  // must then all be used at once as in the case above.
+  task automatic acks_behind_repeated_requests();
+    string what = "five ACKs behind repeated requests";
+    int in_keys[$] = '{3, 5, 7, 9, 11};
+    int more_keys[$] = '{13, 15, 17, 19, 21, 23, 25};
+    int out_keys[$] = '{34, 36, 38, 40, 42, 44, 46, 48};
+    request asks[$];
+    request acks[5];
+    int base;
+    int open;
+    longint limit;
+
+    start(0);
+    connect_device(0, 7'd5);
+    connect_device(1, 7'd6);
+    foreach (in_keys[i])
+      enable_endpoint(in_keys[i], 1024);
+    base = model.completions_seen;
+    foreach (in_keys[i])
+      post_many(in_keys[i], 1, 1024);
+    limit = bus_now + 4000;
+    while (model.completions_seen < base + 5 && bus_now < limit)
+      @(posedge clk_bus_out);
+    if (model.completions_seen < base + 5)
+      fail($sformatf("%s: %0d of 5 IN packets queued before the requests", what, model.completions_seen - base));
+    wait_link(16);
+
+    for (int round = 0; round < 2; round++)
+      foreach (in_keys[i])
+        asks.push_back(ack_request(in_keys[i], 0, 1, 0));
+    foreach (asks[i])
+      host.send(asks[i]);
+
+    // The ACK of packet 0 follows its first data packet
+    limit = link_now + RESPONSE_BOUND;
+    open = asks.size();
+    while (open > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      open = 0;
+      foreach (in_keys[i])
+        if (acks[i] == null && asks[i].answered) begin
+          if (asks[i + 5].answered)
+            fail($sformatf("bench: %s: both data packets of context %0d sent before its ACK", what, in_keys[i]));
+          acks[i] = ack_request(in_keys[i], 1, 0, 0);
+          host.send(acks[i]);
+        end
+      foreach (asks[i])
+        if (!asks[i].answered)
+          open++;
+    end
+    foreach (asks[i])
+      expect_answer(asks[i], 0, 1, $sformatf("%s: IN request %0d of 2 on context %0d", what, i / 5 + 1, asks[i].key));
+    foreach (acks[i]) begin
+      if (acks[i] == null)
+        fail($sformatf("%s: no ACK of packet 0 sent on context %0d", what, in_keys[i]));
+      else
+        wait_delivered(acks[i], $sformatf("ACK of packet 0 on context %0d", in_keys[i]));
+    end
+    wait_link(16);
+
+    foreach (more_keys[i])
+      in_keys.push_back(more_keys[i]);
+    every_share_at_once(what, in_keys, out_keys);
+  endtask
+
   // Cases of the receive hold, the messages behind a held link, the pool after a disable
-  // and a bus reset, and the allotment after a disable behind a held link
+  // and a bus reset, the allotment after a disable behind a held link, and the releases
+  // that wait for data packets after disables and after ACKs
   task automatic run_repairs();
     start(0);
     ack_behind_repeated_request();
     disable_behind_held_link();
     pages_after_disable_and_bus_reset();
     allotment_after_disable_behind_held_link();
+    disables_behind_held_link();
+    acks_behind_repeated_requests();
   endtask
 
   initial begin

@@ -475,6 +475,9 @@ hold 16 (7 failures in all)::
    BENCH FAIL at 300755.5 ns: key 21, request 000041a10a000024: data packet byte 768 is 20, expected 30
    BENCH FAIL at 338715.5 ns: five ACKs behind repeated requests: 15 IN packets queued with the OUT share full and every IN allotment and loan free, expected 16 (12 allotments and 4 loans)
 
+With the packet engine of commit ``44985a1``, whose release table has 24 entries, the review
+run passes, and so do the other eleven runs.
+
 Power-up handshakes
 -------------------
 
@@ -995,8 +998,8 @@ reconfiguration cases of the corners run 17 us and the unreadable descriptors of
 run 1 us.
 With its second part up to the allotment case the review run reaches 252 us of simulated
 time on release 1.3's RTL (22 s with ``OPT=-O0``). The two cases of packets freed behind
-their data packets add about 90 us, which leaves the run about 60 us inside the bench's
-watchdog of 400 us.
+their data packets add 90 us on the packet engine of commit ``44985a1`` (342 us, 31 s), which
+leaves the run 58 us inside the bench's watchdog of 400 us.
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

@@ -210,11 +210,14 @@ marked open are not repaired in release 1.3.
        the TX path still reads them, and the host takes mixed bytes with a good CRC.
      - serious
      - Enable 0 and the IN ACK take effect when they arrive. A packet that they free while a
-       data packet of it is queued or being sent goes to a release queue in the packet
+       data packet of it is queued or being sent goes to a release table in the packet
        engine, which gives its pages and its loan back once that data packet has been sent.
+       The table holds the most entries that legal input can give (units document, Release
+       of dropped packets).
      - bench run ``test=review``, data packet held behind ``link_tx_ready`` at an endpoint
        disable, and its second part (ACK behind a repeated request, enable 0 and DOORBELLs
-       behind a held link); packet engine and bus unit benches
+       behind a held link, six disables behind a held link, five ACKs behind repeated
+       requests); packet engine and bus unit benches
    * - D4
      - A dropped OUT transfer keeps writing DRAM after the CONFIG_DONE of its enable 0, and
        no event tells firmware when the old buffer is free again.

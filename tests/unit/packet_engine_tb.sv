@@ -2359,6 +2359,401 @@ module packet_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Release bookkeeping for P15 to P17. Each packet handed to the release queue
+  // names the data packet it waits for (its own, or for a packet that a disable
+  // hands over without one, the context's). The TX model below marks a data
+  // packet sent once pool_sending falls after it.
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int count;
+    int page;
+  } allot_owed_t;
+
+  bit          watching = 1'b0;
+  bit          watched [PAGES];
+  int          wait_page [PAGES];
+  bit          loan_of [PAGES];
+  int          freed [PAGES];
+  bit          dp_sent [PAGES];
+  int          free_order[$];
+  allot_owed_t allot_owed[$];
+
+  task automatic watch_start();
+    for (int p = 0; p < PAGES; p++) begin
+      watched[p] = 1'b0;
+      wait_page[p] = 0;
+      loan_of[p] = 1'b0;
+      freed[p] = 0;
+      dp_sent[p] = 1'b0;
+    end
+    free_order.delete();
+    allot_owed.delete();
+    allot_returned = 0;
+    watching = 1'b1;
+    stepping = 1'b1;
+  endtask
+
+  task automatic watch(packet_t p, packet_t waits_for);
+    watched[p.first_page] = 1'b1;
+    wait_page[p.first_page] = waits_for.first_page;
+    loan_of[p.first_page] = p.flag;
+  endtask
+
+  task automatic owe_allot(int count, packet_t holder);
+    allot_owed.push_back('{count: count, page: int'(holder.first_page)});
+  endtask
+
+  task automatic watch_stop();
+    cycles(10);
+    watching = 1'b0;
+    stepping = 1'b0;
+    @(negedge clk);
+    bus_step = 1'b0;
+  endtask
+
+  // Frees and allotment returns, checked as they happen
+  always @(posedge clk) begin
+    if (watching && !reset && p_req_valid && p_req_ready && p_req_write) begin
+      int page;
+      page = int'(p_req_free_page);
+      if (p_req_free) begin
+        if (!watched[page])
+          fail($sformatf("engine frees page %0d, which starts no released packet", page));
+        else begin
+          if (freed[page] != 0)
+            fail($sformatf("packet at page %0d freed again", page));
+          if (!dp_sent[wait_page[page]])
+            fail($sformatf("packet at page %0d freed while the data packet of page %0d is queued or being sent",
+                           page, wait_page[page]));
+          if (p_req_loan_return != loan_of[page])
+            fail($sformatf("packet at page %0d freed with loan return %0d, its loan flag is %0d",
+                           page, p_req_loan_return, loan_of[page]));
+        end
+        freed[page]++;
+        free_order.push_back(page);
+      end else if (p_req_loan_return)
+        fail("loan returned without a free");
+    end
+    if (watching && !reset && bus_step && allot_return != 3'd0) begin
+      int found;
+      found = -1;
+      foreach (allot_owed[i])
+        if (allot_owed[i].count == int'(allot_return) && freed[allot_owed[i].page] != 0
+            && found < 0)
+          found = i;
+      if (found >= 0)
+        allot_owed.delete(found);
+      else begin
+        bit owed;
+        owed = 1'b0;
+        foreach (allot_owed[i])
+          owed |= (allot_owed[i].count == int'(allot_return));
+        if (owed)
+          fail($sformatf("allotment count %0d returned before the pages of its packet were freed",
+                         allot_return));
+        else
+          fail($sformatf("allotment count %0d returned, none owed", allot_return));
+      end
+    end
+  end
+
+  // TX path: takes one entry at a time, and for a data packet keeps pool_sending at 1
+  // while its payload goes out at 8 bytes a link cycle
+  task automatic tx_send(int entries);
+    repeat (entries) begin
+      response_t r;
+      @(negedge clk);
+      while (!resp_valid)
+        @(negedge clk);
+      r = resp_now;
+      force resp_ready = 1'b1;
+      @(negedge clk);
+      force resp_ready = 1'b0;
+      if (r.source == 2'd1) begin
+        pool_sending = 1'b1;
+        cycles(4 * ((int'(r.length) + 7) / 8));
+        @(negedge clk);
+        pool_sending = 1'b0;
+        dp_sent[r.first_page] = 1'b1;
+      end
+    end
+  endtask
+
+  // Endpoint disable of an IN context whose data packet is queued: the message port writes
+  // the context empty with both flags clear, then hands its packets over
+  task automatic disable_in(int index);
+    context_t c;
+    c = memory[index];
+    c.packet0 = '0;
+    c.packet1 = '0;
+    c.packet_count = 2'd0;
+    c.configured = 1'b0;
+    c.allot_used = 1'b0;
+    c.loan_used = 1'b0;
+    other_write(index, c);
+    cycles(20);
+  endtask
+
+  // One release_valid, seen on a single bus_step
+  task automatic hand_over(int index, packet_t p, int allot);
+    @(negedge clk);
+    release_valid = 1'b1;
+    release_index = 8'(index);
+    release_page = p.first_page;
+    release_count = (p.length != 11'd0) ? pages_for(p.length) : 3'd0;
+    release_loan = p.flag;
+    release_allot = 3'(allot);
+    cycles(2);
+    @(negedge clk);
+    release_valid = 1'b0;
+    release_allot = 3'd0;
+    cycles(20);
+  endtask
+
+  task automatic check_all_freed(int loans, int allot);
+    for (int p = 0; p < PAGES; p++)
+      if (watched[p] && freed[p] != 1)
+        fail($sformatf("packet at page %0d freed %0d times", p, freed[p]));
+    if (pages_in_use() != 0)
+      fail($sformatf("%0d pages in use after every data packet was sent", pages_in_use()));
+    if (loan_returns != loans)
+      fail($sformatf("%0d loan returns, expected %0d", loan_returns, loans));
+    if (allot_returned != allot || allot_owed.size() != 0)
+      fail($sformatf("%0d allotment pages returned, expected %0d (%0d counts still owed)",
+                     allot_returned, allot, allot_owed.size()));
+  endtask
+
+  task automatic check_none_freed(int pages, string when);
+    if (pages_in_use() != pages || free_order.size() != 0 || loan_returns != 0
+        || allot_returned != 0)
+      fail($sformatf("%0d pages in use, %0d frees, %0d loan returns and %0d allotment pages returned %s",
+                     pages_in_use(), free_order.size(), loan_returns, allot_returned, when));
+  endtask
+
+  // Ten data packets queued behind a held TX path, one for each packet of six IN
+  // endpoints, and every packet freed while its data packet waits: by ACKs, by
+  // disables that hand over a packet with the allotment count, and by a disable
+  // that hands over the count alone. Ten packets and a count wait at once.
+  task automatic model_p15();
+    int sizes [6][2] = '{'{1024, 1024}, '{512, 512}, '{768, 256}, '{1024, 1024},
+                         '{700, 0}, '{300, 0}};
+    int maxima [6] = '{1024, 512, 768, 1024, 700, 300};
+    int index [6];
+    packet_t first [6];
+    packet_t second [6];
+    start_test("p15_many_released");
+    strict = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      index[k] = index_of(0, k + 1, 1'b1);
+      memory[index[k]] = in_context(maxima[k]);
+      for (int n = 0; n < 2; n++)
+        if (sizes[k][n] != 0)
+          other(OTHER_IN_QUEUE, index[k], 3, sizes[k][n]);
+    end
+    settle();
+    watch_start();
+    for (int k = 0; k < 6; k++) begin
+      first[k] = slot_of(memory[index[k]], memory[index[k]].packet_head);
+      second[k] = slot_of(memory[index[k]], ~memory[index[k]].packet_head);
+      watch(first[k], first[k]);
+      if (sizes[k][1] != 0)
+        watch(second[k], second[k]);
+    end
+    owe_allot(3, first[2]);
+    owe_allot(4, first[3]);
+    owe_allot(3, first[4]);
+    hold_tx(1'b1);
+
+    // one data packet for each packet
+    for (int k = 0; k < 6; k++)
+      send(device_tp(0, k + 1, 1, TP_ACK, 0, 1, 0), 0);
+    for (int k = 0; k < 4; k++)
+      send(device_tp(0, k + 1, 1, TP_ACK, 1, 1, 0), 0);
+    cycles(150);
+
+    // ACKs free the second packets of endpoints 1, 2 and 4 and the packet of endpoint 6
+    send(device_tp(0, 1, 1, TP_ACK, 2, 0, 0), 0);
+    send(device_tp(0, 2, 1, TP_ACK, 2, 0, 0), 0);
+    send(device_tp(0, 4, 1, TP_ACK, 2, 0, 0), 0);
+    send(device_tp(0, 6, 1, TP_ACK, 1, 0, 0), 0);
+    cycles(100);
+    if (memory[index[0]].seq != 5'd2 || memory[index[0]].packet_count != 2'd0
+        || memory[index[5]].seq != 5'd1 || memory[index[5]].packet_count != 2'd0)
+      fail("ACKs of packets whose data packets are queued did not take effect");
+    if (!memory[index[0]].allot_used || !memory[index[0]].loan_used)
+      fail("allotment or loan of a packet whose data packet is queued given back");
+
+    // disables hand over a loan packet with the count, the count alone and an allotment packet
+    disable_in(index[2]);
+    hand_over(index[2], second[2], 3);
+    disable_in(index[3]);
+    hand_over(index[3], '0, 4);
+    disable_in(index[4]);
+    hand_over(index[4], first[4], 3);
+    cycles(300);
+    check_none_freed(29, "while the TX path is held");
+
+    tx_send(10);
+    hold_tx(1'b0);
+    settle();
+    watch_stop();
+    check_all_freed(4, 10);
+    for (int k = 0; k < 6; k++)
+      if (memory[index[k]].allot_used || memory[index[k]].loan_used)
+        fail($sformatf("context %0d keeps an allotment or loan flag after its packets were freed",
+                       index[k]));
+    expect_stream(index[0], "DP(0) DP(1)");
+    expect_stream(index[2], "DP(0) DP(1)");
+    expect_stream(index[4], "DP(0)");
+    forget();
+    end_test();
+  endtask
+
+  // Waits that end out of order. Endpoint 2's data packet is at the front of the
+  // response queue and endpoint 1's behind it, but endpoint 1's packet is freed
+  // first. Endpoint 2's disable then hands over its allotment packet and its loan
+  // packet, which wait for that context's data packet. We check only that every
+  // packet is freed once and after its own data packet, not which free comes first,
+  // because Units and internal interfaces (Packet engine) has a released packet wait
+  // for every response that was queued when it came.
+  task automatic model_p16();
+    int front;
+    int back;
+    packet_t early;
+    packet_t early_loan;
+    packet_t late;
+    start_test("p16_release_out_of_order");
+    strict = 1'b0;
+    back = index_of(0, 1, 1'b1);
+    front = index_of(0, 2, 1'b1);
+    memory[back] = in_context(1024);
+    memory[front] = in_context(512);
+    other(OTHER_IN_QUEUE, back, 3, 1024);
+    other(OTHER_IN_QUEUE, front, 3, 512);
+    other(OTHER_IN_QUEUE, front, 3, 400);
+    settle();
+    watch_start();
+    late = slot_of(memory[back], memory[back].packet_head);
+    early = slot_of(memory[front], memory[front].packet_head);
+    early_loan = slot_of(memory[front], ~memory[front].packet_head);
+    watch(late, late);
+    watch(early, early);
+    watch(early_loan, early);
+    owe_allot(2, early);
+    hold_tx(1'b1);
+
+    send(device_tp(0, 2, 1, TP_ACK, 0, 1, 0), 0);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(60);
+    send(device_tp(0, 1, 1, TP_ACK, 1, 0, 0), 0);
+    cycles(60);
+    disable_in(front);
+    hand_over(front, early, 0);
+    hand_over(front, early_loan, 2);
+    cycles(300);
+    check_none_freed(8, "while the TX path is held");
+
+    // endpoint 2's data packet only, then endpoint 1's
+    tx_send(1);
+    cycles(300);
+    tx_send(1);
+    hold_tx(1'b0);
+    settle();
+    watch_stop();
+    check_all_freed(1, 2);
+    expect_stream(back, "DP(0)");
+    expect_stream(front, "DP(0)");
+    forget();
+    end_test();
+  endtask
+
+  // The allotment count that a disable hands over alone comes back only after the
+  // allotment packet is freed, although the loan packet ahead of it is sent first.
+  // On a second endpoint the disable hands over the loan packet with the count, and
+  // both wait for the data packet of the allotment packet that an ACK freed.
+  task automatic model_p17();
+    int alone;
+    int with_loan;
+    packet_t old;
+    packet_t loan;
+    packet_t allot;
+    packet_t acked;
+    packet_t dropped;
+    start_test("p17_allotment_after_pages");
+    strict = 1'b0;
+    alone = index_of(0, 1, 1'b1);
+    with_loan = index_of(0, 2, 1'b1);
+    memory[alone] = in_context(1024);
+    memory[with_loan] = in_context(768);
+
+    // the loan packet becomes the head and a later packet takes the allotment
+    other(OTHER_IN_QUEUE, alone, 3, 1024);
+    other(OTHER_IN_QUEUE, alone, 3, 512);
+    settle();
+    old = slot_of(memory[alone], memory[alone].packet_head);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    settle();
+    send(device_tp(0, 1, 1, TP_ACK, 1, 0, 0), 0);
+    settle();
+    if (chain_count[old.first_page] != 0 || memory[alone].allot_used)
+      fail("allotment packet not freed by an ACK after its data packet was sent");
+    other(OTHER_IN_QUEUE, alone, 3, 600);
+    other(OTHER_IN_QUEUE, with_loan, 3, 768);
+    other(OTHER_IN_QUEUE, with_loan, 3, 256);
+    settle();
+    all_seen.delete();
+    watch_start();
+    loan = slot_of(memory[alone], memory[alone].packet_head);
+    allot = slot_of(memory[alone], ~memory[alone].packet_head);
+    acked = slot_of(memory[with_loan], memory[with_loan].packet_head);
+    dropped = slot_of(memory[with_loan], ~memory[with_loan].packet_head);
+    if (!loan.flag || allot.flag)
+      fail("endpoint 1 does not queue its loan packet ahead of its allotment packet");
+    watch(loan, loan);
+    watch(allot, allot);
+    watch(acked, acked);
+    watch(dropped, acked);
+    owe_allot(4, allot);
+    owe_allot(3, acked);
+    hold_tx(1'b1);
+
+    send(device_tp(0, 1, 1, TP_ACK, 1, 1, 0), 0);
+    send(device_tp(0, 2, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(60);
+    send(device_tp(0, 1, 1, TP_ACK, 2, 1, 0), 0);
+    cycles(60);
+    send(device_tp(0, 2, 1, TP_ACK, 1, 0, 0), 0);
+    send(device_tp(0, 1, 1, TP_ACK, 3, 0, 0), 0);
+    cycles(100);
+    disable_in(with_loan);
+    hand_over(with_loan, dropped, 3);
+    disable_in(alone);
+    hand_over(alone, '0, 4);
+    cycles(300);
+    check_none_freed(9, "while the TX path is held");
+
+    // the loan packet's data packet, then endpoint 2's, then the allotment packet's
+    tx_send(1);
+    cycles(300);
+    if (allot_returned != 0)
+      fail($sformatf("%0d allotment pages returned after the loan packet's data packet alone",
+                     allot_returned));
+    tx_send(1);
+    cycles(300);
+    if (allot_returned > 3)
+      fail("allotment count of endpoint 1 returned while its allotment packet's data packet is queued");
+    tx_send(1);
+    hold_tx(1'b0);
+    settle();
+    watch_stop();
+    check_all_freed(2, 7);
+    expect_stream(alone, "DP(1) DP(2)");
+    expect_stream(with_loan, "DP(0)");
+    forget();
+    end_test();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial begin
@@ -2398,6 +2793,9 @@ module packet_engine_tb;
       model_p12();
       model_p13();
       model_p14();
+      model_p15();
+      model_p16();
+      model_p17();
     end
     $display("tests: %0d passed, %0d failed", tests_passed, tests_failed);
     if (errors == 0 && tests_failed == 0 && tests_passed != 0)

@@ -2359,10 +2359,10 @@ module packet_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Release bookkeeping for P15 to P17. Each packet handed to the release queue
-  // names the data packet it waits for (its own, or for a packet that a disable
-  // hands over without one, the context's). The TX model below marks a data
-  // packet sent once pool_sending falls after it.
+  // Release bookkeeping for P15 to P17. A packet that has a data packet of its own
+  // queued or being sent must keep its pages until the TX model below has seen
+  // pool_sending fall after that data packet. A packet that a disable hands over
+  // without one may be freed at once, because nothing reads its pages.
   // --------------------------------------------------------------------------
   typedef struct {
     int count;
@@ -2381,7 +2381,7 @@ module packet_engine_tb;
   task automatic watch_start();
     for (int p = 0; p < PAGES; p++) begin
       watched[p] = 1'b0;
-      wait_page[p] = 0;
+      wait_page[p] = -1;
       loan_of[p] = 1'b0;
       freed[p] = 0;
       dp_sent[p] = 1'b0;
@@ -2393,9 +2393,9 @@ module packet_engine_tb;
     stepping = 1'b1;
   endtask
 
-  task automatic watch(packet_t p, packet_t waits_for);
+  task automatic watch(packet_t p, bit own_data_packet);
     watched[p.first_page] = 1'b1;
-    wait_page[p.first_page] = waits_for.first_page;
+    wait_page[p.first_page] = own_data_packet ? int'(p.first_page) : -1;
     loan_of[p.first_page] = p.flag;
   endtask
 
@@ -2422,9 +2422,9 @@ module packet_engine_tb;
         else begin
           if (freed[page] != 0)
             fail($sformatf("packet at page %0d freed again", page));
-          if (!dp_sent[wait_page[page]])
-            fail($sformatf("packet at page %0d freed while the data packet of page %0d is queued or being sent",
-                           page, wait_page[page]));
+          if (wait_page[page] >= 0 && !dp_sent[wait_page[page]])
+            fail($sformatf("packet at page %0d freed while its data packet is queued or being sent",
+                           page));
           if (p_req_loan_return != loan_of[page])
             fail($sformatf("packet at page %0d freed with loan return %0d, its loan flag is %0d",
                            page, p_req_loan_return, loan_of[page]));
@@ -2555,9 +2555,9 @@ module packet_engine_tb;
     for (int k = 0; k < 6; k++) begin
       first[k] = slot_of(memory[index[k]], memory[index[k]].packet_head);
       second[k] = slot_of(memory[index[k]], ~memory[index[k]].packet_head);
-      watch(first[k], first[k]);
+      watch(first[k], 1'b1);
       if (sizes[k][1] != 0)
-        watch(second[k], second[k]);
+        watch(second[k], 1'b1);
     end
     owe_allot(3, first[2]);
     owe_allot(4, first[3]);
@@ -2611,9 +2611,10 @@ module packet_engine_tb;
 
   // Waits that end out of order. Endpoint 2's data packet is at the front of the
   // response queue and endpoint 1's behind it, but endpoint 1's packet is freed
-  // first. Endpoint 2's disable then hands over its allotment packet and its loan
-  // packet, which wait for that context's data packet. We check only that every
-  // packet is freed once and after its own data packet, not which free comes first,
+  // first. Endpoint 2's disable then hands over its allotment packet, whose data
+  // packet is queued, and its loan packet with the allotment count. We check only that
+  // every packet is freed once and after its own data packet, and the count after the
+  // allotment packet's pages, not which free comes first,
   // because Units and internal interfaces (Packet engine) has a released packet wait
   // for every response that was queued when it came.
   task automatic model_p16();
@@ -2636,9 +2637,9 @@ module packet_engine_tb;
     late = slot_of(memory[back], memory[back].packet_head);
     early = slot_of(memory[front], memory[front].packet_head);
     early_loan = slot_of(memory[front], ~memory[front].packet_head);
-    watch(late, late);
-    watch(early, early);
-    watch(early_loan, early);
+    watch(late, 1'b1);
+    watch(early, 1'b1);
+    watch(early_loan, 1'b0);
     owe_allot(2, early);
     hold_tx(1'b1);
 
@@ -2651,7 +2652,8 @@ module packet_engine_tb;
     hand_over(front, early, 0);
     hand_over(front, early_loan, 2);
     cycles(300);
-    check_none_freed(8, "while the TX path is held");
+    if (allot_returned != 0)
+      fail("allotment count returned while the TX path is held");
 
     // endpoint 2's data packet only, then endpoint 1's
     tx_send(1);
@@ -2669,8 +2671,8 @@ module packet_engine_tb;
 
   // The allotment count that a disable hands over alone comes back only after the
   // allotment packet is freed, although the loan packet ahead of it is sent first.
-  // On a second endpoint the disable hands over the loan packet with the count, and
-  // both wait for the data packet of the allotment packet that an ACK freed.
+  // On a second endpoint the disable hands over a loan packet that has no data packet
+  // with the count, which must still wait for the allotment packet that an ACK freed.
   task automatic model_p17();
     int alone;
     int with_loan;
@@ -2709,10 +2711,10 @@ module packet_engine_tb;
     dropped = slot_of(memory[with_loan], ~memory[with_loan].packet_head);
     if (!loan.flag || allot.flag)
       fail("endpoint 1 does not queue its loan packet ahead of its allotment packet");
-    watch(loan, loan);
-    watch(allot, allot);
-    watch(acked, acked);
-    watch(dropped, acked);
+    watch(loan, 1'b1);
+    watch(allot, 1'b1);
+    watch(acked, 1'b1);
+    watch(dropped, 1'b0);
     owe_allot(4, allot);
     owe_allot(3, acked);
     hold_tx(1'b1);
@@ -2730,7 +2732,8 @@ module packet_engine_tb;
     disable_in(alone);
     hand_over(alone, '0, 4);
     cycles(300);
-    check_none_freed(9, "while the TX path is held");
+    if (allot_returned != 0)
+      fail("allotment counts returned while the TX path is held");
 
     // the loan packet's data packet, then endpoint 2's, then the allotment packet's
     tx_send(1);

@@ -2759,6 +2759,142 @@ module packet_engine_tb;
     end_test();
   endtask
 
+  // Port P held while 25 packets are handed over, each with pages of its own and none
+  // waiting for a data packet. The first is taken at once and its read waits at port P, so
+  // the other 24 fill the release table. Nothing may be freed until port P opens, and then
+  // every packet exactly once, with its loan and its allotment count.
+  localparam int TABLE_FILL = 25;
+
+  task automatic model_p18();
+    packet_t packets [TABLE_FILL];
+    int index [TABLE_FILL];
+    int allot [TABLE_FILL];
+    int pages;
+    int loans;
+    int counts;
+    start_test("p18_release_table_full");
+    strict = 1'b0;
+    watch_start();
+    pages = 0;
+    loans = 0;
+    counts = 0;
+    for (int k = 0; k < TABLE_FILL; k++) begin
+      packets[k] = '0;
+      packets[k].complete = 1'b1;
+      packets[k].flag = (k % 6 == 5);
+      packets[k].length = 11'(256 * (k % 4 + 1));
+      packets[k].first_page = 7'(page_alloc_chain(k % 4 + 1));
+      index[k] = index_of(k / 8, k % 8 + 1, 1'b1);
+      allot[k] = (k % 6 == 2) ? k % 4 + 1 : 0;
+      watch(packets[k], 1'b0);
+      if (allot[k] != 0)
+        owe_allot(allot[k], packets[k]);
+      pages += k % 4 + 1;
+      loans += int'(packets[k].flag);
+      counts += allot[k];
+    end
+
+    force p_req_ready = 1'b0;
+    for (int k = 0; k < TABLE_FILL; k++)
+      hand_over(index[k], packets[k], allot[k]);
+    cycles(200);
+    if (!p_req_valid || p_req_write || int'(p_req_index) != index[0])
+      fail("bench: the first handed-over packet is not waiting at port P");
+    check_none_freed(pages, "while port P is held");
+
+    release p_req_ready;
+    cycles(40 * TABLE_FILL);
+    settle();
+    watch_stop();
+    if (free_order.size() != TABLE_FILL)
+      fail($sformatf("%0d frees after port P opened, expected %0d", free_order.size(), TABLE_FILL));
+    check_all_freed(loans, counts);
+    forget();
+    end_test();
+  endtask
+
+  // An allotment packet freed by an ACK while its data packet waits gets the count of the
+  // endpoint's disable, which closes its entry. The endpoint is then enabled again and the
+  // same happens to the allotment packet of the new setting, so the second count must join
+  // the second packet and each count come back after its own packet's pages. Packets of
+  // other endpoints, handed over ahead of them and each waiting for its own data packet,
+  // put the first packet in table slot `fillers` and the second one above it.
+  task automatic model_p19(int fillers);
+    packet_t filler [$];
+    packet_t first;
+    packet_t second;
+    int index;
+    start_test($sformatf("p19_second_setting_count_slot_%0d", fillers));
+    strict = 1'b0;
+    memory[IN1] = in_context(1024);
+    other(OTHER_IN_QUEUE, IN1, 3, 1024);
+    for (int k = 0; k < fillers; k++) begin
+      index = index_of(0, k + 2, 1'b1);
+      memory[index] = in_context(256);
+      other(OTHER_IN_QUEUE, index, 3, 256);
+    end
+    settle();
+    watch_start();
+    first = slot_of(memory[IN1], memory[IN1].packet_head);
+    watch(first, 1'b1);
+    owe_allot(4, first);
+    for (int k = 0; k < fillers; k++) begin
+      index = index_of(0, k + 2, 1'b1);
+      filler.push_back(slot_of(memory[index], memory[index].packet_head));
+      watch(filler[k], 1'b1);
+      owe_allot(1, filler[k]);
+    end
+    hold_tx(1'b1);
+
+    // Data packets of the fillers and of the first packet
+    for (int k = 0; k < fillers; k++)
+      send(device_tp(0, k + 2, 1, TP_ACK, 0, 1, 0), 0);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(60 + 20 * fillers);
+    for (int k = 0; k < fillers; k++) begin
+      index = index_of(0, k + 2, 1'b1);
+      disable_in(index);
+      hand_over(index, filler[k], 1);
+    end
+
+    // First setting
+    send(device_tp(0, 1, 1, TP_ACK, 1, 0, 0), 0);
+    cycles(60);
+    if (!memory[IN1].allot_used || memory[IN1].packet_count != 2'd0)
+      fail("ACK of the first setting's packet did not take effect while its data packet is queued");
+    disable_in(IN1);
+    hand_over(IN1, '0, 4);
+
+    // Second setting
+    other_write(IN1, in_context(512));
+    other(OTHER_IN_QUEUE, IN1, 3, 512);
+    cycles(40);
+    second = slot_of(memory[IN1], memory[IN1].packet_head);
+    if (memory[IN1].packet_count != 2'd1 || second.flag)
+      fail("bench: the second setting has no allotment packet");
+    watch(second, 1'b1);
+    owe_allot(2, second);
+    send(device_tp(0, 1, 1, TP_ACK, 0, 1, 0), 0);
+    cycles(60);
+    send(device_tp(0, 1, 1, TP_ACK, 1, 0, 0), 0);
+    cycles(60);
+    if (!memory[IN1].allot_used || memory[IN1].packet_count != 2'd0)
+      fail("ACK of the second setting's packet did not take effect while its data packet is queued");
+    disable_in(IN1);
+    hand_over(IN1, '0, 2);
+    cycles(300);
+    check_none_freed(fillers + 6, "while the TX path is held");
+
+    tx_send(fillers + 2);
+    hold_tx(1'b0);
+    settle();
+    watch_stop();
+    check_all_freed(0, fillers + 6);
+    expect_stream(IN1, "DP(0) DP(0)");
+    forget();
+    end_test();
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -2802,6 +2938,9 @@ module packet_engine_tb;
       model_p15();
       model_p16();
       model_p17();
+      model_p18();
+      for (int fillers = 0; fillers <= 8; fillers++)
+        model_p19(fillers);
     end
     $display("tests: %0d passed, %0d failed", tests_passed, tests_failed);
     if (errors == 0 && tests_failed == 0 && tests_passed != 0)

@@ -4608,9 +4608,84 @@ module vhub_tb;
     every_share_at_once(what, in_keys, out_keys);
   endtask
 
+  // Contexts 3 and 5 leave the IN allotment share 8 pages short of full. With link_tx_ready
+  // at 0, context 7 is acknowledged first, so its released packet holds the lowest entry of
+  // the release table. Context 3 is then enabled, acknowledged while its data packet waits
+  // and disabled, twice, so each of its two settings leaves a released packet with the
+  // allotment count. Once the link opens, contexts 3 and 5 must both fit again, and they do
+  // only if each count came back with its own packet.
+  task automatic allotments_of_two_settings();
+    string what = "two settings' allotments behind a held link";
+    request holder_ask;
+    request holder_ack;
+    request asks[2];
+    request acks[2];
+    int base;
+    int open;
+    bit accepted;
+    longint limit;
+
+    configure(3, 0, 1024, accepted);
+    configure(5, 0, 1024, accepted);
+    base = model.completions_seen;
+    post_many(7, 1, 1024);
+    wait_completions(base + 1, 4000);
+    wait_link(16);
+
+    // A release of context 7 ahead of those of context 3
+    host.tx_ready_percent = 0;
+    model.responses_held = 1;
+    holder_ask = ack_request(7, model.ep[7].seq, 1, 0);
+    host.send(holder_ask);
+    wait_delivered(holder_ask, $sformatf("%s: IN request on context 7", what));
+    wait_link(16);
+    holder_ack = ack_request(7, (model.ep[7].seq + 1) % 32, 0, 0);
+    host.send(holder_ack);
+    wait_delivered(holder_ack, $sformatf("%s: ACK on context 7", what));
+    wait_link(16);
+
+    // Two settings of context 3
+    for (int round = 0; round < 2; round++) begin
+      enable_endpoint(3, 1024);
+      host_last_dp[3] = -1;
+      base = model.completions_seen;
+      post_many(3, 1, 1024);
+      wait_completions(base + 1, 4000);
+      asks[round] = ack_request(3, model.ep[3].seq, 1, 0);
+      host.send(asks[round]);
+      wait_delivered(asks[round], $sformatf("%s: IN request of setting %0d on context 3", what, round + 1));
+      wait_link(16);
+      acks[round] = ack_request(3, (model.ep[3].seq + 1) % 32, 0, 0);
+      host.send(acks[round]);
+      wait_delivered(acks[round], $sformatf("%s: ACK of setting %0d on context 3", what, round + 1));
+      wait_link(16);
+      disable_promptly(3, what);
+    end
+
+    host.tx_ready_percent = 100;
+    model.responses_held = 0;
+    model.responses_released = link_now;
+    limit = link_now + RESPONSE_BOUND;
+    open = 3;
+    while (open > 0 && link_now < limit) begin
+      @(posedge clk_link_out);
+      open = int'(!holder_ask.answered) + int'(!asks[0].answered) + int'(!asks[1].answered);
+    end
+    expect_answer(holder_ask, 0, 1, $sformatf("%s: IN request on context 7", what));
+    foreach (asks[i])
+      expect_answer(asks[i], 0, 1, $sformatf("%s: IN request of setting %0d on context 3", what, i + 1));
+    wait_link(16);
+
+    // The share is full again with both counts back
+    enable_endpoint(3, 1024);
+    enable_endpoint(5, 1024);
+    wait_bus(16);
+  endtask
+
   // Cases of the receive hold, the messages behind a held link, the pool after a disable
-  // and a bus reset, the allotment after a disable behind a held link, and the releases
-  // that wait for data packets after disables and after ACKs
+  // and a bus reset, the allotment after a disable behind a held link, the releases
+  // that wait for data packets after disables and after ACKs, and the allotments of two
+  // settings of one endpoint
   task automatic run_repairs();
     start(0);
     ack_behind_repeated_request();
@@ -4619,6 +4694,7 @@ module vhub_tb;
     allotment_after_disable_behind_held_link();
     disables_behind_held_link();
     acks_behind_repeated_requests();
+    allotments_of_two_settings();
   endtask
 
   initial begin

@@ -440,7 +440,13 @@ Runs
        1024-byte packets to each OUT endpoint, and firmware posts two 1024-byte descriptors
        on each IN endpoint. With the OUT share full exactly 16 IN packets must be queued (the
        twelve allotments and four loans), and every packet must then reach the host or DRAM
-       with its own bytes.
+       with its own bytes. Last, contexts 3 and 5 are disabled, leaving the IN allotment
+       share 8 pages short, and with ``link_tx_ready`` at 0 the host asks for and
+       acknowledges a packet of context 7, so that its release holds the lowest entry of the
+       release table. Context 3 is then enabled, its packet asked for and acknowledged, and
+       the endpoint disabled, twice, so two released packets of context 3 each keep an
+       allotment count. Once the link opens, enable 1 for contexts 3 and 5 must both be
+       accepted, which needs both counts back.
 
 The review run fails on release 1.0. In its late-disposition case the disposition of a
 600-byte packet on context 2 comes 31 core cycles after its header, the RX path's payload
@@ -878,6 +884,24 @@ enabled behind a held link fails when that mark is off for every entry (``contex
 packets queued since enable 1 ...``), but not with sign-off's mutant, and no test catches it
 yet.
 
+Three later survivors are in the release table. With ``release_held[16]`` stuck at 0 in
+the slot that ``release_take`` picks, the 17th entry is taken out of the table but the
+release carries the next entry's packet. The packet engine bench's case p18 holds port P
+while 25 packets are handed over, so that 24 fill the table, and with this mutant it fails
+on ``packet at page 43 freed again``. With ``release_joins[1]`` stuck at 0 as the condition
+that clears the open mark, an entry in slot 1 stays open after a count joins it and takes the
+count of the endpoint's next disable as well. Case p19 gives two settings of one endpoint an
+open entry each, with the first in slots 0 to 8 in turn, and fails with this mutant on
+``allotment count 2 returned before the pages of its packet were freed`` (a copy with bit 8
+stuck fails the same way in slot 8). Slots above 8 would need more data packets queued than
+the host may ask for. The review run's last case does the same at the pins, with the first
+entry in slot 1, and fails on ``CONFIG_DONE 0000000003000583, expected context 5 accepted 1``.
+``release_push`` stuck at 1 in the write of an entry's data is equivalent. The write then
+also goes to the lowest free slot in cycles without a push, but a slot that is not held is
+never read (the take, the join and the release all look at held entries only) and every push
+writes it again. A copy with this mutant passes the packet engine bench, and the top-level
+runs were not repeated on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -999,7 +1023,8 @@ run 1 us.
 With its second part up to the allotment case the review run reaches 252 us of simulated
 time on release 1.3's RTL (22 s with ``OPT=-O0``). The two cases of packets freed behind
 their data packets add 90 us on the packet engine of commit ``44985a1`` (342 us, 31 s), which
-leaves the run 58 us inside the bench's watchdog of 400 us.
+leaves the run 58 us inside the bench's watchdog of 400 us. The case of two settings'
+allotments adds 3 us (345 us, 32 s), 55 us inside the watchdog.
 
 ``make -C tb reset-starts SEEDS=100`` builds the bench as ``make -C tb run`` does and runs the
 random-start run once per seed, printing a line for each failed seed and then ``reset

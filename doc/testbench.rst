@@ -902,6 +902,15 @@ never read (the take, the join and the release all look at held entries only) an
 writes it again. A copy with this mutant passes the packet engine bench, and the top-level
 runs were not repeated on it.
 
+On release 1.4's RTL (run 30's sign-off) coverage is 98.40% of lines and 98.27% of branches,
+and the check caught 29 of 30 mutants (16 of 20 control). The packet engine's line 1151 is no
+longer drawn. The survivors are ``release_held[16]`` stuck at 0 (line 1183), which no
+top-level case can reach because legal input holds at most 15 entries waiting for data
+packets, the equivalent ``release_push`` stuck at 1 (line 1206, control) and the control rows
+of the context pipeline's line 658, the hub's line 442 and the message port's line 139. The
+review run's last case catches ``release_joins[1]`` stuck at 0, a survivor of the first
+sign-off run on this RTL before that case was written.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60

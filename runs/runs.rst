@@ -310,3 +310,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 81,632 placed (69,906 synthesis)
      - 24,510
+   * - 30
+     - 44985a1 (empty build folder)
+     - GDS, sign-off (a record run SIGNOFF PASS, 28 checks, then SIGNOFF PASS with ``--release``, 29 checks); own checks fail on the core's insertion (360.6 ps against 350), the others pass; hand-off views rebuilt and checked
+     - +7.3 core (SS, routed), bus and link met
+     - 0
+     - +9.7 (FF, func)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 85,863 placed (73,421 synthesis)
+     - 28,306 (final, macros included)

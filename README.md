@@ -10,9 +10,9 @@ and link sides.
 
 ![Final layout of vhub, coloured by unit](doc/images/layout.png)
 
-The picture is the final layout of run 29 without fill and taps (`make picture-final`,
+The picture is the final layout of run 30 without fill and taps (`make picture-final`,
 `flow/scripts/picture.py`): the 19 SRAMs in six columns across the middle, the pool's
-registers in the channels between them and in a block on the north edge, the context
+registers in the channels between them and in a block in the north-east corner, the context
 pipeline and the arbiter in the north-west, the link-side units along the west and
 south-west edges and the bus-side units to the east and along the south edge. Colours: pool
 blue, context pipeline orange, arbiter red, packet engine dark green, RX path light green, TX
@@ -22,38 +22,38 @@ repair buffers, cloned clock gates and logic that synthesis left without a unit 
 
 ## Status
 
-**Release 1.3** is this commit's layout (run 29). It repairs three faults that simulation of
-release 1.2 at its ports found against the specification, the interface specification and
-the integration notes, each where it occurs:
+**Release 1.4** is this commit's layout (run 30). It repairs one fault that simulation of
+release 1.3 at its ports found: the packet engine kept a packet that an IN ACK or an endpoint
+disable frees while a data packet of it waits in a release queue of four entries, and legal
+input (six endpoints disabled behind a held link, or five packets acknowledged while their
+second copies were queued) put a fifth there, which overwrote the oldest, so one packet's
+pages were freed twice and another's never came back. A 24-entry release table now holds
+such packets, for IN ACKs and disables alike. Each entry waits only for the data packets of
+its own pages, and an allotment count that a disable keeps joins the entry of the packet that
+holds it. The units document (Packet engine, Release of dropped packets) derives the most
+entries that legal input can hold at once (15, with 9 more for entries that wait only for
+port P).
 
-* an IN ACK and an endpoint disable take effect when they arrive, so neither the receive hold
-  nor the message port waits on the link. A packet that they free while a data packet of it
-  is queued or being sent goes to a release queue in the packet engine and gives back its
-  pages, its loan and its allotment count once that data packet has been sent (design review,
-  row D3);
-* a bus reset that ends a transfer that an endpoint disable dropped frees that OUT packet's
-  pages, while a transfer whose packet is still queued runs again and frees it once (row D2);
-* from any power-up state the bus and link handshakes are 0 within 8 core cycles of the first
-  edge that samples `rst_core_n` low and stay 0 until the ports open, because the clock unit
-  closes them from the core while the divider hold is set (row D5).
+The repair has tests that fail on release 1.3 and pass on 1.4: the review run's cases of six
+disables behind a held link and of five ACKs behind repeated requests (each followed by every
+share in use at once), and the packet engine unit cases p15 and p17. Cases p16 (waits that end
+out of order), p18 (the table filled to 24 entries behind a held port P), p19 and the review
+run's case of two settings' allotments (each count joins its own packet) cover the new logic
+(*Testbench of vhub*).
 
-Each repair has a test that fails on release 1.2 and passes on 1.3: the second part of the
-bench's review run (the receive hold behind a repeated request, enable 0 and DOORBELLs behind
-a held link, the pages after a disable and a bus reset), `make xcheck-powerup` (four-state
-from two power-up states) and cases in the unit benches of the packet engine, the bus domain
-and the context pipeline (*Testbench of vhub*). The review run also holds the allotment count
-of an endpoint that is disabled and enabled again while its data packet waits, and every unit
-bench (`make unit`) builds and passes on the units' current ports.
+Release 1.4 is laid out anew from its RTL, from an empty build folder (run 30), with the flow
+of release 1.3. Sign-off with the release bars (`signoff run signoff/vhub.toml --release`)
+gives SIGNOFF PASS, 29 checks passing (frozen, antenna, rebuilt, levels and faults not
+applicable). One own check fails: the clock check reads the core's latest sink at 360.6 ps at
+SS in func, 10.6 ps over the 350 ps insertion target (first weakness below), while scan, divider
+and cell checks pass. The hand-off views were written from this layout and pass their check,
+and the clock pin tables of the integration notes and the layout picture are this layout's.
 
-Release 1.3 is laid out anew from its RTL, from an empty build folder (run 29), with the
-flow of release 1.2 and one more ECO stage. The layout's first sign-off found hold misses in
-shift at the message port's inputs, because the ECO stages read the port budgets before the
-routed extraction, and a sixth stage now repairs hold at FF in shift with the budgets read on
-it (*Physical design*, Timing repair). Sign-off with the release bars (`signoff run
-signoff/vhub.toml --release`) then gives SIGNOFF PASS, 29 checks passing (frozen,
-antenna, rebuilt, levels and faults not applicable), and every own check passes; the
-hand-off views were written from this layout and pass their check, and the clock pin tables
-of the integration notes and the layout picture are this layout's.
+**Release 1.3** is commit `dd60c28` (run 29). It repaired three faults of release 1.2 (design
+review, rows D2, D3 and D5): the IN ACK and the endpoint disable take effect at once, a bus
+reset frees the OUT packet of a transfer that a disable dropped, and the clock unit closes the
+bus and link handshakes from the core while a reset holds the dividers. It added a sixth ECO
+stage that repairs hold at FF in shift with the port budgets read on the routed extraction.
 
 **Release 1.2** is commit `ff8058f` (run 26). It repaired ten functional faults of release
 1.1 that simulation at the ports found and three more that a review of those repairs found
@@ -73,38 +73,38 @@ crossings to the 80 ps target by a balance of the core leaves on the routed extr
 limits hold as a goal). Every RTL change since then was made for a failing test or check; the
 run records and the commit messages give each.
 
-The table gives release 1.3's figures from run 29 (the last column names the check that
+The table gives release 1.4's figures from run 30 (the last column names the check that
 measured each). Every SS and FF figure of setup and hold is an estimate, because the SRAM
 macros have a typical view only (0.7 V, 25 C), which the constraints derate by 1.10 late and
 0.90 early at every corner, and these figures include the SRAM arcs (the pool read through
 the 8:1 bank mux, SRAM input setup and hold).
 
-| target | limit | 1.3 (run 29) | check |
+| target | limit | 1.4 (run 30) | check |
 |---|---|---|---|
-| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +7.3 / +254.3 / +337.2 ps in func; shift +325.2 / +375.4 / +404.1 ps | sign-off |
-| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +26.6 / +16.5 / +7.8 ps in func, +26.6 / +16.5 / +7.1 ps in shift | sign-off |
-| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | 343.6 / 396.4 / 303.8 (the core's latest sink 6.4 ps under the limit) | `make check-clocks` |
-| clock insertion, shift, SS | <= 350 / 420 / 420 ps | 341.9 / 391.4 / 300.5 | `make check-clocks` |
-| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 28.6 / 31.2 / 12.8 at SS, 20.1 / 25.4 / 9.3 at FF (func) | `make check-clocks` |
-| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | bus to core 71.2 / 52.2, core to bus 70.4 / 52.6 (func; shift 67.9 / 67.1 at SS); clock-gate enables at most 55.6 / 43.1 (core to bus); link pairs at most 38.0 (worst of func and shift) | `make check-clocks` |
-| forwarded clock pins, SS | <= 420 ps | clk_bus_out 357.0, clk_link_out 294.6 in func (rising edge, midway between early and late); with the 5% late derate the falling edge of clk_bus_out reads 411.7 in the clock pin table | `make clock-pins` |
-| clock-pin slew at TT, port skew | <= 60 ps | 29.8 ps; sign-off clocks check passes | sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | pass at every corner (worst slew 0.2732 ns at SS) | sign-off |
-| static IR drop per rail | <= 3% | VDD 1.16%, VSS 1.28% | sign-off |
+| setup slack, func and shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +7.3 / +261.3 / +323.3 ps in func; shift +273.5 / +339.9 / +376.6 ps | sign-off |
+| hold slack, func / shift, SS / TT / FF, routed (SS and FF are estimates) | >= 0 | +29.7 / +16.9 / +9.7 ps in func, +21.3 / +16.3 / +10.0 ps in shift | sign-off |
+| clock insertion, clk_core / clk_bus / clk_link, SS, func | <= 350 / 420 / 420 ps | **360.6** / 376.2 / 307.6: the core's latest sink (`u_pool.bank_row[20]`) is 10.6 ps over the limit, **missed** | `make check-clocks` |
+| clock insertion, shift, SS | <= 350 / 420 / 420 ps | **359.1** / 370.4 / 304.0 (core **missed**) | `make check-clocks` |
+| clock skew within a domain, core / bus / link, SS / FF | <= 80 ps | 45.8 / 32.5 / 16.8 at SS, 41.5 / 28.4 / 12.5 at FF (func) | `make check-clocks` |
+| skew between launch and capture on crossings, clock-gate enables included, SS / FF | <= 80 ps | bus to core 54.4 / 34.3, core to bus 56.0 / 39.3 (func; shift 50.1 / 51.7 at SS); clock-gate enables at most 38.0 / 21.5 (core to bus); link pairs at most 53.8 (worst of func and shift) | `make check-clocks` |
+| forwarded clock pins, SS | <= 420 ps | clk_bus_out 341.2, clk_link_out 303.3 in func (rising edge, midway between early and late); the falling edge of clk_bus_out reads 391.7 late in the clock pin table | `make clock-pins` |
+| clock-pin slew at TT, port skew | <= 60 ps | 28.8 ps; sign-off clocks check passes | sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner | sign-off |
+| static IR drop per rail | <= 3% | VDD 1.15%, VSS 1.30% | sign-off |
 | routing DRC, LVS, DRC deck | clean | 0 router violations; sign-off routing, lvs and drc pass | sign-off |
 | RTL to netlist, synthesis to final | pass | pass (sign-off rtl and equiv) | sign-off rtl and equiv |
 | scan shift through all 8 chains; divider phase with every reset combination | pass | pass (8 chains; 0 of 4,424 divider cases fail) | own checks |
-| SLVT share of cells | <= 28% | 8.95% | `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 56.88% final (sign-off's utilisation figure 57.43%) | `make check-cells` |
-| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 69,906 (81,632 placed) | sign-off |
-| line and branch coverage | >= 90% | 98.39% lines, 98.26% branches | sign-off |
+| SLVT share of cells | <= 28% | 10.27% | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 58.21% final (sign-off's utilisation figure 58.76%) | `make check-cells` |
+| cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 73,421 (85,863 placed) | sign-off |
+| line and branch coverage | >= 90% | 98.40% lines, 98.27% branches | sign-off |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
 | DMA beats per 1,000 bus cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
 | response latency | <= 5 link cycles | 5 | sign-off, bench `test=latency` |
 | mutants caught, all / control | >= 26 of 30, >= 14 of 20 | 29, 16 | sign-off |
 | gate-level simulation | pass | pass (24 of 24) | sign-off |
 | four-state reset and power-up checks, RTL and synthesized netlist | no control output unknown; handshakes closed from 8 core cycles into a power-up reset | pass (`make xcheck`, `make xcheck-netlist`, `make xcheck-powerup`) | own checks |
-| power at TT, workload | none | 118.9 mW | sign-off |
+| power at TT, workload | none | 120.4 mW | sign-off |
 
 `DMA_ENGINES` is 4, the lowest value allowed and the one nearest 50,000 cells: the units
 came out well above the plan's estimates (run 01). The design is one flat level, so there
@@ -113,6 +113,13 @@ is no hierarchy for flat timing.
 
 Known weaknesses, found by the models, the benches, the review or by reasoning:
 
+* The core clock's insertion target is missed in run 30: the latest core sink,
+  `u_pool.bank_row[20]`, reads 360.6 ps at SS in func (359.1 in shift) against 350 ps. The tree
+  stage read the core registers at 309.1 to 326.4 ps, as in run 29, and the first ECO stage
+  already found the latest core sink at 360.5 ps on the routed extraction, so routing made the
+  core's late branch about 34 ps later (run 29: 16 ps). The cause was not examined in this
+  release, and no repair was tried; the routed balance only slows early drivers. The other
+  clock figures meet their targets, the crossings with more margin than in run 29.
 * From an arbitrary power-up state the divider hold is set on edge 36 at the latest, not
   exactly on edge 36: a power-up state can equal the state of a reset that is already k edges
   old, and no register logic can tell the two apart, so such a state sets the hold k edges
@@ -124,12 +131,13 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   enable 0 and answered after the enable 1, can reach the fresh endpoint; the documents leave open what an enable 1 does with an owed ERDY, how firmware
   learns of a message cut by a bus reset, and the outcome of enable 0 on an unconfigured
   context. Each row gives the failing case and a fix.
-* The packet engine's release queue has 4 entries, and no proof or count shows that 4 are
-  enough; an assertion reports an overflow, and no bench run has hit it. A packet in the queue
-  waits for every response queued ahead of it, not only its own data packets, so its pages
-  come back somewhat later than they must, and each release takes a port P slot ahead of the
-  headers (a few core cycles).
-* A disable that finds only a loan packet left in the release queue by an ACK sends no entry
+* The release table's 24 entries rest on a written count (units document, Release of dropped
+  packets): at most 15 entries can wait for data packets under legal input, and the other 9
+  cover entries that wait only for port P, whose rate the count argues from the time a new
+  packet takes to reach a context. No bench run measures the table's peak; the design's
+  overflow assertion is active in every run, and the unit case p18 fills all 24 entries only
+  by holding port P.
+* A disable that finds only a loan packet left in the release table by an ACK sends no entry
   of its own, so that endpoint's loan flag follows the ACK's entry. The global loan count
   stays exact.
 * The port close changes a pin only while the dividers are held, and the multicycle paths of
@@ -156,8 +164,8 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   that a core register driving a divided domain loads two core cycles before its edge (the
   first is the hold term of `link_rx_ready`).
 * No bench run reaches the receive hold on release 1.3's RTL (probe runs of `make -C tb
-  disposition` at commit `57d50cd`, whose RTL differs from the release only in what sets the
-  port close): the review run's late
+  disposition` at commit `57d50cd`, whose RTL differs from release 1.3 only in what sets the
+  port close; they were not repeated on release 1.4's RTL): the review run's late
   dispositions (at most 35 core cycles) leave the payload FIFO at a peak of 5 words, one short
   of the hold (`make -C tb disposition`). The hold is covered on release 1.1 only; the
   late-disposition case, the pool run's engine waits and the arbiter run's dropped grants are
@@ -167,8 +175,8 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   extraction, not by the trees as built: the tree stage's estimate puts them at 68.7 ps, and
   routing alone took them to 89.2 ps (run 25). Of the 342 core leaf drivers whose 1,796 pins
   cross with the bus tree, the balance made 173 later, by 306 Vt steps and 32 delay buffers
-  (run 29), and the latest core sink reads 343.5 ps, 6.5 ps under the core's insertion limit
-  (run 26: 346.6 ps). The later core leaves ask for more hold buffers (3,197 at FF in func and
+  (run 29). In run 30 the routed core tree came out later by itself, the balance found none of
+  336 drivers early and changed nothing, and the crossings read 54.4 / 56.0 ps. The later core leaves ask for more hold buffers (3,197 at FF in func and
   1,037 in shift in run 29, 3,891 and 1,788 in run 26, against 3,659 and 1,227 in run 25
   before the balance). The bus tree's late registers themselves are not moved: its trunk has
   no repeater (the tree stage's count rounds down; one repeater was 1.4 ps slower on run 25's
@@ -179,8 +187,8 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
 * The ECO's slew repair laid a `scan_en` branch across a pool SRAM (`net13374`, the
   same in runs 25 and 26), and the ECO's detailed route left an M2 jog at the SRAM's edge;
   only the fix route with a keep-out strip along the SRAM clears it. The strip is made only
-  for a violation against an SRAM, and for that SRAM's edges. Run 29's ECO route left no
-  violation, so its fix route did not run, and whether its slew repair laid such a branch was
+  for a violation against an SRAM, and for that SRAM's edges. Runs 29 and 30 left no ECO route
+  violation, so their fix route did not run, and whether its slew repair laid such a branch was
   not looked into.
 * The ECO stages' reports count more cells added or changed (3,863 at FF in func in run 20)
   than the resizer's own count of inserted hold buffers (1,186); the difference was not
@@ -188,16 +196,17 @@ Known weaknesses, found by the models, the benches, the review or by reasoning:
   cap is now 5%.
 * The ECO's detailed route stops on scan pins (SE, SI and D of flops) that have no access
   point, one to three times a run, each stop costing 2 to 15 minutes before the stage takes
-  the nets out and routes again (runs 17, 19, 20, 22, 24, 25, 26 and 29; run 29 stopped once,
-  about 16 minutes). Why those
+  the nets out and routes again (runs 17, 19, 20, 22, 24, 25, 26, 29 and 30; run 30 stopped
+  three times in the fifth ECO stage and twice in the sixth). Why those
   pins lose their access was not examined.
-* Sign-off's mutant check leaves one survivor in release 1.3's own logic: the mark that an
-  endpoint disable sets on a queued entry of the packet engine's release queue, stuck at 0
-  (`vhub_packet_engine.sv` line 1151). The review run's case of an endpoint disabled and
-  enabled behind a held link fails with that mark off for every entry, which is how the case
-  was shown failing, but not with sign-off's mutant; a better test was not written in this
-  release. The other four survivors are the control mutants of release 1.2 (*Testbench of
-  vhub*, Mutants).
+* Sign-off's mutant check leaves one survivor in release 1.4's own logic: the release table's
+  entry 16 never taken (`vhub_packet_engine.sv` line 1183, `release_held[16]` stuck at 0). Legal
+  input holds at most 15 entries waiting for data packets, so no top-level case reaches a 17th
+  entry; the packet engine unit case p18 fills the table behind a held port P and fails on
+  that mutant. The control survivors are the context pipeline's line 658, the hub's line 442,
+  the message port's line 139 and the packet engine's line 1206 (`release_push` stuck at 1 on
+  the entry write, an equivalent mutant: it only rewrites a slot that no entry holds)
+  (*Testbench of vhub*, Mutants).
 * The first five ECO stages read the constraints, and with them the port budgets that count
   from the mean clock arrival, before the routed extraction, so their view of port paths is
   off from sign-off's (28 ps on the message port's inputs at FF in shift, run 29). Only the
@@ -260,7 +269,7 @@ Verilog, KLayout's Python module and rumur (Debian package `rumur`, for `make mo
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks and the four-state reset and power-up checks on the RTL, beside the flow through placement with its tool checks, `signoff run --early` on the placed database, the floorplan and scan check and the four-state check on the synthesized netlist |
-| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This builds release 1.3 |
+| `make signoff` | the flow from a clean checkout to GDS (synthesis, floorplan, grid, scan with lockup latches, placement, the tree stage's own clock trees, hold at FF in func and in shift, at TT and SS, routing, the ECO stages and Vt swaps of `make eco`, finish, GDS), then `signoff run signoff/vhub.toml` and `make own-checks`; it fails if any part fails. This builds release 1.4 |
 | `make own-checks` | what sign-off does not measure, on the final database: `make -C tests/scan` (scan shift through every chain), `make -C tests/divider` (divider phase with `rst_core_n`, `rst_bus_n` and `rst_link_n` alone and together at every core phase), `make check-clocks` (insertion and skew per domain and on crossings, both modes and corners) and `make check-cells` (SLVT share, utilization, outline) |
 | `make handoff` | the hand-off views of a finished stage folder (`STAGE_DIR`): GDS, abstract LEF, Liberty models at SS, TT and FF, netlists, SPEF and SDC, into `STAGE_DIR/handoff/` |
 | `make check-views` | reads the views back in OpenROAD and holds the model's port timing to the routed database within 0.5 ps; `make check-views-bad` shows it failing on a model with one arc 50 ps off |

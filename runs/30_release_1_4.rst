@@ -126,3 +126,14 @@ was tried in this run. ``make
 handoff check-views`` wrote the views and passed 13 of 13 items, ``make xcheck-netlist`` passed
 on the synthesized netlist, and ``make clock-pins`` and ``make picture-final`` wrote the
 integration notes' tables and the README's picture from this database.
+
+``make ci`` from an empty build folder on a clean worktree of ``fd5cded`` failed in about 20
+minutes on the floorplan check, the only part that failed:
+
+.. code-block:: text
+
+   FAIL utilization at the floorplan 54.86% is outside 50.0 54.0
+
+The release table's cells raise the floorplan's utilization in the frozen outline from run
+29's 53.71% past the check's upper bound. Sign-off's lock, design, bench, coverage and
+mutants checks, ``make xcheck`` and ``make xcheck-powerup`` passed in the same run.

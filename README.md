@@ -95,7 +95,7 @@ the 8:1 bank mux, SRAM input setup and hold).
 | RTL to netlist, synthesis to final | pass | pass (sign-off rtl and equiv) | sign-off rtl and equiv |
 | scan shift through all 8 chains; divider phase with every reset combination | pass | pass (8 chains; 0 of 4,424 divider cases fail) | own checks |
 | SLVT share of cells | <= 28% | 10.27% | `make check-cells` |
-| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); 58.21% final (sign-off's utilisation figure 58.76%) | `make check-cells` |
+| outline | near square, 52% starting utilization | 223.776 x 223.830 um, 50,088 um2 (goal passes); **54.86% at the floorplan, outside the floorplan check's 50 to 54% (`make check` fails, and with it `make ci`), missed**; 58.21% final (sign-off's utilisation figure 58.76%) | `make check`, `make check-cells` |
 | cells after synthesis (`DMA_ENGINES = 4`) | about 50,000 | 73,421 (85,863 placed) | sign-off |
 | line and branch coverage | >= 90% | 98.40% lines, 98.27% branches | sign-off |
 | duplex words per 1,000 link cycles | >= 1000 | 1000 | sign-off, bench `test=workload` |
@@ -113,6 +113,12 @@ is no hierarchy for flat timing.
 
 Known weaknesses, found by the models, the benches, the review or by reasoning:
 
+* The starting utilization is missed in run 30: the release table adds about 3,500 cells, and
+  in the frozen outline the floorplan's utilization is 54.86%, outside the 50 to 54% that the
+  floorplan check allows around the 52% target. `make check` fails on it, and so does `make ci`
+  (its bench, sign-off bench and four-state parts pass; `early` and `xcheck-netlist` do not run
+  after the failure), on a clean worktree of commit `fd5cded` from an empty build folder. The
+  outline is not changed, since the locked limits hold its area as a goal.
 * The core clock's insertion target is missed in run 30: the latest core sink,
   `u_pool.bank_row[20]`, reads 360.6 ps at SS in func (359.1 in shift) against 350 ps. The tree
   stage read the core registers at 309.1 to 326.4 ps, as in run 29, and the first ECO stage

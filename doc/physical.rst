@@ -32,6 +32,13 @@ area of their scan twins, and has been frozen since RTL freeze at 223.776 x 223.
 (50,088 um2, ``flow/outline.json``). The floorplan stage now takes that outline and stops if
 a netlist would need more than 56% of it.
 
+The floorplan stage first removes the buffers that ABC puts on wide-fanout nets (6,441 in
+run 31), keeping the two clock delay cells. ABC places them without knowing where the loads
+will sit, and ``repair_design`` buffers those nets again at placement on the placed wire
+lengths. The placed netlist is then as large as with ABC's buffers (26,773 against 26,790 um2
+of cells and macros in runs 31 and 30), so the floorplan's utilization is the netlist before
+any buffering, and the final utilization is unchanged.
+
 The 19 SRAMs stand in six columns across the middle of the die, with their pins (all on the
 west edge of the fakeram, on M4) facing the logic that uses them:
 

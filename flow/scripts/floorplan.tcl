@@ -19,6 +19,14 @@ read_verilog $build_dir/1_synth.v
 link_design vhub
 read_constraints
 
+# ABC's buffers out. It buffers wide fanout without knowing where the loads
+# will sit, and repair_design at placement buffers those nets again on the
+# placed wire lengths. The two clock delay cells are buffers too and stay.
+set delay_cells [get_cells -hierarchical *u_delay]
+set_dont_touch $delay_cells
+remove_buffers
+unset_dont_touch $delay_cells
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {

@@ -902,7 +902,7 @@ never read (the take, the join and the release all look at held entries only) an
 writes it again. A copy with this mutant passes the packet engine bench, and the top-level
 runs were not repeated on it.
 
-On release 1.4's RTL (run 30's sign-off) coverage is 98.40% of lines and 98.27% of branches,
+On release 1.4's RTL (the sign-off of runs 30 and 31) coverage is 98.40% of lines and 98.27% of branches,
 and the check caught 29 of 30 mutants (16 of 20 control). The packet engine's line 1151 is no
 longer drawn. The survivors are ``release_held[16]`` stuck at 0 (line 1183), which no
 top-level case can reach because legal input holds at most 15 entries waiting for data

@@ -320,3 +320,13 @@ macros from synthesis.
      - 0 (router); sign-off drc passes
      - 85,863 placed (73,421 synthesis)
      - 28,306 (final, macros included)
+   * - 31
+     - 9db5469 (release 1.4's RTL, floorplan without ABC's buffers; synthesis of run 30)
+     - GDS, sign-off (a record run SIGNOFF PASS, 28 checks, then SIGNOFF PASS with ``--release``, 29 checks); own checks fail on the core's insertion (357.3 ps against 350), the others pass; hand-off views rebuilt and checked; ``make ci`` passes (floorplan 53.89%)
+     - +7.0 core (SS, routed), bus and link met
+     - 0
+     - +5.3 (FF, func and shift)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 86,735 placed (73,421 synthesis)
+     - 28,403 (final, macros included)

@@ -2,20 +2,20 @@ name,figure,value
 vhub,bench_dma_beats_per_kcycle,1000
 vhub,bench_duplex_words_per_kcycle,1000
 vhub,bench_response_link_cycles,5
-vhub,cell_area_um2,12590
+vhub,cell_area_um2,12686.9
 vhub,core_area_um2,48172.8
 vhub,die_area_um2,50087.8
 vhub,excepted_endpoints,30
 vhub,exceptions,10
-vhub,hold_slack_ns,0.009665
+vhub,hold_slack_ns,0.005336
 vhub,max_delays_ns,0.5
 vhub,multicycles,10
 vhub,period_ns,1
-vhub,power_mw,120.45
-vhub,setup_slack_ns,0.007286
+vhub,power_mw,120.676
+vhub,setup_slack_ns,0.006971
 vhub,synth_cells,73421
-vhub,timed_endpoints,66644
-vhub,wire_length_um,749311
+vhub,timed_endpoints,66918
+vhub,wire_length_um,765914
 vhub_eco,bench_dma_beats_per_kcycle,1000
 vhub_eco,bench_duplex_words_per_kcycle,1000
 vhub_eco,bench_response_link_cycles,5
